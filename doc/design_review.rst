@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed before design work from the requirements and the plan
+alone, and a second set of cases was later worked through the plan. Each
+finding below gives the failing case, its severity, the fix now in the
+specification (or the reason for none), and the bench run, test or flow run
+that covers it. Bench runs are named by their ``+test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A stream that pauses after a packet whose last one to three bytes sit
+       in the pack register leaves its parser waiting, so the walker stalls
+       without a record.
+     - high
+     - A parser whose byte queue is empty takes the bytes of its pack
+       register directly. The deformatter's clock gate stays on while any
+       pack register holds bytes.
+     - ``tails``
+   * - R2
+     - In replay, a miss waits behind a trace burst that the full byte
+       queues refuse, in a capture buffer that serves both ports in order.
+     - high
+     - The refill contract requires every accepted request to complete
+       whatever ``replay_ready`` does, in request order.
+     - ``replay_miss``
+   * - R3
+     - Computing the next fetch address in decode loses a cycle at every
+       64-bit word, so straight code runs at 0.67 instructions per cycle.
+     - medium
+     - Word N+1 is read when the window loads word N and is held, the window
+       keeps the upper half-word, and the next line's tag is looked up early.
+     - ``ipc`` (32-bit, 16-bit and straddling code, each at least 0.99)
+   * - R4
+     - Two-word records of two walkers interleave word by word, so the host
+       cannot pair them.
+     - medium
+     - The record builder holds its grant until the last word of a record.
+     - ``multiword``
+   * - R5
+     - A reset of one side of a dual-clock FIFO jumps its Gray pointer and
+       repeats or corrupts entries, and refill responses carry no stream.
+     - high
+     - Each dual-clock FIFO is reset as a whole, the refill side keeps each
+       request's stream in order with a stale mark, and the core side
+       reissues waiting misses after ``rst_mem_n``.
+     - ``resets``
+   * - R6
+     - ``rst_live_n`` or ``rst_mem_n`` clears a leg enable and cuts CCLK
+       under a running core.
+     - high
+     - The switch controller and both leg enables are reset only by
+       ``rst_core_n``.
+     - ``resets``, ``clock_switch``
+   * - R7
+     - Four synchronizers in series make a switch take 8.3 to 9.3
+       ``clk_mem`` cycles.
+     - high
+     - At most two synchronizer delays in series, a falling-edge
+       ``clk_mem`` enable, and a bounded wait after which the live leg is
+       shut without a handshake.
+     - ``clock_switch``
+   * - R8
+     - Rise and fall asymmetry of the switch cells takes the CCLK low phase
+       below 4.2 ns.
+     - medium
+     - No test mux at the CCLK root, and switch and tree cells chosen for
+       balanced edges. The phase is reported at the switch output and at
+       the registers.
+     - clock script of the clock tree stage (not yet built)
+   * - R9
+     - The root test mux and the trunk to the far arm leave no margin to
+       the 3.0 ns insertion limit.
+     - high
+     - The test clock enters CCLK through the live leg's test mux, and the
+       insertion target is derived stage by stage.
+     - clock script of the clock tree stage (not yet built)
+   * - R10
+     - In shift mode ``sclk`` reaches CCLK registers 0.8 ns before the other
+       trees.
+     - medium
+     - Every tree takes ``sclk`` one mux from its functional source, with
+       matched branches.
+     - clock script of the clock tree stage (not yet built)
+   * - R11
+     - The utilization and the walker tile pair height of the first plan did
+       not add up.
+     - medium
+     - The core is the die inset by 20 um, and a tile pair is 731 um.
+     - floorplan check script
+   * - R12
+     - The size limit allows 96,000 synthesized cells.
+     - medium
+     - No change to the limit. The size target stays near 32,000 logic
+       cells, reached with ``WAYPOINT_DEPTH``.
+     - cell count of each synthesis in the runs table
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A mode switch shuts the old leg while the old port's ready is still
+       high, so words that the sender counts as taken are lost.
+     - high
+     - The old port's ready falls on the old clock at least one cycle before
+       the old leg shuts, and the new port's ready rises only on the new
+       clock.
+     - ``clock_switch``
+   * - S2
+     - A register access while ``clk_live`` has stopped waits for a CCLK
+       handshake that never returns, so the host cannot change the mode.
+     - high
+     - Every access is acknowledged from HCLK registers. Configuration and
+       status move in the background, with CONFIG_PENDING.
+     - ``registers``
+   * - S3
+     - After ``rst_mem_n`` the rest of an abandoned line is taken as the
+       answer to the reissued request.
+     - high
+     - The refill contract makes ``rst_mem_n`` reset the capture buffer's
+       refill interface as well.
+     - ``resets``
+   * - S4
+     - A stream disable or ``rst_host_n`` cuts a two-word record, which
+       hangs the merge or misaligns the host.
+     - medium
+     - A started record is always completed, and after a record FIFO reset
+       the builder drops words until the next record starts.
+     - ``resets``, ``backpressure``
+   * - S5
+     - ``rst_host_n`` resets the mode bit, which switches or stops CCLK under
+       a running core.
+     - high
+     - CTRL is reset only by ``rst_core_n``, and MODE resets to replay.
+     - ``resets``
+   * - S6
+     - ``clk_live`` restarting during the forced release gives a 1 ns CCLK
+       pulse.
+     - high
+     - The release disables the latch-based live gate first and forces the
+       leg low at least one ``clk_mem`` cycle later.
+     - ``clock_switch``

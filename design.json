@@ -8,6 +8,9 @@
     "rtl/clock_mux.sv",
     "rtl/sync_bit.sv",
     "rtl/reset_sync.sv",
+    "rtl/clock_and.sv",
+    "rtl/clock_or.sv",
+    "rtl/dual_clock_fifo.sv",
     "rtl/clock_switch.sv",
     "rtl/trace_in.sv",
     "rtl/deformatter.sv",
@@ -41,7 +44,18 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +cases=workload",
+      "+test=clock_switch +cases=edge",
+      "+test=resets +cases=multiword",
+      "+test=tails +cases=tails",
+      "+test=multiword +cases=multiword",
+      "+test=replay_miss +cases=replay_miss",
+      "+test=ipc +cases=ipc32,ipc16,ipcmix",
+      "+test=backpressure +cases=backpressure",
+      "+test=malformed +cases=malformed",
+      "+test=registers"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/ptd_model.py",

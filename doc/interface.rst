@@ -278,9 +278,9 @@ The bytes of each stream form packets. A packet starts with a header byte.
 
 A stream starts unsynchronized after ``rst_core_n`` and whenever its enable
 bit is set. An unsynchronized parser discards bytes until it sees ``0x08``,
-which it takes as the header of a sync packet. A synchronized parser that
-reads a reserved header reports a malformed packet (error code 1, see
-Records) and becomes unsynchronized.
+which it takes as the header of a sync packet. Bit 0 of a sync address is
+ignored and taken as 0. A synchronized parser that reads a malformed packet
+reports it (error code 1, see Records) and becomes unsynchronized.
 
 Atoms
 ^^^^^
@@ -395,8 +395,12 @@ An indirect instruction while an atom group is at the head is an error (code
 3). "Closes the range" means that a RANGE record is written for the
 instructions retired since the range started, if there are any, and a new
 range starts at the next instruction. An unsynchronized walker removes every
-entry until a sync. At an error of its own the walker writes the ERROR
-record and becomes unsynchronized. Note that a trace whose exception return
+entry until a sync, error entries included, and writes no record for them.
+At an error of its own (codes 2 to 4) the walker closes the range, writes the
+ERROR record and becomes unsynchronized. The instruction that caused the
+error is not retired, and its address is the one in the ERROR record. For
+code 4 that is the return address, and the entry that was not a branch
+address stays at the head, where the unsynchronized walker handles it. Note that a trace whose exception return
 address does not lie on the walked path makes the walker walk on through
 direct jumps until it reaches a conditional or indirect instruction.
 
@@ -439,7 +443,7 @@ in any order, but a two-word record is never split by another record.
      - sync address
    * - ERROR (CONTROL)
      - 27 is 1, 3:0 error code, 26:4 zero
-     - address of the walker's next instruction, 0 if it was unsynchronized
+     - address of the walker's next instruction
 
 .. list-table:: Error codes
    :header-rows: 1
@@ -533,11 +537,11 @@ mode, even when CCLK has stopped with ``clk_live``.
    * - 0x0C to 0x0F
      - MISSES0 to MISSES3
      - read
-     - cache misses of each walker, modulo 2^32
+     - line requests of each walker's cache, modulo 2^32
 
 Other addresses read as 0, and writes to them or to read-only registers are
 ignored. CTRL resets to MODE 1 (replay, because ``clk_mem`` always runs) and
-STREAM_EN 0.
+STREAM_EN 0. CTRL and SCRATCH are reset by ``rst_core_n`` only.
 
 STATUS and the counters are snapshots that the PTD refreshes from CCLK in
 the background, at least once every 64 HCLK cycles while CCLK runs. A write
@@ -562,9 +566,11 @@ writes CTRL to the first rising edge of CCLK from the new source, in either
 direction and also when ``clk_live`` has stopped high or low. No CCLK phase
 is shorter than 4.2 ns.
 
-The old port's ready falls on its own clock at least one cycle before the
-last CCLK edge from that clock, and the new port's ready rises only on the
-new clock. Every word that the sender saw taken is therefore captured. In
+The old port's ready falls at a CCLK edge from the old source, at least one
+cycle before the first edge that the switch removes, and the new port's
+ready rises only on the new clock. Every word that the sender saw taken is
+therefore captured. A write to MODE during a switch takes effect once that
+switch has completed. In
 live mode ``replay_ready`` is 0, and in replay mode ``live_ready`` is 0.
 
 The handshake with the live leg assumes that ``clk_live`` runs at 105 MHz

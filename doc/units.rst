@@ -133,3 +133,8 @@ Status
    * - ``replay_port_enable``
      - clock switch
      - in ``clk_mem``: the replay port may raise ``replay_ready``
+   * - ``live_port_open``
+     - clock switch
+     - the live gate enable: ``live_ready`` is 0 and the live port takes
+       no word while it is 0, which covers the first ``clk_mem`` edge after
+       a stopped ``clk_live`` is shut by force

@@ -73,6 +73,7 @@ module ptd #(
   logic switch_busy;
   logic live_clock;
   logic live_port_enable;
+  logic live_port_open;
   logic replay_port_enable;
 
   clock_switch u_clock_switch (
@@ -85,6 +86,7 @@ module ptd #(
     .mode_replay       (mode_replay),
     .cclk              (cclk),
     .live_port_enable  (live_port_enable),
+    .live_port_open    (live_port_open),
     .replay_port_enable(replay_port_enable),
     .mode_active       (mode_active),
     .switch_busy       (switch_busy),
@@ -127,6 +129,7 @@ module ptd #(
     .clk               (cclk),
     .rst_n             (rst_cclk_n),
     .live_port_enable  (live_port_enable),
+    .live_port_open    (live_port_open),
     .replay_port_enable(replay_port_enable),
     .live_data         (live_data),
     .live_valid        (live_valid),
@@ -204,7 +207,6 @@ module ptd #(
     .clk_mem         (clk_mem_root),
     .rst_mem_side_n  (rst_mem_side_n),
     .rst_core_n      (rst_core_n),
-    .rst_mem_n       (rst_mem_n),
     .test_mode       (test_mode),
     .stream_enable   (stream_enable),
     .miss_valid      (miss_valid),
@@ -295,6 +297,7 @@ module ptd #(
       .entry_code    (entry_code),
       .entry_pop     (entry_pop),
       .cache_read    (cache_read),
+      .cache_miss    (cache_miss),
       .cache_address (cache_address),
       .cache_word    (cache_word),
       .cache_hit     (cache_hit),
@@ -315,6 +318,7 @@ module ptd #(
       .rst_n        (rst_cclk_n),
       .enable       (stream_enable[stream]),
       .read         (cache_read),
+      .miss         (cache_miss),
       .address      (cache_address),
       .word         (cache_word),
       .hit          (cache_hit),
@@ -355,6 +359,7 @@ module ptd #(
     .hclk            (hclk_root),
     .rst_core_n      (rst_core_n),
     .rst_host_n      (rst_host_n),
+    .rst_cclk_n      (rst_cclk_n),
     .test_mode       (test_mode),
     .write           (fifo_write),
     .write_data      (fifo_write_data),

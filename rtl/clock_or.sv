@@ -1,0 +1,15 @@
+// Clock leg merge
+
+module clock_or (
+  input  logic clk_a,
+  input  logic clk_b,
+  output logic clk_out
+);
+
+  sg13g2_or2_2 u_cell (
+    .A(clk_a),
+    .B(clk_b),
+    .X(clk_out)
+  );
+
+endmodule

@@ -1,0 +1,85 @@
+// Trace word input
+
+module trace_in (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        live_port_enable,
+  input  logic        live_port_open,
+  input  logic        replay_port_enable,
+  input  logic [31:0] live_data,
+  input  logic        live_valid,
+  output logic        live_ready,
+  input  logic [31:0] replay_data,
+  input  logic        replay_valid,
+  output logic        replay_ready,
+  output logic [31:0] word_data,
+  output logic        word_valid,
+  input  logic        word_accept,
+  output logic        input_word_pulse
+);
+
+  logic        live_ready_register;
+  logic [31:0] incoming;
+  logic        take;
+  logic        pop;
+  logic        head_free;
+  logic [31:0] spare_data;
+  logic        spare_valid;
+  logic        spare_valid_next;
+
+  // Mask the idle port
+  // The idle port's inputs are asynchronous to CCLK. Its ready register is 0 and gates them off.
+  assign incoming = (live_data & {32{live_ready}}) | (replay_data & {32{replay_ready}});
+  assign take = (live_valid & live_ready) | (replay_valid & replay_ready);
+
+  // Hand the head word on
+  assign pop = word_valid & word_accept;
+  assign head_free = ~word_valid | pop;
+
+  // Park a stalled word
+  // Ready is a register, so a word can still arrive in the cycle after the head stalls. The spare slot takes it.
+  assign spare_valid_next = ~head_free & (spare_valid | take);
+
+  // Load head and spare
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_data <= '0;
+      word_valid <= 1'b0;
+      spare_data <= '0;
+      spare_valid <= 1'b0;
+    end else begin
+      if (head_free) begin
+        word_valid <= spare_valid | take;
+        if (spare_valid) begin
+          word_data <= spare_data;
+        end else if (take) begin
+          word_data <= incoming;
+        end
+      end else if (take) begin
+        spare_data <= incoming;
+      end
+      spare_valid <= spare_valid_next;
+    end
+  end
+
+  // Drive ready per port enable
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live_ready_register <= 1'b0;
+      replay_ready <= 1'b0;
+      input_word_pulse <= 1'b0;
+    end else begin
+      live_ready_register <= live_port_enable & ~spare_valid_next;
+      replay_ready <= replay_port_enable & ~spare_valid_next;
+      input_word_pulse <= take;
+    end
+  end
+
+  // Close the live port with its clock gate
+  // After the clock switch shuts a stopped clk_live leg by force, the ready register can still hold 1 at the first
+  // clk_mem edge. live_port_open is low from the forced shut on, so no word is taken at that edge and a clk_live that
+  // restarts sees ready low. In every other case live_port_open falls after live_port_enable, and live_ready is the
+  // register's value.
+  assign live_ready = live_ready_register & live_port_open;
+
+endmodule

@@ -82,7 +82,12 @@ module packet_parser (
   always_comb begin
     address_next = last_address;
     if (state == SYNC) begin
-      address_next[8*lane +: 8] = byte_data;
+      case (lane)
+        2'd0: address_next[7:0] = byte_data;
+        2'd1: address_next[15:8] = byte_data;
+        2'd2: address_next[23:16] = byte_data;
+        default: address_next[31:24] = byte_data;
+      endcase
     end else begin
       case (index)
         3'd0: address_next[7:1] = payload;

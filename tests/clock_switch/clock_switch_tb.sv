@@ -1,0 +1,596 @@
+// Clock switch unit bench
+`timescale 1ns/1ps
+
+module clock_switch_tb;
+
+  // Set the clocks and limits
+  localparam real LIVE_PERIOD = 8.474;
+  localparam real LIVE_SLOWEST_PERIOD = 9.524;
+  localparam real MEMORY_PERIOD = 10.0;
+  localparam real HOST_PERIOD = 8.0;
+  localparam real SCAN_PERIOD = 40.0;
+  localparam real PHASE_MIN = 4.2;
+  localparam real SWITCH_LIMIT = 8.0 * MEMORY_PERIOD;
+  localparam real SETTLE = 0.001;
+  localparam real NEVER = -1.0e9;
+  localparam int  ERRORS_SHOWN = 20;
+
+  // Name sources and switch cases
+  localparam int SOURCE_NONE = 0;
+  localparam int SOURCE_LIVE = 1;
+  localparam int SOURCE_MEMORY = 2;
+
+  localparam int CASE_TO_LIVE = 0;
+  localparam int CASE_TO_REPLAY = 1;
+  localparam int CASE_STOPPED_HIGH = 2;
+  localparam int CASE_STOPPED_LOW = 3;
+  localparam int CASE_RESTART = 4;
+  localparam int CASES = 5;
+
+  // Drive the switch
+  logic clk_live = 1'b0;
+  logic clk_mem = 1'b0;
+  logic hclk = 1'b0;
+  logic sclk = 1'b0;
+  logic test_mode = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_live_n = 1'b0;
+  logic mode_replay = 1'b1;
+  wire  cclk;
+  wire  live_port_enable;
+  wire  live_port_open;
+  wire  replay_port_enable;
+  wire  mode_active;
+  wire  switch_busy;
+  wire  live_clock;
+
+  // rst_mem_n has no pin on the clock switch: the top connects only
+  // rst_core_n and rst_live_n to it, so rst_mem_n cannot reach CCLK and
+  // only rst_live_n is asserted alone here.
+  clock_switch dut (
+    .clk_live          (clk_live),
+    .clk_mem           (clk_mem),
+    .sclk              (sclk),
+    .test_mode         (test_mode),
+    .rst_core_n        (rst_core_n),
+    .rst_live_n        (rst_live_n),
+    .mode_replay       (mode_replay),
+    .cclk              (cclk),
+    .live_port_enable  (live_port_enable),
+    .live_port_open    (live_port_open),
+    .replay_port_enable(replay_port_enable),
+    .mode_active       (mode_active),
+    .switch_busy       (switch_busy),
+    .live_clock        (live_clock)
+  );
+
+  // Count errors
+  int errors = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= ERRORS_SHOWN) begin
+      $display("ERROR %0.3f ns: %s", $realtime, message);
+    end
+  endtask
+
+  // Draw numbers from the seed
+  int seed_given = 1;
+  int seed;
+
+  function automatic real draw(input real low, input real high);
+    return $dist_uniform(seed, int'(low * 1000.0), int'(high * 1000.0)) / 1000.0;
+  endfunction
+
+  // Run clk_live with stop and restart
+  // A restart toggles clk_live at once, so the restart edge falls at the
+  // moment that the test draws.
+  real live_half = LIVE_PERIOD / 2.0;
+  bit  live_run = 1'b1;
+
+  task automatic run_live_clock();
+    forever begin
+      wait (live_run);
+      clk_live = ~clk_live;
+      #(live_half);
+    end
+  endtask
+
+  task automatic stop_live(input logic level);
+    while (clk_live !== level) begin
+      @(clk_live);
+    end
+    live_run = 1'b0;
+  endtask
+
+  task automatic start_live();
+    live_run = 1'b1;
+  endtask
+
+  // Keep values before each edge
+  logic live_port_enable_before;
+  logic replay_port_enable_before;
+  logic live_ready_before;
+  logic replay_ready_before;
+
+  always @(live_port_enable) live_port_enable_before <= #(SETTLE) live_port_enable;
+  always @(replay_port_enable) replay_port_enable_before <= #(SETTLE) replay_port_enable;
+
+  // Record source and leg edges
+  realtime live_edge = NEVER;
+  realtime memory_edge = NEVER;
+  realtime live_leg_edge = NEVER;
+  realtime memory_leg_edge = NEVER;
+  realtime cclk_rise = NEVER;
+  int      cclk_source = SOURCE_NONE;
+  bit      measuring = 1'b0;
+
+  always @(posedge clk_live) live_edge = $realtime;
+  always @(posedge clk_mem) memory_edge = $realtime;
+
+  always @(posedge dut.live_leg) begin
+    live_leg_edge = $realtime;
+    cclk_rise = $realtime;
+    cclk_source = SOURCE_LIVE;
+    if (measuring && live_edge != $realtime) begin
+      fail("CCLK rose from the live leg away from a clk_live edge");
+    end
+    if (measuring && replay_port_enable_before !== 1'b0) begin
+      fail("replay_port_enable high at a CCLK edge from clk_live");
+    end
+  end
+
+  always @(posedge dut.memory_leg) begin
+    memory_leg_edge = $realtime;
+    cclk_rise = $realtime;
+    cclk_source = SOURCE_MEMORY;
+    if (measuring && memory_edge != $realtime) begin
+      fail("CCLK rose from the clk_mem leg away from a clk_mem edge");
+    end
+    if (measuring && live_port_enable_before !== 1'b0) begin
+      fail("live_port_enable high at a CCLK edge from clk_mem");
+    end
+  end
+
+  // Keep the legs apart
+  always @(posedge dut.live_leg or posedge dut.memory_leg) begin
+    #(SETTLE);
+    if (measuring && dut.live_leg === 1'b1 && dut.memory_leg === 1'b1) begin
+      fail("live and clk_mem legs high together");
+    end
+  end
+
+  // Measure every CCLK phase
+  realtime cclk_change = NEVER;
+  realtime shortest_high = 1.0e9;
+  realtime shortest_low = 1.0e9;
+
+  always @(cclk) begin
+    realtime phase;
+    phase = $realtime - cclk_change;
+    if (measuring) begin
+      if (cclk !== 1'b0 && cclk !== 1'b1) begin
+        fail($sformatf("CCLK is %b", cclk));
+      end else if (cclk === 1'b0) begin
+        if (phase < shortest_high) shortest_high = phase;
+        if (phase < PHASE_MIN) fail($sformatf("CCLK high phase of %0.3f ns", phase));
+      end else begin
+        if (phase < shortest_low) shortest_low = phase;
+        if (phase < PHASE_MIN) fail($sformatf("CCLK low phase of %0.3f ns", phase));
+      end
+    end
+    cclk_change = $realtime;
+  end
+
+  // Model the trace input ready
+  // The trace input registers each port enable on CCLK and qualifies the
+  // live ready with live_port_open, as the unit interfaces state.
+  logic live_ready_register;
+  logic replay_ready;
+  logic live_ready;
+
+  always_ff @(posedge cclk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      live_ready_register <= 1'b0;
+      replay_ready <= 1'b0;
+    end else begin
+      live_ready_register <= live_port_enable;
+      replay_ready <= replay_port_enable;
+    end
+  end
+
+  assign live_ready = live_ready_register & live_port_open;
+
+  always @(live_ready) live_ready_before <= #(SETTLE) live_ready;
+  always @(replay_ready) replay_ready_before <= #(SETTLE) replay_ready;
+
+  // Capture every word seen taken
+  int live_words_seen = 0;
+  int replay_words_seen = 0;
+
+  always @(posedge clk_live) begin
+    realtime edge_time;
+    logic    ready_seen;
+    edge_time = $realtime;
+    ready_seen = live_ready_before;
+    #(SETTLE);
+    if (measuring && ready_seen === 1'b1) begin
+      live_words_seen++;
+      if (live_leg_edge != edge_time) fail("live word seen taken at a clk_live edge that CCLK did not pass");
+    end
+  end
+
+  always @(posedge clk_mem) begin
+    realtime edge_time;
+    logic    ready_seen;
+    edge_time = $realtime;
+    ready_seen = replay_ready_before;
+    #(SETTLE);
+    if (measuring && ready_seen === 1'b1) begin
+      replay_words_seen++;
+      if (memory_leg_edge != edge_time) fail("replay word seen taken at a clk_mem edge that CCLK did not pass");
+    end
+  end
+
+  // Refuse words from the other clock
+  always @(posedge cclk) begin
+    logic live_seen;
+    logic replay_seen;
+    live_seen = live_ready_before;
+    replay_seen = replay_ready_before;
+    #(SETTLE);
+    if (measuring && live_seen === 1'b1 && cclk_source != SOURCE_LIVE) begin
+      fail("live_ready high at a CCLK edge from clk_mem");
+    end
+    if (measuring && replay_seen === 1'b1 && cclk_source != SOURCE_MEMORY) begin
+      fail("replay_ready high at a CCLK edge from clk_live");
+    end
+  end
+
+  // Check the closing port enable
+  // A port enable must fall at least one passed edge before its gate stops,
+  // so that the ready register falls on its own clock. The live leg is held
+  // to this only while clk_live runs through the switch. After a forced
+  // release, live_port_open holds live_ready low, which the sender checks
+  // cover.
+  bit      live_steady = 1'b0;
+  bit      live_closing = 1'b0;
+  bit      memory_closing = 1'b0;
+  realtime live_enable_fall = NEVER;
+  realtime replay_enable_fall = NEVER;
+  realtime live_passed = NEVER;
+  realtime memory_passed = NEVER;
+  int      live_removed = 0;
+  int      memory_removed = 0;
+  int      live_close_checks = 0;
+  int      replay_close_checks = 0;
+
+  always @(negedge live_port_enable) begin
+    live_enable_fall = $realtime;
+    live_closing = 1'b1;
+  end
+
+  always @(negedge replay_port_enable) begin
+    replay_enable_fall = $realtime;
+    memory_closing = 1'b1;
+  end
+
+  always @(posedge clk_live) begin
+    realtime edge_time;
+    edge_time = $realtime;
+    #(SETTLE);
+    if (live_leg_edge == edge_time) begin
+      live_passed = edge_time;
+    end else if (measuring) begin
+      live_removed++;
+      if (live_closing && live_steady) begin
+        live_close_checks++;
+        if (!(live_passed > live_enable_fall)) begin
+          fail("live gate stopped without a passed clk_live edge after live_port_enable fell");
+        end
+      end
+      live_closing = 1'b0;
+    end
+  end
+
+  always @(posedge clk_mem) begin
+    realtime edge_time;
+    edge_time = $realtime;
+    #(SETTLE);
+    if (memory_leg_edge == edge_time) begin
+      memory_passed = edge_time;
+    end else if (measuring) begin
+      memory_removed++;
+      if (memory_closing) begin
+        replay_close_checks++;
+        if (!(memory_passed > replay_enable_fall)) begin
+          fail("clk_mem gate shut without a passed clk_mem edge after replay_port_enable fell");
+        end
+      end
+      memory_closing = 1'b0;
+    end
+  end
+
+  // Check the opening port enable
+  int live_open_checks = 0;
+  int replay_open_checks = 0;
+
+  always @(posedge live_port_enable) begin
+    if (measuring) begin
+      live_open_checks++;
+      if (!(live_leg_edge > memory_leg_edge)) begin
+        fail("live_port_enable rose before the live gate passed an edge");
+      end
+    end
+  end
+
+  always @(posedge replay_port_enable) begin
+    if (measuring) begin
+      replay_open_checks++;
+      if (!(memory_leg_edge > live_leg_edge)) begin
+        fail("replay_port_enable rose before the clk_mem gate passed an edge");
+      end
+    end
+  end
+
+  // Time switches from the write
+  // The register port writes CTRL at the HCLK edge that sees the request,
+  // so the mode input changes on an HCLK edge here.
+  realtime worst_switch [CASES];
+  int      switch_count [CASES];
+  realtime write_time;
+
+  task automatic write_mode(input logic replay);
+    @(posedge hclk);
+    mode_replay <= replay;
+    write_time = $realtime;
+  endtask
+
+  task automatic switch_mode(input logic replay, input int kind);
+    int      target;
+    realtime elapsed;
+    bit      done;
+    write_mode(replay);
+    target = replay ? SOURCE_MEMORY : SOURCE_LIVE;
+    done = 1'b0;
+    fork
+      begin
+        forever begin
+          @(posedge cclk);
+          #(SETTLE);
+          if (cclk_source == target && cclk_rise > write_time) begin
+            done = 1'b1;
+            break;
+          end
+        end
+      end
+      begin
+        #(3.0 * SWITCH_LIMIT);
+      end
+    join_any
+    disable fork;
+    switch_count[kind]++;
+    if (!done) begin
+      fail($sformatf("switch to %s did not complete", replay ? "replay" : "live"));
+      return;
+    end
+    elapsed = cclk_rise - write_time;
+    if (elapsed > worst_switch[kind]) worst_switch[kind] = elapsed;
+    if (elapsed > SWITCH_LIMIT) begin
+      fail($sformatf("switch to %s took %0.3f ns", replay ? "replay" : "live", elapsed));
+    end
+  endtask
+
+  // Count removed source edges
+  task automatic expect_no_removed(input int source, input int removed_before, input string where);
+    int removed_now;
+    removed_now = source == SOURCE_LIVE ? live_removed : memory_removed;
+    if (removed_now != removed_before) begin
+      fail($sformatf("%s: %0d %s edges did not reach CCLK", where, removed_now - removed_before,
+                     source == SOURCE_LIVE ? "clk_live" : "clk_mem"));
+    end
+  endtask
+
+  // Print a case's worst switch
+  task automatic report_case(input string name, input int kind);
+    $display("  %s: %0d switches, worst %0.3f ns (%0.2f clk_mem cycles, limit %0.1f)", name, switch_count[kind],
+             worst_switch[kind], worst_switch[kind] / MEMORY_PERIOD, SWITCH_LIMIT / MEMORY_PERIOD);
+  endtask
+
+  int      trial;
+  realtime memory_offset;
+  realtime host_offset;
+  realtime live_offset;
+
+  initial begin
+    for (int kind = 0; kind < CASES; kind++) begin
+      worst_switch[kind] = 0.0;
+      switch_count[kind] = 0;
+    end
+    void'($value$plusargs("seed=%d", seed_given));
+    seed = seed_given * 7919 + 12345;
+
+    // Start clocks at seed phases
+    // The clk_mem phase steps by 3.7 ns for each seed, so that each seed
+    // meets hclk at another set of offsets.
+    memory_offset = (seed_given * 3700 % 10000) / 1000.0;
+    host_offset = draw(0.0, HOST_PERIOD);
+    live_offset = draw(0.0, LIVE_PERIOD);
+    $display("clock_switch: seed %0d, clk_mem phase %0.3f ns, hclk phase %0.3f ns, clk_live phase %0.3f ns",
+             seed_given, memory_offset, host_offset, live_offset);
+    fork
+      begin
+        #(memory_offset);
+        forever #(MEMORY_PERIOD / 2.0) clk_mem = ~clk_mem;
+      end
+      begin
+        #(host_offset);
+        forever #(HOST_PERIOD / 2.0) hclk = ~hclk;
+      end
+      begin
+        #(live_offset);
+        run_live_clock();
+      end
+      forever #(SCAN_PERIOD / 2.0) sclk = ~sclk;
+    join_none
+
+    // Come out of reset in replay
+    #(12.0 * MEMORY_PERIOD);
+    rst_live_n = 1'b1;
+    rst_core_n = 1'b1;
+    #(10.0 * MEMORY_PERIOD);
+    measuring = 1'b1;
+    #(4.0 * MEMORY_PERIOD);
+    if (cclk_source != SOURCE_MEMORY || replay_port_enable !== 1'b1 || live_port_enable !== 1'b0) begin
+      fail("not in replay after rst_core_n");
+    end
+
+    // Switch with clk_live running
+    // clk_live runs at 118 MHz, at 105 MHz (the slowest for the handshake)
+    // and in between.
+    $display("clock_switch: live and replay with clk_live running");
+    live_steady = 1'b1;
+    for (trial = 0; trial < 60; trial++) begin
+      case (trial % 3)
+        0: live_half = LIVE_PERIOD / 2.0;
+        1: live_half = LIVE_SLOWEST_PERIOD / 2.0;
+        default: live_half = (LIVE_PERIOD + LIVE_SLOWEST_PERIOD) / 4.0;
+      endcase
+      #(draw(0.0, 20.0));
+      switch_mode(1'b0, CASE_TO_LIVE);
+      #(draw(20.0, 200.0));
+      switch_mode(1'b1, CASE_TO_REPLAY);
+      #(draw(20.0, 100.0));
+    end
+    live_steady = 1'b0;
+    live_half = LIVE_PERIOD / 2.0;
+    report_case("replay to live", CASE_TO_LIVE);
+    report_case("live to replay, clk_live running", CASE_TO_REPLAY);
+    $display("  closing port enable checked at %0d live and %0d replay gate stops", live_close_checks, replay_close_checks);
+
+    // Leave a stopped clk_live
+    $display("clock_switch: live to replay off a stopped clk_live");
+    for (trial = 0; trial < 80; trial++) begin
+      switch_mode(1'b0, CASE_TO_LIVE);
+      #(draw(20.0, 100.0));
+      stop_live(trial % 2 == 0);
+      #(draw(0.0, 100.0));
+      switch_mode(1'b1, trial % 2 == 0 ? CASE_STOPPED_HIGH : CASE_STOPPED_LOW);
+      #(draw(0.0, 50.0));
+      start_live();
+      #(draw(20.0, 60.0));
+    end
+    report_case("live to replay, clk_live stopped high", CASE_STOPPED_HIGH);
+    report_case("live to replay, clk_live stopped low", CASE_STOPPED_LOW);
+
+    // Restart clk_live during release
+    // Half of the restarts fall in the window of the release steps, which
+    // come from three to seven clk_mem cycles after the write.
+    $display("clock_switch: clk_live restarting during the forced release");
+    for (trial = 0; trial < 300; trial++) begin
+      realtime restart_delay;
+      switch_mode(1'b0, CASE_TO_LIVE);
+      #(draw(20.0, 60.0));
+      stop_live(trial % 2 == 0);
+      #(draw(0.0, 40.0));
+      restart_delay = trial % 4 < 2 ? draw(0.0, 90.0) : draw(3.0 * MEMORY_PERIOD, 7.0 * MEMORY_PERIOD);
+      fork
+        switch_mode(1'b1, CASE_RESTART);
+        begin
+          #(restart_delay);
+          start_live();
+        end
+      join
+      #(draw(30.0, 80.0));
+    end
+    report_case("live to replay, clk_live restarting", CASE_RESTART);
+    $display("  shortest CCLK phase so far: high %0.3f ns, low %0.3f ns", shortest_high, shortest_low);
+
+    // Assert rst_live_n alone in both modes
+    // CCLK must keep every edge of its source, and the active port stays open.
+    $display("clock_switch: rst_live_n alone");
+    live_steady = 1'b1;
+    for (trial = 0; trial < 20; trial++) begin
+      int      source;
+      int      removed_before;
+      realtime hold;
+      logic    replay;
+      replay = trial % 2;
+      if (mode_replay !== replay) begin
+        switch_mode(replay, replay ? CASE_TO_REPLAY : CASE_TO_LIVE);
+      end
+      #(draw(20.0, 60.0));
+      source = replay ? SOURCE_MEMORY : SOURCE_LIVE;
+      removed_before = source == SOURCE_LIVE ? live_removed : memory_removed;
+      hold = draw(1.0, 200.0);
+      fork
+        begin
+          #(draw(0.0, 10.0));
+          rst_live_n = 1'b0;
+          #(hold);
+          rst_live_n = 1'b1;
+        end
+        begin
+          fork
+            @(negedge live_port_enable);
+            @(negedge replay_port_enable);
+            #(hold + 120.0);
+          join_any
+          disable fork;
+        end
+      join
+      if ((replay ? replay_port_enable : live_port_enable) !== 1'b1) begin
+        fail("rst_live_n closed the active port");
+      end
+      if (cclk_source != source || $realtime - cclk_rise > MEMORY_PERIOD) begin
+        fail("rst_live_n stopped CCLK or moved it off its source");
+      end
+      expect_no_removed(source, removed_before, "rst_live_n");
+      #(draw(20.0, 60.0));
+    end
+
+    // Write MODE during a switch
+    // The second write takes effect once the first switch has completed, so
+    // CCLK must run from the last written source within two switch limits.
+    $display("clock_switch: mode written again during a switch");
+    for (trial = 0; trial < 12; trial++) begin
+      logic start_replay;
+      start_replay = trial % 2;
+      if (mode_replay !== start_replay) begin
+        switch_mode(start_replay, start_replay ? CASE_TO_REPLAY : CASE_TO_LIVE);
+      end
+      #(draw(20.0, 60.0));
+      write_mode(!start_replay);
+      repeat (trial / 2 + 1) @(posedge hclk);
+      write_mode(start_replay);
+      #(2.0 * SWITCH_LIMIT);
+      if (cclk_source != (start_replay ? SOURCE_MEMORY : SOURCE_LIVE) || $realtime - cclk_rise > MEMORY_PERIOD) begin
+        fail("CCLK not from the last written source after a write during a switch");
+      end
+      #(draw(20.0, 60.0));
+    end
+    live_steady = 1'b0;
+
+    // Report
+    $display("clock_switch: %0d removed clk_live edges and %0d removed clk_mem edges checked", live_removed,
+             memory_removed);
+    $display("clock_switch: new port enable checked at %0d live and %0d replay openings", live_open_checks,
+             replay_open_checks);
+    $display("clock_switch: words seen taken and captured: live %0d, replay %0d", live_words_seen,
+             replay_words_seen);
+    $display("clock_switch: shortest CCLK phase: high %0.3f ns, low %0.3f ns (limit %0.1f)", shortest_high,
+             shortest_low, PHASE_MIN);
+    if (switch_count[CASE_TO_LIVE] == 0 || switch_count[CASE_STOPPED_HIGH] == 0 || switch_count[CASE_STOPPED_LOW] == 0
+        || switch_count[CASE_RESTART] == 0 || live_close_checks == 0 || replay_close_checks == 0
+        || live_open_checks == 0 || replay_open_checks == 0) begin
+      fail("a check never ran");
+    end
+    if (errors == 0) begin
+      $display("PASS clock_switch seed %0d", seed_given);
+    end else begin
+      $display("FAIL clock_switch seed %0d: %0d errors", seed_given, errors);
+    end
+    $finish;
+  end
+
+endmodule

@@ -70,7 +70,7 @@ First review
      - At most two synchronizer delays in series, a falling-edge
        ``clk_mem`` enable, and a bounded wait after which the live leg is
        shut without a handshake.
-     - ``clock_switch``
+     - ``clock_switch``, and the clock switch unit bench
    * - R8
      - Rise and fall asymmetry of the switch cells takes the CCLK low phase
        below 4.2 ns.
@@ -158,5 +158,6 @@ Second review
        pulse.
      - high
      - The release disables the latch-based live gate first and forces the
-       leg low at least one ``clk_mem`` cycle later.
-     - ``clock_switch``
+       leg low on the next falling ``clk_mem`` edge, 5 ns later, so that a
+       restarting ``clk_live`` gives a pulse of at least 5 ns or none.
+     - clock switch unit bench (``make test-clock-switch``)

@@ -187,18 +187,27 @@ synchronizer on falling edges of ``clk_live``. Its first output drops
 and one ``clk_live`` cycle later the gate enable falls. The controller does
 not wait for an acknowledge. After three ``clk_mem`` cycles it first clears
 the live gate enable directly, which acts as soon as ``clk_live`` is low,
-and one ``clk_mem`` cycle later forces the leg low, which releases a
-``clk_live`` stopped high. A ``clk_live`` that restarts during the release
-therefore gives either a full pulse or none. The ``clk_mem`` gate enable is
-then set on a falling edge of ``clk_mem``. A switch from replay to live drops
+and on the following falling edge of ``clk_mem``, 5 ns later, forces the
+leg low, which releases a ``clk_live`` stopped high. A ``clk_live`` that
+restarts during the release therefore gives either a pulse of at least
+5 ns or none. The ``clk_mem`` gate enable is set on the same falling edge,
+so the first ``clk_mem`` edge through the switch comes 5 ns after the
+forced cut. Until that edge the live port's ready is held low by the live
+gate enable (``live_port_open``), so a ``clk_live`` that restarts sees no
+ready. A switch from replay to live drops
 ``replay_port_enable`` one ``clk_mem`` cycle before the ``clk_mem`` gate
 enable, then enables the live leg through its synchronizer, and raises
 ``live_port_enable`` one ``clk_live`` cycle after the gate opens.
 
-The switch time counts from the ``hclk`` edge that writes CTRL. The mode
-synchronizer takes up to three ``clk_mem`` edges, the bounded wait three,
-and the first gated edge of the new source follows one cycle later, which
-gives at most seven of the eight ``clk_mem`` cycles allowed. The handshake
+The switch time counts from the ``hclk`` edge that writes CTRL. From live
+to replay, the mode synchronizer takes up to three ``clk_mem`` edges and
+the bounded wait three. Step 2 and the ``clk_mem`` gate enable then take
+effect on the next falling edge, and the first gated edge of ``clk_mem``
+follows half a cycle later, at most seven cycles after the write. From
+replay to live, the synchronizer, two controller cycles and the live leg
+synchronizer are followed by the first ``clk_live`` edge through the open
+gate, which the clock switch unit bench measures at up to 7.3 cycles. Both
+directions stay inside the eight ``clk_mem`` cycles allowed. The handshake
 with the live leg needs three falling edges of ``clk_live`` within the
 three-cycle wait, which holds for ``clk_live`` at 105 MHz or more.
 

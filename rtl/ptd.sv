@@ -1,7 +1,7 @@
 // Program-trace decompressor top
 
 module ptd #(
-  parameter int WAYPOINT_DEPTH = 8
+  parameter int WAYPOINT_DEPTH = 4
 ) (
   input  logic        clk_live,
   input  logic        clk_mem,

@@ -318,3 +318,146 @@ the clock switch.
 
 Scan chains are stitched per clock domain, with a lockup latch where a chain
 crosses trees, and no chain ends on a synchronizer's first stage.
+
+Unit pipelines
+--------------
+
+Trace input and deformatter
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``trace_in`` registers the word of the active port into a head register,
+with one spare slot behind it. Ready is a register, so one word can still
+arrive in the cycle after the head stalls, and the spare slot takes it.
+Ready is driven only while the clock switch's port enable for that port is
+1, and ``live_ready`` is also held low by the live gate enable, which covers
+the first ``clk_mem`` edge after a stopped ``clk_live`` was shut by force.
+
+The deformatter adds the bytes of each word to its stream's pack register
+and writes a 32-bit word into the byte queue SRAM when four bytes are
+packed. A word adds at most three bytes to one stream, so at most one SRAM
+write is needed in a cycle. When the byte queue takes a stream's pack
+register in the same cycle as a word for that stream arrives, the packed
+bytes go to the parser and the new word starts the pack register afresh.
+
+Byte queue
+^^^^^^^^^^
+
+Each stream has a circular queue of 128 words in one 2P 512x32 SRAM. One
+read a cycle is granted round-robin among the streams whose prefetch slots
+have room. A parser that runs at one byte a cycle needs one word every four
+cycles, so the four parsers together use every read. Each stream has three
+word slots, counting reads in flight, which cover the worst round-robin wait
+and the read latency. The SRAM read data goes straight into one register.
+The pack register is offered to the parser only when the stream holds
+nothing in the SRAM, in flight or in its slots, which costs one idle cycle
+when a stream drains down to its last bytes.
+
+Packet parser and waypoint queue
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The parser takes one byte a cycle through a small state machine (header,
+cause, address, count, sync), rebuilds addresses against the stream's last
+address, and writes one entry a cycle into its waypoint queue. It stalls
+while the queue is full. The waypoint queue is a head register and a
+circular buffer of ``WAYPOINT_DEPTH`` - 1 entries, so the walker sees the
+head from a register and can remove one entry every cycle.
+
+Opcode walker and image cache
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The walker's loop has three stages:
+
+1. Fetch. The next fetch address drives the data and tag SRAM addresses.
+2. Window. The 64-bit data word is registered in the fetch window at the
+   SRAM pins, behind one 2:1 mux. The tag compare runs on the tag SRAM
+   output in the same cycle and the hit is registered.
+3. Decode. From the registered window, the length decode, branch decode and
+   target add produce the next fetch address in one cycle.
+
+The window is the current word plus the upper half-word kept from the word
+before. Word N+1 is read at the edge where the window loads word N and is
+held at the SRAM output until the window takes it, so straight code retires
+one instruction a cycle whether it is 32-bit, 16-bit or mixed. A redirect
+decoded in cycle t loads the target word at the end of cycle t+1, and the
+following word is read in that bubble, so a target that straddles two words
+decodes at t+3 at the latest. The walker looks up the tag of the next
+sequential line while it is still in the current one. Its stall enable is
+built only from registered signals: the window hit, the queue's empty flag
+and a full record buffer of two records.
+
+The image cache is direct-mapped with 64 lines of 64 bytes. Tags (address
+bits 31:12) are in the 1P 64x64 SRAM, and the valid bits in a 64-bit
+register, so a disable or a reset clears them in one cycle. A miss raises
+one line request. The eight beats of the line are written into the data
+SRAM while the walker waits, since the walker is the only other user of
+its single port, and the tag is written after the last beat.
+
+Refill engine
+^^^^^^^^^^^^^
+
+The refill engine grants the four caches' requests round-robin. Requests
+cross from CCLK to ``clk_mem`` and beats from ``clk_mem`` to CCLK through
+dual-clock register FIFOs with Gray pointers (4 requests and 8 beats of 64
+bits with stream and last). The ``clk_mem`` side keeps the stream of every
+outstanding request in order, with a stale mark set by ``rst_core_n`` or a
+stream disable, and drops the beats of stale requests. The two FIFOs are
+cleared as a whole by a handshake between the two sides, so neither side
+moves a pointer until both are out of reset. After ``rst_mem_n`` the core
+side reissues every request whose line was not complete and skips the beats
+already delivered, so each cache sees one continuous line.
+
+Record builder and record FIFO
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The record builder grants one walker at a time, round-robin, and keeps the
+grant until the word marked last. It writes one word a cycle into the record
+FIFO. After the FIFO's write side has been reset it drops words until the
+next first word of a record. The record FIFO is a 2P 512x32 SRAM written on
+CCLK and read on ``hclk``, with Gray pointers. The SRAM read data goes
+straight into a register, and ``rec_data`` and ``rec_valid`` come from an
+output register, so the 3.2 ns output budget at 125 MHz is met. The full
+flag toward the builder is registered and conservative.
+
+Register port
+^^^^^^^^^^^^^
+
+Every access is answered from ``hclk`` registers one cycle after the
+request. CTRL moves to CCLK through a request and acknowledge handshake
+with held data, and CONFIG_PENDING is 1 until the core has taken it. The
+counters run in CCLK as 16-bit halves with a registered carry, and a
+snapshot of all counters and status bits crosses to ``hclk`` through a
+handshake that repeats continuously. CTRL and SCRATCH are reset by
+``rst_core_n`` through a ``reset_sync`` on ``hclk``, and ``rst_host_n``
+resets only the handshake and the snapshot.
+
+Size
+----
+
+``WAYPOINT_DEPTH`` is the sizing parameter, accepted from 4 to 16. Trial
+synthesis (``flow/synth.tcl``, commit 11bc4ac) gave these counts, buffers
+and ties aside. Depth 4 comes nearest the 32,000 logic cells of the plan and
+is the default.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``WAYPOINT_DEPTH``
+     - Logic cells
+     - Flip-flops
+     - Cell area (mm2)
+   * - 4
+     - 32,863
+     - 5,940
+     - 0.532
+   * - 8
+     - 36,010
+     - 6,640
+     - 0.587
+   * - 16
+     - 42,263
+     - 8,028
+     - 0.698
+
+Each entry of the four waypoint queues costs about 780 cells, more than the
+450 of the first estimate, because an entry holds 43 bits with its write
+multiplexers.

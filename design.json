@@ -47,14 +47,15 @@
     "plusargs": [
       "+test=workload +cases=workload",
       "+test=clock_switch +cases=edge",
-      "+test=resets +cases=multiword",
+      "+test=resets +cases=multiword,refill",
       "+test=tails +cases=tails",
       "+test=multiword +cases=multiword",
       "+test=replay_miss +cases=replay_miss",
       "+test=ipc +cases=ipc32,ipc16,ipcmix",
-      "+test=backpressure +cases=backpressure",
+      "+test=backpressure +cases=backpressure,multiword",
       "+test=malformed +cases=malformed",
-      "+test=registers"
+      "+test=registers",
+      "+test=stopped_live"
     ]
   },
   "spec": "doc/plan.rst",

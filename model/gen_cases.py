@@ -919,6 +919,26 @@ def case_replay_miss():
     write_case("replay_miss", words, programs, 0xF, True, {s: sources[s].records for s in range(4)})
 
 
+def case_refill():
+    rng = random.Random(0x2EF1)
+    base = 0x00A00000
+    programs, sources, segments = [], [], []
+
+    # Give every stream its own code at the same addresses, so that a line handed to the wrong stream shows
+    for stream in range(4):
+        program, targets, handlers = random_program(rng, base, targets=40, **WORKLOAD_CODE)
+        policy = Policy(rng, targets, handlers, **WORKLOAD_TRACE)
+        source = Source(program, rng, policy, rng.choice(targets))
+        source.run(budget_bytes=1000)
+        source.cycles()
+        programs.append(program)
+        sources.append(source)
+        segments.append(Encoder(rng).encode(source.packets))
+        describe(stream, source)
+    words = interleave(rng, segments)
+    write_case("refill", words, programs, 0xF, False, {s: sources[s].records for s in range(4)})
+
+
 def case_edge():
     rng = random.Random(0xED6E)
     programs, sources, encoders, segments = [], [], [], []
@@ -1223,6 +1243,8 @@ def main():
     case_replay_miss()
     print("edge", flush=True)
     case_edge()
+    print("refill", flush=True)
+    case_refill()
     total = sum(f.stat().st_size for f in CASES.rglob("*") if f.is_file())
     print(f"Done, tests/cases holds {total // 1024} KiB", flush=True)
 

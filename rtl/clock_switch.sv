@@ -224,8 +224,10 @@ module clock_switch (
   // and live_port_enable follows one cycle later, so live_ready rises only on
   // clk_live.
   logic live_gate_enable;
+  logic live_leg_on;
 
-  assign live_gate_enable = (live_selected | live_selected_delay) & live_allow;
+  assign live_leg_on = live_selected | live_selected_delay;
+  assign live_gate_enable = live_leg_on & live_allow;
   assign live_port_enable = live_selected & live_selected_delay;
 
   // Qualify live transfers with the open gate
@@ -249,11 +251,16 @@ module clock_switch (
 
   // Force the live leg low after its gate
   // Pin B of this cell is a case-analysis point: 1 in live and shift, 0 in
-  // replay. It changes only while the gate output is already low.
+  // replay. It follows the live leg synchronizer, which changes on falling
+  // clk_live edges while the gate output is low, and falls at once when step
+  // 2 clears that synchronizer. The gate latch of a clk_live stopped high
+  // still holds the enable of the last live period, so B must not follow
+  // live_pass alone: a return to live would then pass the stale high level
+  // into CCLK at a clk_mem edge.
   logic live_force_enable;
   logic live_leg;
 
-  assign live_force_enable = live_pass | test_mode;
+  assign live_force_enable = live_leg_on | test_mode;
 
   clock_and u_live_force (
     .clk    (live_gated),

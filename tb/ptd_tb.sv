@@ -602,15 +602,18 @@ module ptd_tb;
   int refill_delay_min = 1;
   int refill_delay_max = 4;
   int refill_gap_percent = 0;
+  bit refill_pause = 1'b0;
 
   // Track capture buffer requests
   int queue_stream [8];
   logic [25:0] queue_line [8];
+  bit queue_asked_again [8];
   int queue_head = 0;
   int queue_count = 0;
   bit outstanding [4];
   longint refill_requests [4];
   longint lines_served = 0;
+  longint line_end_edge = -1;
   int response_wait = -1;
   int response_beat = 0;
   bit reask_pending [4];
@@ -656,6 +659,8 @@ module ptd_tb;
   // Accept one refill request
   function automatic void refill_accept(input int stream, input logic [25:0] line);
     int slot;
+    bit again;
+    again = 1'b0;
     if (outstanding[stream]) fail($sformatf("stream %0d made a refill request for line %07h while its request for another line is outstanding", stream, line));
     if (queue_count >= 4) fail($sformatf("more than four refill requests outstanding (stream %0d line %07h)", stream, line));
     if (reask_pending[stream]) begin
@@ -664,11 +669,13 @@ module ptd_tb;
       end
       reask_pending[stream] = 1'b0;
       reasks_served++;
+      again = 1'b1;
     end
     if (queue_count >= 8) fail_now("capture buffer model overflow");
     slot = (queue_head + queue_count) % 8;
     queue_stream[slot] = stream;
     queue_line[slot] = line;
+    queue_asked_again[slot] = again;
     queue_count++;
     outstanding[stream] = 1'b1;
     refill_requests[stream]++;
@@ -731,6 +738,7 @@ module ptd_tb;
             response_beat = 0;
             response_wait = -1;
             lines_served++;
+            line_end_edge = mem_edges;
           end
         end
       end
@@ -746,7 +754,7 @@ module ptd_tb;
         if (!refill_rsp_valid || response_fire) begin
           refill_rsp_valid = 1'b0;
           refill_rsp_last = 1'b0;
-          if (queue_count > 0) begin
+          if (queue_count > 0 && !refill_pause) begin
             if (response_wait < 0) response_wait = $urandom_range(refill_delay_max, refill_delay_min);
             if (response_wait > 0) begin
               response_wait--;
@@ -1275,6 +1283,7 @@ module ptd_tb;
   longint retired_floor [4];
   int passes_since_reset = 0;
   bit mem_reset_since_core = 1'b0;
+  bit disable_since_core = 1'b0;
 
   function automatic void on_core_reset();
     active_port = REPLAY;
@@ -1289,6 +1298,7 @@ module ptd_tb;
     filler_left = 0;
     passes_since_reset = 0;
     mem_reset_since_core = 1'b0;
+    disable_since_core = 1'b0;
     for (int stream = 0; stream < 4; stream++) begin
       refill_requests[stream] = 0;
       retired_floor[stream] = 0;
@@ -1331,6 +1341,22 @@ module ptd_tb;
     for (int stream = 0; stream < 4; stream++) retired_floor[stream] += expect_retired[stream];
   endfunction
 
+  // Count a pass in which some streams were disabled part way, from the records they gave
+  function automatic void count_partial_pass();
+    passes_since_reset++;
+    for (int stream = 0; stream < 4; stream++) begin
+      if (!prefix_only[stream]) begin
+        retired_floor[stream] += expect_retired[stream];
+      end else begin
+        for (int index = 0; index < received[stream] && index < expect_count[stream]; index++) begin
+          logic [31:0] word;
+          word = case_expect[stream * EXPECT_MAX + index][31:0];
+          if (expect_start[stream * EXPECT_MAX + index] && word[29:28] == 2'd0) retired_floor[stream] += longint'(word[15:0]);
+        end
+      end
+    end
+  endfunction
+
   // Check the counters against what the ports saw
   task automatic do_check_counters(input bit records_exact);
     logic [31:0] value;
@@ -1346,8 +1372,13 @@ module ptd_tb;
         fail($sformatf("RETIRED%0d reads %0d, the records hold %0d instructions", stream, value, retired_floor[stream]));
       end
       reg_read(MISSES0 + 6'(stream), value);
-      if (!mem_reset_since_core && value != 32'(refill_requests[stream])) begin
+      if (!mem_reset_since_core && !disable_since_core && value != 32'(refill_requests[stream])) begin
         fail($sformatf("MISSES%0d reads %0d, the refill port saw %0d requests of stream %0d", stream, value, refill_requests[stream], stream));
+      end
+
+      // A miss that a disable discarded may never reach the port, but every request at the port is a miss
+      if (!mem_reset_since_core && disable_since_core && value < 32'(refill_requests[stream])) begin
+        fail($sformatf("MISSES%0d reads %0d, below the %0d requests of stream %0d at the refill port", stream, value, refill_requests[stream], stream));
       end
     end
   endtask
@@ -1504,6 +1535,72 @@ module ptd_tb;
     #(DRIVE_DELAY);
   endtask
 
+  // Name the points of a line transfer at which rst_mem_n can fall
+  localparam int AT_REQUEST = 0;
+  localparam int AT_ACCEPTED = 1;
+  localparam int AT_BEAT = 2;
+  localparam int AT_GAP = 10;
+  localparam int AT_LINE_END = 11;
+  localparam int AT_AFTER_LINE = 12;
+  localparam int AT_AGAIN_BEAT = 13;
+  int point_streams = 1;
+  int point_hold = 1;
+  real point_offset = 0.0;
+  int point_pulses = 0;
+  localparam int RANDOM_POINTS = 30;
+
+  // Check the capture buffer's state in this clk_mem cycle against a point
+  //
+  // point_streams is the least number of accepted requests. A line "again" is one that a stream asked for
+  // again after rst_mem_n abandoned it.
+  function automatic bit at_mem_point(input int point);
+    if (!rst_mem_n || !rst_core_n || queue_count < point_streams) return 1'b0;
+    if (point == AT_REQUEST) return refill_req_valid && !refill_req_ready;
+    if (point == AT_ACCEPTED) return queue_count > 0 && response_beat == 0 && !refill_rsp_valid && !queue_asked_again[queue_head];
+    if (point >= AT_BEAT && point < AT_BEAT + 8) return refill_rsp_valid && response_beat == point - AT_BEAT && !queue_asked_again[queue_head];
+    if (point == AT_GAP) return queue_count > 0 && response_beat > 0 && !refill_rsp_valid;
+    if (point == AT_LINE_END) return mem_edges == line_end_edge;
+    if (point == AT_AFTER_LINE) return mem_edges == line_end_edge + 2;
+    if (point >= AT_AGAIN_BEAT && point < AT_AGAIN_BEAT + 8) return refill_rsp_valid && response_beat == point - AT_AGAIN_BEAT && queue_asked_again[queue_head];
+    return 1'b0;
+  endfunction
+
+  // Assert rst_mem_n at a point of a line transfer, point_offset ns into the clk_mem cycle
+  task automatic do_mem_reset_at(input int point, input real limit_ns, input string label);
+    realtime deadline;
+    bit found;
+    int in_flight;
+    int beat;
+    bit again;
+    deadline = $realtime + limit_ns;
+    found = 1'b0;
+    while (!found && $realtime < deadline) begin
+      @(posedge clk_mem);
+      #(DRIVE_DELAY + 0.5);
+      found = at_mem_point(point);
+    end
+    if (!found) begin
+      dump_state();
+      fail($sformatf("%s: the refill port did not reach this point with %0d requests accepted within %0.0f ns", label, point_streams, limit_ns));
+      return;
+    end
+    in_flight = queue_count;
+    beat = response_beat;
+    again = queue_count > 0 && queue_asked_again[queue_head];
+    #(point_offset);
+    rst_mem_n = 1'b0;
+    mem_reset_since_core = 1'b1;
+    point_pulses++;
+    note($sformatf("%s: rst_mem_n asserted %0.1f ns after a clk_mem edge, %0d requests accepted, %0d beats of the %sline at the head taken, held %0d cycles",
+                   label, DRIVE_DELAY + 0.5 + point_offset, in_flight, beat, pick(again, "asked-again ", ""), point_hold));
+    repeat (point_hold) @(posedge clk_mem);
+    #(DRIVE_DELAY + 0.5);
+
+    // Offer refill_req_ready in the first cycle after the release
+    rst_mem_n = 1'b1;
+    refill_req_ready = 1'b1;
+  endtask
+
   // Assert rst_live_n alone and check LIVE_CLOCK and the running core
   task automatic do_pulse_live_reset(input string label);
     longint taken_before;
@@ -1542,6 +1639,8 @@ module ptd_tb;
   endtask
 
   // Assert rst_host_n alone and check that CTRL and CCLK survive it
+  bit host_probe_cclk = 1'b1;
+
   task automatic do_pulse_host_reset(input string label);
     longint taken_before;
     logic [31:0] value;
@@ -1558,7 +1657,8 @@ module ptd_tb;
     #(DRIVE_DELAY);
 
     // Take words taken or refill requests made during the reset as signs that CCLK ran
-    if (input_taken == taken_before && probe_requests == 0) fail($sformatf("%s: no trace word taken and no refill requested during rst_host_n, so CCLK stopped", label));
+    // A full record FIFO stalls every walker and fills the byte queues, which leaves no such sign.
+    if (host_probe_cclk && input_taken == taken_before && probe_requests == 0) fail($sformatf("%s: no trace word taken and no refill requested during rst_host_n, so CCLK stopped", label));
     probe_time = 1.0e12;
 
     // Request a register read and take records from the first cycle after the release
@@ -1585,6 +1685,7 @@ module ptd_tb;
   localparam int DO_PULSE_LIVE = 11;
   localparam int DO_PULSE_HOST = 12;
   localparam int DO_PRIME = 13;
+  localparam int DO_MEM_POINT = 14;
   bit service_busy = 1'b0;
   int service_code = 0;
   int service_number = 0;
@@ -1617,6 +1718,7 @@ module ptd_tb;
         DO_PULSE_LIVE: do_pulse_live_reset(service_label);
         DO_PULSE_HOST: do_pulse_host_reset(service_label);
         DO_PRIME: do_prime_inputs(service_label);
+        DO_MEM_POINT: do_mem_reset_at(service_number, service_limit, service_label);
         default: fail_now($sformatf("bench: unknown service %0d", service_code));
       endcase
       service_busy = 1'b0;
@@ -1673,6 +1775,13 @@ module ptd_tb;
 
   task automatic prime_inputs(input string label);
     service(DO_PRIME, 0, 0.0, label);
+  endtask
+
+  task automatic mem_reset_at(input int point, input int streams, input int hold, input real offset, input string label);
+    point_streams = streams;
+    point_hold = hold;
+    point_offset = offset;
+    service(DO_MEM_POINT, point, 20000.0, label);
   endtask
 
   // Run the tests
@@ -1933,6 +2042,173 @@ module ptd_tb;
     check_status("backpressure", 1'b1);
     if (!fifo_full_seen) fail("the record FIFO was never seen full and still");
     if (!queues_full_seen) fail("the live port was never held back 200 cycles while rec_ready was low");
+    test_disables();
+  endtask
+
+  // Hold rec_ready low until the record FIFO is full and no walker writes more
+  //
+  // The hold starts just after the host takes the first word of a two-word record, so the FIFO starts with a
+  // second word. Filled with two-word records alone, it then ends with a first word, and the builder holds
+  // the second.
+  task automatic hold_until_full(output bit full);
+    logic [31:0] value;
+    longint held;
+    longint held_before;
+    realtime deadline;
+    deadline = $realtime + 100000.0;
+    while (!parse_second && $realtime < deadline) begin
+      @(posedge hclk);
+      #(DRIVE_DELAY / 2.0);
+    end
+    host_mode = HOST_HELD;
+    held_before = -1;
+    full = 1'b0;
+    deadline = $realtime + 300000.0;
+    while (!full && $realtime < deadline) begin
+      host_cycles(SNAPSHOT_CYCLES + CROSSING_CYCLES + 20);
+      reg_read(RECORD_WORDS, value);
+      held = longint'(value) - record_words_total;
+      if (held == held_before && held >= FIFO_WORDS) full = 1'b1;
+      held_before = held;
+    end
+  endtask
+
+  // Write STREAM_EN without waiting, since a disable may wait for a record that a held host keeps back
+  task automatic write_enables(input logic [3:0] enables);
+    logic [31:0] ignored;
+    stream_enables = enables;
+    disable_since_core = 1'b1;
+    reg_access(1'b1, CTRL, control_word(active_port, enables), ignored, 1'b0, 0, 1'b0);
+  endtask
+
+  // Read STATUS until the core has taken STREAM_EN
+  task automatic wait_enables_taken(input string label);
+    logic [31:0] status;
+    int polls;
+    status = 32'h8;
+    polls = 0;
+    while (status[3]) begin
+      reg_read(STATUS, status);
+      polls++;
+      if (polls > 100) fail_now($sformatf("%s: CONFIG_PENDING stayed 1 for 100 reads", label));
+    end
+  endtask
+
+  // Disable the victims, with prefix checks on their records
+  task automatic disable_streams(input logic [3:0] victims, input string label);
+    for (int stream = 0; stream < 4; stream++) if (victims[stream]) prefix_only[stream] = 1'b1;
+    write_enables(stream_enables & ~victims);
+    note($sformatf("%s: streams %b disabled, record words so far %0d %0d %0d %0d", label, victims, received[0], received[1], received[2], received[3]));
+  endtask
+
+  // Finish a pass with disabled streams and check every stream's records
+  task automatic finish_disable_pass(input string label);
+    wait_case_done(2000000.0, label);
+    for (int stream = 0; stream < 4; stream++) begin
+      if (outstanding[stream]) fail($sformatf("%s: the refill response for stream %0d was never taken", label, stream));
+    end
+    check_records();
+    count_partial_pass();
+    check_counters(1'b1);
+    check_status(label, 1'b1);
+  endtask
+
+  // Disable streams at many points of a case, with the record FIFO full and between the words of a record
+  //
+  // With the FIFO full, the last word written may be the first word of a two-word record whose second word
+  // waits in the builder. The bench cannot see that word until the host drains the FIFO, so each trial
+  // disables three streams and checks afterwards which trials did cut a record of a disabled stream.
+  localparam int FULL_TRIALS = 8;
+
+  task automatic test_disables();
+    int cuts;
+    int tail;
+    int victim;
+    bit full;
+    string label;
+    host_mode = HOST_OCCASIONAL;
+    refill_ready_percent = 80;
+    refill_delay_min = 4;
+    refill_delay_max = 20;
+    refill_gap_percent = 10;
+    cuts = 0;
+    if (case_list.size() < 2) fail_now("the backpressure run needs a second case for the stream disables");
+    load_case(case_list[1]);
+    if (case_enables != 4'hF) fail_now($sformatf("case %s does not enable all four streams", case_name));
+
+    // Disable three streams while the FIFO is full
+    for (int trial = 0; trial < FULL_TRIALS; trial++) begin
+      label = $sformatf("disable with the FIFO full, trial %0d", trial + 1);
+      restart_case(LIVE);
+      wait_words(word_total * (4 + 5 * trial) / 100, 400000.0, label);
+      hold_until_full(full);
+      if (!full) begin
+        fail($sformatf("%s: the record FIFO did not fill", label));
+        host_mode = HOST_OCCASIONAL;
+        continue;
+      end
+      tail = arrival_count + FIFO_WORDS - 1;
+      disable_streams(4'hF & ~(4'b0001 << (trial % 4)), label);
+
+      // Let the core see the disable before the host drains the FIFO
+      host_cycles(SNAPSHOT_CYCLES + CROSSING_CYCLES);
+      host_mode = HOST_OCCASIONAL;
+      wait_enables_taken(label);
+      finish_disable_pass(label);
+      if (tail < arrival_count && arrival_long[tail] && !stream_enables[arrival_stream[tail]]) begin
+        cuts++;
+        note($sformatf("%s: the FIFO filled after the first word of a record of disabled stream %0d", label, arrival_stream[tail]));
+      end
+    end
+    note($sformatf("%0d of %0d trials disabled a stream between the two words of a record with the FIFO full", cuts, FULL_TRIALS));
+    if (cuts == 0) fail("no trial filled the FIFO inside a record of a disabled stream, so the run did not test the cut");
+
+    // Disable a stream in the middle of its line refill
+    label = "disable inside a line refill";
+    restart_case(LIVE);
+    wait_words(word_total / 3, 400000.0, label);
+    victim = -1;
+    while (victim < 0 && word_next < word_stop) begin
+      @(posedge clk_mem);
+      #(DRIVE_DELAY + 0.5);
+      if (queue_count > 0 && response_beat >= 3) victim = queue_stream[queue_head];
+    end
+    if (victim < 0) fail_now($sformatf("%s: no line was half sent", label));
+    refill_pause = 1'b1;
+    disable_streams(4'b0001 << victim, label);
+    wait_enables_taken(label);
+    refill_pause = 1'b0;
+    finish_disable_pass(label);
+
+    // Disable a stream while the host holds the first word of its record
+    label = "disable between the two words of a record at the port";
+    restart_case(LIVE);
+    wait_words(word_total / 2, 400000.0, label);
+    while (!parse_second && word_next < word_stop) begin
+      @(posedge hclk);
+      #(DRIVE_DELAY / 2.0);
+    end
+    if (!parse_second) fail_now($sformatf("%s: no two-word record arrived", label));
+    host_mode = HOST_HELD;
+    disable_streams(4'b0001 << parse_stream, label);
+    host_cycles(SNAPSHOT_CYCLES);
+    host_mode = HOST_OCCASIONAL;
+    wait_enables_taken(label);
+    finish_disable_pass(label);
+
+    // Disable a stream before its first record, and two streams after the last word
+    label = "disable at the start";
+    restart_case(LIVE);
+    disable_streams(4'b0100, label);
+    wait_enables_taken(label);
+    finish_disable_pass(label);
+    label = "disable after the last word";
+    restart_case(LIVE);
+    wait_words(word_total, 400000.0, label);
+    disable_streams(4'b1001, label);
+    wait_enables_taken(label);
+    finish_disable_pass(label);
+    if (received[0] >= expect_count[0] && received[3] >= expect_count[3]) fail("streams 0 and 3 had given all their records before the disable, so it cut nothing");
   endtask
 
   task automatic test_malformed();
@@ -2032,6 +2308,110 @@ module ptd_tb;
     note($sformatf("%0d switches, slowest %0.3f ns (%0.2f clk_mem cycles)", switch_count, switch_worst, switch_worst / MEM_PERIOD));
   endtask
 
+  // Switch to a stopped clk_live, then start it, and check that the live port's ready rises on its clock
+  //
+  // The replay port keeps offering words through the switch, so that INPUT_WORDS shows a word taken twice.
+  task automatic switch_start_stopped(input string label);
+    realtime deadline;
+    logic [31:0] ignored;
+    filler_on_active = 1'b1;
+    filler_left = 1000000;
+    host_cycles(8);
+    switch_rise[LIVE] = -1.0;
+    switch_edge[LIVE] = -1.0;
+    switch_rise_on_clock[LIVE] = 1'b0;
+    switch_to = LIVE;
+    switching = 1'b1;
+    reg_access(1'b1, CTRL, control_word(LIVE, stream_enables), ignored, 1'b0, 0, 1'b0);
+    host_cycles(40);
+    if (live_ready) fail($sformatf("%s: live_ready rose before clk_live started", label));
+    start_live_clock();
+    deadline = $realtime + 4000.0;
+    while (switching && $realtime < deadline) @(posedge hclk);
+    if (switching) fail_now($sformatf("%s: the live port took no word within 4 us of clk_live starting", label));
+    #(DRIVE_DELAY);
+    if (!switch_rise_on_clock[LIVE]) fail($sformatf("%s: live_ready rose away from a clk_live rising edge", label));
+    note($sformatf("%s: MODE written to live with clk_live stopped, live_ready rose %0.3f ns after clk_live started", label, switch_rise[LIVE] - live_change_time));
+    filler_left = 0;
+    host_cycles(8);
+    check_counters(1'b1);
+  endtask
+
+  // Leave a stopped clk_live for clk_mem, then write MODE back to live before clk_live starts again
+  task automatic switch_back_stopped(input bit level);
+    string label;
+    label = $sformatf("MODE written to live with clk_live still stopped %s after a switch off it", pick(level, "high", "low"));
+    switch_mode(LIVE, {"replay->live before ", label});
+    stop_live_clock(level);
+    host_cycles(10);
+    switch_mode(REPLAY, $sformatf("live->replay, clk_live stopped %s", pick(level, "high", "low")));
+    host_cycles(100);
+    switch_start_stopped(label);
+    check_status(label, 1'b0);
+  endtask
+
+  // Reset the core and switch modes while clk_live is stopped
+  task automatic test_stopped_live();
+    host_mode = HOST_STEADY;
+    core_reset_stopped_live(1'b1, 1'b0);
+    core_reset_stopped_live(1'b0, 1'b0);
+    core_reset_stopped_live(1'b1, 1'b1);
+    core_reset_stopped_live(1'b0, 1'b1);
+    switch_back_stopped(1'b1);
+    switch_back_stopped(1'b0);
+  endtask
+
+  // Assert rst_core_n in live mode with clk_live stopped, and check that CCLK runs from clk_mem after it
+  //
+  // With early set, MODE is written back to live while clk_live is still stopped, and clk_live starts after.
+  task automatic core_reset_stopped_live(input bit level, input bit early);
+    logic [31:0] value;
+    realtime deadline;
+    string label;
+    label = $sformatf("rst_core_n with clk_live stopped %s", pick(level, "high", "low"));
+    switch_mode(LIVE, {"replay->live before ", label});
+    stop_live_clock(level);
+    host_cycles(4);
+    @(posedge clk_mem);
+    #(DRIVE_DELAY + 2.0);
+    rst_core_n = 1'b0;
+    on_core_reset();
+    note($sformatf("%s: asserted", label));
+    repeat (12) @(posedge clk_mem);
+    #(DRIVE_DELAY);
+
+    // Offer replay words from the first cycle after the release
+    filler_on_active = 1'b1;
+    filler_left = 40;
+    rst_core_n = 1'b1;
+    replay_data = filler_word();
+    replay_valid = 1'b1;
+    reg_read(CTRL, value);
+    if ((value & CTRL_DEFINED) != control_word(REPLAY, 4'h0)) fail($sformatf("%s: CTRL reads %08h after the release, not its reset value", label, value));
+    deadline = $realtime + 4000.0;
+    while (filler_left > 0 && $realtime < deadline) @(posedge hclk);
+    if (filler_left > 0) fail_now($sformatf("%s: the replay port took no words after the release, so CCLK does not run from clk_mem", label));
+    host_cycles(2);
+    check_counters(1'b1);
+    check_status(label, 1'b0);
+
+    // Start clk_live in replay mode, where live_ready must stay low, then switch to it
+    if (!early) begin
+      start_live_clock();
+      host_cycles(100);
+      switch_mode(LIVE, {"replay->live after ", label});
+    end else begin
+      switch_start_stopped(label);
+    end
+    filler_left = 40;
+    deadline = $realtime + 4000.0;
+    while (filler_left > 0 && $realtime < deadline) @(posedge hclk);
+    if (filler_left > 0) fail_now($sformatf("%s: the live port took no words after the switch", label));
+    host_cycles(2);
+    check_counters(1'b1);
+    check_status({"live mode after ", label}, 1'b0);
+  endtask
+
   // Back up the record FIFO, then stop just after the host takes the first word of a two-word record
   task automatic cut_record(input real limit_ns);
     realtime deadline;
@@ -2052,6 +2432,7 @@ module ptd_tb;
   task automatic test_resets();
     realtime deadline;
     logic [31:0] value;
+    bit full;
     host_mode = HOST_STEADY;
     refill_ready_percent = 100;
     refill_delay_min = 10;
@@ -2088,11 +2469,32 @@ module ptd_tb;
     check_counters(1'b0);
     check_status("after rst_host_n", 1'b1);
 
+    // Reset the host side with the record FIFO full and a walker stalled inside a record
+    restart_case(LIVE);
+    wait_words(word_total / 4, 400000.0, "resets");
+    hold_until_full(full);
+    if (!full) fail("the record FIFO did not fill before rst_host_n");
+    @(posedge hclk);
+    #(DRIVE_DELAY / 2.0);
+    host_mode = HOST_STEADY;
+    host_probe_cclk = 1'b0;
+    pulse_host_reset("record FIFO full");
+    host_probe_cclk = 1'b1;
+    wait_case_done(2000000.0, "resets, host reset with the FIFO full");
+    check_records();
+    count_pass();
+    check_counters(1'b0);
+    check_status("after rst_host_n with the FIFO full", 1'b1);
+
     // Reset the core in mid-traffic, with refills and records in flight
     restart_case(LIVE);
     wait_words(word_total * 2 / 5, 400000.0, "resets");
     wait_refill(100000.0);
     cut_record(100000.0);
+
+    // Hold back the lines in flight, so that they come back after the release while new misses wait
+    if (queue_count == 0) fail("no refill was in flight at rst_core_n");
+    refill_pause = 1'b1;
     rst_core_n = 1'b0;
     note($sformatf("rst_core_n asserted with %0d refills in flight, rec_valid %0b, inside a record of stream %0d", queue_count, rec_valid, parse_stream));
     on_core_reset();
@@ -2124,11 +2526,67 @@ module ptd_tb;
     word_stop = word_total;
     owner = REPLAY;
     case_start_time = $realtime;
+    deadline = $realtime + 3000.0;
+    while (!refill_req_valid && $realtime < deadline) @(posedge clk_mem);
+    #(DRIVE_DELAY);
+    note($sformatf("%0d lines accepted before rst_core_n sent now, new refill request %0s", queue_count, pick(refill_req_valid, "waiting", "not made")));
+    refill_pause = 1'b0;
     wait_case_done(2000000.0, "resets, after the core reset");
     check_records();
     count_pass();
     check_counters(1'b1);
     check_status("after rst_core_n", 1'b1);
+
+    // Reset the refill side at many points of line transfers, with several streams waiting
+    if (case_list.size() < 2) fail_now("the resets run needs a second case, with many misses, for the rst_mem_n points");
+    refill_ready_percent = 70;
+    refill_delay_min = 4;
+    refill_delay_max = 14;
+    refill_gap_percent = 30;
+    reasks_served = 0;
+    point_pulses = 0;
+    start_case(case_list[1], LIVE);
+    mem_reset_at(AT_BEAT + 3, 4, 2, 4.0, "beat 3 offered, four streams waiting");
+    mem_reset_at(AT_AGAIN_BEAT + 2, 4, 1, 0.0, "beat 2 of a line asked again, four streams waiting");
+    mem_reset_at(AT_REQUEST, 2, 3, 0.0, "request waiting for refill_req_ready");
+    mem_reset_at(AT_ACCEPTED, 3, 1, 3.5, "requests accepted, no beat sent");
+    mem_reset_at(AT_BEAT + 0, 2, 2, 0.0, "beat 0 offered");
+    mem_reset_at(AT_AGAIN_BEAT + 3, 1, 1, 5.0, "beat 3 of a line asked again");
+    mem_reset_at(AT_BEAT + 1, 3, 4, 7.0, "beat 1 offered");
+    mem_reset_at(AT_AGAIN_BEAT + 0, 1, 2, 0.0, "beat 0 of a line asked again");
+    mem_reset_at(AT_BEAT + 4, 2, 6, 1.0, "beat 4 offered");
+    mem_reset_at(AT_GAP, 2, 1, 3.0, "gap inside a line");
+    mem_reset_at(AT_BEAT + 5, 3, 2, 6.0, "beat 5 offered");
+    mem_reset_at(AT_AGAIN_BEAT + 6, 1, 1, 0.5, "beat 6 of a line asked again");
+    mem_reset_at(AT_BEAT + 6, 2, 3, 0.0, "beat 6 offered");
+    mem_reset_at(AT_BEAT + 7, 2, 1, 2.5, "last beat offered");
+    mem_reset_at(AT_AGAIN_BEAT + 7, 1, 2, 4.5, "last beat of a line asked again");
+    mem_reset_at(AT_LINE_END, 2, 2, 0.0, "cycle after a last beat");
+    mem_reset_at(AT_AFTER_LINE, 1, 1, 3.0, "two cycles after a last beat");
+
+    // Add pulses at drawn points, lengths and phases
+    for (int i = 0; i < RANDOM_POINTS; i++) begin
+      int point;
+      int beat;
+      beat = $urandom_range(7, 0);
+      case ($urandom_range(5, 0))
+        0: point = AT_ACCEPTED;
+        1: point = AT_GAP;
+        2: point = AT_LINE_END;
+        3: point = AT_AGAIN_BEAT + beat;
+        default: point = AT_BEAT + beat;
+      endcase
+      mem_reset_at(point, 1, $urandom_range(4, 1), 0.5 * real'($urandom_range(15, 0)), $sformatf("drawn point %0d", i + 1));
+    end
+    wait_case_done(2000000.0, "resets, rst_mem_n inside line transfers");
+    for (int stream = 0; stream < 4; stream++) begin
+      if (reask_pending[stream]) fail($sformatf("stream %0d never asked again for line %07h after rst_mem_n", stream, reask_line[stream]));
+    end
+    note($sformatf("%0d rst_mem_n pulses inside line transfers, %0d abandoned requests asked again and served", point_pulses, reasks_served));
+    check_records();
+    count_pass();
+    check_counters(1'b1);
+    check_status("after rst_mem_n inside line transfers", 1'b1);
   endtask
 
   task automatic test_registers();
@@ -2324,6 +2782,12 @@ module ptd_tb;
     test_done = 1'b1;
   end
 
+  initial begin : run_stopped_live
+    wait (test_go && test_number == 11);
+    test_stopped_live();
+    test_done = 1'b1;
+  end
+
   // Stop a run that hangs
   real watchdog_us = 0.0;
 
@@ -2341,6 +2805,7 @@ module ptd_tb;
       "ipc": watchdog_us = 500.0;
       "backpressure": watchdog_us = 1500.0;
       "malformed": watchdog_us = 1000.0;
+      "stopped_live": watchdog_us = 200.0;
       default: watchdog_us = 100.0;
     endcase
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
@@ -2374,7 +2839,7 @@ module ptd_tb;
       end
     end
     note($sformatf("run %s, clk_live period %0.3f ns", test_name, live_period));
-    if (test_name != "registers" && case_list.size() == 0) fail_now("no case named with +cases=");
+    if (test_name != "registers" && test_name != "stopped_live" && case_list.size() == 0) fail_now("no case named with +cases=");
     power_on();
     case (test_name)
       "workload": test_number = 1;
@@ -2387,6 +2852,7 @@ module ptd_tb;
       "clock_switch": test_number = 8;
       "resets": test_number = 9;
       "registers": test_number = 10;
+      "stopped_live": test_number = 11;
       default: fail_now({"unknown test ", test_name});
     endcase
     test_go = 1'b1;

@@ -506,6 +506,30 @@ module clock_switch_tb;
     report_case("live to replay, clk_live restarting", CASE_RESTART);
     $display("  shortest CCLK phase so far: high %0.3f ns, low %0.3f ns", shortest_high, shortest_low);
 
+    // Return to live while clk_live is stopped
+    // The live gate latch of a clk_live stopped high still holds the enable
+    // of the last live period. The return must pass no part of that level
+    // into CCLK, and the live leg starts only after clk_live restarts.
+    $display("clock_switch: return to live while clk_live is stopped");
+    for (trial = 0; trial < 40; trial++) begin
+      switch_mode(1'b0, CASE_TO_LIVE);
+      #(draw(20.0, 60.0));
+      stop_live(trial % 2 == 0);
+      #(draw(0.0, 40.0));
+      switch_mode(1'b1, trial % 2 == 0 ? CASE_STOPPED_HIGH : CASE_STOPPED_LOW);
+      #(draw(20.0, 100.0));
+      write_mode(1'b0);
+      #(draw(2.0 * SWITCH_LIMIT, 3.0 * SWITCH_LIMIT));
+      start_live();
+      #(SWITCH_LIMIT);
+      if (cclk_source != SOURCE_LIVE || $realtime - cclk_rise > MEMORY_PERIOD) begin
+        fail("CCLK not from clk_live after it restarted in live mode");
+      end
+      switch_mode(1'b1, CASE_TO_REPLAY);
+      #(draw(20.0, 60.0));
+    end
+    $display("  shortest CCLK phase so far: high %0.3f ns, low %0.3f ns", shortest_high, shortest_low);
+
     // Assert rst_live_n alone in both modes
     // CCLK must keep every edge of its source, and the active port stays open.
     $display("clock_switch: rst_live_n alone");

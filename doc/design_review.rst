@@ -62,7 +62,8 @@ First review
      - high
      - The switch controller and both leg enables are reset only by
        ``rst_core_n``.
-     - ``resets``, ``clock_switch``
+     - ``resets`` and ``clock_switch`` (CCLK keeps running), and the clock
+       switch unit bench (every CCLK phase under ``rst_live_n``)
    * - R7
      - Four synchronizers in series make a switch take 8.3 to 9.3
        ``clk_mem`` cycles.
@@ -70,7 +71,7 @@ First review
      - At most two synchronizer delays in series, a falling-edge
        ``clk_mem`` enable, and a bounded wait after which the live leg is
        shut without a handshake.
-     - ``clock_switch``, and the clock switch unit bench
+     - ``clock_switch``, ``stopped_live``, and the clock switch unit bench
    * - R8
      - Rise and fall asymmetry of the switch cells takes the CCLK low phase
        below 4.2 ns.
@@ -125,7 +126,7 @@ Second review
      - The old port's ready falls on the old clock at least one cycle before
        the old leg shuts, and the new port's ready rises only on the new
        clock.
-     - ``clock_switch``
+     - ``clock_switch``, ``stopped_live``
    * - S2
      - A register access while ``clk_live`` has stopped waits for a CCLK
        handshake that never returns, so the host cannot change the mode.
@@ -146,7 +147,8 @@ Second review
      - medium
      - A started record is always completed, and after a record FIFO reset
        the builder drops words until the next record starts.
-     - ``resets``, ``backpressure``
+     - ``resets`` (``rst_host_n`` with a full FIFO), ``backpressure``
+       (disables inside records with the FIFO full)
    * - S5
      - ``rst_host_n`` resets the mode bit, which switches or stops CCLK under
        a running core.
@@ -160,4 +162,7 @@ Second review
      - The release disables the latch-based live gate first and forces the
        leg low on the next falling ``clk_mem`` edge, 5 ns later, so that a
        restarting ``clk_live`` gives a pulse of at least 5 ns or none.
-     - clock switch unit bench (``make test-clock-switch``)
+       The force-off gate follows the live leg synchronizer, so a return
+       to live while ``clk_live`` is stopped high passes no stale level.
+     - clock switch unit bench (``make test-clock-switch``),
+       ``stopped_live``

@@ -62,7 +62,7 @@
   "model": "model/ptd_model.py",
   "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/Makefile", "sdc": ["constraints/ptd_live.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/ptd_live.sdc"]},
   "goal": {"figure": "logic_cells", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

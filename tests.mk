@@ -14,3 +14,36 @@ test-clock-switch:
 test-bad-inputs:
 	scripts/reset_xcheck.sh --bad
 	scripts/clock_switch.sh --bad
+
+# Checks run on every landing
+# Runs are pinned to a fixed thread count so that they repeat exactly.
+CI_THREADS ?= 12
+
+.PHONY: ci ci-function ci-cases ci-early check-floorplan-ci
+
+ci-cases:
+	@echo "== model unit tests"
+	python3 model/test_model.py
+	@echo "== generated cases against the generator"
+	python3 model/gen_cases.py > /dev/null
+	@if [ -n "$$(git status --porcelain -- tests/cases)" ]; then \
+	  git status --short -- tests/cases | head; \
+	  echo "FAIL: tests/cases differs from model/gen_cases.py"; exit 1; fi
+	@echo "PASS: tests/cases matches its generator"
+
+ci-function:
+	@echo "== sign-off: lock, design, bench, coverage, mutants"
+	signoff run signoff/ptd.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/ci/function
+
+ci-early: ci-flow $(BUILD)/scan/ptd.odb
+	@echo "== sign-off: early check of the placed, stitched database"
+	signoff run signoff/ptd.toml --early $(BUILD)/scan/ptd.odb -j $(CI_THREADS) --out build/ci/early
+
+# Hold the stitched database to the floorplan and scan targets
+check-floorplan-ci: $(BUILD)/scan/ptd.odb
+	@echo "== floorplan and scan check"
+	@CHECK_DB=$(BUILD)/scan/ptd.odb $(CHECK_FLOORPLAN)
+
+ci: ci-cases ci-function test-reset-xcheck test-clock-switch test-bad-inputs ci-flow ci-early \
+  check-floorplan-ci test-check-floorplan
+	@echo "ci: 10 passed, 0 failed"

@@ -1,0 +1,714 @@
+# Clock trees and timing repair of the ptd level
+
+source [file dirname [info script]]/setup.tcl
+set stage_dir $::env(STAGE_DIR)
+set cts_step $::env(CTS_STEP)
+set_thread_count $thread_count
+
+# Read the database of the step before
+# The tree is built and balanced at the slow corner. Repair runs one mode
+# and one corner a session, as sign-off times them.
+set corner [expr {$cts_step eq "repair" ? $::env(CORNER) : "slow"}]
+read_kit $corner
+read_db $::env(IN_ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_dont_use [concat $dont_use_cells sg13g2_buf_1]
+
+# Read the kit's wire model and the mode's constraints
+# After the tree the constraints are read with the tree built and its
+# wires estimated, so that the port budgets count from the mean clock
+# arrival of the registers.
+source $platform_dir/setRC.tcl
+source [file dirname [info script]]/route_layers.tcl
+if {$cts_step ne "tree"} {
+  set ::clock_tree_built 1
+  estimate_parasitics -placement
+}
+read_sdc $::env(SDC_FILE)
+if {$cts_step ne "tree"} {
+  set_propagated_clock [all_clocks]
+}
+
+# Print the time taken at each step
+set start [clock seconds]
+proc step {name} {
+  global start
+  puts [format "step %-24s %5d s" $name [expr {[clock seconds] - $start}]]
+}
+
+# Find the centre of a cell in um
+proc inst_xy {inst} {
+  global dbu
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# List the loads of a net
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Find the cell that drives a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "net [$net getName] has no driving cell"
+}
+
+# Drive some loads of a net through a new buffer at a point
+# The buffer's output net takes the buffer's name. Returns the buffer.
+proc split_net {net loads master name x y} {
+  global block dbu
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {round($x * $dbu) - $width / 2}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $output
+  return $inst
+}
+
+# Lay repeaters from a driver's net to one load
+# The route runs first along the axis named by order (x or y), then along
+# the other, with a repeater at most every spacing um. Returns the number of
+# repeaters.
+proc add_repeaters {net load x0 y0 order spacing master prefix} {
+  lassign [inst_xy [$load getInst]] x1 y1
+  if {$order eq "y"} {
+    set corner [list $x0 $y1]
+  } else {
+    set corner [list $x1 $y0]
+  }
+  set first [expr {abs([lindex $corner 0] - $x0) + abs([lindex $corner 1] - $y0)}]
+  set length [expr {$first + abs($x1 - [lindex $corner 0]) + abs($y1 - [lindex $corner 1])}]
+  set count [expr {int(ceil($length / $spacing)) - 1}]
+  set points {}
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$length * $index / ($count + 1)}]
+    if {$along <= $first} {
+      set fraction [expr {$first > 0 ? $along / $first : 0.0}]
+      lappend points [list [expr {$x0 + ([lindex $corner 0] - $x0) * $fraction}] \
+        [expr {$y0 + ([lindex $corner 1] - $y0) * $fraction}]]
+    } else {
+      set rest [expr {$length - $first}]
+      set fraction [expr {($along - $first) / $rest}]
+      lappend points [list [expr {[lindex $corner 0] + ($x1 - [lindex $corner 0]) * $fraction}] \
+        [expr {[lindex $corner 1] + ($y1 - [lindex $corner 1]) * $fraction}]]
+    }
+  }
+
+  # Insert from the load backward, so each repeater drives the one after it
+  set index [llength $points]
+  foreach point [lreverse $points] {
+    set repeater [split_net $net [list $load] $master ${prefix}_$index {*}$point]
+    set load [$repeater findITerm A]
+    incr index -1
+  }
+  return [llength $points]
+}
+
+# Mean place of some loads
+proc centroid {loads} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $loads {
+    lassign [inst_xy [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $loads]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# Collect the clock pins below a net
+# Buffers and inverters pass the clock, and so does a unit clock gate from
+# its clock pin. Every other load is a clock pin of a register, latch or
+# macro, or of one of the clock switch's own gates, which end a tree.
+proc tree_sinks {net} {
+  set sinks {}
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      lappend sinks {*}[tree_sinks [[$inst findITerm X] getNet]]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      lappend sinks {*}[tree_sinks [[$inst findITerm Y] getNet]]
+    } elseif {$master eq "sg13g2_slgcp_1" && $pin eq "CLK" && ![string match u_clock_switch.* [$inst getName]]} {
+      lappend sinks {*}[tree_sinks [[$inst findITerm GCLK] getNet]]
+    } else {
+      lappend sinks "[$inst getName]/$pin"
+    }
+  }
+  return $sinks
+}
+
+# Collect the clock pins below a tap's input pin
+proc tree_sinks_from {pin} {
+  set inst [$pin getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_buf_* $master]} {
+    return [tree_sinks [[$inst findITerm X] getNet]]
+  }
+  return [tree_sinks_from_gate $inst]
+}
+proc tree_sinks_from_gate {inst} {
+  return [tree_sinks [[$inst findITerm GCLK] getNet]]
+}
+
+# Late clock latencies of a pin's rise and fall in ns
+# Each counts from the source edge that causes it. Returns an empty list
+# where the clock does not reach the pin.
+proc pin_latency {name clock} {
+  set pin [sta::find_pin $name]
+  set vertex [lindex [$pin vertices] 0]
+  set latency [dict create]
+  foreach edge {rise fall} {
+    set paths [$vertex path_iterator $edge max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ \S+ \S+ (\S+) ([\^v]) \(clock prop\)} [$path tag] -> tag_clock mark] && $tag_clock eq $clock} {
+        set source [expr {$mark eq "^" ? "rise" : "fall"}]
+        dict set latency $edge [expr {([$path arrival] - [[sta::find_clock $clock] time $source]) * 1.0e9}]
+      }
+    }
+    $paths finish
+  }
+  if {![dict exists $latency rise] || ![dict exists $latency fall]} {
+    return {}
+  }
+  return [list [dict get $latency rise] [dict get $latency fall]]
+}
+
+# Report the latency of every tap's clock pins
+# Returns {tap {mean_latency distortion}}, where the distortion is the mean
+# difference between the fall and rise latencies of the tap's pins.
+proc tap_latencies {taps} {
+  global tap_clock
+  sta::worst_slack_cmd max
+  set result [dict create]
+  dict for {tap pin} $taps {
+    set values {}
+    set distortion 0.0
+    foreach sink [tree_sinks_from $pin] {
+      set latency [pin_latency $sink $tap_clock($tap)]
+      if {$latency ne ""} {
+        lappend values [lindex $latency 0]
+        set distortion [expr {$distortion + [lindex $latency 1] - [lindex $latency 0]}]
+      }
+    }
+    if {[llength $values] == 0} {
+      error "tap $tap reaches no clocked pin of $tap_clock($tap)"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set distortion [expr {$distortion / [llength $values]}]
+    dict set result $tap [list $mean $distortion]
+    puts [format "  %-34s %-8s %4d pins  mean %.3f  min %.3f  max %.3f  fall-rise %+4.0f ps" $tap \
+      $tap_clock($tap) [llength $values] $mean [tcl::mathfunc::min {*}$values] \
+      [tcl::mathfunc::max {*}$values] [expr {$distortion * 1000}]]
+  }
+  return $result
+}
+
+# Delay a tap by buffers in front of its input pin
+# Each pad buffer stands at the tap. Returns the new input pin of the tap.
+proc pad_tap {tap pin count {master sg13g2_buf_2}} {
+  global pad_count
+  if {![info exists pad_count($tap)]} {
+    set pad_count($tap) 0
+  }
+  lassign [inst_xy [$pin getInst]] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set pad [split_net [$pin getNet] [list $pin] $master clock_pad_${tap}_[incr pad_count($tap)] $x $y]
+    set pin [$pad findITerm A]
+  }
+  return $pin
+}
+
+# Legalize the tree and time it
+proc legalize {} {
+  detailed_placement -max_displacement {1000 600}
+  check_placement
+  estimate_parasitics -placement
+}
+# Balance the clk_mem tree against CCLK in replay mode
+# In replay mode CCLK and clk_mem come from one source, and paths between
+# them are timed as synchronous. The clk_mem taps are padded to the mean
+# latency of the CCLK registers.
+if {$cts_step eq "replay"} {
+  estimate_parasitics -placement
+  set taps [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^clock_clk_mem_tap_(.*)$} [$inst getName] -> tap]} {
+      set pin [$inst findITerm A]
+      while {[string match clock_pad_* [[net_driver [$pin getNet]] getName]]} {
+        set pin [[net_driver [$pin getNet]] findITerm A]
+      }
+      dict set taps $tap $pin
+      set tap_clock($tap) clk_mem
+    }
+  }
+  set pad_delay 0.13
+  foreach round {1 2} {
+    sta::worst_slack_cmd max
+    set values {}
+    foreach pin [all_registers -clock_pins] {
+      set latency [pin_latency [get_full_name $pin] cclk]
+      if {$latency ne ""} {
+        lappend values [lindex $latency 0]
+      }
+    }
+    set target [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts [format "CCLK mean latency in replay mode %.3f ns over %d registers" $target [llength $values]]
+    puts "tap latencies, replay mode, slow corner, before round $round"
+    dict for {tap figures} [tap_latencies $taps] {
+      set count [expr {int(round(($target - [lindex $figures 0]) / $pad_delay))}]
+      if {$count > 0} {
+        dict set taps $tap [pad_tap $tap [dict get $taps $tap] $count]
+      }
+    }
+    legalize
+  }
+  puts "tap latencies, replay mode, slow corner, after padding"
+  tap_latencies $taps
+  step balance_replay
+  global_connect
+  write_db $stage_dir/ptd_balanced.odb
+  exit
+}
+
+# Balance the trees against each other in shift mode
+# sclk reaches every tree one test mux from its functional source. The
+# clk_mem and hclk pins lie farther from their muxes than clk_live does
+# from its own, so their registers come early in shift mode. The sclk
+# branches to the clk_mem and hclk muxes are padded until the mean sclk
+# latency of each tree's registers meets that of CCLK.
+if {$cts_step eq "shift"} {
+  estimate_parasitics -placement
+  set branches [dict create]
+  foreach {tree mux} {clk_mem u_clk_mem_mux.u_cell hclk u_hclk_mux.u_cell} {
+    dict set branches $tree [[$block findInst $mux] findITerm A1]
+  }
+  proc tree_mean {mux} {
+    global block
+    set values {}
+    foreach sink [tree_sinks [[[$block findInst $mux] findITerm X] getNet]] {
+      set latency [pin_latency $sink sclk]
+      if {$latency ne ""} {
+        lappend values [lindex $latency 0]
+      }
+    }
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  set pad_delay 0.13
+  foreach round {1 2} {
+    sta::worst_slack_cmd max
+    set target [tree_mean u_clock_switch.u_cclk_or.u_cell]
+    puts [format "shift round %d: CCLK registers at %.3f ns" $round $target]
+    foreach {tree mux} {clk_mem u_clk_mem_mux.u_cell hclk u_hclk_mux.u_cell} {
+      set mean [tree_mean $mux]
+      set count [expr {int(round(($target - $mean) / $pad_delay))}]
+      puts [format "  %s registers at %.3f ns, %d pads" $tree $mean [expr {max($count, 0)}]]
+      if {$count > 0} {
+        dict set branches $tree [pad_tap sclk_$tree [dict get $branches $tree] $count]
+      }
+    }
+    legalize
+  }
+  sta::worst_slack_cmd max
+  puts [format "shift: CCLK registers at %.3f ns, clk_mem at %.3f ns, hclk at %.3f ns" \
+    [tree_mean u_clock_switch.u_cclk_or.u_cell] [tree_mean u_clk_mem_mux.u_cell] [tree_mean u_hclk_mux.u_cell]]
+  step balance_shift
+  global_connect
+  write_db $stage_dir/ptd_shift_balanced.odb
+  exit
+}
+
+# Repair setup and hold in one mode at one corner
+# Delay cells are allowed for hold here: an SRAM input needs about 0.9 ns
+# of hold at the slow corner. Setup is repaired at the slow corner only.
+if {$cts_step eq "repair"} {
+  set mode $::env(MODE)
+  unset_dont_use [get_lib_cells sg13g2_dlygate4sd*]
+  estimate_parasitics -placement
+  proc slack_line {label} {
+    puts [format "%-28s setup WNS %.3f TNS %.2f  hold WNS %.3f TNS %.2f ns" $label \
+      [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
+      [expr {[sta::worst_slack_cmd min] * 1e9}] [expr {[sta::total_negative_slack_cmd min] * 1e9}]]
+  }
+  slack_line "$mode $corner before"
+
+  # Repair setup twice around legalization
+  # Legalizing the repair's own buffers in a full fence stretches some of
+  # the paths that it has just repaired.
+  if {$corner eq "slow"} {
+    foreach round {1 2} {
+      repair_timing -setup -setup_margin 0.0 -repair_tns 100
+      slack_line "$mode $corner setup round $round"
+      legalize
+      slack_line "$mode $corner legalized"
+    }
+  }
+  repair_timing -hold -hold_margin 0.05
+  slack_line "$mode $corner after hold"
+  legalize
+  slack_line "$mode $corner legalized"
+  report_checks -path_delay max -group_path_count 10 -format end
+  report_checks -path_delay min -group_path_count 10 -format end
+  report_checks -path_delay max -fields {slew cap fanout} -digits 3
+  step repair
+  global_connect
+  write_db $::env(OUT_ODB)
+  exit
+}
+
+# Release the placement fences
+# The fences kept each walker in its tile through placement. The tree and
+# the repairs add cells in them, and tile 3's fence, whose mouth the byte
+# queue's halo narrows, is already three quarters full: held to it, the
+# legalizer moved walker cells up to 300 um. Without the fences a new
+# cell only pushes its neighbours aside.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
+# Read the floorplan back
+# The notch's lower edge is the lowest point of the die's west edge. The
+# arms' mouths lie one halo and 40 um outside the walker SRAMs.
+set die_points [[$block getDieAreaPolygon] getPoints]
+set notch_y 1.0e9
+for {set index 0} {$index < [$die_points size]} {incr index} {
+  set point [$die_points get $index]
+  if {[$point getX] == 0 && [$point getY] > 0} {
+    set notch_y [expr {min($notch_y, [$point getY] / double($dbu))}]
+  }
+}
+set halo 20.0
+proc stream_macro {stream} {
+  global block
+  return [$block findInst "u_stream\\\[$stream\\\].u_cache.u_data.u_macro"]
+}
+foreach stream {0 1 2 3} {
+  set box [[stream_macro $stream] getBBox]
+  set stream_left($stream) [expr {[$box xMin] / double($dbu)}]
+  set stream_right($stream) [expr {[$box xMax] / double($dbu)}]
+}
+set south_mouth [expr {max($stream_right(0), $stream_right(1)) + $halo + 40.0}]
+set east_mouth [expr {min($stream_left(2), $stream_left(3)) - $halo - 40.0}]
+set hub_split [expr {($south_mouth + $east_mouth) / 2.0}]
+puts "notch at y $notch_y, arm mouths at x $south_mouth and $east_mouth"
+
+# Build a clock's trunk from its root net down to its taps
+# classify maps a load to a region and a tap. A root buffer at the driver
+# feeds one buffer per region, which feeds one buffer per tap, with
+# repeaters on every long leg. A region's buffer stands at the mean place of
+# its loads, moved into the arm's mouth for an arm; a tap's buffer at the mean
+# place of its loads. A tap of one load, a unit clock gate, gets no buffer.
+# Returns the input pin of each tap by tap name.
+set trunk_spacing 500.0
+array set source_clock {cclk cclk clk_mem clk_mem hclk hclk live clk_live}
+proc build_trunk {clock net exclude classify} {
+  global trunk_spacing
+  set driver_xy [inst_xy [net_driver $net]]
+  set loads {}
+  foreach iterm [net_loads $net] {
+    if {[lsearch -exact $exclude $iterm] < 0} {
+      lappend loads $iterm
+    }
+  }
+  set regions {}
+  foreach iterm $loads {
+    lassign [{*}$classify [$iterm getInst]] region tap mouth
+    if {[lsearch -exact $regions $region] < 0} {
+      lappend regions $region
+      set region_taps($region) {}
+      set region_mouth($region) $mouth
+    }
+    if {[lsearch -exact $region_taps($region) $tap] < 0} {
+      lappend region_taps($region) $tap
+    }
+    lappend tap_loads($tap) $iterm
+  }
+
+  set root [split_net $net $loads sg13g2_buf_16 clock_${clock}_root {*}$driver_xy]
+  set root_net [[$root findITerm X] getNet]
+  set taps [dict create]
+  foreach region $regions {
+    set region_loads {}
+    foreach tap $region_taps($region) {
+      lappend region_loads {*}$tap_loads($tap)
+    }
+    set point [centroid $region_loads]
+    if {$region_mouth($region) ne ""} {
+      lset point 0 $region_mouth($region)
+    }
+    set region_buffer [split_net $root_net $region_loads sg13g2_buf_16 \
+      clock_${clock}_${region}_branch {*}$point]
+    set region_net [[$region_buffer findITerm X] getNet]
+    foreach tap $region_taps($region) {
+      set tap_pin [lindex $tap_loads($tap) 0]
+      if {[llength $tap_loads($tap)] > 1} {
+        set tap_buffer [split_net $region_net $tap_loads($tap) sg13g2_buf_8 clock_${clock}_tap_$tap \
+          {*}[centroid $tap_loads($tap)]]
+        set tap_pin [$tap_buffer findITerm A]
+      }
+      add_repeaters $region_net $tap_pin {*}$point y $trunk_spacing sg13g2_buf_16 \
+        clock_${clock}_${tap}_leg
+      dict set taps $tap $tap_pin
+      set ::tap_clock($tap) $::source_clock($clock)
+    }
+    add_repeaters $root_net [$region_buffer findITerm A] {*}$driver_xy y $trunk_spacing sg13g2_buf_16 \
+      clock_${clock}_${region}_branch_leg
+  }
+  puts "$clock trunk: [llength $regions] regions, [dict size $taps] taps, [llength $loads] loads"
+  return $taps
+}
+
+# Sort the CCLK loads
+# Each walker tile is a tap in its arm, and so is every unit clock gate, so
+# that each gated branch can be delayed on its own. The hub is split into a
+# north region and, below the notch, a west and an east region. The three
+# largest hub units get a tap of their own in each region that they reach.
+proc cclk_place {inst} {
+  global notch_y hub_split south_mouth east_mouth stream_left
+  set name [$inst getName]
+  lassign [inst_xy $inst] x y
+  if {[regexp {^u_stream\\\[([0-9])\\\]\.u_(cache|walker)\.} $name -> stream]} {
+    if {$stream_left($stream) < $hub_split} {
+      set arm [list south_arm $south_mouth]
+    } else {
+      set arm [list east_arm $east_mouth]
+    }
+  } elseif {$y >= $notch_y} {
+    set arm [list hub_north ""]
+  } elseif {$x < $hub_split} {
+    set arm [list hub_west ""]
+  } else {
+    set arm [list hub_east ""]
+  }
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    regsub -all {[^A-Za-z0-9]+} [string map {.u_cell "" u_ ""} $name] _ tap
+    set tap gate_[string trim $tap _]
+  } elseif {[info exists stream]} {
+    set tap tile_$stream
+  } elseif {[regexp {^(u_register_port|u_byte_queue|u_refill_engine)\.} $name -> unit]} {
+    set tap [lindex $arm 0]_[string range $unit 2 end]
+  } else {
+    set tap [lindex $arm 0]
+  }
+  return [list [lindex $arm 0] $tap [lindex $arm 1]]
+}
+
+# Sort the clk_mem loads
+# The switch controller sits at the root, and the refill port side lies
+# south of the hub.
+proc clk_mem_place {inst} {
+  global clk_mem_root_xy
+  lassign [inst_xy $inst] x y
+  lassign $clk_mem_root_xy x0 y0
+  if {abs($x - $x0) + abs($y - $y0) < 250.0} {
+    return {switch switch ""}
+  }
+  return {refill refill ""}
+}
+
+# Sort the hclk loads between the record FIFO's read side and the register port
+proc hclk_place {inst} {
+  if {[string match u_record_fifo.* [$inst getName]]} {
+    return {host record ""}
+  }
+  return {host register ""}
+}
+
+# Put the live leg's registers on one tap
+proc live_place {inst} {
+  return {switch leg ""}
+}
+
+# Buffer the clock pins to the tree roots
+# The roots stand at the notch's inner corner. clk_mem enters on the south
+# edge and hclk on the east edge. sclk enters on the north edge of the east
+# arm, and its pin buffer is moved back to the pin, so that one buffered
+# leg feeds the three test muxes together.
+proc pin_buffer {port} {
+  global block
+  return [[lindex [net_loads [[$block findBTerm $port] getNet]] 0] getInst]
+}
+proc mux_input {name pin} {
+  global block
+  return [[$block findInst $name] findITerm $pin]
+}
+set input_spacing 500.0
+
+# Give the clk_mem and hclk pin buffers the drive of the trunk
+# Their legs are the longest ahead of a root. The clk_live pin buffer stays
+# as it is, since its rise is slower than its fall and so offsets the fall
+# of the switch's OR.
+foreach port {clk_mem hclk} {
+  [pin_buffer $port] swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+}
+
+set clk_mem_input [mux_input u_clk_mem_mux.u_cell A0]
+add_repeaters [$clk_mem_input getNet] $clk_mem_input {*}[inst_xy [pin_buffer clk_mem]] y \
+  $input_spacing sg13g2_buf_16 clock_clk_mem_input
+set hclk_input [mux_input u_hclk_mux.u_cell A0]
+add_repeaters [$hclk_input getNet] $hclk_input {*}[inst_xy [pin_buffer hclk]] x \
+  $input_spacing sg13g2_buf_16 clock_hclk_input
+
+set sclk_buffer [pin_buffer sclk]
+set pin_box [lindex [[$block findBTerm sclk] getBPins] 0]
+set pin_box [$pin_box getBBox]
+set core [$block getCoreArea]
+$sclk_buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$core yMax] - 10 * $dbu}]
+set sclk_net [[$sclk_buffer findITerm X] getNet]
+set sclk_loads [net_loads $sclk_net]
+set sclk_muxes [split_net $sclk_net $sclk_loads sg13g2_buf_8 clock_sclk_muxes {*}[centroid $sclk_loads]]
+add_repeaters $sclk_net [$sclk_muxes findITerm A] {*}[inst_xy $sclk_buffer] y $input_spacing \
+  sg13g2_buf_16 clock_sclk_input
+step pin_legs
+
+# List the unit clock gates
+set unit_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && ![string match u_clock_switch.* [$inst getName]]} {
+    lappend unit_gates $inst
+  }
+}
+
+# Build the trunks
+# The switch's own leg gates stay on the roots, ahead of every trunk.
+set taps [build_trunk cclk [$block findNet cclk] {} cclk_place]
+set clk_mem_root [[[$block findInst u_clk_mem_mux.u_cell] findITerm X] getNet]
+set clk_mem_root_xy [inst_xy [$block findInst u_clk_mem_mux.u_cell]]
+set taps [dict merge $taps [build_trunk clk_mem $clk_mem_root \
+  [list [mux_input u_clock_switch.u_memory_gate.u_cell CLK]] clk_mem_place]]
+set hclk_root [[[$block findInst u_hclk_mux.u_cell] findITerm X] getNet]
+set taps [dict merge $taps [build_trunk hclk $hclk_root {} hclk_place]]
+set live_root [[[$block findInst u_clock_switch.u_live_mux.u_cell] findITerm X] getNet]
+set taps [dict merge $taps [build_trunk live $live_root \
+  [list [mux_input u_clock_switch.u_live_gate.u_cell CLK]] live_place]]
+step trunks
+
+# Even out the rise and fall of the live leg
+# Half of 8.474 ns leaves 37 ps above the shortest CCLK phase of 4.2 ns.
+# The switch's OR and mux pass a rise faster than a fall, by about 40 ps
+# in all at the slow corner, which the switch output itself must not show.
+# A sg13g2_buf_4, whose rise is slower than its fall, is added ahead of the
+# live mux, and the live trunk's root is a sg13g2_buf_4 too, which loads
+# the mux less.
+set live_input [mux_input u_clock_switch.u_live_mux.u_cell A0]
+split_net [$live_input getNet] [list $live_input] sg13g2_buf_4 clock_live_even \
+  {*}[inst_xy [$live_input getInst]]
+[$block findInst clock_live_root] swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+
+# Build the leaves below the taps and the unit clock gates
+# IHP's fanout limit of 8 holds on clocks too, so no cluster is larger.
+set leaf_nets {}
+dict for {tap pin} $taps {
+  set inst [$pin getInst]
+  if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    lappend leaf_nets [[[$inst findITerm X] getNet] getName]
+  }
+}
+foreach gate $unit_gates {
+  lappend leaf_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+puts "leaf nets: [join $leaf_nets]"
+
+clock_tree_synthesis -clk_nets [join $leaf_nets] -buf_list {sg13g2_buf_8} -root_buf sg13g2_buf_16 \
+  -sink_clustering_enable -sink_clustering_size 8 \
+  -distance_between_buffers 300 -sink_clustering_max_diameter 150 -apply_ndr none -dont_use_dummy_load
+step leaves
+
+# Move every unit clock gate next to the root of its leaf tree
+# The tree builder puts the root buffer in the middle of the gate's
+# registers. The weak gate then drives a short wire.
+foreach gate $unit_gates {
+  set loads [net_loads [[$gate findITerm GCLK] getNet]]
+  if {[llength $loads] == 1} {
+    $gate setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+  }
+}
+
+set_propagated_clock [all_clocks]
+legalize
+step legalize
+
+# Even out the rise and fall below the CCLK taps
+# Each sg13g2_buf_16 and sg13g2_buf_8 of the trunk and the leaves passes a
+# rise about 7 ps faster than a fall, 40 to 60 ps in all at an ungated
+# register; at most gated registers the unit clock gate offsets it. A tap
+# whose registers still see the fall over 20 ps later than the rise gets
+# a sg13g2_buf_4, whose rise is the slower, as its first pad.
+puts "tap latencies, live mode, slow corner, before padding"
+set means [tap_latencies $taps]
+dict for {tap figures} $means {
+  if {$tap_clock($tap) eq "cclk" && [lindex $figures 1] > 0.020} {
+    dict set taps $tap [pad_tap $tap [dict get $taps $tap] 1 sg13g2_buf_4]
+  }
+}
+legalize
+puts "tap latencies, live mode, slow corner, with the rise and fall evened out"
+set means [tap_latencies $taps]
+
+# Pad every tap to the latest CCLK tap
+# One pad buffer adds about 0.13 ns at the slow corner with the late
+# derate. Two rounds take each tap within half a pad of the target. A tap
+# whose fall now comes earlier than its rise, as below some unit clock
+# gates, is padded with sg13g2_buf_8, whose fall is the slower.
+set pad_delay 0.13
+set target 0.0
+dict for {tap figures} $means {
+  if {$tap_clock($tap) eq "cclk"} {
+    set target [expr {max($target, [lindex $figures 0])}]
+  }
+}
+puts [format "CCLK target insertion %.3f ns" $target]
+
+# Hold the live leg's registers 0.35 ns short of the target
+# Its falling-edge registers drive live_ready through the port enable
+# within half a clk_live cycle, which a full pad would overrun. In shift
+# mode these registers then lead the CCLK registers by that much, inside
+# the skew allowed.
+set live_lead 0.35
+foreach round {1 2} {
+  dict for {tap figures} $means {
+    if {$tap_clock($tap) eq "clk_mem"} {
+      continue
+    }
+    set tap_target [expr {$tap_clock($tap) eq "clk_live" ? $target - $live_lead : $target}]
+    set count [expr {int(round(($tap_target - [lindex $figures 0]) / $pad_delay))}]
+    set master [expr {[lindex $figures 1] < -0.015 ? "sg13g2_buf_8" : "sg13g2_buf_2"}]
+    if {$count > 0} {
+      dict set taps $tap [pad_tap $tap [dict get $taps $tap] $count $master]
+    }
+  }
+  legalize
+  puts "tap latencies, live mode, slow corner, padding round $round"
+  set means [tap_latencies $taps]
+}
+step pad
+
+write_db $stage_dir/ptd_tree.odb

@@ -1,0 +1,156 @@
+#!/usr/bin/env bash
+# Clock tree check
+
+set -u -o pipefail
+
+# Work from the repository root
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root" || exit 1
+
+usage() {
+  echo "usage: scripts/clock_report.sh ODB OUT_DIR [SPEF]" >&2
+  echo "  SPEF serves both corners; without it parasitics are estimated from placement" >&2
+  exit 2
+}
+[ $# -ge 2 ] || usage
+odb=$1
+out=$2
+spef=${3:-}
+
+# Take the specification's limits, which a test may tighten
+insertion_limit=${INSERTION_LIMIT:-3.0}
+leg_limit=${LEG_LIMIT:-0.3}
+skew_limit=${SKEW_LIMIT:-0.6}
+phase_limit=${PHASE_LIMIT:-4.2}
+
+stop() {
+  echo "clock_report: error: $*"
+  echo "FAIL clock report: the check could not run"
+  exit 1
+}
+
+# Check the tools and the inputs
+command -v openroad > /dev/null || stop "openroad is not on PATH"
+[ -f "$odb" ] || stop "missing database $odb"
+for mode in live replay shift; do
+  [ -f "constraints/ptd_$mode.sdc" ] || stop "missing constraints/ptd_$mode.sdc"
+done
+if [ -n "$spef" ]; then
+  [ -f "$spef" ] || stop "missing parasitics $spef"
+fi
+mkdir -p "$out" || stop "cannot make $out"
+
+# Time every mode at both corners, one session each
+for mode in live replay shift; do
+  for corner in slow fast; do
+    echo "clock_report: timing $mode mode at the $corner corner"
+    result=$out/clock_${mode}_$corner.txt
+    log=$out/clock_${mode}_$corner.log
+    rm -f "$result"
+    if ! ODB=$odb MODE=$mode CORNER=$corner OUT=$result SPEF=$spef THREADS=${THREADS:-8} \
+      timeout 1800 openroad -no_init -exit scripts/clock_report.tcl > "$log" 2>&1; then
+      tail -20 "$log"
+      stop "the $mode $corner session failed, see $log"
+    fi
+    [ "$(tail -1 "$result" 2> /dev/null)" = "end" ] || stop "$result is incomplete"
+  done
+done
+
+# Judge the figures
+# Insertion is the mean register clock arrival from the source port, which
+# the tree is balanced to, and the latest arrival is printed beside it. Skew
+# is the spread of one clock's registers, and the phase the shortest high
+# or low phase at a pin. SRAM clock pins are reported apart and not judged.
+report=$out/clock_report.txt
+awk -v insertion_limit="$insertion_limit" -v leg_limit="$leg_limit" -v skew_limit="$skew_limit" \
+  -v phase_limit="$phase_limit" '
+  function judge(item, value, limit, worse_if_above) {
+    verdict = (worse_if_above ? value <= limit : value >= limit) ? "PASS" : "FAIL"
+    if (verdict == "FAIL") failed++
+    printf "%s %-44s %8.3f ns  limit %s %.3f\n", verdict, item, value, worse_if_above ? "<=" : ">=", limit
+  }
+  FNR == 1 {
+    split(FILENAME, parts, "/")
+    name = parts[length(parts)]
+    sub(/^clock_/, "", name)
+    sub(/\.txt$/, "", name)
+    split(name, key, "_")
+    mode = key[1]
+    corner = key[2]
+    runs[mode "," corner] = 1
+  }
+  $1 == "parasitics" { next }
+  $1 == "end" { ended[mode "," corner] = 1; next }
+  $1 == "register" || $1 == "macro" || $1 == "switch" {
+    if (NF != 5 || $4 !~ /^-?[0-9.]+$/) { printf "FAIL unparsed line in %s: %s\n", FILENAME, $0; failed++; next }
+    id = mode "," corner "," $1 "," $2
+    count[id]++
+    sum[id] += $4
+    if (!(id in low) || $4 < low[id]) low[id] = $4
+    if (!(id in high) || $4 > high[id]) high[id] = $4
+    if ($5 != "" && (!(id in phase) || $5 < phase[id])) phase[id] = $5
+    if ($1 == "register") {
+      all = mode "," corner
+      if (!(all in all_low) || $4 < all_low[all]) all_low[all] = $4
+      if (!(all in all_high) || $4 > all_high[all]) all_high[all] = $4
+      if ($2 == "cclk" || $2 == "clk_mem") {
+        if (!(all in sync_low) || $4 < sync_low[all]) sync_low[all] = $4
+        if (!(all in sync_high) || $4 > sync_high[all]) sync_high[all] = $4
+      }
+    }
+    next
+  }
+  { printf "FAIL unparsed line in %s: %s\n", FILENAME, $0; failed++ }
+  END {
+    split("live replay shift", modes, " ")
+    split("slow fast", corners, " ")
+    for (m = 1; m <= 3; m++) for (c = 1; c <= 2; c++) {
+      run = modes[m] "," corners[c]
+      if (!(run in ended)) { printf "FAIL %s %s: no figures\n", modes[m], corners[c]; failed++ }
+    }
+    for (c = 1; c <= 2; c++) {
+      corner = corners[c]
+      for (m = 1; m <= 2; m++) {
+        mode = modes[m]
+        id = mode "," corner ",register,cclk"
+        if (!(id in count)) { printf "FAIL %s %s: no CCLK register\n", mode, corner; failed++; continue }
+        mean[mode] = sum[id] / count[id]
+        judge(mode " " corner " CCLK insertion", mean[mode], insertion_limit, 1)
+        printf "INFO %-44s %8.3f ns  over %d registers\n", mode " " corner " CCLK latest register", high[id], count[id]
+        judge(mode " " corner " CCLK skew", high[id] - low[id], skew_limit, 1)
+        judge(mode " " corner " CCLK phase at the registers", phase[id], phase_limit, 0)
+        sw = mode "," corner ",switch,cclk"
+        if (!(sw in phase)) { printf "FAIL %s %s: no phase at the switch output\n", mode, corner; failed++ }
+        else judge(mode " " corner " CCLK phase at the switch output", phase[sw], phase_limit, 0)
+        split("clk_live clk_mem hclk", others, " ")
+        for (o = 1; o <= 3; o++) {
+          oid = mode "," corner ",register," others[o]
+          if (!(oid in count)) continue
+          printf "INFO %-44s %8.3f ns  over %d registers\n", mode " " corner " " others[o] " mean insertion", sum[oid] / count[oid], count[oid]
+          judge(mode " " corner " " others[o] " skew", high[oid] - low[oid], skew_limit, 1)
+        }
+        mid = mode "," corner ",macro,cclk"
+        if (mid in count) printf "INFO %-44s %8.3f to %.3f ns\n", mode " " corner " CCLK SRAM clock pins", low[mid], high[mid]
+      }
+      run = "replay," corner
+      judge("replay " corner " CCLK and clk_mem skew", sync_high[run] - sync_low[run], skew_limit, 1)
+      diff = mean["live"] - mean["replay"]
+      judge("CCLK leg difference at the " corner " corner", diff < 0 ? -diff : diff, leg_limit, 1)
+      sid = "shift," corner ",register,sclk"
+      if (!(sid in count)) { printf "FAIL shift %s: no sclk register\n", corner; failed++ }
+      else {
+        printf "INFO %-44s %8.3f ns  over %d registers\n", "shift " corner " sclk mean insertion", sum[sid] / count[sid], count[sid]
+        judge("shift " corner " sclk skew over every tree", all_high["shift," corner] - all_low["shift," corner], skew_limit, 1)
+      }
+    }
+    printf "clock report: %d failed\n", failed
+    exit failed > 0
+  }
+' "$out"/clock_live_slow.txt "$out"/clock_live_fast.txt "$out"/clock_replay_slow.txt \
+  "$out"/clock_replay_fast.txt "$out"/clock_shift_slow.txt "$out"/clock_shift_fast.txt | tee "$report"
+status=$?
+if [ $status -ne 0 ]; then
+  echo "FAIL clock report"
+  exit 1
+fi
+echo "PASS clock report"

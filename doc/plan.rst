@@ -461,3 +461,91 @@ is the default.
 Each entry of the four waypoint queues costs about 780 cells, more than the
 450 of the first estimate, because an entry holds 43 bits with its write
 multiplexers.
+
+Floorplan
+---------
+
+The die is an L, a six-point polygon whose bounding box is 3:2, less a notch
+of about a sixth of the box in the north-west corner, where the front end
+sits. The core is the die inset by 20 um on every edge. The outline follows
+from a starting utilization of 53%, counted as standard-cell area plus macro
+area over the L-shaped core. The first cut was a 2460 x 1640 um box less an
+880 x 764 um notch. The floorplan stage scales both by one factor ``s`` so
+that
+
+``(2460 s - 40) (1640 s - 40) - (880 s) (764 s) = (cells + macros) / 0.53``
+
+and rounds the box height to 6.72 um, so that both sides stay on the routing
+track pitches at exactly 3:2. With the cell area after scan replacement
+(0.618 mm2 at ``WAYPOINT_DEPTH`` 4) and the 1.104 mm2 of macros this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Bounding box
+     - 2479.68 x 1653.12 um
+   * - Notch
+     - 886.56 x 769.44 um (x 0 to 886.56, y 883.68 to 1653.12), 16.6% of the box
+   * - L die area
+     - 3.417 mm2
+   * - L core area
+     - 3.248 mm2
+   * - Starting utilization
+     - 53.0%
+
+No row, cell, pin, wire or grid shape lies in the notch. A walker tile is a
+data SRAM and a tag SRAM facing each other across a 100 um channel, and the
+two tiles of an arm stand back to back with 20 um between their tag SRAMs,
+so a pair is 731.4 um tall (2 x (191.34 + 100 + 64.36) + 20). Tiles 0 and 1
+sit against the west edge of the south arm. Tiles 2 and 3 sit against the
+east edge of the east arm, 40 um below the byte queue, and reach below the
+notch line, because with the pair at the north edge the mouth of tile 3's
+channel was squeezed to 64 um and the global route estimate overflowed there.
+The byte queue SRAM lies against the north edge of the hub with its pins
+down, and the record FIFO SRAM in the south-east corner with its pins up.
+Macros are placed by instance name, in R0 or MX only, with a halo of at least
+20 um.
+
+Each walker and its cache are fenced into their channel and a 150 um area
+where the channel opens toward the hub. The clock switch and the three test
+muxes are fenced into an 80 um box at the inner corner of the notch, so that
+CCLK reaches both arms from one point. Pins are placed by query: the live
+port and ``clk_live`` on the notch edges near the inner corner, in the order
+of ``flow/live_pins.txt``; the replay and refill ports with ``clk_mem`` and
+``rst_mem_n`` on the south edge; the record and register ports with
+``hclk`` and ``rst_host_n`` on the east edge; the test pins and ``sclk`` on
+the north edge of the east arm. Every port has a buffer at its pin.
+
+Power grid
+----------
+
+The grid is Metal1 rails and TopMetal1 stripes, which are also the block's
+supply pins. Nothing is drawn on TopMetal2, which belongs to the chip. The
+static drop is budgeted at 3% of the 1.2 V typical supply on each of VDD
+and VSS, 36 mV. Taking 50 mA/mm2 as the peak current density (the read
+current of a data SRAM at 118 MHz is about 45 mA/mm2 of its area, and the
+logic averages about 15 mA/mm2), a Metal1 rail fed from both sides by
+TopMetal1 stripes at pitch P drops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Drop at P = 151.2 um
+   * - Metal1 rail, 0.31 ohm/um, 0.38 uA/um
+     - 0.33 mV
+   * - Via stack, Via1 to TopVia1
+     - 1.0 mV
+   * - TopMetal1 stripe, 2.2 um wide
+     - 0.2 mV
+
+The sum, 1.6 mV, is 0.13% of the supply, so the drop alone would allow a
+much wider pitch. The pitch of 151.2 um (40 rows) is set instead by the
+SRAMs, each of which must be crossed by at least four stripes of each net.
+Each SRAM has upright Metal4 pins for ``VDD!``, ``VDDARRAY!`` and ``VSS!``.
+Metal5 straps of 2.4 um every 40 um per net join them to the TopMetal1
+stripes, and cover 12% of Metal5, the only signal layer that crosses an
+SRAM. These figures are estimates from the derivation; the measured drop
+comes from the sign-off run.

@@ -336,7 +336,7 @@ dict for {second first} $second_stages {
   }
   set members [lindex $chain_groups($chain) $index 2]
   set others [lindex $chain_groups($other_chain) $other_index 2]
-  set second_flop [lindex $others [lsearch -index 0 $others $second]]
+  set second_flop [lindex $others [lsearch -exact -index 0 $others $second]]
   lassign $second_flop name x y
   set best -1
   set best_distance -1
@@ -357,7 +357,7 @@ dict for {second first} $second_stages {
   }
   set plain [lindex $members $best]
   lset members $best $second_flop
-  lset others [lsearch -index 0 $others $second] $plain
+  lset others [lsearch -exact -index 0 $others $second] $plain
   lset chain_groups($chain) $index 2 $members
   lset chain_groups($other_chain) $other_index 2 $others
   set home($second) [list $chain $index]

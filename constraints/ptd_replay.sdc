@@ -80,6 +80,21 @@ set_max_delay $bound -ignore_clock_latency -to [get_ports live_ready]
 # Unused live ready: no hold check
 set_false_path -hold -to [get_ports live_ready]
 
+# Scan ports in operation
+# scan_en is held at 0, so scan_in reaches no register through the scan
+# muxes, and scan_out only follows the last register of its chain. Both are
+# bounded like the asynchronous inputs, and hold is not checked.
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+# Scan inputs: bounded
+set_max_delay $bound -ignore_clock_latency -from $scan_inputs
+# Scan inputs: no hold check
+set_false_path -hold -from $scan_inputs
+# Scan outputs: bounded
+set_max_delay $bound -ignore_clock_latency -to $scan_outputs
+# Scan outputs: no hold check
+set_false_path -hold -to $scan_outputs
+
 # Crossings between asynchronous clocks
 # In replay mode cclk and clk_mem share one source and are timed as
 # synchronous. clk_live and hclk are asynchronous to them and to each

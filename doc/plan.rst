@@ -192,9 +192,9 @@ leg low, which releases a ``clk_live`` stopped high. A ``clk_live`` that
 restarts during the release therefore gives either a pulse of at least
 5 ns or none. The ``clk_mem`` gate enable is set on the same falling edge,
 so the first ``clk_mem`` edge through the switch comes 5 ns after the
-forced cut. Until that edge the live port's ready is held low by the live
-gate enable (``live_port_open``), so a ``clk_live`` that restarts sees no
-ready. A switch from replay to live drops
+forced cut. Step 1 also clears the live port's ready register through the
+live gate enable (``live_port_open``), so a ``clk_live`` that restarts sees
+no ready. A switch from replay to live drops
 ``replay_port_enable`` one ``clk_mem`` cycle before the ``clk_mem`` gate
 enable, then enables the live leg through its synchronizer, and raises
 ``live_port_enable`` one ``clk_live`` cycle after the gate opens.
@@ -329,8 +329,11 @@ Trace input and deformatter
 with one spare slot behind it. Ready is a register, so one word can still
 arrive in the cycle after the head stalls, and the spare slot takes it.
 Ready is driven only while the clock switch's port enable for that port is
-1, and ``live_ready`` is also held low by the live gate enable, which covers
-the first ``clk_mem`` edge after a stopped ``clk_live`` was shut by force.
+1. The live gate enable also clears the ``live_ready`` register
+asynchronously, which covers the first ``clk_mem`` edge after a stopped
+``clk_live`` was shut by force, when no ``clk_live`` edge is left to clear
+it. Both ready outputs are plain register outputs, so they get the whole
+cycle less the 3.0 ns or 5.0 ns output budget.
 
 The deformatter adds the bytes of each word to its stream's pack register
 and writes a 32-bit word into the byte queue SRAM when four bytes are

@@ -135,6 +135,6 @@ Status
      - in ``clk_mem``: the replay port may raise ``replay_ready``
    * - ``live_port_open``
      - clock switch
-     - the live gate enable: ``live_ready`` is 0 and the live port takes
-       no word while it is 0, which covers the first ``clk_mem`` edge after
-       a stopped ``clk_live`` is shut by force
+     - the live gate enable: while it is 0 the live ready register is held
+       clear, so the live port takes no word, which covers the first
+       ``clk_mem`` edge after a stopped ``clk_live`` is shut by force

@@ -128,6 +128,7 @@ module ptd #(
   trace_in u_trace_in (
     .clk               (cclk),
     .rst_n             (rst_cclk_n),
+    .test_mode         (test_mode),
     .live_port_enable  (live_port_enable),
     .live_port_open    (live_port_open),
     .replay_port_enable(replay_port_enable),

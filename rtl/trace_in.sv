@@ -3,6 +3,7 @@
 module trace_in (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        live_port_enable,
   input  logic        live_port_open,
   input  logic        replay_port_enable,
@@ -18,7 +19,6 @@ module trace_in (
   output logic        input_word_pulse
 );
 
-  logic        live_ready_register;
   logic [31:0] incoming;
   logic        take;
   logic        pop;
@@ -65,21 +65,33 @@ module trace_in (
   // Drive ready per port enable
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      live_ready_register <= 1'b0;
       replay_ready <= 1'b0;
       input_word_pulse <= 1'b0;
     end else begin
-      live_ready_register <= live_port_enable & ~spare_valid_next;
       replay_ready <= replay_port_enable & ~spare_valid_next;
       input_word_pulse <= take;
     end
   end
 
-  // Close the live port with its clock gate
-  // After the clock switch shuts a stopped clk_live leg by force, the ready register can still hold 1 at the first
-  // clk_mem edge. live_port_open is low from the forced shut on, so no word is taken at that edge and a clk_live that
-  // restarts sees ready low. In every other case live_port_open falls after live_port_enable, and live_ready is the
-  // register's value.
-  assign live_ready = live_ready_register & live_port_open;
+  // Clear the live ready with the live gate
+  // After the clock switch shuts a stopped clk_live leg by force, no clk_live
+  // edge will clear the ready register, and it would still hold 1 at the
+  // first clk_mem edge. live_port_open falls with the forced shut and clears
+  // the register at once, so no word is taken at that edge and a clk_live
+  // that restarts sees ready low. In every other case live_port_open falls
+  // after live_port_enable, when the register is already 0, and it rises on
+  // a falling clk_live edge, half a cycle ahead of the next CCLK edge, so
+  // live_ready stays a plain register output for the port budget.
+  logic live_ready_clear_n;
+
+  assign live_ready_clear_n = rst_n & (live_port_open | test_mode);
+
+  always_ff @(posedge clk or negedge live_ready_clear_n) begin
+    if (!live_ready_clear_n) begin
+      live_ready <= 1'b0;
+    end else begin
+      live_ready <= live_port_enable & ~spare_valid_next;
+    end
+  end
 
 endmodule

@@ -183,23 +183,30 @@ module clock_switch_tb;
   end
 
   // Model the trace input ready
-  // The trace input registers each port enable on CCLK and qualifies the
-  // live ready with live_port_open, as the unit interfaces state.
-  logic live_ready_register;
+  // The trace input registers each port enable on CCLK, and live_port_open
+  // low clears its live ready register at once, as the unit interfaces
+  // state.
   logic replay_ready;
   logic live_ready;
+  logic live_ready_clear_n;
+
+  assign live_ready_clear_n = rst_core_n & live_port_open;
 
   always_ff @(posedge cclk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      live_ready_register <= 1'b0;
       replay_ready <= 1'b0;
     end else begin
-      live_ready_register <= live_port_enable;
       replay_ready <= replay_port_enable;
     end
   end
 
-  assign live_ready = live_ready_register & live_port_open;
+  always_ff @(posedge cclk or negedge live_ready_clear_n) begin
+    if (!live_ready_clear_n) begin
+      live_ready <= 1'b0;
+    end else begin
+      live_ready <= live_port_enable;
+    end
+  end
 
   always @(live_ready) live_ready_before <= #(SETTLE) live_ready;
   always @(replay_ready) replay_ready_before <= #(SETTLE) replay_ready;

@@ -1,0 +1,83 @@
+Runs
+====
+
+Each row is one flow run that reached the stage named. Timing is setup slack
+at the slow corner (1.08 V, 125 C) with 5% derate and the specification's
+uncertainties. Before the clock tree, clocks are ideal and the parasitics
+are placement estimates; hold is shown before any hold repair. The record
+of each run that decided something is listed below the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit of the inputs
+     - Stage reached
+     - WNS live cclk (ns)
+     - TNS live (ns)
+     - Worst other clock (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells, area
+   * - synth-d8
+     - 11bc4ac
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - 36,010 logic cells, 0.587 mm2
+   * - synth-d4
+     - 11bc4ac
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - 32,863 logic cells, 0.532 mm2
+   * - synth-d16
+     - 11bc4ac
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - 42,263 logic cells, 0.698 mm2
+   * - place-1
+     - 5d71b2a
+     - detailed placement
+     - -0.413
+     - -3.00
+     - hclk -0.035
+     - -0.50
+     - not measured
+     -
+     - 0.678 mm2, 54.9% over the L
+   * - place-2
+     - ecd5b1f
+     - detailed placement
+     - -0.140
+     - -0.14
+     - hclk +0.013
+     - -0.48
+     - 0 (global route estimate)
+     -
+     - 0.705 mm2, 55.7% over the L
+
+``WAYPOINT_DEPTH`` 4 is used from place-1 on. Figures of place-1 and place-2
+come from ``build/ptd/place/timing_<mode>.rpt`` of those runs; the synthesis
+counts are in ``synthesis_depth.csv``.
+
+Records
+-------
+
+- ``2026-12-20-bench-fixes.rst``: three faults that the bench and the
+  function checks found in the first full RTL.
+- ``2026-12-20-placement.rst``: the first placements of the full design.

@@ -68,7 +68,22 @@ synchronizer of the clock switch through an AND gate, which leaves half a
 cycle less the 3.0 ns output budget. The clock tree could not help, since
 those registers are port registers and are clocked at the common target
 insertion. Commit f6eb90f makes it a plain register output that the live
-gate enable clears asynchronously; that RTL has been placed only by the CI
-run, whose timing is not recorded here. One SRAM input slew of
+gate enable clears asynchronously.
+
+place-3
+-------
+
+The ``make ci`` run of a clean clone at f6eb90f placed that RTL, and its
+placement was then timed in every mode::
+
+  live cclk setup 0.017
+  live hclk setup 0.055
+  replay cclk setup 1.493
+  shift sclk setup 1.872
+
+Every clock now meets setup at placement with ideal clocks. The worst live
+paths are walker 3's window and miss line registers at +0.02 to +0.03 ns.
+Hold, at -0.49 ns, is still unrepaired, and a clock tree has not been built
+on this database. One SRAM input slew of
 0.62 ns against its 0.60 ns limit remains, on tile 3's data SRAM
 ``A_WEN``. Hold was not repaired at this stage.

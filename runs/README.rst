@@ -70,10 +70,22 @@ of each run that decided something is listed below the table.
      - 0 (global route estimate)
      -
      - 0.705 mm2, 55.7% over the L
+   * - place-3
+     - f6eb90f
+     - scan stitching (CI run from a clean clone)
+     - +0.017
+     - 0.00
+     - hclk +0.055
+     - -0.49
+     - 0 (global route estimate)
+     -
+     - 32,796 logic cells, 0.704 mm2, 55.7% over the L
 
 ``WAYPOINT_DEPTH`` 4 is used from place-1 on. Figures of place-1 and place-2
 come from ``build/ptd/place/timing_<mode>.rpt`` of those runs; the synthesis
-counts are in ``synthesis_depth.csv``.
+counts are in ``synthesis_depth.csv``. place-3 is the ``make ci`` run of a
+clean clone at f6eb90f, timed afterwards with ``make
+build/ptd/place/timing.txt``; its excerpts are in ``place-3/``.
 
 Records
 -------

@@ -19,18 +19,18 @@ it is an estimate, not a sign-off figure. Nothing here is signed off yet.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup, live CCLK | 8.474 ns, 0.25 ns uncertainty, 5% OCV, slow corner | WNS -0.140 ns, TNS -0.14 ns (placed, ideal clocks) | place-2, ecd5b1f |
-| Setup, replay CCLK | 10.0 ns, 0.30 ns uncertainty | WNS +1.096 ns (placed, ideal clocks) | place-2, ecd5b1f |
-| Setup, HCLK | 8.0 ns, 0.24 ns uncertainty | WNS +0.013 ns (placed, ideal clocks) | place-2, ecd5b1f |
-| Setup, shift | 40 ns | WNS +1.442 ns (placed, ideal clocks) | place-2, ecd5b1f |
+| Setup, live CCLK | 8.474 ns, 0.25 ns uncertainty, 5% OCV, slow corner | WNS +0.017 ns (placed, ideal clocks) | place-3, f6eb90f |
+| Setup, replay CCLK | 10.0 ns, 0.30 ns uncertainty | WNS +1.493 ns (placed, ideal clocks) | place-3, f6eb90f |
+| Setup, HCLK | 8.0 ns, 0.24 ns uncertainty | WNS +0.055 ns (placed, ideal clocks) | place-3, f6eb90f |
+| Setup, shift | 40 ns | WNS +1.872 ns (placed, ideal clocks) | place-3, f6eb90f |
 | Hold, slow and fast corners | 0.05 ns uncertainty | not yet repaired or measured on a clock tree | |
 | CCLK insertion | 3.0 ns or less, legs within 0.3 ns | not measured on a committed run | |
 | Skew | 0.6 ns or less in every domain | not measured on a committed run | |
 | Clock switch | 8 `clk_mem` cycles or less, no CCLK phase under 4.2 ns | 7.24 cycles worst, shortest phase 4.237 ns (zero-delay unit bench) | `make test-clock-switch`, f6eb90f |
 | Sequential IPC | 0.99 or more | 0.996 (32-bit 0.998, 16-bit 0.9987, mixed 0.9986) | bench, f6eb90f |
 | Input words per cycle | 0.99 or more | 1.0 | bench, f6eb90f |
-| Size | about 32,000 logic cells | 32,863 at `WAYPOINT_DEPTH` 4 | synth-d4, 11bc4ac |
-| Outline | 3:2 L less a notch of about a sixth, 53% starting utilization | 2479.68 x 1653.12 um less 886.56 x 769.44 um (16.6%), 53.0% at the floorplan, 55.7% placed | place-2, ecd5b1f |
+| Size | about 32,000 logic cells | 32,796 at `WAYPOINT_DEPTH` 4 | place-3, f6eb90f |
+| Outline | 3:2 L less a notch of about a sixth, 53% starting utilization | 2479.68 x 1653.12 um less 886.56 x 769.44 um (16.6%), 53.0% at the floorplan, 55.7% placed | place-3, f6eb90f |
 | Static IR drop | 3% or less per rail | 0.13% estimated from the grid derivation, not measured | |
 | Coverage | 90% of lines and branches | 98.5% lines, 98.1% branches | signoff coverage, f6eb90f |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | signoff mutants, f6eb90f |
@@ -57,8 +57,8 @@ Open:
 - `make signoff` and the clock report (`scripts/clock_report.tcl`) have not
   run on a routed design, and the scan shift simulation has run only on the
   stitched, placed netlist.
-- Live CCLK setup misses by 0.14 ns at placement, on `live_ready`; the RTL
-  change that removes that path (f6eb90f) has not been placed and timed yet.
+- Hold is not repaired before the clock tree, and every setup figure above
+  comes from placement with ideal clocks.
 - Two mutants survive: a reset synchronizer stage of the live leg that the
   forced release also clears in operation, and a refill slot condition.
   Neither has a port-visible test yet.

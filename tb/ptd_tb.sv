@@ -2211,6 +2211,78 @@ module ptd_tb;
     if (received[0] >= expect_count[0] && received[3] >= expect_count[3]) fail("streams 0 and 3 had given all their records before the disable, so it cut nothing");
   endtask
 
+  // Disable every stream while the capture buffer holds its requests, and enable them again before it answers
+  //
+  // With at_port set, refill_req_ready stays low, so the requests wait in the request queue and at the port.
+  // Otherwise the capture buffer takes the requests and holds their responses back. Either way a stream must
+  // not ask for a line again while its earlier request is still at the port or unanswered.
+  task automatic restart_with_refill_held(input bit at_port, input string label);
+    realtime deadline;
+    int held;
+    int saved_percent;
+    logic [31:0] value;
+    longint pending;
+    saved_percent = refill_ready_percent;
+    if (at_port) refill_ready_percent = 0;
+    else refill_pause = 1'b1;
+    restart_case(case_port);
+
+    // Wait until requests are held
+    // With the responses held back, the wait goes on until each enabled stream has a request taken, or 50 us.
+    deadline = $realtime + 50000.0;
+    held = 0;
+    while (held < 32 && $realtime < deadline) begin
+      @(posedge clk_mem);
+      #(DRIVE_DELAY + 0.5);
+      if (at_port) begin
+        held = refill_req_valid ? held + 1 : 0;
+      end else begin
+        held = 32;
+        for (int stream = 0; stream < 4; stream++) if (case_enables[stream] && !outstanding[stream]) held = 0;
+      end
+    end
+    if (at_port && held < 32) fail_now($sformatf("%s: no refill request was held", label));
+    if (!at_port && queue_count == 0) fail_now($sformatf("%s: no refill request was taken", label));
+    note($sformatf("%s: requests of streams %b taken and unanswered, request at the port %0b (stream %0d line %07h)",
+                   label, {outstanding[3], outstanding[2], outstanding[1], outstanding[0]}, refill_req_valid, refill_req_stream, refill_req_line));
+
+    // Disable every stream
+    for (int stream = 0; stream < 4; stream++) prefix_only[stream] = 1'b1;
+    owner = NONE;
+    write_enables(4'h0);
+    wait_enables_taken(label);
+
+    // Drain the port and FIFO
+    deadline = $realtime + 50000.0;
+    while ((active_port == LIVE ? live_valid : replay_valid) && $realtime < deadline) @(posedge hclk);
+    if (active_port == LIVE ? live_valid : replay_valid) fail_now($sformatf("%s: the trace port kept its word with every stream disabled", label));
+    pending = 1;
+    while (pending != 0 && $realtime < deadline) begin
+      host_cycles(SNAPSHOT_CYCLES + CROSSING_CYCLES + 20);
+      reg_read(RECORD_WORDS, value);
+      pending = longint'(value) - record_words_total;
+    end
+    if (pending != 0) fail_now($sformatf("%s: %0d record words stayed in the FIFO", label, pending));
+    count_partial_pass();
+
+    // Enable the streams again
+    if (at_port && !refill_req_valid) fail_now($sformatf("%s: the held request left the port before the enable", label));
+    if (!at_port && queue_count == 0) fail_now($sformatf("%s: no request was unanswered at the enable", label));
+    restart_case(case_port);
+    host_cycles(1000);
+    note($sformatf("%s: streams enabled again, requests of streams %b unanswered, request at the port %0b",
+                   label, {outstanding[3], outstanding[2], outstanding[1], outstanding[0]}, refill_req_valid));
+
+    // Release the capture buffer
+    refill_ready_percent = saved_percent;
+    refill_pause = 1'b0;
+    wait_case_done(2000000.0, label);
+    check_records();
+    count_pass();
+    check_counters(1'b1);
+    check_status(label, 1'b1);
+  endtask
+
   task automatic test_malformed();
     int victim;
     longint served_before;
@@ -2254,6 +2326,10 @@ module ptd_tb;
     note($sformatf("%0d lines served after the disable", lines_served - served_before));
     check_records();
     check_status("malformed, one stream disabled", 1'b0);
+
+    // Re-enable streams with refills held
+    restart_with_refill_held(1'b1, "enable again with requests waiting for refill_req_ready");
+    restart_with_refill_held(1'b0, "enable again with responses held back");
   endtask
 
   task automatic test_clock_switch();
@@ -2804,7 +2880,7 @@ module ptd_tb;
       "replay_miss": watchdog_us = 1200.0;
       "ipc": watchdog_us = 500.0;
       "backpressure": watchdog_us = 1500.0;
-      "malformed": watchdog_us = 1000.0;
+      "malformed": watchdog_us = 1500.0;
       "stopped_live": watchdog_us = 200.0;
       default: watchdog_us = 100.0;
     endcase

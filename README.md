@@ -59,9 +59,9 @@ Open:
   stitched, placed netlist.
 - Hold is not repaired before the clock tree, and every setup figure above
   comes from placement with ideal clocks.
-- Two mutants survive: a reset synchronizer stage of the live leg that the
-  forced release also clears in operation, and a refill slot condition.
-  Neither has a port-visible test yet.
+- One mutant survives: a reset synchronizer stage of the live leg, which the
+  forced release also clears in operation, so no port shows it; the
+  synchronizer matters only in test mode.
 - RTL freeze is not declared.
 
 

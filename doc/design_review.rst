@@ -79,21 +79,24 @@ First review
      - No test mux at the CCLK root, and switch and tree cells chosen for
        balanced edges. The phase is reported at the switch output and at
        the registers.
-     - clock script of the clock tree stage (not yet built)
+     - ``scripts/clock_report.sh`` at the clock tree stage (run on a trial
+       tree so far)
    * - R9
      - The root test mux and the trunk to the far arm leave no margin to
        the 3.0 ns insertion limit.
      - high
      - The test clock enters CCLK through the live leg's test mux, and the
        insertion target is derived stage by stage.
-     - clock script of the clock tree stage (not yet built)
+     - ``scripts/clock_report.sh`` at the clock tree stage (run on a trial
+       tree so far)
    * - R10
      - In shift mode ``sclk`` reaches CCLK registers 0.8 ns before the other
        trees.
      - medium
      - Every tree takes ``sclk`` one mux from its functional source, with
        matched branches.
-     - clock script of the clock tree stage (not yet built)
+     - ``scripts/clock_report.sh`` at the clock tree stage (run on a trial
+       tree so far)
    * - R11
      - The utilization and the walker tile pair height of the first plan did
        not add up.

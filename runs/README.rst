@@ -93,3 +93,5 @@ Records
 - ``2026-12-20-bench-fixes.rst``: three faults that the bench and the
   function checks found in the first full RTL.
 - ``2026-12-20-placement.rst``: the first placements of the full design.
+- ``2026-12-20-cts-trial.rst``: a clock tree and global route trial of the
+  back-end scripts, with the clock report's figures.

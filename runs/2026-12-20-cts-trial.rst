@@ -1,0 +1,57 @@
+Clock tree and global route trial
+=================================
+
+This trial took the placed database of place-2's flow (the RTL before
+f6eb90f, so ``live_ready`` was still gated by the live gate enable), with
+the chains stitched by ``flow/scan.tcl``, through the clock tree stage
+(``flow/cts.tcl``) and global routing (``flow/route.tcl``). It ran from the
+working tree of the back-end scripts, which were committed afterwards, not
+from one commit, so its figures are estimates of what those scripts give.
+No detailed routing, GDS or sign-off run is recorded from it.
+
+The trunk of each clock runs from its pin through the test mux at the inner
+corner of the notch to one branch per region and one tap per walker tile,
+unit clock gate and large hub unit. Leaves below the taps come from
+``clock_tree_synthesis`` with a fanout of 8. The taps are padded to the
+latest CCLK tap in live mode, the ``clk_mem`` taps to the CCLK mean in
+replay mode, and the ``sclk`` branches of the ``clk_mem`` and ``hclk`` muxes
+to the CCLK registers in shift mode. Each tap's buffer and pads are chosen
+among buf_2, buf_4 and buf_8 to keep its rise and fall delays within 20 ps,
+which the 37 ps margin of the 4.2 ns phase needs.
+
+``scripts/clock_report.sh`` on the tree, with placement parasitics::
+
+  slow: CCLK mean insertion 2.856 ns live, 2.924 ns replay, leg difference 0.068 ns
+        shortest CCLK phase 4.216 ns at the registers, 4.219 ns at the switch output
+        sclk skew over every tree 0.560 ns
+  fast: CCLK mean insertion 1.338 ns live, 1.416 ns replay, shortest phase 4.228 ns,
+        shift skew 0.400 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow corner)
+     - After the tree
+     - After global route and repair
+   * - Live setup WNS (ns)
+     - -0.050
+     - -0.109
+   * - Other modes and corners, setup
+     - 0 or better
+     - not recorded
+   * - Hold WNS (ns)
+     - +0.050
+     - +0.051
+   * - Global route overflow
+     -
+     - 0
+
+An earlier attempt on a database without chains missed live setup by 0.275
+ns on ``live_ready``: the live leg's falling-edge registers are port
+registers, so they are padded to the common insertion, and the half-cycle
+path to the port stayed short. Commit f6eb90f removes that path. Another
+finding of the trial: trunk nets named like their buffers made ``read_spef``
+take SPEF nodes for pins, so the trunk nets are now named ``<buffer>_net``.
+
+Not done: detailed routing, antennas, fill, GDS, the hand-off views and the
+whole sign-off run, none of which has been run on a committed state.

@@ -24,8 +24,8 @@ it is an estimate, not a sign-off figure. Nothing here is signed off yet.
 | Setup, HCLK | 8.0 ns, 0.24 ns uncertainty | WNS +0.055 ns (placed, ideal clocks) | place-3, f6eb90f |
 | Setup, shift | 40 ns | WNS +1.872 ns (placed, ideal clocks) | place-3, f6eb90f |
 | Hold, slow and fast corners | 0.05 ns uncertainty | not yet repaired or measured on a clock tree | |
-| CCLK insertion | 3.0 ns or less, legs within 0.3 ns | not measured on a committed run | |
-| Skew | 0.6 ns or less in every domain | not measured on a committed run | |
+| CCLK insertion | 3.0 ns or less, legs within 0.3 ns | 2.856 ns live, 2.924 ns replay, legs 0.068 ns apart (trial tree, placement parasitics, slow) | cts trial, see `runs/2026-12-20-cts-trial.rst` |
+| Skew | 0.6 ns or less in every domain | sclk over every tree 0.560 ns slow, 0.400 ns fast (trial tree) | cts trial |
 | Clock switch | 8 `clk_mem` cycles or less, no CCLK phase under 4.2 ns | 7.24 cycles worst, shortest phase 4.237 ns (zero-delay unit bench) | `make test-clock-switch`, f6eb90f |
 | Sequential IPC | 0.99 or more | 0.996 (32-bit 0.998, 16-bit 0.9987, mixed 0.9986) | bench, f6eb90f |
 | Input words per cycle | 0.99 or more | 1.0 | bench, f6eb90f |
@@ -51,9 +51,11 @@ floorplan check. `make ci` runs all of these.
 Open:
 
 - The clock trees, routing, GDS and hand-off views. Scripts exist in
-  `flow/cts.tcl`, `flow/route.tcl`, `flow/finish.tcl` and `flow/views.tcl`,
-  but no committed run has gone through them, so there is no routed
-  database, no whole sign-off run and no `runs/signoff.csv` yet.
+  `flow/cts.tcl`, `flow/route.tcl`, `flow/finish.tcl` and `flow/views.tcl`.
+  A trial took the clock tree through global route (live setup -0.109 ns,
+  hold +0.051 ns, no overflow), but no committed run has gone through
+  them, so there is no routed database, no whole sign-off run and no
+  `runs/signoff.csv` yet.
 - `make signoff` and the clock report (`scripts/clock_report.tcl`) have not
   run on a routed design, and the scan shift simulation has run only on the
   stitched, placed netlist.

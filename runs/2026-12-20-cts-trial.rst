@@ -1,13 +1,13 @@
-Clock tree and global route trial
-=================================
+Clock tree and routing trial
+============================
 
 This trial took the placed database of place-2's flow (the RTL before
 f6eb90f, so ``live_ready`` was still gated by the live gate enable), with
 the chains stitched by ``flow/scan.tcl``, through the clock tree stage
-(``flow/cts.tcl``) and global routing (``flow/route.tcl``). It ran from the
+(``flow/cts.tcl``) and routing (``flow/route.tcl``). It ran from the
 working tree of the back-end scripts, which were committed afterwards, not
 from one commit, so its figures are estimates of what those scripts give.
-No detailed routing, GDS or sign-off run is recorded from it.
+No GDS or sign-off run is recorded from it.
 
 The trunk of each clock runs from its pin through the test mux at the inner
 corner of the notch to one branch per region and one tap per walker tile,
@@ -45,6 +45,9 @@ which the 37 ps margin of the 4.2 ns phase needs.
    * - Global route overflow
      -
      - 0
+   * - Router violations, antenna nets
+     -
+     - 0 and 0 after one more repair round
 
 An earlier attempt on a database without chains missed live setup by 0.275
 ns on ``live_ready``: the live leg's falling-edge registers are port
@@ -53,5 +56,14 @@ path to the port stayed short. Commit f6eb90f removes that path. Another
 finding of the trial: trunk nets named like their buffers made ``read_spef``
 take SPEF nodes for pins, so the trunk nets are now named ``<buffer>_net``.
 
-Not done: detailed routing, antennas, fill, GDS, the hand-off views and the
-whole sign-off run, none of which has been run on a committed state.
+Routing took 33 minutes on 8 threads: global route 40 s with no overflow,
+repairs on the global routes 3.7 minutes (setup -0.71 to -0.11 ns, hold
+-0.06 to +0.05 ns, slow), antenna repair 0.5 minutes, and detailed route
+18.5 minutes with 0 violations. ``check_antennas`` then found 10 nets, and
+one round of antenna repair and detailed route (10 minutes) left 0 antenna
+nets and 0 router violations.
+
+Not done: fill, GDS, the hand-off views, extraction and the whole sign-off
+run, none of which has been run on a committed state, so the routed
+figures above come from the router and the flow's own timing, not from
+sign-off.

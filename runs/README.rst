@@ -80,6 +80,16 @@ of each run that decided something is listed below the table.
      - 0 (global route estimate)
      -
      - 32,796 logic cells, 0.704 mm2, 55.7% over the L
+   * - route-trial
+     - scripts of the working tree after c64c505, RTL before f6eb90f
+     - detailed route
+     - -0.11 (global route estimate)
+     - not recorded
+     - not recorded
+     - +0.05
+     - 0
+     - 0 router violations, 0 antenna nets
+     - not recorded
 
 ``WAYPOINT_DEPTH`` 4 is used from place-1 on. Figures of place-1 and place-2
 come from ``build/ptd/place/timing_<mode>.rpt`` of those runs; the synthesis
@@ -93,5 +103,5 @@ Records
 - ``2026-12-20-bench-fixes.rst``: three faults that the bench and the
   function checks found in the first full RTL.
 - ``2026-12-20-placement.rst``: the first placements of the full design.
-- ``2026-12-20-cts-trial.rst``: a clock tree and global route trial of the
+- ``2026-12-20-cts-trial.rst``: a clock tree and routing trial of the
   back-end scripts, with the clock report's figures.

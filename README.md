@@ -34,7 +34,7 @@ it is an estimate, not a sign-off figure. Nothing here is signed off yet.
 | Static IR drop | 3% or less per rail | 0.13% estimated from the grid derivation, not measured | |
 | Coverage | 90% of lines and branches | 98.5% lines, 98.1% branches | signoff coverage, f6eb90f |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | signoff mutants, f6eb90f |
-| Routing, DRC, LVS, antennas, power | none allowed | not run | |
+| Routing, DRC, LVS, antennas, power | none allowed | router 0 violations, 0 antenna nets on the trial; sign-off DRC, LVS and power not run | route trial |
 
 
 ## Status
@@ -52,9 +52,10 @@ Open:
 
 - The clock trees, routing, GDS and hand-off views. Scripts exist in
   `flow/cts.tcl`, `flow/route.tcl`, `flow/finish.tcl` and `flow/views.tcl`.
-  A trial took the clock tree through global route (live setup -0.109 ns,
-  hold +0.051 ns, no overflow), but no committed run has gone through
-  them, so there is no routed database, no whole sign-off run and no
+  A trial on the RTL before f6eb90f took them through detailed routing
+  (live setup -0.11 ns at global route, hold +0.05 ns, 0 router violations,
+  0 antenna nets), but no committed run has gone through them, so there is
+  no committed routed database, no whole sign-off run and no
   `runs/signoff.csv` yet.
 - `make signoff` and the clock report (`scripts/clock_report.tcl`) have not
   run on a routed design, and the scan shift simulation has run only on the

@@ -117,24 +117,25 @@ test-clock-report: $(BUILD)/views/done.txt
 	  { cat $(BUILD)/clock_test/run.log; echo "FAIL: the clock check failed, but not on skew"; exit 1; }
 	@echo "PASS: the clock check failed the tightened skew limit"
 
-# Picture of the routed design
-runs/ptd_routed.png: $(BUILD)/final/ptd.odb flow/write_def.tcl flow/snapshot.py
-	@DEF_ODB=$(BUILD)/final/ptd.odb DEF_OUT=$(BUILD)/final/ptd_picture.def $(OPENROAD) flow/write_def.tcl > /dev/null
-	@SNAPSHOT_DEF=$(BUILD)/final/ptd_picture.def SNAPSHOT_PNG=$@ $(PYTHON_EXE) flow/snapshot.py 2>&1 | \
-	  { grep -v Warning || true; }
+# Picture of the routed design, which the finish stage draws
+runs/ptd_routed.png: $(BUILD)/final/ptd.odb
+	cp $(BUILD)/final/ptd_routed.png $@
 
 routed-image: runs/ptd_routed.png
 
-# Sign-off from a clean build
-# Every stage is rebuilt from the checkout, then the sign-off command runs
-# whole, then the project's own checks. Each check runs even when one
-# before it fails, and the target fails if any did.
+# Sign-off
+# Every stage is built from the checkout, each one again where its inputs
+# changed, then the sign-off command runs whole, then the project's own
+# checks. Each check runs even when one before it fails, and the target
+# fails if any did.
+SIGNOFF_CHECKS := test-reset-xcheck test-clock-switch test-scan-shift clock-report check-floorplan
+
 signoff:
-	rm -rf $(BUILD)
 	$(MAKE) synth floorplan pdn global_place place scan cts route finish views
 	@status=0; \
+	echo "== signoff run"; \
 	signoff run signoff/ptd.toml --out build/signoff/ptd || status=1; \
-	for target in test-reset-xcheck test-clock-switch test-scan-shift clock-report check-floorplan; do \
+	for target in $(SIGNOFF_CHECKS); do \
 	  echo "== $$target"; \
 	  $(MAKE) $$target SCAN_NETLIST=$(BUILD)/final/ptd.v || { echo "FAIL $$target"; status=1; }; \
 	done; \

@@ -66,14 +66,16 @@ proc net_driver {net} {
 }
 
 # Drive some loads of a net through a new buffer at a point
-# The buffer's output net takes the buffer's name. Returns the buffer.
+# The buffer's output net takes the buffer's name with _net added; a net
+# named like an instance would make SPEF readers take its nodes for that
+# instance's pins. Returns the buffer.
 proc split_net {net loads master name x y} {
   global block dbu
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set width [[$inst getMaster] getWidth]
   $inst setLocation [expr {round($x * $dbu) - $width / 2}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   foreach iterm $loads {
     $iterm disconnect
@@ -123,7 +125,7 @@ proc add_repeaters {net load x0 y0 order spacing master prefix} {
   return [llength $points]
 }
 
-# Mean place of some loads
+# Find the mean place of some loads
 proc centroid {loads} {
   set sum_x 0.0
   set sum_y 0.0
@@ -166,13 +168,10 @@ proc tree_sinks_from {pin} {
   if {[string match sg13g2_buf_* $master]} {
     return [tree_sinks [[$inst findITerm X] getNet]]
   }
-  return [tree_sinks_from_gate $inst]
-}
-proc tree_sinks_from_gate {inst} {
   return [tree_sinks [[$inst findITerm GCLK] getNet]]
 }
 
-# Late clock latencies of a pin's rise and fall in ns
+# Measure the late clock latencies of a pin's rise and fall in ns
 # Each counts from the source edge that causes it. Returns an empty list
 # where the clock does not reach the pin.
 proc pin_latency {name clock} {
@@ -242,17 +241,29 @@ proc pad_tap {tap pin count {master sg13g2_buf_2}} {
 }
 
 # Legalize the tree and time it
+# While the tree is balanced, it is timed on global routes: the routed trunk
+# runs on the upper layers and is faster than the placement estimate of a
+# clock wire, so taps balanced on that estimate came apart by 0.25 ns once
+# extracted.
 proc legalize {} {
+  global cts_step
   detailed_placement -max_displacement {1000 600}
   check_placement
-  estimate_parasitics -placement
+  if {$cts_step eq "repair"} {
+    estimate_parasitics -placement
+  } else {
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+  }
 }
+
 # Balance the clk_mem tree against CCLK in replay mode
 # In replay mode CCLK and clk_mem come from one source, and paths between
 # them are timed as synchronous. The clk_mem taps are padded to the mean
 # latency of the CCLK registers.
 if {$cts_step eq "replay"} {
-  estimate_parasitics -placement
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
   set taps [dict create]
   foreach inst [$block getInsts] {
     if {[regexp {^clock_clk_mem_tap_(.*)$} [$inst getName] -> tap]} {
@@ -300,7 +311,8 @@ if {$cts_step eq "replay"} {
 # branches to the clk_mem and hclk muxes are padded until the mean sclk
 # latency of each tree's registers meets that of CCLK.
 if {$cts_step eq "shift"} {
-  estimate_parasitics -placement
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
   set branches [dict create]
   foreach {tree mux} {clk_mem u_clk_mem_mux.u_cell hclk u_hclk_mux.u_cell} {
     dict set branches $tree [[$block findInst $mux] findITerm A1]
@@ -343,6 +355,8 @@ if {$cts_step eq "shift"} {
 # Repair setup and hold in one mode at one corner
 # Delay cells are allowed for hold here: an SRAM input needs about 0.9 ns
 # of hold at the slow corner. Setup is repaired at the slow corner only.
+# Hold keeps 0.1 ns at the fast corner, where scan paths lost 0.17 ns
+# between this estimate and the extracted routes.
 if {$cts_step eq "repair"} {
   set mode $::env(MODE)
   unset_dont_use [get_lib_cells sg13g2_dlygate4sd*]
@@ -354,9 +368,16 @@ if {$cts_step eq "repair"} {
   }
   slack_line "$mode $corner before"
 
+  # Repair slew, capacitance and fanout at the slow corner
+  if {$corner eq "slow"} {
+    repair_design
+    legalize
+    slack_line "$mode $corner design rules"
+  }
+
   # Repair setup twice around legalization
-  # Legalizing the repair's own buffers in a full fence stretches some of
-  # the paths that it has just repaired.
+  # Legalizing the repair's own buffers moves their neighbours, which
+  # stretches some of the paths that it has just repaired.
   if {$corner eq "slow"} {
     foreach round {1 2} {
       repair_timing -setup -setup_margin 0.0 -repair_tns 100
@@ -365,7 +386,7 @@ if {$cts_step eq "repair"} {
       slack_line "$mode $corner legalized"
     }
   }
-  repair_timing -hold -hold_margin 0.05
+  repair_timing -hold -hold_margin [expr {$corner eq "fast" ? 0.1 : 0.05}]
   slack_line "$mode $corner after hold"
   legalize
   slack_line "$mode $corner legalized"
@@ -380,9 +401,8 @@ if {$cts_step eq "repair"} {
 
 # Release the placement fences
 # The fences kept each walker in its tile through placement. The tree and
-# the repairs add cells in them, and tile 3's fence, whose mouth the byte
-# queue's halo narrows, is already three quarters full: held to it, the
-# legalizer moved walker cells up to 300 um. Without the fences a new
+# the repairs add cells inside them, and in a fence three quarters full the
+# legalizer moved walker cells up to 300 um away. Without the fences a new
 # cell only pushes its neighbours aside.
 foreach region [$block getRegions] {
   foreach group [$region getGroups] {
@@ -659,25 +679,35 @@ step legalize
 # Even out the rise and fall below the CCLK taps
 # Each sg13g2_buf_16 and sg13g2_buf_8 of the trunk and the leaves passes a
 # rise about 7 ps faster than a fall, 40 to 60 ps in all at an ungated
-# register; at most gated registers the unit clock gate offsets it. A tap
-# whose registers still see the fall over 20 ps later than the rise gets
-# a sg13g2_buf_4, whose rise is the slower, as its first pad.
+# register; at most gated registers the unit clock gate offsets it. Where a
+# tap's registers see the fall over 20 ps later than the rise, its buffer
+# becomes a sg13g2_buf_4, whose rise is the slower, and where they still
+# do, a sg13g2_buf_4 is added as its first pad.
 puts "tap latencies, live mode, slow corner, before padding"
 set means [tap_latencies $taps]
-dict for {tap figures} $means {
-  if {$tap_clock($tap) eq "cclk" && [lindex $figures 1] > 0.020} {
-    dict set taps $tap [pad_tap $tap [dict get $taps $tap] 1 sg13g2_buf_4]
+foreach level {buffer pad} {
+  dict for {tap figures} $means {
+    if {$tap_clock($tap) ne "cclk" || [lindex $figures 1] <= 0.020} {
+      continue
+    }
+    set pin [dict get $taps $tap]
+    if {$level eq "pad"} {
+      dict set taps $tap [pad_tap $tap $pin 1 sg13g2_buf_4]
+    } elseif {[string match clock_cclk_tap_* [[$pin getInst] getName]]} {
+      [$pin getInst] swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+    }
   }
+  legalize
+  puts "tap latencies, live mode, slow corner, rise and fall evened out by the $level"
+  set means [tap_latencies $taps]
 }
-legalize
-puts "tap latencies, live mode, slow corner, with the rise and fall evened out"
-set means [tap_latencies $taps]
 
 # Pad every tap to the latest CCLK tap
 # One pad buffer adds about 0.13 ns at the slow corner with the late
-# derate. Two rounds take each tap within half a pad of the target. A tap
-# whose fall now comes earlier than its rise, as below some unit clock
-# gates, is padded with sg13g2_buf_8, whose fall is the slower.
+# derate. Two rounds take each tap within half a pad of the target. On a
+# CCLK tap whose fall still comes over 10 ps later than its rise, a pad is
+# a sg13g2_buf_4 (about 25 ps the other way), where it comes earlier a
+# sg13g2_buf_8 (7 ps), and a sg13g2_buf_2 otherwise.
 set pad_delay 0.13
 set target 0.0
 dict for {tap figures} $means {
@@ -700,9 +730,18 @@ foreach round {1 2} {
     }
     set tap_target [expr {$tap_clock($tap) eq "clk_live" ? $target - $live_lead : $target}]
     set count [expr {int(round(($tap_target - [lindex $figures 0]) / $pad_delay))}]
-    set master [expr {[lindex $figures 1] < -0.015 ? "sg13g2_buf_8" : "sg13g2_buf_2"}]
-    if {$count > 0} {
-      dict set taps $tap [pad_tap $tap [dict get $taps $tap] $count $master]
+    set distortion [lindex $figures 1]
+    for {set index 0} {$index < $count} {incr index} {
+      if {$tap_clock($tap) ne "cclk" || abs($distortion) < 0.010} {
+        set master sg13g2_buf_2
+      } elseif {$distortion > 0} {
+        set master sg13g2_buf_4
+        set distortion [expr {$distortion - 0.025}]
+      } else {
+        set master sg13g2_buf_8
+        set distortion [expr {$distortion + 0.007}]
+      }
+      dict set taps $tap [pad_tap $tap [dict get $taps $tap] 1 $master]
     }
   }
   legalize

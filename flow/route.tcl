@@ -7,7 +7,6 @@ set_thread_count $thread_count
 read_kit slow
 read_db $::env(CTS_DIR)/ptd.odb
 set block [ord::get_db_block]
-set_dont_use [concat $dont_use_cells sg13g2_buf_1]
 
 # Read the main mode's constraints with the tree built
 # The wires are estimated first, so that the port budgets follow the
@@ -35,9 +34,33 @@ global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 step global_route
 
+# Repair on the global routes
+# Routed nets reach farther than the placement estimate, and some drivers
+# then see slews of several ns. The design rules, setup and hold are
+# repaired here at the slow corner, each followed by an incremental
+# global route of the nets that changed. Setup keeps a margin of 0.5 ns:
+# a run repaired to -0.11 ns here read -0.69 ns once extracted.
+set_dont_use [concat $dont_use_cells sg13g2_buf_1]
+unset_dont_use [get_lib_cells sg13g2_dlygate4sd*]
+proc reroute {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::stage_dir/congestion_incremental.rpt
+  estimate_parasitics -global_routing
+}
+repair_design
+reroute
+step repair_design
+repair_timing -setup -setup_margin 0.5 -repair_tns 100
+reroute
+step repair_setup
+repair_timing -hold -hold_margin 0.1
+reroute
+step repair_hold
+
 # Judge the design at global route
 # Detailed routing is most of the run, so it starts only with setup nearly
-# met. Setup reads worse at global route than once extracted.
+# met.
 set limit [expr {[info exists ::env(GLOBAL_ROUTE_WNS_LIMIT)] ? $::env(GLOBAL_ROUTE_WNS_LIMIT) : -0.5}]
 set setup_wns [expr {[sta::worst_slack_cmd max] * 1e9}]
 tee -file $stage_dir/global_route.rpt -quiet [list report_checks -path_delay max -group_path_count 10 -format end]
@@ -49,16 +72,24 @@ if {$setup_wns < $limit} {
 }
 
 # Repair antennas on the global routes
-# Each diode is placed and routed incrementally by the repair itself.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+# The detailed routes come out longer than the global ones, so the repair
+# keeps a margin of 40% below the kit's ratios.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 40
 check_placement
 step repair_antennas
 
 # Route in detail
-set_thread_count $thread_count
-detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-  -verbose 1
+detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
 step detailed_route
+
+# Repair what antennas the detailed routes still break, and route again
+# A round reroutes only the nets that the repair changed.
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 40
+  check_placement
+  detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+  step "antenna round $round"
+}
 
 # Write the routed design before anything reads parasitics back
 # Extraction drops the router's patches, so the database and the DEF are

@@ -55,8 +55,75 @@ proc read_parasitics {} {
 
 switch -regexp -matchvar match $part {
   {^abstract$} {
-    # Write the LEF abstract with the L outline, and the netlist
-    write_abstract_lef -bloat_occupied_layers $stage_dir/ptd.lef
+    # Write the LEF abstract, its obstructions cut to the L
+    # write_abstract_lef blocks the whole bounding box on every layer. Each
+    # box is replaced by the two rectangles of the L, which an OVERLAP
+    # layer repeats as the outline, so that the front end can use the
+    # notch. TopMetal2 carries no shape of the block and is left to the
+    # chip.
+    write_abstract_lef -bloat_occupied_layers $stage_dir/ptd_box.lef
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set width [expr {[$die xMax] / double($dbu)}]
+    set height [expr {[$die yMax] / double($dbu)}]
+    set notch_x 0.0
+    set notch_y $height
+    set points [[$block getDieAreaPolygon] getPoints]
+    for {set index 0} {$index < [$points size]} {incr index} {
+      set point [$points get $index]
+      set x [expr {[$point getX] / double($dbu)}]
+      set y [expr {[$point getY] / double($dbu)}]
+      if {$x > 0 && $x < $width && $y > 0 && $y < $height} {
+        set notch_x $x
+        set notch_y $y
+      }
+    }
+    if {$notch_x == 0.0} {
+      error "the die outline has no notch corner"
+    }
+    set l_rects [list "RECT 0 0 $width $notch_y ;" "RECT $notch_x $notch_y $width $height ;"]
+    set handle [open $stage_dir/ptd_box.lef]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set out {}
+    set layer ""
+    set in_obs 0
+    foreach line $lines {
+      set text [string trim $line]
+      if {$text eq "OBS"} {
+        set in_obs 1
+        lappend out $line "    LAYER OVERLAP ;"
+        foreach rect $l_rects {
+          lappend out "     $rect"
+        }
+        continue
+      }
+      if {$in_obs && $text eq "END"} {
+        set in_obs 0
+      }
+      if {$in_obs && [regexp {^LAYER (\S+) ;$} $text -> layer]} {
+        if {$layer ne "TopMetal2"} {
+          lappend out $line
+        }
+        continue
+      }
+      if {$in_obs && [regexp {^RECT\s+0\s+0\s+(\S+)\s+(\S+)\s*;$} $text -> x1 y1] \
+        && $x1 == $width && $y1 == $height} {
+        if {$layer ne "TopMetal2"} {
+          foreach rect $l_rects {
+            lappend out "     $rect"
+          }
+        }
+        continue
+      }
+      if {$in_obs && $layer eq "TopMetal2"} {
+        error "the abstract has a TopMetal2 shape: $text"
+      }
+      lappend out $line
+    }
+    set handle [open $stage_dir/ptd.lef w]
+    puts -nonewline $handle [join $out "\n"]
+    close $handle
     write_verilog -remove_cells {sg13g2_fill_* sg13g2_antennanp} $stage_dir/ptd.v
   }
   {^parasitics$} {

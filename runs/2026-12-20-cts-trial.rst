@@ -1,5 +1,5 @@
-Clock tree and routing trial
-============================
+Clock tree, routing and extraction trial
+========================================
 
 This trial took the placed database of place-2's flow (the RTL before
 f6eb90f, so ``live_ready`` was still gated by the live gate enable), with
@@ -7,7 +7,7 @@ the chains stitched by ``flow/scan.tcl``, through the clock tree stage
 (``flow/cts.tcl``) and routing (``flow/route.tcl``). It ran from the
 working tree of the back-end scripts, which were committed afterwards, not
 from one commit, so its figures are estimates of what those scripts give.
-No GDS or sign-off run is recorded from it.
+No sign-off run is recorded from it.
 
 The trunk of each clock runs from its pin through the test mux at the inner
 corner of the notch to one branch per region and one tap per walker tile,
@@ -63,7 +63,30 @@ repairs on the global routes 3.7 minutes (setup -0.71 to -0.11 ns, hold
 one round of antenna repair and detailed route (10 minutes) left 0 antenna
 nets and 0 router violations.
 
-Not done: fill, GDS, the hand-off views, extraction and the whole sign-off
-run, none of which has been run on a committed state, so the routed
-figures above come from the router and the flow's own timing, not from
-sign-off.
+The finish stage then added fill and streamed the GDS with KLayout (20 s),
+and the views stage wrote the LEF with the L outline, SPEF from the kit's
+extraction rules, Liberty per corner each in its own session, an SDC per
+mode and the netlist, and timed every mode at both corners on the
+extracted design (9.5 minutes)::
+
+  live slow   setup WNS -0.689 ns, TNS -52.2 ns; hold WNS -0.016 ns
+  live fast   hold WNS -0.118 ns, TNS -1.81 ns (scan data pins in walker 3)
+  replay and shift: setup met, hold as in live
+
+``scripts/clock_report.sh`` on the extracted design passed every item::
+
+  slow: CCLK mean insertion 2.731 ns live, 2.699 ns replay (latest register 3.063 ns)
+        CCLK skew 0.564 ns, leg difference 0.033 ns
+        shortest phase 4.212 ns at the registers, 4.216 ns at the switch output
+        sclk skew over every tree 0.564 ns
+  fast: insertion 1.203 ns and 1.207 ns, skew 0.353 ns, phase 4.227 ns, shift skew 0.388 ns
+
+Setup lost 0.58 ns between global route and extraction, mostly because the
+routed trunk is faster than its estimate, which moves the balance the tree
+was built for. The next run balances the tree on the global routes, repairs
+with 0.5 ns of setup and 0.1 ns of hold margin at global route, and keeps
+0.1 ns of hold margin at the fast corner after the tree.
+
+Not done: the whole sign-off run, on this trial or on a committed state. The
+figures above come from the flow's own timing and the project's clock
+report, not from sign-off.

@@ -82,11 +82,11 @@ of each run that decided something is listed below the table.
      - 32,796 logic cells, 0.704 mm2, 55.7% over the L
    * - route-trial
      - scripts of the working tree after c64c505, RTL before f6eb90f
-     - detailed route
-     - -0.11 (global route estimate)
-     - not recorded
-     - not recorded
-     - +0.05
+     - GDS and views, extracted timing
+     - -0.689 (extracted)
+     - -52.2
+     - replay and shift met
+     - -0.118 (fast)
      - 0
      - 0 router violations, 0 antenna nets
      - not recorded
@@ -103,5 +103,5 @@ Records
 - ``2026-12-20-bench-fixes.rst``: three faults that the bench and the
   function checks found in the first full RTL.
 - ``2026-12-20-placement.rst``: the first placements of the full design.
-- ``2026-12-20-cts-trial.rst``: a clock tree and routing trial of the
-  back-end scripts, with the clock report's figures.
+- ``2026-12-20-cts-trial.rst``: a trial of the back-end scripts through
+  routing, GDS and extraction, with the clock report's figures.

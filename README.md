@@ -23,9 +23,9 @@ it is an estimate, not a sign-off figure. Nothing here is signed off yet.
 | Setup, replay CCLK | 10.0 ns, 0.30 ns uncertainty | WNS +1.493 ns (placed, ideal clocks) | place-3, f6eb90f |
 | Setup, HCLK | 8.0 ns, 0.24 ns uncertainty | WNS +0.055 ns (placed, ideal clocks) | place-3, f6eb90f |
 | Setup, shift | 40 ns | WNS +1.872 ns (placed, ideal clocks) | place-3, f6eb90f |
-| Hold, slow and fast corners | 0.05 ns uncertainty | not yet repaired or measured on a clock tree | |
-| CCLK insertion | 3.0 ns or less, legs within 0.3 ns | 2.856 ns live, 2.924 ns replay, legs 0.068 ns apart (trial tree, placement parasitics, slow) | cts trial, see `runs/2026-12-20-cts-trial.rst` |
-| Skew | 0.6 ns or less in every domain | sclk over every tree 0.560 ns slow, 0.400 ns fast (trial tree) | cts trial |
+| Hold, slow and fast corners | 0.05 ns uncertainty | -0.016 ns slow, -0.118 ns fast (extracted) | route trial |
+| CCLK insertion | 3.0 ns or less, legs within 0.3 ns | 2.731 ns live, 2.699 ns replay, legs 0.033 ns apart (extracted, slow) | route trial, see `runs/2026-12-20-cts-trial.rst` |
+| Skew | 0.6 ns or less in every domain | CCLK 0.564 ns, sclk over every tree 0.564 ns (extracted, slow) | route trial |
 | Clock switch | 8 `clk_mem` cycles or less, no CCLK phase under 4.2 ns | 7.24 cycles worst, shortest phase 4.237 ns (zero-delay unit bench) | `make test-clock-switch`, f6eb90f |
 | Sequential IPC | 0.99 or more | 0.996 (32-bit 0.998, 16-bit 0.9987, mixed 0.9986) | bench, f6eb90f |
 | Input words per cycle | 0.99 or more | 1.0 | bench, f6eb90f |
@@ -52,10 +52,10 @@ Open:
 
 - The clock trees, routing, GDS and hand-off views. Scripts exist in
   `flow/cts.tcl`, `flow/route.tcl`, `flow/finish.tcl` and `flow/views.tcl`.
-  A trial on the RTL before f6eb90f took them through detailed routing
-  (live setup -0.11 ns at global route, hold +0.05 ns, 0 router violations,
-  0 antenna nets), but no committed run has gone through them, so there is
-  no committed routed database, no whole sign-off run and no
+  A trial on the RTL before f6eb90f took them through routing, GDS and
+  extraction: 0 router violations and 0 antenna nets, but live setup -0.689
+  ns and fast hold -0.118 ns on the extracted design. No committed run has
+  gone through them, so there is no whole sign-off run and no
   `runs/signoff.csv` yet.
 - `make signoff` and the clock report (`scripts/clock_report.tcl`) have not
   run on a routed design, and the scan shift simulation has run only on the

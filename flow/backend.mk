@@ -1,6 +1,6 @@
 # Clock trees, routing, finish, hand-off views and sign-off
 
-.PHONY: cts route finish views clock-report test-clock-report routed-image signoff
+.PHONY: cts route eco finish views clock-report test-clock-report routed-image signoff
 
 CORNERS := slow fast
 
@@ -53,12 +53,43 @@ $(BUILD)/route/ptd.odb: $(BUILD)/route/inputs.sha
 
 route: $(BUILD)/route/ptd.odb
 
+# Timing ECO on the extracted, routed design
+# Hold is repaired at the fast corner in each mode, then live setup at the
+# slow corner, one session each. A session whose mode and corner miss
+# nothing passes the database on unchanged.
+ECO_RUNS := 1_live_fast 2_shift_fast 3_replay_fast 4_live_slow
+
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/ptd.odb FORCE
+	@flow/stamp.sh $@ $(BUILD)/route/ptd.odb flow/setup.tcl flow/eco.tcl flow/route_layers.tcl \
+	  $(foreach mode,$(MODES),constraints/ptd_$(mode).sdc) $(TOOLS)
+
+$(BUILD)/eco/ptd.odb: $(BUILD)/eco/inputs.sha
+	@mkdir -p $(BUILD)/eco
+	@echo "== eco"
+	@rm -f $@ $(BUILD)/eco/eco.txt
+	@start=$$(date +%s); input=$(BUILD)/route/ptd.odb; \
+	for run in $(ECO_RUNS); do \
+	  mode_corner=$${run#*_}; mode=$${mode_corner%_*}; corner=$${mode_corner#*_}; \
+	  echo "   $$run"; \
+	  if ! STAGE_DIR=$(BUILD)/eco MODE=$$mode CORNER=$$corner IN_ODB=$$input \
+	    OUT_ODB=$(BUILD)/eco/ptd_$$run.odb SDC_FILE=constraints/ptd_$$mode.sdc \
+	    $(OPENROAD) flow/eco.tcl > $(BUILD)/eco/$$run.log 2>&1; then \
+	    tail -40 $(BUILD)/eco/$$run.log; echo "eco failed, see $(BUILD)/eco/$$run.log"; exit 1; \
+	  fi; \
+	  sed 's/^/   /' $(BUILD)/eco/eco_$$mode_corner.txt | tee -a $(BUILD)/eco/eco.txt; \
+	  input=$(BUILD)/eco/ptd_$$run.odb; \
+	done; \
+	cp $$input $@ && \
+	echo "eco done in $$(( $$(date +%s) - start )) s" | tee $(BUILD)/eco/time.txt
+
+eco: $(BUILD)/eco/ptd.odb
+
 # Fill, final database, netlist and GDS
-$(BUILD)/final/inputs.sha: $(BUILD)/route/ptd.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/route/ptd.odb flow/setup.tcl flow/finish.tcl $(TOOLS)
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/ptd.odb FORCE
+	@flow/stamp.sh $@ $(BUILD)/eco/ptd.odb flow/setup.tcl flow/finish.tcl $(TOOLS)
 
 $(BUILD)/final/ptd.odb: $(BUILD)/final/inputs.sha
-	$(call run_stage,final,STAGE_DIR=$(BUILD)/final ROUTE_DIR=$(BUILD)/route \
+	$(call run_stage,final,STAGE_DIR=$(BUILD)/final ROUTE_DIR=$(BUILD)/eco \
 	  PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) flow/finish.tcl)
 
 finish: $(BUILD)/final/ptd.odb
@@ -131,7 +162,7 @@ routed-image: runs/ptd_routed.png
 SIGNOFF_CHECKS := test-reset-xcheck test-clock-switch test-scan-shift clock-report check-floorplan
 
 signoff:
-	$(MAKE) synth floorplan pdn global_place place scan cts route finish views
+	$(MAKE) synth floorplan pdn global_place place scan cts route eco finish views
 	@status=0; \
 	echo "== signoff run"; \
 	signoff run signoff/ptd.toml --out build/signoff/ptd || status=1; \

@@ -241,20 +241,10 @@ proc pad_tap {tap pin count {master sg13g2_buf_2}} {
 }
 
 # Legalize the tree and time it
-# While the tree is balanced, it is timed on global routes: the routed trunk
-# runs on the upper layers and is faster than the placement estimate of a
-# clock wire, so taps balanced on that estimate came apart by 0.25 ns once
-# extracted.
 proc legalize {} {
-  global cts_step
   detailed_placement -max_displacement {1000 600}
   check_placement
-  if {$cts_step eq "repair"} {
-    estimate_parasitics -placement
-  } else {
-    global_route -allow_congestion
-    estimate_parasitics -global_routing
-  }
+  estimate_parasitics -placement
 }
 
 # Balance the clk_mem tree against CCLK in replay mode
@@ -262,8 +252,7 @@ proc legalize {} {
 # them are timed as synchronous. The clk_mem taps are padded to the mean
 # latency of the CCLK registers.
 if {$cts_step eq "replay"} {
-  global_route -allow_congestion
-  estimate_parasitics -global_routing
+  estimate_parasitics -placement
   set taps [dict create]
   foreach inst [$block getInsts] {
     if {[regexp {^clock_clk_mem_tap_(.*)$} [$inst getName] -> tap]} {
@@ -311,8 +300,7 @@ if {$cts_step eq "replay"} {
 # branches to the clk_mem and hclk muxes are padded until the mean sclk
 # latency of each tree's registers meets that of CCLK.
 if {$cts_step eq "shift"} {
-  global_route -allow_congestion
-  estimate_parasitics -global_routing
+  estimate_parasitics -placement
   set branches [dict create]
   foreach {tree mux} {clk_mem u_clk_mem_mux.u_cell hclk u_hclk_mux.u_cell} {
     dict set branches $tree [[$block findInst $mux] findITerm A1]
@@ -369,8 +357,14 @@ if {$cts_step eq "repair"} {
   slack_line "$mode $corner before"
 
   # Repair slew, capacitance and fanout at the slow corner
+  # Slews are held to 0.75 ns, 30% of the kit's 2.5 ns limit. Routed, the
+  # nets of 300-400 um that size-1 gates drive in the walkers and caches
+  # carry twice their estimated load, mostly coupling to parallel
+  # neighbours, and such a net lost 0.6 ns of setup between global route
+  # and extraction. A limit of 0.5 ns added 1,561 buffers, which left the
+  # global route with overflow at tile 2.
   if {$corner eq "slow"} {
-    repair_design
+    repair_design -slew_margin 70
     legalize
     slack_line "$mode $corner design rules"
   }
@@ -590,6 +584,7 @@ foreach port {clk_mem hclk} {
   [pin_buffer $port] swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
 }
 
+# Lay the clk_mem and hclk legs
 set clk_mem_input [mux_input u_clk_mem_mux.u_cell A0]
 add_repeaters [$clk_mem_input getNet] $clk_mem_input {*}[inst_xy [pin_buffer clk_mem]] y \
   $input_spacing sg13g2_buf_16 clock_clk_mem_input
@@ -597,6 +592,7 @@ set hclk_input [mux_input u_hclk_mux.u_cell A0]
 add_repeaters [$hclk_input getNet] $hclk_input {*}[inst_xy [pin_buffer hclk]] x \
   $input_spacing sg13g2_buf_16 clock_hclk_input
 
+# Move the sclk pin buffer to its pin and lay its leg to the test muxes
 set sclk_buffer [pin_buffer sclk]
 set pin_box [lindex [[$block findBTerm sclk] getBPins] 0]
 set pin_box [$pin_box getBBox]
@@ -717,19 +713,12 @@ dict for {tap figures} $means {
 }
 puts [format "CCLK target insertion %.3f ns" $target]
 
-# Hold the live leg's registers 0.35 ns short of the target
-# Its falling-edge registers drive live_ready through the port enable
-# within half a clk_live cycle, which a full pad would overrun. In shift
-# mode these registers then lead the CCLK registers by that much, inside
-# the skew allowed.
-set live_lead 0.35
 foreach round {1 2} {
   dict for {tap figures} $means {
     if {$tap_clock($tap) eq "clk_mem"} {
       continue
     }
-    set tap_target [expr {$tap_clock($tap) eq "clk_live" ? $target - $live_lead : $target}]
-    set count [expr {int(round(($tap_target - [lindex $figures 0]) / $pad_delay))}]
+    set count [expr {int(round(($target - [lindex $figures 0]) / $pad_delay))}]
     set distortion [lindex $figures 1]
     for {set index 0} {$index < $count} {incr index} {
       if {$tap_clock($tap) ne "cclk" || abs($distortion) < 0.010} {

@@ -465,6 +465,30 @@ Each entry of the four waypoint queues costs about 780 cells, more than the
 450 of the first estimate, because an entry holds 43 bits with its write
 multiplexers.
 
+RTL freeze
+----------
+
+The RTL is frozen from the commit that adds this section. Synthesis of the
+frozen RTL at ``WAYPOINT_DEPTH`` 4 (``make synth``) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Logic cells, buffers and ties aside
+     - 32,796, of which 5,940 flip-flops
+   * - Synthesized standard-cell area
+     - 0.531 mm2 (0.618 mm2 once the flip-flops become scan flip-flops)
+   * - Macro area
+     - 1.104 mm2: two 2P 512x32, four 1P 512x64 and four 1P 64x64 SRAMs
+   * - L outline at 53% starting utilization
+     - bounding box 2479.68 x 1653.12 um, less a notch of 886.56 x 769.44 um
+       in the north-west corner (see Floorplan)
+
+After the freeze an RTL change needs a reason from a report, a review
+finding or a failing test, and its commit message names that reason.
+
 Floorplan
 ---------
 

@@ -44,3 +44,43 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches hold the shifted bit for half a cycle where a scan chain crosses from one clock tree or edge to another"
+
+# Bits 29:26 of a formatter word are ignored (PTD interface, Formatter words)
+[[allow]]
+what = "unread_input"
+names = ["live_data[26]", "live_data[27]", "live_data[28]", "live_data[29]", "replay_data[26]", "replay_data[27]", "replay_data[28]", "replay_data[29]"]
+reason = "bits 29:26 of a formatter word are ignored by the specification (PTD interface, Formatter words)"
+
+# Clock-domain crossings (PTD specification, Crossings and Clock switch)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_switch.activity_toggle", "u_clock_switch.live_clock", "u_clock_switch.mode_active", "u_clock_switch.select_live", "u_clock_switch.switch_busy", "u_clock_switch.u_live_sync.q", "u_record_fifo.read_alive", "u_record_fifo.read_gray", "u_record_fifo.write_gray", "u_record_fifo.write_running", "u_refill_engine.core_acknowledge", "u_refill_engine.core_clean", "u_refill_engine.memory_go", "u_refill_engine.u_beat_fifo.read_gray", "u_refill_engine.u_beat_fifo.write_gray", "u_refill_engine.u_request_fifo.read_gray", "u_refill_engine.u_request_fifo.write_gray", "u_register_port.config_acknowledge", "u_register_port.config_request", "u_register_port.mode_replay", "u_register_port.snapshot_acknowledge", "u_register_port.snapshot_request"]
+reason = "two-register synchronizers (sync_bit): the clock switch's mode, leg and activity handshakes, the Gray pointers and run flags of the record FIFO and both refill FIFOs, the refill engine's reset handshake, and the register port's request and acknowledge toggles and MODE"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_host_n", "rst_mem_n", "rst_live_n", "u_clock_switch.live_pass"]
+reason = "each reset port is released through a reset_sync in its own domain; live_pass, the forced release of the clock switch, clears the live leg synchronizer and is released through it (PTD specification, Resets and Clock switch)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.config_hold", "u_register_port.capture_synced", "u_register_port.capture_error", "u_register_port.capture_counter"]
+reason = "request and acknowledge: STREAM_EN is held in config_hold and the status in the capture registers until the synchronized request toggle has loaded them on the other side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_refill_engine.u_request_fifo.storage", "u_refill_engine.u_beat_fifo.storage"]
+reason = "dual-clock FIFO words, read only where the synchronized Gray write pointer shows them written"
+
+[[crossing]]
+scheme = "other"
+modes = ["live"]
+from = ["replay_data", "replay_valid", "u_clock_switch.replay_port_enable"]
+reason = "in live mode the replay port is shut: replay_ready is 0, so replay words are masked at the input mux; replay_port_enable changes only while CCLK runs from clk_mem (PTD specification, Clock switch)"
+
+[[crossing]]
+scheme = "other"
+modes = ["replay"]
+from = ["live_data", "live_valid", "u_clock_switch.live_selected_delay", "u_clock_switch.u_live_sync.q"]
+to = ["u_trace_in.word_data", "u_trace_in.spare_data", "u_trace_in.word_valid", "u_trace_in.spare_valid", "u_trace_in.live_ready", "u_trace_in.replay_ready", "u_trace_in.input_word_pulse"]
+reason = "in replay mode the live port is shut: live_ready is 0 and held cleared by live_port_open, so live words are masked at the input mux; the live leg's enables change only while the live leg is off or CCLK runs from clk_live (PTD specification, Clock switch)"

@@ -584,6 +584,33 @@ foreach port {clk_mem hclk} {
   [pin_buffer $port] swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
 }
 
+# Move a pin buffer to its pin, 10 um inside the core edge nearest the pin
+# Placement leaves a clock pin buffer beside its only load, the test mux,
+# so the port's own driver would pull the whole leg: from the clk_mem pin
+# on the south edge that took 0.5 ns more than the live leg, and the legs
+# came 0.38 ns apart.
+proc move_to_pin {buffer port} {
+  global block dbu
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set core [$block getCoreArea]
+  set inset [expr {10 * $dbu}]
+  set width [[$buffer getMaster] getWidth]
+  set height [[$buffer getMaster] getHeight]
+  set edges [list \
+    [list [expr {$y - [$core yMin]}] $x [expr {[$core yMin] + $inset}]] \
+    [list [expr {[$core yMax] - $y}] $x [expr {[$core yMax] - $inset - $height}]] \
+    [list [expr {$x - [$core xMin]}] [expr {[$core xMin] + $inset}] $y] \
+    [list [expr {[$core xMax] - $x}] [expr {[$core xMax] - $inset - $width}] $y]]
+  lassign [lindex [lsort -integer -index 0 [lmap edge $edges {list [expr {abs([lindex $edge 0])}] {*}[lrange $edge 1 2]}]] 0] \
+    distance new_x new_y
+  $buffer setLocation $new_x $new_y
+}
+foreach port {clk_mem hclk} {
+  move_to_pin [pin_buffer $port] $port
+}
+
 # Lay the clk_mem and hclk legs
 set clk_mem_input [mux_input u_clk_mem_mux.u_cell A0]
 add_repeaters [$clk_mem_input getNet] $clk_mem_input {*}[inst_xy [pin_buffer clk_mem]] y \

@@ -51,9 +51,22 @@ proc reroute {} {
 repair_design
 reroute
 step repair_design
-repair_timing -setup -setup_margin 0.5 -repair_tns 100
-reroute
-step repair_setup
+
+# Repair setup, then the design rules of the nets that the reroute moved
+# An incremental reroute after setup repair once sent a 380 um net of a
+# nand2_1 round a detour of 0.31 pF, a 2.9 ns slew that left setup at
+# -0.70 ns after a repair that had reached its margin. Each round therefore
+# repairs slews again on the new routes, and repeats while setup misses.
+for {set round 1} {$round <= 3} {incr round} {
+  repair_timing -setup -setup_margin 0.5 -repair_tns 100
+  reroute
+  repair_design
+  reroute
+  step "repair_setup $round"
+  if {[sta::worst_slack_cmd max] >= 0.0} {
+    break
+  }
+}
 repair_timing -hold -hold_margin 0.1
 reroute
 step repair_hold

@@ -54,13 +54,15 @@ $(BUILD)/route/ptd.odb: $(BUILD)/route/inputs.sha
 route: $(BUILD)/route/ptd.odb
 
 # Timing ECO on the extracted, routed design
-# Hold is repaired at the fast corner in each mode, then live setup at the
-# slow corner, one session each. A session whose mode and corner miss
-# nothing passes the database on unchanged.
-ECO_RUNS := 1_live_fast 2_shift_fast 3_replay_fast 4_live_slow
+# The design rules, setup and hold are repaired in live mode at the slow
+# corner, then hold at the fast corner in the live and shift modes, one
+# session each. A session whose mode and corner miss nothing passes the
+# database on unchanged. Replay times the same CCLK paths as live, one leg
+# later on both ends, so it has no session of its own.
+ECO_RUNS ?= 1_live_slow 2_live_fast 3_shift_fast
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/ptd.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/route/ptd.odb flow/setup.tcl flow/eco.tcl flow/route_layers.tcl \
+	@flow/stamp.sh $@ $(BUILD)/route/ptd.odb flow/setup.tcl flow/eco.tcl flow/views.tcl flow/route_layers.tcl \
 	  $(foreach mode,$(MODES),constraints/ptd_$(mode).sdc) $(TOOLS)
 
 $(BUILD)/eco/ptd.odb: $(BUILD)/eco/inputs.sha
@@ -71,13 +73,14 @@ $(BUILD)/eco/ptd.odb: $(BUILD)/eco/inputs.sha
 	for run in $(ECO_RUNS); do \
 	  mode_corner=$${run#*_}; mode=$${mode_corner%_*}; corner=$${mode_corner#*_}; \
 	  echo "   $$run"; \
+	  mkdir -p $(BUILD)/eco/$$run; \
 	  if ! STAGE_DIR=$(BUILD)/eco MODE=$$mode CORNER=$$corner IN_ODB=$$input \
-	    OUT_ODB=$(BUILD)/eco/ptd_$$run.odb SDC_FILE=constraints/ptd_$$mode.sdc \
+	    OUT_ODB=$(BUILD)/eco/$$run/ptd.odb SDC_FILE=constraints/ptd_$$mode.sdc \
 	    $(OPENROAD) flow/eco.tcl > $(BUILD)/eco/$$run.log 2>&1; then \
 	    tail -40 $(BUILD)/eco/$$run.log; echo "eco failed, see $(BUILD)/eco/$$run.log"; exit 1; \
 	  fi; \
 	  sed 's/^/   /' $(BUILD)/eco/eco_$$mode_corner.txt | tee -a $(BUILD)/eco/eco.txt; \
-	  input=$(BUILD)/eco/ptd_$$run.odb; \
+	  input=$(BUILD)/eco/$$run/ptd.odb; \
 	done; \
 	cp $$input $@ && \
 	echo "eco done in $$(( $$(date +%s) - start )) s" | tee $(BUILD)/eco/time.txt
@@ -159,13 +162,15 @@ routed-image: runs/ptd_routed.png
 # changed, then the sign-off command runs whole, then the project's own
 # checks. Each check runs even when one before it fails, and the target
 # fails if any did.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS := test-reset-xcheck test-clock-switch test-scan-shift clock-report check-floorplan
 
 signoff:
 	$(MAKE) synth floorplan pdn global_place place scan cts route eco finish views
 	@status=0; \
 	echo "== signoff run"; \
-	signoff run signoff/ptd.toml --out build/signoff/ptd || status=1; \
+	signoff run signoff/ptd.toml --out build/signoff/ptd $(SIGNOFF_ARGS) || status=1; \
 	for target in $(SIGNOFF_CHECKS); do \
 	  echo "== $$target"; \
 	  $(MAKE) $$target SCAN_NETLIST=$(BUILD)/final/ptd.v || { echo "FAIL $$target"; status=1; }; \

@@ -1,7 +1,7 @@
 # Timing ECO on the routed ptd level
 #
 # One session repairs one mode at one corner on the extracted design:
-# setup at the slow corner, hold at the fast one. The session extracts the
+# setup and hold at the slow corner, hold at the fast one. The session extracts the
 # routed database with the kit's rules, times it, and stops there if
 # nothing misses. Otherwise it repairs, legalizes the new and resized
 # cells only, drops the wires of every net whose pins changed or moved,
@@ -15,8 +15,14 @@ set stage_dir $::env(STAGE_DIR)
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set name ${mode}_$corner
-set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 0.1}]
-set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.05}]
+# Sign-off times the slow corner with the extracted capacitance times 1.12
+# and the fast one times 0.88, where this stage reads the nominal
+# extraction. On the first routed layout the worst setup path read 0.43 ns
+# worse at sign-off than here, and hold 0.03 ns worse; the margins cover
+# that.
+set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 0.5}]
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.1}]
+set fanout_limit 8
 set_thread_count $thread_count
 
 read_kit $corner
@@ -29,14 +35,31 @@ source [file dirname [info script]]/route_layers.tcl
 # The parasitics are read ahead of the constraints, whose port budgets
 # follow the clock arrivals, and the constraints are read with the tree
 # built.
-proc extract {} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+# The extraction runs in a session of its own, the views stage's, and is
+# read here as SPEF. extract_parasitics alone leaves the timer without wire
+# parasitics (a first session so saw hold misses of 0.24 ns where the SPEF
+# gives 0.08 ns), and it reorders the database's wires: a database written
+# after it gave the detailed router non-orthogonal wires (DRT-1010).
+set flow_dir [file dirname [info script]]
+proc extract {odb label} {
+  set dir $::stage_dir/parasitics_${::name}_$label
+  file mkdir $dir
+  if {[catch {exec env STAGE_DIR=$dir FINAL_DIR=[file dirname $odb] PART=parasitics \
+    THREADS=$::thread_count openroad -no_init -exit $::flow_dir/views.tcl >& $dir/parasitics.log}]
+    || ![file exists $dir/ptd.spef]} {
+    error "extraction of $odb failed, see $dir/parasitics.log"
+  }
+  return $dir/ptd.spef
 }
-extract
+if {[file tail $::env(IN_ODB)] ne "ptd.odb" || [file tail $::env(OUT_ODB)] ne "ptd.odb"} {
+  error "IN_ODB and OUT_ODB must each be a ptd.odb in a folder of its own"
+}
+set spef [extract $::env(IN_ODB) before]
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-extract
+read_spef $spef
 
 proc slack_line {label} {
   set line [format "%s %s setup WNS %.3f TNS %.3f  hold WNS %.3f TNS %.3f ns" $label \
@@ -47,14 +70,40 @@ proc slack_line {label} {
 }
 set before [slack_line before]
 tee -file $stage_dir/eco_${name}_before.rpt -quiet \
-  [list report_checks -path_delay [expr {$corner eq "slow" ? "max" : "min"}] \
-    -group_path_count 20 -format end]
+  [list report_checks -path_delay max -group_path_count 20 -format end]
+tee -file $stage_dir/eco_${name}_before.rpt -append -quiet \
+  [list report_checks -path_delay min -group_path_count 20 -format end]
+
+# List the clock buffers that drive more than the kit's fanout limit
+# The tree builder left some subtree roots with 16 or 32 sinks, which
+# sign-off's fanout check fails.
+proc wide_clock_buffers {} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads [lsearch -all -inline -not -exact [$net getITerms] [$inst findITerm X]]
+    if {[llength $loads] > $::fanout_limit} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
 
 # Decide whether this session has work
+# At the slow corner the design rules count too: the slews and loads that
+# sign-off found over the kit's limits are repaired there.
 set setup_wns [expr {[sta::worst_slack_cmd max] * 1e9}]
 set hold_wns [expr {[sta::worst_slack_cmd min] * 1e9}]
+set wide [wide_clock_buffers]
 if {$corner eq "slow"} {
-  set needed [expr {$setup_wns < 0.0}]
+  set needed [expr {$setup_wns < 0.0 || $hold_wns < 0.0 || [llength $wide] > 0 \
+    || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
 } else {
   set needed [expr {$hold_wns < 0.0}]
 }
@@ -96,9 +145,54 @@ lassign [snapshot] places_before pins_before
 # the rows are legalized, so that the routed wires stay where they are.
 set_dont_use [concat $dont_use_cells sg13g2_buf_1]
 global_route -start_incremental
+# Split each wide clock buffer into copies on the same input net
+# The loads are sorted along x and dealt out in runs of at most eight, and
+# each copy stands at the centre of its run. Copies in parallel keep the
+# depth of the tree, so the leaves keep their arrival within a few ps.
 if {$corner eq "slow"} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-} else {
+  foreach inst $wide {
+    set output [[$inst findITerm X] getNet]
+    set input [[$inst findITerm A] getNet]
+    set loads [lsearch -all -inline -not -exact [$output getITerms] [$inst findITerm X]]
+    set sorted [lsort -real -index 0 [lmap iterm $loads {list [lindex [[$iterm getInst] getLocation] 0] $iterm}]]
+    set runs [expr {int(ceil([llength $sorted] / double($fanout_limit)))}]
+    set size [expr {int(ceil([llength $sorted] / double($runs)))}]
+    for {set run 1} {$run < $runs} {incr run} {
+      set part [lmap entry [lrange $sorted [expr {$run * $size}] [expr {($run + 1) * $size - 1}]] {lindex $entry 1}]
+      set copy_name "[$inst getName]_copy_$run"
+      set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $part {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $copy setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+      $copy setPlacementStatus PLACED
+      set net [odb::dbNet_create $block ${copy_name}_net]
+      $net setSigType CLOCK
+      foreach iterm $part {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      [$copy findITerm A] connect $input
+      [$copy findITerm X] connect $net
+    }
+    puts "eco $name: split [$inst getName] ([llength $loads] loads) into $runs"
+  }
+}
+
+# Repair the design rules, then setup, at the slow corner; hold at both,
+# since the SRAMs' data inputs need more hold at the slow corner than the
+# registers give.
+if {$corner eq "slow"} {
+  repair_design -slew_margin 20 -cap_margin 20
+  if {[sta::worst_slack_cmd max] * 1e9 < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  }
+}
+if {[sta::worst_slack_cmd min] * 1e9 < $hold_margin} {
   unset_dont_use [get_lib_cells sg13g2_dlygate4sd*]
   repair_timing -hold -hold_margin $hold_margin
 }
@@ -152,7 +246,10 @@ foreach net_name [dict keys $touched] {
 puts "eco $name: [expr {[llength [$block getInsts]] - [dict size $places_before]}] cells added, $rerouted nets to route again"
 
 # Route the changed nets
-global_route -end_incremental -congestion_report_file $stage_dir/eco_${name}_congestion.rpt
+# The global router restores the other nets from their detailed wires,
+# which fill some tiles past the capacity that its layer adjustments
+# leave, so it reports congestion that the detailed router does not meet.
+global_route -end_incremental -allow_congestion -congestion_report_file $stage_dir/eco_${name}_congestion.rpt
 detailed_route -output_drc $stage_dir/eco_${name}_drc.rpt -verbose 1
 for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 40
@@ -163,7 +260,7 @@ global_connect
 write_db $::env(OUT_ODB)
 
 # Time the result on fresh parasitics
-extract
+read_spef [extract $::env(OUT_ODB) after]
 set after [slack_line after]
 set drc_count 0
 if {[file exists $stage_dir/eco_${name}_drc.rpt]} {

@@ -91,6 +91,27 @@ of each run that decided something is listed below the table.
      - 0 router violations, 0 antenna nets
      - not recorded
 
+   * - ptd-n
+     - e9c4b9b, with the ECO stage left out (ECO_RUNS empty)
+     - GDS and views without ECO; whole sign-off run
+     - -0.677 (sign-off)
+     - -21.7
+     - replay and shift setup met
+     - -0.096 slow, -0.057 fast (sign-off)
+     - 0
+     - DRC and LVS pass; 0 router violations, 0 antenna nets
+     - 0.773 mm2 of cells
+   * - pass-1
+     - 3e7b62d
+     - GDS, views, ECO; whole sign-off run (``make signoff``)
+     - PASS1_SETUP
+     - PASS1_TNS
+     - PASS1_OTHER
+     - PASS1_HOLD
+     - 0
+     - PASS1_DRC
+     - PASS1_CELLS
+
 ``WAYPOINT_DEPTH`` 4 is used from place-1 on. Figures of place-1 and place-2
 come from ``build/ptd/place/timing_<mode>.rpt`` of those runs; the synthesis
 counts are in ``synthesis_depth.csv``. place-3 is the ``make ci`` run of a
@@ -105,3 +126,6 @@ Records
 - ``2026-12-20-placement.rst``: the first placements of the full design.
 - ``2026-12-20-cts-trial.rst``: a trial of the back-end scripts through
   routing, GDS and extraction, with the clock report's figures.
+- ``2026-12-20-first-pass.rst``: the first full pass of the frozen RTL
+  through the clock trees, routing, ECO, GDS, views and the whole sign-off
+  run, with what each attempt found. Report excerpts are in ``pass-1/``.

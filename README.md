@@ -9,64 +9,81 @@ FIFO that the host drains on `hclk` (125 MHz). It is one flat block in IHP
 SG13G2, shaped as an L around the front end, with ten SRAM macros and about
 33,000 logic cells. One layout serves the live, replay and scan shift modes.
 
-![Placed layout](runs/ptd_placed.png)
+![Routed layout, Metal3 to TopMetal1 (pass-1)](runs/ptd_routed.png)
 
 ## Targets and results
 
 Figures name the run (see `runs/README.rst`) and the commit of its inputs.
-Timing before the clock tree uses ideal clocks and placement parasitics, so
-it is an estimate, not a sign-off figure. Nothing here is signed off yet.
+pass-1 is the first full pass of the frozen RTL: every stage to GDS and the
+hand-off views, then `make signoff` (the whole sign-off run in the live,
+replay and shift modes at the slow, typical and fast corners, and the
+project's own checks). Its record is `runs/2026-12-20-first-pass.rst`.
+Nothing is signed off: the sign-off run ends SIGNOFF_VERDICT.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup, live CCLK | 8.474 ns, 0.25 ns uncertainty, 5% OCV, slow corner | WNS +0.017 ns (placed, ideal clocks) | place-3, f6eb90f |
-| Setup, replay CCLK | 10.0 ns, 0.30 ns uncertainty | WNS +1.493 ns (placed, ideal clocks) | place-3, f6eb90f |
-| Setup, HCLK | 8.0 ns, 0.24 ns uncertainty | WNS +0.055 ns (placed, ideal clocks) | place-3, f6eb90f |
-| Setup, shift | 40 ns | WNS +1.872 ns (placed, ideal clocks) | place-3, f6eb90f |
-| Hold, slow and fast corners | 0.05 ns uncertainty | -0.016 ns slow, -0.118 ns fast (extracted) | route trial |
-| CCLK insertion | 3.0 ns or less, legs within 0.3 ns | 2.731 ns live, 2.699 ns replay, legs 0.033 ns apart (extracted, slow) | route trial, see `runs/2026-12-20-cts-trial.rst` |
-| Skew | 0.6 ns or less in every domain | CCLK 0.564 ns, sclk over every tree 0.564 ns (extracted, slow) | route trial |
-| Clock switch | 8 `clk_mem` cycles or less, no CCLK phase under 4.2 ns | 7.24 cycles worst, shortest phase 4.237 ns (zero-delay unit bench) | `make test-clock-switch`, f6eb90f |
-| Sequential IPC | 0.99 or more | 0.996 (32-bit 0.998, 16-bit 0.9987, mixed 0.9986) | bench, f6eb90f |
-| Input words per cycle | 0.99 or more | 1.0 | bench, f6eb90f |
-| Size | about 32,000 logic cells | 32,796 at `WAYPOINT_DEPTH` 4 | place-3, f6eb90f |
-| Outline | 3:2 L less a notch of about a sixth, 53% starting utilization | 2479.68 x 1653.12 um less 886.56 x 769.44 um (16.6%), 53.0% at the floorplan, 55.7% placed | place-3, f6eb90f |
-| Static IR drop | 3% or less per rail | 0.13% estimated from the grid derivation, not measured | |
-| Coverage | 90% of lines and branches | 98.5% lines, 98.1% branches | signoff coverage, f6eb90f |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | signoff mutants, f6eb90f |
-| Routing, DRC, LVS, antennas, power | none allowed | router 0 violations, 0 antenna nets on the trial; sign-off DRC, LVS and power not run | route trial |
+| Setup, every mode and corner | 0 or better, with the specification's periods, uncertainties and 5% OCV | -0.168 ns in live and replay at the slow corner on 3 endpoints (`reg_addr` to `reg_rdata` of the register port); met everywhere else | pass-1 (sign-off), 3e7b62d |
+| Hold, every mode and corner | 0 or better, 0.05 ns uncertainty | met in every mode at every corner | pass-1 (sign-off), 3e7b62d |
+| Design rules (slew, load, fanout) | Liberty's and the SDC's limits | 8 SRAM data inputs over the 0.595 ns slew limit (worst 0.847 ns), 5 register outputs over 300 fF (worst 335.5 fF), slow corner; fanout met | pass-1 (sign-off), 3e7b62d |
+| CCLK insertion | 3.0 ns or less from `clk_live` and from `clk_mem`, legs within 0.3 ns | 2.753 ns live, 2.717 ns replay, legs 0.036 ns apart (slow, extracted) | pass-1 (clock report), 3e7b62d |
+| Skew | 0.6 ns or less in every domain | CCLK 0.591 ns, `clk_mem` 0.284 ns, `hclk` 0.042 ns, `clk_live` 0.127 ns, `sclk` over every tree 0.591 ns (slow, extracted) | pass-1 (clock report), 3e7b62d |
+| CCLK phase | 4.2 ns or more | 4.210 ns at the switch output; 4.169 ns at 139 deformatter registers (live, slow, extracted) | pass-1 (clock report), 3e7b62d |
+| Clock switch | 8 `clk_mem` cycles or less | 7.24 cycles worst (zero-delay unit bench) | `make test-clock-switch`, f6eb90f |
+| Sequential IPC | 0.99 or more | 0.996 (32-bit 0.998, 16-bit 0.9987, mixed 0.9986) | pass-1 (sign-off bench), 3e7b62d |
+| Input words per cycle | 0.99 or more | 1.0 | pass-1 (sign-off bench), 3e7b62d |
+| Size | about 32,000 logic cells | 32,796 logic cells at `WAYPOINT_DEPTH` 4, 0.531 mm2 synthesized | pass-1 (synthesis), 3e7b62d |
+| Outline | 3:2 L less a notch of about a sixth, 53% starting utilization | 2479.68 x 1653.12 um less 886.56 x 769.44 um (16.6%), 53.0% at the floorplan, 55.7% placed | pass-1, 3e7b62d |
+| Static IR drop | 3% or less per rail | 0.19% on VDD (2.34 mV) and on VSS (2.30 mV) | pass-1 (sign-off), 3e7b62d |
+| Coverage | 90% of lines and branches | 98.5% lines, 98.1% branches | signoff coverage, f6eb90f; passed again in pass-1 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | signoff mutants, f6eb90f; passed again in pass-1 |
+| Routing, DRC, LVS, antennas | none allowed | DECKS_FIGURE | pass-1 (sign-off), 3e7b62d |
+| Scan | every chain shifts | 8 chains of 742 or 743 flip-flops, 5 lockup latches, all shift on the final netlist | pass-1 (`make test-scan-shift`), 3e7b62d |
 
 
 ## Status
+
+RTL freeze is declared: the RTL is frozen from commit dbdf578 (see "RTL
+freeze" in `doc/plan.rst`), at 32,796 logic cells, 0.531 mm2 of synthesized
+standard cells, 1.104 mm2 of macros and the L outline above. A later RTL
+change needs a reason from a report, a review finding or a failing test,
+named in its commit.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`,
 `doc/units.rst`) and the design review table; the full RTL of every unit;
 the reference model, the generated cases and the self-checking bench, whose
 eleven runs all pass; coverage and mutants; the project's reset X check and
-clock switch unit bench; the flow through synthesis, scan replacement, the
-L-shaped floorplan, the power grid, placement and scan stitching (eight
-chains); the mode constraints, which pass the early sign-off check; and the
-floorplan check. `make ci` runs all of these.
+clock switch unit bench; the whole flow through synthesis, scan, the
+L-shaped floorplan, the power grid, placement, scan stitching (eight
+chains), the clock trees, routing, the timing ECO, fill, GDS and the
+hand-off views (LEF with the L outline, Liberty for each corner, netlist,
+SPEF, an SDC for each mode); the crossing list; `make signoff` from the
+checkout to the whole sign-off run and the project's own checks. `make ci`
+runs the function checks, synthesis to global placement and the early
+sign-off check; it passed from a clean clone at e9c4b9b ("ci: 10 passed, 0 failed") and again at the commit that records pass-1.
 
-Open:
+Open (each stands in `signoff/pending`):
 
-- The clock trees, routing, GDS and hand-off views. Scripts exist in
-  `flow/cts.tcl`, `flow/route.tcl`, `flow/finish.tcl` and `flow/views.tcl`.
-  A trial on the RTL before f6eb90f took them through routing, GDS and
-  extraction: 0 router violations and 0 antenna nets, but live setup -0.689
-  ns and fast hold -0.118 ns on the extracted design. No committed run has
-  gone through them, so there is no whole sign-off run and no
-  `runs/signoff.csv` yet.
-- `make signoff` and the clock report (`scripts/clock_report.tcl`) have not
-  run on a routed design, and the scan shift simulation has run only on the
-  stitched, placed netlist.
-- Hold is not repaired before the clock tree, and every setup figure above
-  comes from placement with ideal clocks.
+- Setup at the slow corner: -0.168 ns on three register port paths
+  (`reg_addr` to `reg_rdata`) in live and replay mode, after the fast-corner
+  ECO put a 0.61 ns delay cell on `reg_addr[2]` for hold.
+- Design rules: slews at eight SRAM data inputs of the walker 2 and 3 caches
+  (worst 0.847 ns, limit 0.595 ns) and loads of five cache registers'
+  outputs (worst 335.5 fF, limit 300 fF), which the ECO's design-rule
+  repair left unbuffered.
+- The project's clock report fails one item: the CCLK phase at the
+  deformatter's 139 registers is 4.169 ns in live mode at the slow corner
+  (limit 4.2 ns), since the ECO split the deformatter's 32-sink clock
+  buffer on its clock gate's output; every other item passes.
+- The floorplan check runs on the placed database only: on the routed one
+  it stops where it walks the wires for the notch. Its utilization section
+  gives 57.9% over the L core for the final database (run by hand).
 - One mutant survives: a reset synchronizer stage of the live leg, which the
   forced release also clears in operation, so no port shows it; the
   synchronizer matters only in test mode.
-- RTL freeze is not declared.
-
+- The layout of pass-1 was built in a side build folder with the scripts of
+  3e7b62d and moved into `build/ptd`; `make signoff` found every stage up to
+  date. A from-scratch `make signoff` of that commit has not been run end
+  to end in one go.
 
 ## Building and testing
 
@@ -80,7 +97,9 @@ check on the placed database, and the floorplan check.
 |---|---|
 | `make ci` | the checks above, about 20 minutes |
 | `make place` | synthesis, floorplan, grid and placement, with timing in every mode |
-| `make signoff` | every stage from a clean checkout to GDS and the hand-off views, then the whole sign-off and the project's own scripts (hours) |
+| `make views` | every stage to the clock trees (`cts`), routing (`route`), the timing ECO on the extracted design (`eco`), fill and GDS (`finish`) and the hand-off views in `build/ptd/views` (about 1.5 hours on 8 threads) |
+| `make signoff` | every stage from a clean checkout to GDS and the hand-off views, then the whole sign-off run and the project's own checks: reset X, clock switch, scan shift on the final netlist, clock report on the extracted design, floorplan and utilization over the L (about 2.5 hours; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make test-scan-shift-bad`, `make test-clock-report`, `make test-check-floorplan`, `make test-bad-inputs` | each own check on a planted fault, which it must fail |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
 Build outputs go to `build/`, which may be a link to a cache folder.

@@ -164,7 +164,7 @@ routed-image: runs/ptd_routed.png
 # fails if any did.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
-SIGNOFF_CHECKS := test-reset-xcheck test-clock-switch test-scan-shift clock-report check-floorplan
+SIGNOFF_CHECKS := test-reset-xcheck test-clock-switch test-scan-shift clock-report check-floorplan-ci
 
 signoff:
 	$(MAKE) synth floorplan pdn global_place place scan cts route eco finish views

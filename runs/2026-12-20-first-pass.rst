@@ -92,18 +92,40 @@ Flow figures (excerpts in ``pass-1/``):
   139 registers of the deformatter (one item failed).
 - Scan shift on the final netlist (``make test-scan-shift``): all 8 chains
   shift, 576 s in Icarus.
-- Floorplan check on the placed database passes; run by hand on the final
+- The own checks in ``make signoff`` (``pass-1/own_checks.txt``): the reset
+  X check and the clock switch unit bench pass, the scan shift passes on
+  the final netlist, the clock report fails its phase item, and the
+  floorplan check failed its scan item, because ``make signoff`` ran it on
+  the placed database, before the chains are stitched. ``make signoff`` now
+  runs it on the stitched database (``check-floorplan-ci``), where it
+  passes every item (55.7% over the L core).
+- Floorplan check run by hand on the final
   database, its utilization section gives 57.9% over the L core (0.776 mm2
   of cells, fill aside, and 1.104 mm2 of macros), and it then stops with a
   Tcl error where it walks the routed wires for the notch (``getShapes`` is
   not a method of a wire in OpenROAD's Tcl), so ``make signoff`` runs it on
-  the placed database only.
+  the stitched database before the clock tree.
 - The own checks' bad-input runs on this pass: ``make test-clock-report``
   failed the 10 ps skew limit as it must; ``make test-scan-shift-bad``
   failed on its broken chain 3, as it must (496 s).
 
 Sign-off (``make signoff SIGNOFF_ARGS=--record``, output in
-``build/signoff/ptd``): SIGNOFF_SUMMARY
+``build/signoff/ptd``, 65 minutes, of which DRC with the kit's main and
+extra rules took 61): SIGNOFF FAIL, with 27 checks passed and ``slack``
+and ``electrical`` failed. Passed: lock, design, size, bench, structure,
+placement, antenna, grid, parasitics, corners, equiv, coverage, macros,
+crossings, gatesim, clocks, constrained, exceptions, sdc, power, routing,
+mutants, ir, rtl, lvs, drc and goals. Figures: setup slack -0.168 ns, hold
+slack +0.024 ns, cell area 0.776 mm2, wire 2.865 m, power 63.75 mW, static
+drop 0.19% on each of VDD (2.34 mV) and VSS (2.30 mV); they are in
+``signoff.csv``. The rows of ``signoff/pending`` were written while the run
+went and were not read by it; ``signoff run signoff/ptd.toml --only
+slack,electrical`` afterwards read both checks as OPEN under those rows.
+
+The side run ``ptd-n`` (the same layout before the ECO) had failed slack
+(setup -0.677 ns on 166 endpoints; hold on 10 to 27 endpoints at each
+corner) and electrical with fanout as well; its DRC, LVS, IR and power
+passed.
 
 What is open after this pass
 ----------------------------

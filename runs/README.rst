@@ -104,13 +104,13 @@ of each run that decided something is listed below the table.
    * - pass-1
      - 3e7b62d
      - GDS, views, ECO; whole sign-off run (``make signoff``)
-     - PASS1_SETUP
-     - PASS1_TNS
-     - PASS1_OTHER
-     - PASS1_HOLD
+     - -0.168 (sign-off, register port)
+     - -0.42
+     - replay -0.168 (same paths), shift met
+     - +0.024 (sign-off, every mode and corner)
      - 0
-     - PASS1_DRC
-     - PASS1_CELLS
+     - DRC and LVS pass; electrical fails (SRAM input slews, 5 loads)
+     - 0.776 mm2 of cells, 57.9% over the L
 
 ``WAYPOINT_DEPTH`` 4 is used from place-1 on. Figures of place-1 and place-2
 come from ``build/ptd/place/timing_<mode>.rpt`` of those runs; the synthesis
@@ -126,6 +126,9 @@ Records
 - ``2026-12-20-placement.rst``: the first placements of the full design.
 - ``2026-12-20-cts-trial.rst``: a trial of the back-end scripts through
   routing, GDS and extraction, with the clock report's figures.
+- ``signoff.csv``: the main figures of pass-1's whole sign-off run, written
+  by the sign-off command itself (``make signoff SIGNOFF_ARGS=--record``);
+  its ``record`` check compares later runs with it.
 - ``2026-12-20-first-pass.rst``: the first full pass of the frozen RTL
   through the clock trees, routing, ECO, GDS, views and the whole sign-off
   run, with what each attempt found. Report excerpts are in ``pass-1/``.

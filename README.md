@@ -18,12 +18,17 @@ pass-1 is the first full pass of the frozen RTL: every stage to GDS and the
 hand-off views, then `make signoff` (the whole sign-off run in the live,
 replay and shift modes at the slow, typical and fast corners, and the
 project's own checks). Its record is `runs/2026-12-20-first-pass.rst`.
-Nothing is signed off: the sign-off run ends SIGNOFF_VERDICT.
+Nothing is signed off. The whole sign-off run of pass-1 ended SIGNOFF FAIL:
+27 checks passed (DRC, LVS, routing, antennas, grid, IR, power, gatesim,
+equivalence, RTL match, crossings, clocks, constraints among them), and
+`slack` and `electrical` failed. The rows of `signoff/pending` were written
+while that run went, so it did not read them; a run of the two failing
+checks with them (`--only slack,electrical`) reads both as OPEN.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Setup, every mode and corner | 0 or better, with the specification's periods, uncertainties and 5% OCV | -0.168 ns in live and replay at the slow corner on 3 endpoints (`reg_addr` to `reg_rdata` of the register port); met everywhere else | pass-1 (sign-off), 3e7b62d |
-| Hold, every mode and corner | 0 or better, 0.05 ns uncertainty | met in every mode at every corner | pass-1 (sign-off), 3e7b62d |
+| Hold, every mode and corner | 0 or better, 0.05 ns uncertainty | met in every mode at every corner, worst +0.024 ns | pass-1 (sign-off), 3e7b62d |
 | Design rules (slew, load, fanout) | Liberty's and the SDC's limits | 8 SRAM data inputs over the 0.595 ns slew limit (worst 0.847 ns), 5 register outputs over 300 fF (worst 335.5 fF), slow corner; fanout met | pass-1 (sign-off), 3e7b62d |
 | CCLK insertion | 3.0 ns or less from `clk_live` and from `clk_mem`, legs within 0.3 ns | 2.753 ns live, 2.717 ns replay, legs 0.036 ns apart (slow, extracted) | pass-1 (clock report), 3e7b62d |
 | Skew | 0.6 ns or less in every domain | CCLK 0.591 ns, `clk_mem` 0.284 ns, `hclk` 0.042 ns, `clk_live` 0.127 ns, `sclk` over every tree 0.591 ns (slow, extracted) | pass-1 (clock report), 3e7b62d |
@@ -36,7 +41,7 @@ Nothing is signed off: the sign-off run ends SIGNOFF_VERDICT.
 | Static IR drop | 3% or less per rail | 0.19% on VDD (2.34 mV) and on VSS (2.30 mV) | pass-1 (sign-off), 3e7b62d |
 | Coverage | 90% of lines and branches | 98.5% lines, 98.1% branches | signoff coverage, f6eb90f; passed again in pass-1 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | signoff mutants, f6eb90f; passed again in pass-1 |
-| Routing, DRC, LVS, antennas | none allowed | DECKS_FIGURE | pass-1 (sign-off), 3e7b62d |
+| Routing, DRC, LVS, antennas | none allowed | sign-off routing, antenna, DRC (the kit's main and extra rules) and LVS pass; 0 router violations, 0 antenna nets | pass-1 (sign-off), 3e7b62d |
 | Scan | every chain shifts | 8 chains of 742 or 743 flip-flops, 5 lockup latches, all shift on the final netlist | pass-1 (`make test-scan-shift`), 3e7b62d |
 
 
@@ -61,7 +66,7 @@ checkout to the whole sign-off run and the project's own checks. `make ci`
 runs the function checks, synthesis to global placement and the early
 sign-off check; it passed from a clean clone at e9c4b9b ("ci: 10 passed, 0 failed") and again at the commit that records pass-1.
 
-Open (each stands in `signoff/pending`):
+Open (the first three stand in `signoff/pending`, under sign-off keys or, for the clock report, a key of its own):
 
 - Setup at the slow corner: -0.168 ns on three register port paths
   (`reg_addr` to `reg_rdata`) in live and replay mode, after the fast-corner
@@ -74,9 +79,12 @@ Open (each stands in `signoff/pending`):
   deformatter's 139 registers is 4.169 ns in live mode at the slow corner
   (limit 4.2 ns), since the ECO split the deformatter's 32-sink clock
   buffer on its clock gate's output; every other item passes.
-- The floorplan check runs on the placed database only: on the routed one
-  it stops where it walks the wires for the notch. Its utilization section
-  gives 57.9% over the L core for the final database (run by hand).
+- The floorplan check runs on the stitched database before the clock tree:
+  on the routed one it stops where it walks the wires for the notch. Its
+  utilization section gives 57.9% over the L core for the final database
+  (run by hand). In pass-1, `make signoff` ran it on the placed database,
+  where it failed its scan item (chains not yet stitched); the target now
+  names the stitched database, on which it passes.
 - One mutant survives: a reset synchronizer stage of the live leg, which the
   forced release also clears in operation, so no port shows it; the
   synchronizer matters only in test mode.
@@ -98,7 +106,7 @@ check on the placed database, and the floorplan check.
 | `make ci` | the checks above, about 20 minutes |
 | `make place` | synthesis, floorplan, grid and placement, with timing in every mode |
 | `make views` | every stage to the clock trees (`cts`), routing (`route`), the timing ECO on the extracted design (`eco`), fill and GDS (`finish`) and the hand-off views in `build/ptd/views` (about 1.5 hours on 8 threads) |
-| `make signoff` | every stage from a clean checkout to GDS and the hand-off views, then the whole sign-off run and the project's own checks: reset X, clock switch, scan shift on the final netlist, clock report on the extracted design, floorplan and utilization over the L (about 2.5 hours; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | every stage from a clean checkout to GDS and the hand-off views, then the whole sign-off run and the project's own checks: reset X, clock switch, scan shift on the final netlist, clock report on the extracted design, floorplan and utilization over the L (about 3.5 hours; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make test-scan-shift-bad`, `make test-clock-report`, `make test-check-floorplan`, `make test-bad-inputs` | each own check on a planted fault, which it must fail |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 

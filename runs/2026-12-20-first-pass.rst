@@ -5,8 +5,8 @@ This pass took the frozen RTL through every stage of the flow, from
 synthesis to GDS and the hand-off views, and through the whole sign-off
 command in the live, replay and shift modes at the slow, typical and fast
 corners. The stages up to scan stitching ran with ``make scan`` in
-``build/ptd`` at commit 7b6244a (the same RTL, synthesis, floorplan and
-placement scripts as the commit named in the runs table). The clock tree,
+``build/ptd`` at commit f498d70, whose RTL, constraints and front-end
+scripts equal those of the commit named in the runs table (3e7b62d). The clock tree,
 route, ECO, finish and views stages ran in a side build folder with the
 scripts of the commit named in the runs table, on a copy of that scan
 database, and were then moved into ``build/ptd`` with their input stamps

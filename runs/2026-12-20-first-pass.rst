@@ -140,8 +140,13 @@ What is open after this pass
 - Slews at eight SRAM data inputs of the walker 2 and 3 caches (worst
   0.847 ns against the macro's 0.595 ns) and loads of 301 to 336 fF on
   five cache registers' outputs (limit 300 fF). The ECO's ``repair_design``
-  reported these nets but inserted no buffer; the nets run from the hub
-  to the tiles of the east arm.
+  reported these nets but inserted no buffer. Read afterwards on the final
+  database (nominal RC), the worst is one ``buf_8`` repair buffer at
+  (2128, 618) um driving ``A_DIN[35]`` of both east-arm data SRAMs, at
+  y = 833 and 1182 um, over 0.42 pF of wire: the refill data fans out to
+  the four caches from shared buffers, and between the stacked SRAMs of the
+  east arm there is no row to put a repeater in. A buffer at each SRAM's
+  pin edge (``insert_buffer -load_pins``) would split such nets.
 - The CCLK phase at the deformatter's registers, 4.169 ns (live, slow): the
   ECO split the deformatter's 32-sink clock buffer into four copies on the
   output of its clock gate, whose rise and fall then differ by 0.07 ns. A

@@ -64,7 +64,7 @@ hand-off views (LEF with the L outline, Liberty for each corner, netlist,
 SPEF, an SDC for each mode); the crossing list; `make signoff` from the
 checkout to the whole sign-off run and the project's own checks. `make ci`
 runs the function checks, synthesis to global placement and the early
-sign-off check; it passed from clean clones at e9c4b9b and 6e6ec0e ("ci: 10 passed, 0 failed").
+sign-off check; it passed from clean clones at e9c4b9b, 6e6ec0e and fa1316d ("ci: 10 passed, 0 failed").
 
 Open (the first three stand in `signoff/pending`, under sign-off keys or, for the clock report, a key of its own):
 

@@ -142,3 +142,9 @@ min = 0.99
 [[goal]]
 figure = "bench_input_words_per_cycle"
 min = 0.99
+
+# Outline at RTL freeze: 2479.68 x 1653.12 um bounding box of the L, from
+# 53% starting utilization over the L-shaped core
+[[goal]]
+figure = "die_area_um2"
+max = 4100000

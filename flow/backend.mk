@@ -13,7 +13,7 @@ CORNERS := slow fast
 CTS_REPAIRS := 1_live_slow 2_replay_slow 3_shift_slow 4_live_fast 5_replay_fast 6_shift_fast
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/scan/ptd.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/scan/ptd.odb flow/setup.tcl flow/cts.tcl flow/route_layers.tcl \
+	@flow/stamp.sh $@ $(BUILD)/scan/ptd.odb flow/setup.tcl flow/clock_tree.tcl flow/cts.tcl flow/route_layers.tcl \
 	  $(foreach mode,$(MODES),constraints/ptd_$(mode).sdc) $(TOOLS)
 
 $(BUILD)/cts/ptd.odb: $(BUILD)/cts/inputs.sha
@@ -44,7 +44,7 @@ cts: $(BUILD)/cts/ptd.odb
 
 # Routing
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/ptd.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/cts/ptd.odb flow/setup.tcl flow/route.tcl flow/route_layers.tcl \
+	@flow/stamp.sh $@ $(BUILD)/cts/ptd.odb flow/setup.tcl flow/clock_tree.tcl flow/route.tcl flow/route_layers.tcl \
 	  constraints/ptd_live.sdc $(TOOLS)
 
 $(BUILD)/route/ptd.odb: $(BUILD)/route/inputs.sha
@@ -65,7 +65,7 @@ route: $(BUILD)/route/ptd.odb
 ECO_RUNS ?= 1_live_slow 2_live_fast 3_shift_fast 4_live_slow
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/ptd.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/route/ptd.odb flow/setup.tcl flow/eco.tcl flow/views.tcl flow/route_layers.tcl \
+	@flow/stamp.sh $@ $(BUILD)/route/ptd.odb flow/setup.tcl flow/clock_tree.tcl flow/eco.tcl flow/views.tcl flow/route_layers.tcl \
 	  $(foreach mode,$(MODES),constraints/ptd_$(mode).sdc) "ECO_RUNS=$(ECO_RUNS)" $(TOOLS)
 
 $(BUILD)/eco/ptd.odb: $(BUILD)/eco/inputs.sha

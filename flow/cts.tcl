@@ -1,6 +1,7 @@
 # Clock trees and timing repair of the ptd level
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clock_tree.tcl
 set stage_dir $::env(STAGE_DIR)
 set cts_step $::env(CTS_STEP)
 set_thread_count $thread_count
@@ -35,55 +36,6 @@ set start [clock seconds]
 proc step {name} {
   global start
   puts [format "step %-24s %5d s" $name [expr {[clock seconds] - $start}]]
-}
-
-# Find the centre of a cell in um
-proc inst_xy {inst} {
-  global dbu
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
-# List the loads of a net
-proc net_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-# Find the cell that drives a net
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  error "net [$net getName] has no driving cell"
-}
-
-# Drive some loads of a net through a new buffer at a point
-# The buffer's output net takes the buffer's name with _net added; a net
-# named like an instance would make SPEF readers take its nodes for that
-# instance's pins. Returns the buffer.
-proc split_net {net loads master name x y} {
-  global block dbu
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set width [[$inst getMaster] getWidth]
-  $inst setLocation [expr {round($x * $dbu) - $width / 2}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  [$inst findITerm A] connect $net
-  [$inst findITerm X] connect $output
-  return $inst
 }
 
 # Lay repeaters from a driver's net to one load
@@ -125,42 +77,6 @@ proc add_repeaters {net load x0 y0 order spacing master prefix} {
   return [llength $points]
 }
 
-# Find the mean place of some loads
-proc centroid {loads} {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $loads {
-    lassign [inst_xy [$iterm getInst]] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set count [llength $loads]
-  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-}
-
-# Collect the clock pins below a net
-# Buffers and inverters pass the clock, and so does a unit clock gate from
-# its clock pin. Every other load is a clock pin of a register, latch or
-# macro, or of one of the clock switch's own gates, which end a tree.
-proc tree_sinks {net} {
-  set sinks {}
-  foreach iterm [net_loads $net] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set pin [[$iterm getMTerm] getName]
-    if {[string match sg13g2_buf_* $master]} {
-      lappend sinks {*}[tree_sinks [[$inst findITerm X] getNet]]
-    } elseif {[string match sg13g2_inv_* $master]} {
-      lappend sinks {*}[tree_sinks [[$inst findITerm Y] getNet]]
-    } elseif {$master eq "sg13g2_slgcp_1" && $pin eq "CLK" && ![string match u_clock_switch.* [$inst getName]]} {
-      lappend sinks {*}[tree_sinks [[$inst findITerm GCLK] getNet]]
-    } else {
-      lappend sinks "[$inst getName]/$pin"
-    }
-  }
-  return $sinks
-}
-
 # Collect the clock pins below a tap's input pin
 proc tree_sinks_from {pin} {
   set inst [$pin getInst]
@@ -171,56 +87,45 @@ proc tree_sinks_from {pin} {
   return [tree_sinks [[$inst findITerm GCLK] getNet]]
 }
 
-# Measure the late clock latencies of a pin's rise and fall in ns
-# Each counts from the source edge that causes it. Returns an empty list
-# where the clock does not reach the pin.
-proc pin_latency {name clock} {
-  set pin [sta::find_pin $name]
-  set vertex [lindex [$pin vertices] 0]
-  set latency [dict create]
-  foreach edge {rise fall} {
-    set paths [$vertex path_iterator $edge max]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp {^\S+ \S+ \S+ (\S+) ([\^v]) \(clock prop\)} [$path tag] -> tag_clock mark] && $tag_clock eq $clock} {
-        set source [expr {$mark eq "^" ? "rise" : "fall"}]
-        dict set latency $edge [expr {([$path arrival] - [[sta::find_clock $clock] time $source]) * 1.0e9}]
-      }
-    }
-    $paths finish
-  }
-  if {![dict exists $latency rise] || ![dict exists $latency fall]} {
-    return {}
-  }
-  return [list [dict get $latency rise] [dict get $latency fall]]
+# Tell an SRAM clock pin from a register's
+proc macro_sink {name} {
+  return [[[[sink_iterm $name] getInst] getMaster] isBlock]
 }
 
 # Report the latency of every tap's clock pins
-# Returns {tap {mean_latency distortion}}, where the distortion is the mean
-# difference between the fall and rise latencies of the tap's pins.
+# Returns {tap {mean_latency distortion latest}} over the tap's registers,
+# where the distortion is the mean difference between the fall and rise
+# latencies of the registers' clock pins. SRAM clock pins are listed apart.
 proc tap_latencies {taps} {
   global tap_clock
   sta::worst_slack_cmd max
   set result [dict create]
   dict for {tap pin} $taps {
     set values {}
+    set macros {}
     set distortion 0.0
     foreach sink [tree_sinks_from $pin] {
       set latency [pin_latency $sink $tap_clock($tap)]
-      if {$latency ne ""} {
-        lappend values [lindex $latency 0]
-        set distortion [expr {$distortion + [lindex $latency 1] - [lindex $latency 0]}]
+      if {$latency eq ""} {
+        continue
       }
+      if {[macro_sink $sink]} {
+        lappend macros [format %.3f [lindex $latency 0]]
+        continue
+      }
+      lappend values [lindex $latency 0]
+      set distortion [expr {$distortion + [lindex $latency 1] - [lindex $latency 0]}]
     }
     if {[llength $values] == 0} {
-      error "tap $tap reaches no clocked pin of $tap_clock($tap)"
+      error "tap $tap reaches no clocked register of $tap_clock($tap)"
     }
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set latest [tcl::mathfunc::max {*}$values]
     set distortion [expr {$distortion / [llength $values]}]
-    dict set result $tap [list $mean $distortion]
-    puts [format "  %-34s %-8s %4d pins  mean %.3f  min %.3f  max %.3f  fall-rise %+4.0f ps" $tap \
+    dict set result $tap [list $mean $distortion $latest]
+    puts [format "  %-34s %-8s %4d pins  mean %.3f  min %.3f  max %.3f  fall-rise %+4.0f ps  SRAM %s" $tap \
       $tap_clock($tap) [llength $values] $mean [tcl::mathfunc::min {*}$values] \
-      [tcl::mathfunc::max {*}$values] [expr {$distortion * 1000}]]
+      $latest [expr {$distortion * 1000}] [join $macros]]
   }
   return $result
 }
@@ -706,6 +611,27 @@ foreach inst [wide_clock_buffers $block 8] {
 }
 step levels
 
+# Give every inner buffer of the leaf trees the strongest drive
+# Routed, the inner nets of walker 3's tree ran round the SRAM strips and
+# carried 0.23 to 0.24 pF where placement estimated 0.09 to 0.12 pF: a
+# sg13g2_buf_8 there took 0.37 ns a stage, and walker 3's registers came
+# 0.13 ns later than their global-route estimate. A sg13g2_buf_16 halves
+# what such a detour costs.
+set inner 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_8"} {
+    continue
+  }
+  foreach iterm [clock_buffer_loads $inst] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+      incr inner
+      break
+    }
+  }
+}
+puts "$inner inner tree buffers made sg13g2_buf_16"
+
 # Move every unit clock gate next to the root of its leaf tree
 # The tree builder puts the root buffer in the middle of the gate's
 # registers. The weak gate then drives a short wire.
@@ -746,45 +672,104 @@ foreach level {buffer pad} {
   set means [tap_latencies $taps]
 }
 
-# Pad every tap to the latest CCLK tap
-# One pad buffer adds about 0.13 ns at the slow corner with the late
-# derate. Two rounds take each tap within half a pad of the target. On a
-# CCLK tap whose fall still comes over 10 ps later than its rise, a pad is
-# a sg13g2_buf_4 (about 25 ps the other way), where it comes earlier a
-# sg13g2_buf_8 (7 ps), and a sg13g2_buf_2 otherwise.
-set pad_delay 0.13
+# Balance every CCLK leaf to the latest register leaf
+# Padding each tap to the latest tap's mean left the spread inside the
+# taps: in the second full pass CCLK spanned 2.43 to 3.04 ns here, and the
+# SRAM clock pins came 0.3 to 0.5 ns ahead of the earliest register. The
+# target is now the latest register of any CCLK tap. A tap first takes the
+# pads that its own latest register allows, in front of its input, and
+# then each leaf buffer, or unit clock gate that drives registers, takes
+# the pads that it still needs, in front of its own input. One pad buffer
+# adds about 0.13 ns at the slow corner with the late derate, so every
+# leaf lands within half a pad of the target.
+#
+# An SRAM clock pin is padded on its own to sram_lead ahead of the target.
 set target 0.0
 dict for {tap figures} $means {
   if {$tap_clock($tap) eq "cclk"} {
-    set target [expr {max($target, [lindex $figures 0])}]
+    set target [expr {max($target, [lindex $figures 2])}]
   }
 }
-puts [format "CCLK target insertion %.3f ns" $target]
+puts [format "CCLK target: latest register %.3f ns, SRAM clock pins %.3f ns" $target \
+  [expr {$target - $sram_lead}]]
 
+# Choose a pad cell that evens out a tap's rise and fall
+# On a CCLK tap whose fall still comes over 10 ps later than its rise, a
+# pad is a sg13g2_buf_4 (about 25 ps the other way), where it comes
+# earlier a sg13g2_buf_8 (7 ps), and a sg13g2_buf_2 otherwise.
+proc pad_master {tap distortion_name} {
+  global tap_clock
+  upvar $distortion_name distortion
+  if {$tap_clock($tap) ne "cclk" || abs($distortion) < 0.010} {
+    return sg13g2_buf_2
+  } elseif {$distortion > 0} {
+    set distortion [expr {$distortion - 0.025}]
+    return sg13g2_buf_4
+  }
+  set distortion [expr {$distortion + 0.007}]
+  return sg13g2_buf_8
+}
+
+# Pad the taps
+# A CCLK tap is padded by its latest register, every other tap but the
+# clk_mem ones by its mean, which meets the CCLK registers' mean at the
+# target.
 foreach round {1 2} {
   dict for {tap figures} $means {
     if {$tap_clock($tap) eq "clk_mem"} {
       continue
     }
-    set count [expr {int(round(($target - [lindex $figures 0]) / $pad_delay))}]
+    set reference [lindex $figures [expr {$tap_clock($tap) eq "cclk" ? 2 : 0}]]
+    set count [expr {int(round(($target - $reference) / $pad_delay))}]
     set distortion [lindex $figures 1]
     for {set index 0} {$index < $count} {incr index} {
-      if {$tap_clock($tap) ne "cclk" || abs($distortion) < 0.010} {
-        set master sg13g2_buf_2
-      } elseif {$distortion > 0} {
-        set master sg13g2_buf_4
-        set distortion [expr {$distortion - 0.025}]
-      } else {
-        set master sg13g2_buf_8
-        set distortion [expr {$distortion + 0.007}]
-      }
-      dict set taps $tap [pad_tap $tap [dict get $taps $tap] 1 $master]
+      dict set taps $tap [pad_tap $tap [dict get $taps $tap] 1 [pad_master $tap distortion]]
     }
   }
   legalize
-  puts "tap latencies, live mode, slow corner, padding round $round"
+  puts "tap latencies, live mode, slow corner, tap padding round $round"
   set means [tap_latencies $taps]
 }
-step pad
+step pad_taps
+
+# Pad the leaves and the SRAM clock pins, twice around legalization
+# An SRAM pin's pads stand at its leaf buffer, so that the wire into the
+# macro stays as the tree built it.
+foreach round {1 2} {
+  lassign [cclk_leaves [$block findNet cclk]] leaves macros
+  set leaf_pads 0
+  dict for {driver figures} $leaves {
+    lassign $figures arrival registers
+    set count [expr {int(round(($target - $arrival) / $pad_delay))}]
+    pad_leaf $driver $registers $count
+    incr leaf_pads [expr {max($count, 0)}]
+  }
+  set sram_pads 0
+  dict for {input arrival} $macros {
+    set count [expr {int(round(($target - $sram_lead - $arrival) / $pad_delay))}]
+    if {$count > 0} {
+      pad_pin $input $count [net_driver [$input getNet]]
+      incr sram_pads $count
+    }
+  }
+  puts "leaf padding round $round: [dict size $leaves] leaves, $leaf_pads leaf pads, $sram_pads SRAM pads"
+  legalize
+}
+
+# Report the balanced tree
+lassign [cclk_leaves [$block findNet cclk]] leaves macros
+set arrivals [lmap figures [dict values $leaves] {lindex $figures 0}]
+puts [format "CCLK leaves: %d, arrival %.3f to %.3f ns, target %.3f ns" [llength $arrivals] \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
+set order [lsort -real -decreasing -index 1 [lmap {driver figures} $leaves {list [$driver getName] [lindex $figures 0]}]]
+foreach entry [lrange $order 0 9] {
+  puts [format "  late leaf %-56s %.3f ns" {*}$entry]
+}
+dict for {input arrival} $macros {
+  puts [format "  SRAM clock pin %-51s %.3f ns" [[$input getInst] getName]/[[$input getMTerm] getName] $arrival]
+}
+puts "tap latencies, live mode, slow corner, balanced"
+set means [tap_latencies $taps]
+step pad_leaves
 
 write_db $stage_dir/ptd_tree.odb

@@ -12,6 +12,7 @@
 # HOLD_MARGIN in ns.
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clock_tree.tcl
 set stage_dir $::env(STAGE_DIR)
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -188,7 +189,7 @@ proc snapshot {} {
     dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
   }
   foreach net [$::block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
       continue
     }
     set names {}
@@ -244,6 +245,37 @@ if {$corner eq "slow"} {
     puts "eco $name: split [$inst getName] ([llength $loads] loads) into [llength $runs]"
   }
 }
+
+# Balance the CCLK leaves on the extracted routes
+# The tree stage balanced the leaves on placement estimates. Routed, the
+# arrivals moved by up to 0.23 ns in either direction in the second full
+# pass: the hub's taps came 0.13 to 0.23 ns earlier than estimated, and
+# walker 3's latest leaves 0.13 ns later, where their inner nets ran round
+# the SRAM strips. Each live slow session pads every leaf that comes over
+# half a pad ahead of the latest register, and every SRAM clock pin that
+# comes over half a pad ahead of the latest register less the SRAM lead.
+set clock_pads 0
+if {$mode eq "live" && $corner eq "slow"} {
+  set leaf_pad_prefix eco_clock_pad_$name
+  lassign [cclk_leaves [$block findNet cclk]] leaves macros
+  set target [tcl::mathfunc::max {*}[lmap figures [dict values $leaves] {lindex $figures 0}]]
+  set early [tcl::mathfunc::min {*}[lmap figures [dict values $leaves] {lindex $figures 0}] {*}[dict values $macros]]
+  dict for {driver figures} $leaves {
+    lassign $figures arrival registers
+    set count [expr {int(round(($target - $arrival) / $pad_delay))}]
+    pad_leaf $driver $registers $count
+    incr clock_pads [expr {max($count, 0)}]
+  }
+  dict for {input arrival} $macros {
+    set count [expr {int(round(($target - $sram_lead - $arrival) / $pad_delay))}]
+    if {$count > 0} {
+      pad_pin $input $count [net_driver [$input getNet]]
+      incr clock_pads $count
+    }
+  }
+  puts [format "eco %s: CCLK sinks %.3f to %.3f ns, %d clock pads" $name $early $target $clock_pads]
+}
+
 
 # Buffer the slow macro inputs at their pins and the heavy outputs at
 # their drivers
@@ -443,7 +475,7 @@ dict for {inst place} $places_after {
   if {![dict exists $places_before $inst] || [dict get $places_before $inst] ne $place} {
     foreach iterm [[$block findInst $inst] getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
         dict set touched [$net getName] 1
       }
     }

@@ -1,6 +1,7 @@
 # Routing of the ptd level
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clock_tree.tcl
 set stage_dir $::env(STAGE_DIR)
 set_thread_count $thread_count
 
@@ -33,6 +34,21 @@ proc step {name} {
 global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 step global_route
+
+# Report the CCLK arrivals on the global routes
+# The tree was balanced on placement estimates, and the ECO balances it
+# again on the extracted routes. This is the first look at the routed
+# clock: the earliest and latest register leaf, the SRAM clock pins and
+# the latest leaves.
+lassign [cclk_leaves [$block findNet cclk]] leaves macros
+set arrivals [lmap figures [dict values $leaves] {lindex $figures 0}]
+puts [format "CCLK at global route: %d leaves %.3f to %.3f ns, SRAM clock pins %.3f to %.3f ns" \
+  [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+  [tcl::mathfunc::min {*}[dict values $macros]] [tcl::mathfunc::max {*}[dict values $macros]]]
+set order [lsort -real -decreasing -index 1 [lmap {driver figures} $leaves {list [$driver getName] [lindex $figures 0]}]]
+foreach entry [lrange $order 0 4] {
+  puts [format "  late leaf %-56s %.3f ns" {*}$entry]
+}
 
 # Repair on the global routes
 # Routed nets reach farther than the placement estimate, and some drivers

@@ -57,10 +57,12 @@ for mode in live replay shift; do
 done
 
 # Judge the figures
-# Insertion is the mean register clock arrival from the source port, which
-# the tree is balanced to, and the latest arrival is printed beside it. Skew
-# is the spread of one clock's registers, and the phase the shortest high
-# or low phase at a pin. SRAM clock pins are reported apart and not judged.
+# Insertion is the latest clock arrival at any sink of CCLK, register or
+# SRAM clock pin, from the source port at each corner, with the late
+# derate. The mean register arrival, to which the port budgets count, is
+# printed beside it. Skew is the spread of every sink of one clock, SRAM
+# clock pins included, and the phase the shortest high or low phase at a
+# pin.
 report=$out/clock_report.txt
 awk -v insertion_limit="$insertion_limit" -v leg_limit="$leg_limit" -v skew_limit="$skew_limit" \
   -v phase_limit="$phase_limit" '
@@ -68,6 +70,13 @@ awk -v insertion_limit="$insertion_limit" -v leg_limit="$leg_limit" -v skew_limi
     verdict = (worse_if_above ? value <= limit : value >= limit) ? "PASS" : "FAIL"
     if (verdict == "FAIL") failed++
     printf "%s %-44s %8.3f ns  limit %s %.3f\n", verdict, item, value, worse_if_above ? "<=" : ">=", limit
+  }
+  function widen(id, value, pin) {
+    if (!(id in low) || value < low[id]) { low[id] = value; low_pin[id] = pin }
+    if (!(id in high) || value > high[id]) { high[id] = value; high_pin[id] = pin }
+  }
+  function spread(item, id) {
+    printf "INFO %-44s %8.3f to %.3f ns  earliest %s  latest %s\n", item, low[id], high[id], low_pin[id], high_pin[id]
   }
   FNR == 1 {
     split(FILENAME, parts, "/")
@@ -86,17 +95,12 @@ awk -v insertion_limit="$insertion_limit" -v leg_limit="$leg_limit" -v skew_limi
     id = mode "," corner "," $1 "," $2
     count[id]++
     sum[id] += $4
-    if (!(id in low) || $4 < low[id]) low[id] = $4
-    if (!(id in high) || $4 > high[id]) high[id] = $4
+    widen(id, $4, $3)
     if ($5 != "" && (!(id in phase) || $5 < phase[id])) phase[id] = $5
-    if ($1 == "register") {
-      all = mode "," corner
-      if (!(all in all_low) || $4 < all_low[all]) all_low[all] = $4
-      if (!(all in all_high) || $4 > all_high[all]) all_high[all] = $4
-      if ($2 == "cclk" || $2 == "clk_mem") {
-        if (!(all in sync_low) || $4 < sync_low[all]) sync_low[all] = $4
-        if (!(all in sync_high) || $4 > sync_high[all]) sync_high[all] = $4
-      }
+    if ($1 != "switch") {
+      widen(mode "," corner ",sink," $2, $4, $3)
+      widen(mode "," corner ",every", $4, $3)
+      if ($2 == "cclk" || $2 == "clk_mem") widen(mode "," corner ",synchronous", $4, $3)
     }
     next
   }
@@ -113,34 +117,43 @@ awk -v insertion_limit="$insertion_limit" -v leg_limit="$leg_limit" -v skew_limi
       for (m = 1; m <= 2; m++) {
         mode = modes[m]
         id = mode "," corner ",register,cclk"
+        sink = mode "," corner ",sink,cclk"
         if (!(id in count)) { printf "FAIL %s %s: no CCLK register\n", mode, corner; failed++; continue }
         mean[mode] = sum[id] / count[id]
-        judge(mode " " corner " CCLK insertion", mean[mode], insertion_limit, 1)
-        printf "INFO %-44s %8.3f ns  over %d registers\n", mode " " corner " CCLK latest register", high[id], count[id]
-        judge(mode " " corner " CCLK skew", high[id] - low[id], skew_limit, 1)
+        judge(mode " " corner " CCLK insertion at the latest sink", high[sink], insertion_limit, 1)
+        printf "INFO %-44s %8.3f ns  over %d registers\n", mode " " corner " CCLK mean register arrival", mean[mode], count[id]
+        spread(mode " " corner " CCLK registers", id)
+        mid = mode "," corner ",macro,cclk"
+        if (mid in count) spread(mode " " corner " CCLK SRAM clock pins", mid)
+        else { printf "FAIL %s %s: no CCLK SRAM clock pin\n", mode, corner; failed++ }
+        judge(mode " " corner " CCLK skew over every sink", high[sink] - low[sink], skew_limit, 1)
         judge(mode " " corner " CCLK phase at the registers", phase[id], phase_limit, 0)
+        if (mid in phase) judge(mode " " corner " CCLK phase at the SRAM clock pins", phase[mid], phase_limit, 0)
         sw = mode "," corner ",switch,cclk"
         if (!(sw in phase)) { printf "FAIL %s %s: no phase at the switch output\n", mode, corner; failed++ }
         else judge(mode " " corner " CCLK phase at the switch output", phase[sw], phase_limit, 0)
         split("clk_live clk_mem hclk", others, " ")
         for (o = 1; o <= 3; o++) {
-          oid = mode "," corner ",register," others[o]
-          if (!(oid in count)) continue
-          printf "INFO %-44s %8.3f ns  over %d registers\n", mode " " corner " " others[o] " mean insertion", sum[oid] / count[oid], count[oid]
-          judge(mode " " corner " " others[o] " skew", high[oid] - low[oid], skew_limit, 1)
+          oid = mode "," corner ",sink," others[o]
+          if (!(oid in high)) continue
+          rid = mode "," corner ",register," others[o]
+          printf "INFO %-44s %8.3f ns  over %d registers\n", mode " " corner " " others[o] " mean register arrival", sum[rid] / count[rid], count[rid]
+          spread(mode " " corner " " others[o] " sinks", oid)
+          judge(mode " " corner " " others[o] " skew over every sink", high[oid] - low[oid], skew_limit, 1)
         }
-        mid = mode "," corner ",macro,cclk"
-        if (mid in count) printf "INFO %-44s %8.3f to %.3f ns\n", mode " " corner " CCLK SRAM clock pins", low[mid], high[mid]
       }
-      run = "replay," corner
-      judge("replay " corner " CCLK and clk_mem skew", sync_high[run] - sync_low[run], skew_limit, 1)
+      run = "replay," corner ",synchronous"
+      spread("replay " corner " CCLK and clk_mem sinks", run)
+      judge("replay " corner " CCLK and clk_mem skew", high[run] - low[run], skew_limit, 1)
       diff = mean["live"] - mean["replay"]
       judge("CCLK leg difference at the " corner " corner", diff < 0 ? -diff : diff, leg_limit, 1)
       sid = "shift," corner ",register,sclk"
       if (!(sid in count)) { printf "FAIL shift %s: no sclk register\n", corner; failed++ }
       else {
-        printf "INFO %-44s %8.3f ns  over %d registers\n", "shift " corner " sclk mean insertion", sum[sid] / count[sid], count[sid]
-        judge("shift " corner " sclk skew over every tree", all_high["shift," corner] - all_low["shift," corner], skew_limit, 1)
+        every = "shift," corner ",every"
+        printf "INFO %-44s %8.3f ns  over %d registers\n", "shift " corner " sclk mean register arrival", sum[sid] / count[sid], count[sid]
+        spread("shift " corner " sinks of every tree", every)
+        judge("shift " corner " sclk skew over every sink", high[every] - low[every], skew_limit, 1)
       }
     }
     printf "clock report: %d failed\n", failed

@@ -77,12 +77,14 @@ proc add_repeaters {net load x0 y0 order spacing master prefix} {
   return [llength $points]
 }
 
-# Collect the clock pins below a tap's input pin
+# Collect the clock pins below a tap's input pin, or the tap's own SRAM clock pin
 proc tree_sinks_from {pin} {
   set inst [$pin getInst]
   set master [[$inst getMaster] getName]
   if {[string match sg13g2_buf_* $master]} {
     return [tree_sinks [[$inst findITerm X] getNet]]
+  } elseif {[[$inst getMaster] isBlock]} {
+    return [list "[$inst getName]/[[$pin getMTerm] getName]"]
   }
   return [tree_sinks [[$inst findITerm GCLK] getNet]]
 }
@@ -116,8 +118,11 @@ proc tap_latencies {taps} {
       lappend values [lindex $latency 0]
       set distortion [expr {$distortion + [lindex $latency 1] - [lindex $latency 0]}]
     }
-    if {[llength $values] == 0} {
-      error "tap $tap reaches no clocked register of $tap_clock($tap)"
+    if {[llength $values] == 0 && [llength $macros] == 0} {
+      error "tap $tap reaches no clocked pin of $tap_clock($tap)"
+    } elseif {[llength $values] == 0} {
+      puts [format "  %-34s %-8s SRAM %s" $tap $tap_clock($tap) [join $macros]]
+      continue
     }
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     set latest [tcl::mathfunc::max {*}$values]
@@ -407,7 +412,10 @@ proc build_trunk {clock net exclude classify} {
 
 # Sort the CCLK loads
 # Each walker tile is a tap in its arm, and so is every unit clock gate, so
-# that each gated branch can be delayed on its own. The hub is split into a
+# that each gated branch can be delayed on its own. Every SRAM clock pin is
+# a tap of its own too: on a tap with registers, the tree builder gave the
+# registers a level of their own below the SRAM's, 0.15 ns more, and the
+# record FIFO's SRAM so made the hub's east tap the latest by 0.14 ns. The hub is split into a
 # north region and, below the notch, a west and an east region. The three
 # largest hub units get a tap of their own in each region that they reach.
 proc cclk_place {inst} {
@@ -430,6 +438,9 @@ proc cclk_place {inst} {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
     regsub -all {[^A-Za-z0-9]+} [string map {.u_cell "" u_ ""} $name] _ tap
     set tap gate_[string trim $tap _]
+  } elseif {[[$inst getMaster] isBlock]} {
+    regsub -all {[^A-Za-z0-9]+} [string map {.u_macro "" u_ ""} $name] _ tap
+    set tap sram_[string trim $tap _]
   } elseif {[info exists stream]} {
     set tap tile_$stream
   } elseif {[regexp {^(u_register_port|u_byte_queue|u_refill_engine)\.} $name -> unit]} {
@@ -632,6 +643,63 @@ foreach inst [$block getInsts] {
 }
 puts "$inner inner tree buffers made sg13g2_buf_16"
 
+# Move each inner tree buffer to the middle of its loads
+# The tree builder puts a branch buffer at the centre of its part of the
+# tree, which in the arms can fall on an SRAM strip. Legalizing then moved
+# it to the far side of the strip: two of walker 3's second-level buffers
+# stood 250 um south of their loads, behind the tag SRAM, and their nets
+# crossed the strip twice (0.24 pF routed). A buffer over 100 um from the
+# middle of its loads is moved there; a nearer one stays where the tree
+# builder balanced it. Where the middle of the loads is itself under an
+# SRAM, the buffer goes to the load nearest it. Two passes let a buffer
+# follow loads that have moved.
+set far_from_loads 100.0
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] / double($dbu) - $halo}] [expr {[$box yMin] / double($dbu) - $halo}] \
+      [expr {[$box xMax] / double($dbu) + $halo}] [expr {[$box yMax] / double($dbu) + $halo}]]
+  }
+}
+proc under_macro {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+foreach pass {1 2} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set loads [clock_buffer_loads $inst]
+    if {![string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [centroid $loads] x y
+    lassign [inst_xy $inst] old_x old_y
+    if {abs($x - $old_x) + abs($y - $old_y) < $far_from_loads} {
+      continue
+    }
+    if {[under_macro $x $y]} {
+      set nearest [lindex [lsort -real -index 0 [lmap iterm $loads {
+        lassign [inst_xy [$iterm getInst]] load_x load_y
+        list [expr {abs($load_x - $x) + abs($load_y - $y)}] $load_x $load_y
+      }]] 0]
+      lassign $nearest distance x y
+    }
+    set width [[$inst getMaster] getWidth]
+    $inst setLocation [expr {round($x * $dbu) - $width / 2}] [expr {round($y * $dbu)}]
+    incr moved
+  }
+  puts "inner tree buffers, pass $pass: $moved moved to the middle of their loads"
+}
+
 # Move every unit clock gate next to the root of its leaf tree
 # The tree builder puts the root buffer in the middle of the gate's
 # registers. The weak gate then drives a short wire.
@@ -652,7 +720,9 @@ step legalize
 # register; at most gated registers the unit clock gate offsets it. Where a
 # tap's registers see the fall over 20 ps later than the rise, its buffer
 # becomes a sg13g2_buf_4, whose rise is the slower, and where they still
-# do, a sg13g2_buf_4 is added as its first pad.
+# do, a sg13g2_buf_4 is added as its first pad. The latest tap then sets
+# the target of every other: in trials a sg13g2_buf_4 at the leaves instead
+# cost as much on long leaf nets, and evened out too little on short ones.
 puts "tap latencies, live mode, slow corner, before padding"
 set means [tap_latencies $taps]
 foreach level {buffer pad} {
@@ -734,19 +804,24 @@ step pad_taps
 
 # Pad the leaves and the SRAM clock pins, twice around legalization
 # An SRAM pin's pads stand at its leaf buffer, so that the wire into the
-# macro stays as the tree built it.
+# macro stays as the tree built it. The first round pads each leaf only as
+# far as it stays short of the target, since a pad cannot be taken off
+# again, and the second to within half a pad of it.
+proc pads_needed {pads round} {
+  return [expr {$round == 1 ? int(floor($pads)) : int(round($pads))}]
+}
 foreach round {1 2} {
   lassign [cclk_leaves [$block findNet cclk]] leaves macros
   set leaf_pads 0
   dict for {driver figures} $leaves {
     lassign $figures arrival registers
-    set count [expr {int(round(($target - $arrival) / $pad_delay))}]
+    set count [pads_needed [expr {($target - $arrival) / $pad_delay}] $round]
     pad_leaf $driver $registers $count
     incr leaf_pads [expr {max($count, 0)}]
   }
   set sram_pads 0
   dict for {input arrival} $macros {
-    set count [expr {int(round(($target - $sram_lead - $arrival) / $pad_delay))}]
+    set count [pads_needed [expr {($target - $sram_lead - $arrival) / $pad_delay}] $round]
     if {$count > 0} {
       pad_pin $input $count [net_driver [$input getNet]]
       incr sram_pads $count

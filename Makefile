@@ -22,7 +22,7 @@ endif
 TOOLS := yosys=$(shell yosys -V | tr -c 'A-Za-z0-9.+\n' _) openroad=$(shell openroad -version 2>/dev/null | head -1 | tr -c 'A-Za-z0-9.+\n' _)
 
 .PHONY: synth floorplan pdn global_place place ci-flow check-floorplan \
-  test-check-floorplan test-ci-check image clean FORCE
+  test-check-floorplan test-ci-check image final-image clean FORCE
 FORCE:
 
 # Run a stage with its log, and report its time
@@ -123,6 +123,28 @@ $(BUILD)/place/ptd_placed.png: $(BUILD)/place/ptd.odb flow/snapshot.tcl flow/sna
 
 image: $(BUILD)/place/ptd_placed.png
 
+# Picture of the final database in the same style, for the README
+# The routing is drawn as a faint background with the TopMetal1 supply
+# stripes over it. FINAL_ODB and FINAL_IMAGE can name another database and
+# picture, and FINAL_IMAGE_DIR the folder of the box list.
+FINAL_ODB ?= $(BUILD)/final/ptd.odb
+FINAL_IMAGE ?= runs/ptd_final.png
+FINAL_IMAGE_DIR ?= $(BUILD)/final_image
+
+$(FINAL_IMAGE): $(FINAL_ODB) flow/snapshot.tcl flow/snapshot.py
+	@mkdir -p $(FINAL_IMAGE_DIR)
+	@echo "== final image"
+	@start=$$(date +%s); \
+	if ! SNAPSHOT_ODB=$(FINAL_ODB) SNAPSHOT_BOXES=$(FINAL_IMAGE_DIR)/boxes.txt SNAPSHOT_ROUTING=1 \
+	  $(OPENROAD) flow/snapshot.tcl > $(FINAL_IMAGE_DIR)/snapshot.log 2>&1; then \
+	  tail -20 $(FINAL_IMAGE_DIR)/snapshot.log; echo "final image failed, see $(FINAL_IMAGE_DIR)/snapshot.log"; exit 1; \
+	fi; \
+	grep '^routing:' $(FINAL_IMAGE_DIR)/snapshot.log; \
+	SNAPSHOT_BOXES=$(FINAL_IMAGE_DIR)/boxes.txt SNAPSHOT_PNG=$@ python3 flow/snapshot.py && \
+	echo "final image done in $$(( $$(date +%s) - start )) s, $$(stat -c %s $@) bytes"
+
+final-image: $(FINAL_IMAGE)
+
 # Flow check for every landing: synthesis through global placement
 # It fails on an unconstrained endpoint or a constraint that matches nothing
 # in any mode, an illegal macro, or an unconnected supply.
@@ -208,3 +230,6 @@ include tests.mk
 
 # Include the back end
 include flow/backend.mk
+
+# Include the clock switch test on the RTL and the final netlist
+include flow/switch.mk

@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed before design work from the requirements and the plan
-alone, and a second set of cases was later worked through the plan. Each
+alone, and a second set of cases was later worked through the plan. A third
+set came from a reading of the second full pass's runs, reports, scripts
+and pictures, without new runs. Each
 finding below gives the failing case, its severity, the fix now in the
 specification (or the reason for none), and the bench run, test or flow run
 that covers it. Bench runs are named by their ``+test=`` argument.
@@ -175,3 +177,79 @@ Second review
        to live while ``clk_live`` is stopped high passes no stale level.
      - clock switch unit bench (``make test-clock-switch``),
        ``stopped_live``
+
+Closure review
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The clock report judged CCLK insertion on the mean register arrival
+       (2.736 ns in pass-2), while the latest register arrived at 3.175 ns.
+     - high
+     - Insertion is judged at the latest sink, register or SRAM clock pin,
+       from each source port at each corner with the late derate. The mean
+       is printed beside it as the port budgets' reference.
+     - ``make clock-report`` on pass-3
+   * - C2
+     - SRAM clock pins were left out of skew. CCLK's SRAM pins arrived at
+       2.20 to 2.50 ns in pass-2, so skew over every sink was 0.944 ns.
+     - high
+     - Skew covers every sink of a domain, SRAM clock pins included: CCLK,
+       clk_mem, hclk with the record FIFO's read port, CCLK with clk_mem in
+       replay, and every tree in shift. The tree stage and the ECO put each
+       SRAM clock pin 0.3 ns ahead of the latest register.
+     - ``make clock-report`` on pass-3
+   * - C3
+     - The CCLK spread was built in the tree stage (2.43 to 3.04 ns on
+       placement estimates), and walker 3's gated tree was the latest.
+     - high
+     - Each tap is padded by its latest register and each leaf to within
+       half a pad of the target. Every SRAM clock pin is a tap of its own,
+       inner tree buffers far from their loads move to them, and inner
+       buffers are the strongest. The route stage reports the arrivals on
+       the global routes, and the first and last live slow ECO sessions
+       pad the leaves again on the extracted routes.
+     - pass-3 tree stage, global route and ECO logs, ``make clock-report``
+   * - C4
+     - The ECO that buffers heavy SRAM outputs had not run in a whole pass,
+       so two SRAM outputs stood at 67.3 and 66.0 fF (limit 64 fF).
+     - medium
+     - pass-3 runs it from a clean checkout.
+     - sign-off ``electrical`` on pass-3
+   * - C5
+     - The bad-input runs of the clock report and the scan shift had last
+       run on pass-1.
+     - medium
+     - Every project check and its bad input runs on the final database of
+       pass-3.
+     - ``make test-clock-report``, ``make test-scan-shift-bad`` on pass-3
+   * - C6
+     - Standard-cell area grew 46% from synthesis to the routed layout, with
+       no breakdown.
+     - low
+     - ``scripts/cell_area.tcl`` gives the area by role on any database,
+       and the pass-3 record lists it from the scan database to the final
+       one.
+     - pass-3 record
+   * - C7
+     - The README's routed picture showed only the wires from Metal3 up.
+     - low
+     - ``make final-image`` draws the final database like the placed
+       picture: macros, cells by unit, the L, the notch and the pins, with
+       the routing faint.
+     - ``runs/ptd_final.png`` from pass-3
+   * - C8
+     - The fast corner reads the SRAM views at -55 C beside cells at -40 C,
+       and the plan did not say so.
+     - low
+     - The plan's Timing corners section states it and its consequence for
+       hold.
+     - PTD specification, Timing corners

@@ -319,6 +319,67 @@ the clock switch.
 Scan chains are stitched per clock domain, with a lockup latch where a chain
 crosses trees, and no chain ends on a synchronizer's first stage.
 
+Timing corners
+--------------
+
+Setup and hold are checked in every mode at three corners of the kit. The
+flow repairs and reports timing at the slow and fast corners, and the
+sign-off run adds the typical one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - SRAM macros
+     - Parasitics at sign-off
+   * - slow
+     - 1.08 V, 125 C, ``sg13g2_stdcell_slow_1p08V_125C``
+     - 1.08 V, 125 C, ``*_slow_1p08V_125C``
+     - maximum RC
+   * - typical
+     - 1.20 V, 25 C, ``sg13g2_stdcell_typ_1p20V_25C``
+     - 1.20 V, 25 C, ``*_typ_1p20V_25C``
+     - nominal RC
+   * - fast
+     - 1.32 V, -40 C, ``sg13g2_stdcell_fast_1p32V_m40C``
+     - 1.32 V, -55 C, ``*_fast_1p32V_m55C``
+     - minimum RC
+
+The fast corner mixes two temperatures. The kit's SRAM library has exactly
+one fast view of each macro, characterized at 1.32 V and -55 C (operating
+conditions ``fast_1p32V_m55C``, for example
+``RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib``), and no view at
+-40 C. Both the flow (``flow/setup.tcl``) and the sign-off configuration
+read these views at the fast corner, with the standard cells at -40 C. The
+macros are therefore timed 15 C colder, and so faster, than the logic
+around them, which shifts hold in opposite directions at their outputs and
+at their inputs:
+
+- Paths launched at an SRAM output. The -55 C view gives a shorter clock to
+  output than the macro would have at -40 C (``A_DOUT`` of the 1P 512x64
+  rises 2.35 to 2.48 ns after ``A_CLK`` in the fast view, against 3.83 to
+  4.03 ns in the typical one). The data therefore reaches the capturing
+  register earlier in the analysis than in silicon at -40 C, so hold on
+  these paths is pessimistic, and a pass at the fast corner holds at -40 C
+  too. Setup on the same paths is optimistic at the fast corner, but it is
+  bounded at the slow corner, where cells and macros are both at 125 C.
+- Paths captured at an SRAM input (address, data, enables). In the kit's
+  views the hold requirement of these pins grows as the macro gets slower:
+  the address hold is at most 0.64 ns in the fast view, 0.93 ns in the
+  typical one and 1.38 ns in the slow one. A macro at -40 C needs a little
+  more hold than the -55 C view states, so hold at SRAM inputs is
+  optimistic at the fast corner. The kit gives no figure for the
+  difference. The timing ECO repairs fast hold against a margin of 0.1 ns,
+  SRAM inputs included, and the slow corner, where the SRAM inputs need
+  the most hold, has no mixed temperatures.
+
+In pass-2 (commit e00d5f6) the least hold slack at an SRAM input at the
+fast corner was 0.10 ns, at ``A_DIN[31]`` of the data SRAM of stream 0 in
+the live, replay and shift modes, and 0.11 ns at ``B_ADDR[8]`` of the
+record FIFO on ``hclk``. These figures come from the timing of the hand-off
+views, with nominal parasitics.
+
 Unit pipelines
 --------------
 

@@ -65,7 +65,7 @@ route: $(BUILD)/route/ptd.odb
 ECO_RUNS ?= 1_live_slow 2_live_fast 3_shift_fast 4_live_slow
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/ptd.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/route/ptd.odb flow/setup.tcl flow/clock_tree.tcl flow/eco.tcl flow/views.tcl flow/route_layers.tcl \
+	@flow/stamp.sh $@ $(BUILD)/route/ptd.odb flow/setup.tcl flow/clock_tree.tcl flow/eco.tcl flow/extract.tcl flow/route_layers.tcl \
 	  $(foreach mode,$(MODES),constraints/ptd_$(mode).sdc) "ECO_RUNS=$(ECO_RUNS)" $(TOOLS)
 
 $(BUILD)/eco/ptd.odb: $(BUILD)/eco/inputs.sha
@@ -101,43 +101,132 @@ $(BUILD)/final/ptd.odb: $(BUILD)/final/inputs.sha
 finish: $(BUILD)/final/ptd.odb
 
 # Hand-off views and the timing of the extracted design
-# Each corner's Liberty view and each mode's timing come from a session of
-# their own, so that no view mixes the corners. The kit's extraction rules
-# give one SPEF, which serves both corners.
-VIEW_FILES := $(BUILD)/views/ptd.lef $(BUILD)/views/ptd.v $(BUILD)/views/ptd.spef \
-  $(foreach corner,$(CORNERS),$(BUILD)/views/ptd_$(corner).lib) \
-  $(foreach mode,$(MODES),$(BUILD)/views/ptd_$(mode).sdc)
-VIEW_PARTS := abstract parasitics $(foreach corner,$(CORNERS),liberty_$(corner)) \
-  $(foreach mode,$(MODES),constraints_$(mode) $(foreach corner,$(CORNERS),timing_$(mode)_$(corner)))
+# Each Liberty view and each timing run comes from an OpenROAD session of
+# its own with one corner loaded, so that no view mixes the corners; up to
+# VIEW_JOBS sessions run at once. The kit's extraction rules give the
+# nominal RC corner. The SPEFs of the maximum and minimum RC corners scale
+# its capacitance by the factors that sign-off uses for this kit.
+VIEW_CORNERS := slow typical fast
+VIEW_JOBS ?= 4
+VIEW_THREADS ?= $(shell echo $$(( $(THREADS) / $(VIEW_JOBS) > 1 ? $(THREADS) / $(VIEW_JOBS) : 1 )))
+RC_MAX_SCALE := 1.12
+RC_MIN_SCALE := 0.88
+HANDOFF := $(BUILD)/handoff
+VIEW_LIBS := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),ptd_$(mode)_$(corner).lib))
+VIEW_FILES := ptd.lef ptd.v ptd_rcmax.spef ptd_rcnom.spef ptd_rcmin.spef $(VIEW_LIBS) \
+  $(foreach mode,$(MODES),ptd_$(mode).sdc)
+VIEW_FIRST := abstract parasitics
+VIEW_PARTS := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),liberty_$(mode)_$(corner)) \
+  $(foreach corner,$(CORNERS),timing_$(mode)_$(corner)))
+VIEW_RUN := STAGE_DIR=$(BUILD)/views FINAL_DIR=$(BUILD)/final HANDOFF_DIR=$(HANDOFF) \
+  THREADS=$(VIEW_THREADS) RC_MAX_SCALE=$(RC_MAX_SCALE) RC_MIN_SCALE=$(RC_MIN_SCALE) \
+  PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) flow/views.tcl
 
 $(BUILD)/views/inputs.sha: $(BUILD)/final/ptd.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/final/ptd.odb flow/setup.tcl flow/views.tcl \
-	  $(foreach mode,$(MODES),constraints/ptd_$(mode).sdc) $(TOOLS)
+	@flow/stamp.sh $@ $(BUILD)/final/ptd.odb $(BUILD)/final/ptd.gds flow/setup.tcl flow/views.tcl \
+	  $(foreach mode,$(MODES),constraints/ptd_$(mode).sdc) flow/live_pins.txt \
+	  RC_MAX_SCALE=$(RC_MAX_SCALE) RC_MIN_SCALE=$(RC_MIN_SCALE) $(TOOLS)
+
+# Run view parts, VIEW_JOBS at a time, each with its log and time
+# A part that fails stops the parts not yet started.
+define view_parts
+	printf '%s\n' $(1) | xargs -P $(VIEW_JOBS) -n 1 sh -c ' \
+	  begin=$$(date +%s); \
+	  if PART=$$0 $(VIEW_RUN) > $(BUILD)/views/$$0.log 2>&1; then \
+	    echo "$$0 $$(( $$(date +%s) - begin ))" | tee $(BUILD)/views/$$0.time | sed "s/^/   /; s/$$/ s/"; \
+	  else \
+	    tail -30 $(BUILD)/views/$$0.log; echo "views: $$0 failed, see $(BUILD)/views/$$0.log"; exit 255; \
+	  fi'
+endef
 
 $(BUILD)/views/done.txt: $(BUILD)/views/inputs.sha
 	@mkdir -p $(BUILD)/views
-	@rm -f $@
+	@rm -f $@ $(BUILD)/views/*.time
 	@echo "== views"
 	@start=$$(date +%s); \
-	for part in $(VIEW_PARTS); do \
-	  echo "   $$part"; \
-	  if ! STAGE_DIR=$(BUILD)/views FINAL_DIR=$(BUILD)/final PART=$$part \
-	    $(OPENROAD) flow/views.tcl > $(BUILD)/views/$$part.log 2>&1; then \
-	    tail -30 $(BUILD)/views/$$part.log; echo "views failed, see $(BUILD)/views/$$part.log"; exit 1; \
-	  fi; \
-	done; \
+	$(call view_parts,$(VIEW_FIRST)) && \
+	$(call view_parts,$(VIEW_PARTS)) || exit 1; \
 	for file in $(VIEW_FILES); do \
-	  [ -s $$file ] || { echo "views: $$file is missing"; exit 1; }; \
+	  [ -s $(BUILD)/views/$$file ] || { echo "views: $(BUILD)/views/$$file is missing"; exit 1; }; \
 	done; \
-	cat $(BUILD)/views/timing_*.txt > $@; \
-	cat $@; \
-	echo "views done in $$(( $$(date +%s) - start )) s" | tee $(BUILD)/views/time.txt
+	ln -f $(BUILD)/views/ptd_rcnom.spef $(BUILD)/views/ptd.spef && \
+	$(call view_parts,handoff) && \
+	cat $(BUILD)/views/timing_*.txt > $@ && \
+	cat $@ && \
+	echo "views done in $$(( $$(date +%s) - start )) s, sessions $$(cat $(BUILD)/views/*.time | \
+	  awk '{ total += $$2 } END { print total }') s in all" | tee $(BUILD)/views/time.txt
 
 views: $(BUILD)/views/done.txt
 
+.PHONY: handoff-commit check-liberty test-check-liberty-bad check-pin-order test-check-pin-order-bad
+
+# Copy the small text views into the repository
+# views/ holds the LEF, the Liberty models, the SDCs as timed, the pin order
+# and the manifest of the run that made them.
+COMMITTED_VIEWS := ptd.lef $(VIEW_LIBS) $(foreach mode,$(MODES),ptd_$(mode).sdc) ptd_live_pins.txt manifest.txt
+COMMITTED_DIR ?= views
+
+handoff-commit: $(BUILD)/views/done.txt
+	@mkdir -p $(COMMITTED_DIR)
+	@for file in $(COMMITTED_VIEWS); do cp $(HANDOFF)/$$file $(COMMITTED_DIR)/$$file || exit 1; done
+	@cd $(COMMITTED_DIR) && wc -c $(COMMITTED_VIEWS)
+
+# Hold each Liberty model to the flat block's timing
+# Every mode at every corner, CHECK_JOBS pairs of sessions at a time.
+CHECK_JOBS ?= 2
+
+check-liberty: $(BUILD)/views/done.txt
+	@echo "== Liberty models against the flat block"
+	@CHECK_JOBS=$(CHECK_JOBS) THREADS=$(VIEW_THREADS) scripts/check_liberty.sh $(HANDOFF) \
+	  $(BUILD)/final/ptd.odb $(BUILD)/check_liberty
+
+# Show the Liberty check failing on a model of the wrong corner and mode
+# The fast live model stands in for the slow live one, and the fast live
+# model for the fast replay one; each must fail.
+test-check-liberty-bad: $(BUILD)/views/done.txt
+	@echo "== Liberty check on swapped models"
+	@mkdir -p $(BUILD)/check_liberty_bad
+	@if CHECK_JOBS=$(CHECK_JOBS) THREADS=$(VIEW_THREADS) LIB_live_slow=$(HANDOFF)/ptd_live_fast.lib \
+	  LIB_replay_fast=$(HANDOFF)/ptd_live_fast.lib scripts/check_liberty.sh $(HANDOFF) \
+	  $(BUILD)/final/ptd.odb $(BUILD)/check_liberty_bad live_slow replay_fast \
+	  > $(BUILD)/check_liberty_bad/check.log 2>&1; then \
+	  cat $(BUILD)/check_liberty_bad/check.log; echo "FAIL: the Liberty check passed swapped models"; exit 1; \
+	fi
+	@for pair in live_slow replay_fast; do \
+	  grep "^FAIL $$pair: [0-9]* differences" $(BUILD)/check_liberty_bad/check.log || \
+	    { cat $(BUILD)/check_liberty_bad/check.log; echo "FAIL: the $$pair model was not found to differ"; exit 1; }; \
+	done
+	@echo "PASS: the Liberty check failed the fast model at the slow corner and the live model in replay mode"
+
+# Hold the live pin order to the LEF abstract
+check-pin-order: $(BUILD)/views/done.txt
+	@echo "== live pin order against the LEF abstract"
+	@tail -n +2 $(HANDOFF)/ptd_live_pins.txt | cmp -s - flow/live_pins.txt || \
+	  { echo "FAIL: $(HANDOFF)/ptd_live_pins.txt is not a copy of flow/live_pins.txt"; exit 1; }
+	@python3 scripts/check_pin_order.py $(HANDOFF)/ptd_live_pins.txt $(HANDOFF)/ptd.lef
+
+# Show the pin order check failing on two pins swapped and a pin on the wrong edge
+test-check-pin-order-bad: $(BUILD)/views/done.txt
+	@echo "== pin order check on a swapped and a misplaced pin"
+	@mkdir -p $(BUILD)/check_pin_order_bad
+	@awk '/^notch_east/ && ++east == 1 { held = $$0; next } { print } \
+	  /^notch_east/ && east == 2 && held != "" { print held; held = "" }' flow/live_pins.txt \
+	  > $(BUILD)/check_pin_order_bad/swapped.txt
+	@awk '/^notch_south/ && !moved { $$1 = "notch_east"; moved = 1 } { print }' flow/live_pins.txt \
+	  > $(BUILD)/check_pin_order_bad/misplaced.txt
+	@for case in swapped:order misplaced:side; do \
+	  file=$(BUILD)/check_pin_order_bad/$${case%:*}.txt; reason=$${case#*:}; \
+	  if python3 scripts/check_pin_order.py $$file $(HANDOFF)/ptd.lef > $$file.log 2>&1; then \
+	    cat $$file.log; echo "FAIL: the pin order check passed $$file"; exit 1; \
+	  fi; \
+	  grep "^FAIL $$reason:" $$file.log || \
+	    { cat $$file.log; echo "FAIL: the pin order check failed $$file, but not on $$reason"; exit 1; }; \
+	done
+	@echo "PASS: the pin order check failed the swapped and the misplaced pin"
+
 # Clock check on the routed, extracted design
 $(BUILD)/clock/clock_report.txt: $(BUILD)/views/done.txt scripts/clock_report.sh scripts/clock_report.tcl
-	scripts/clock_report.sh $(BUILD)/final/ptd.odb $(BUILD)/clock $(BUILD)/views/ptd.spef
+	scripts/clock_report.sh $(BUILD)/final/ptd.odb $(BUILD)/clock $(BUILD)/views
 
 clock-report: $(BUILD)/clock/clock_report.txt
 
@@ -147,7 +236,7 @@ clock-report: $(BUILD)/clock/clock_report.txt
 test-clock-report: $(BUILD)/views/done.txt
 	@mkdir -p $(BUILD)/clock_test
 	@if SKEW_LIMIT=0.01 scripts/clock_report.sh $(BUILD)/final/ptd.odb $(BUILD)/clock_test \
-	  $(BUILD)/views/ptd.spef > $(BUILD)/clock_test/run.log 2>&1; then \
+	  $(BUILD)/views > $(BUILD)/clock_test/run.log 2>&1; then \
 	  cat $(BUILD)/clock_test/run.log; echo "FAIL: the clock check passed a 10 ps skew limit"; exit 1; \
 	fi
 	@grep '^FAIL .*skew' $(BUILD)/clock_test/run.log || \
@@ -167,7 +256,8 @@ routed-image: runs/ptd_routed.png
 # fails if any did.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
-SIGNOFF_CHECKS := test-reset-xcheck test-clock-switch test-scan-shift clock-report check-floorplan-final
+SIGNOFF_CHECKS := test-reset-xcheck test-clock-switch test-scan-shift clock-report check-floorplan-final \
+  check-liberty check-pin-order
 
 # Hold the final database to the floorplan and scan targets
 # The notch, pin sides, macros, layers and the eight chains are read from

@@ -1,4 +1,4 @@
-# Picture of a placed design: cells coloured by unit, macros in grey
+# Picture of a design: cells coloured by unit, macros in grey
 
 import os
 import struct
@@ -21,18 +21,29 @@ colours = {
     "macro": (190, 190, 190),
 }
 other = (110, 110, 110)
+wire_colour = (232, 232, 232)
+stripe_colour = (200, 150, 40)
+pin_colour = (0, 0, 0)
 
 # Read the boxes
 outline = []
 boxes = []
+pins = []
+wires = []
+stripes = []
+lists = {"pin": pins, "wire": wires, "stripe": stripes}
 with open(os.environ["SNAPSHOT_BOXES"]) as handle:
     for line in handle:
         fields = line.split()
         if fields[0] == "outline":
             values = [float(value) for value in fields[1:]]
             outline = list(zip(values[0::2], values[1::2]))
+        elif fields[0] in lists:
+            lists[fields[0]].append([float(value) for value in fields[1:]])
         else:
             boxes.append((fields[0], *[float(value) for value in fields[1:]]))
+if not outline or not boxes:
+    raise SystemExit("no outline or no cells in " + os.environ["SNAPSHOT_BOXES"])
 
 # Scale the die to the picture, with a margin
 width = 1200
@@ -42,20 +53,43 @@ scale = (width - 20) / right
 height = int(top * scale) + 20
 pixels = [[(255, 255, 255)] * width for _ in range(height)]
 
+def span(low, high, limit):
+    return range(max(0, int(low * scale) + 10), min(limit, int(high * scale) + 11))
+
 def fill(x0, y0, x1, y1, colour):
-    for row in range(max(0, int(y0 * scale) + 10), min(height, int(y1 * scale) + 11)):
+    columns = span(x0, x1, width)
+    for row in span(y0, y1, height):
         line = pixels[height - 1 - row]
-        for column in range(max(0, int(x0 * scale) + 10), min(width, int(x1 * scale) + 11)):
-            line[column] = colour
+        line[columns.start:columns.stop] = [colour] * len(columns)
+
+def blend(x0, y0, x1, y1, colour, share):
+    for row in span(y0, y1, height):
+        line = pixels[height - 1 - row]
+        for column in span(x0, x1, width):
+            line[column] = tuple(int(old + share * (new - old)) for old, new in zip(line[column], colour))
+
+# Draw the signal wires faintly, under everything else
+for x0, y0, x1, y1 in wires:
+    fill(x0, y0, x1, y1, wire_colour)
 
 # Draw macros first, then the cells over them
 for unit, x0, y0, x1, y1 in sorted(boxes, key=lambda box: box[0] != "macro"):
     fill(x0, y0, x1, y1, colours.get(unit, other))
 
+# Draw the supply stripes as a tint over the cells
+for x0, y0, x1, y1 in stripes:
+    blend(x0, y0, x1, y1, stripe_colour, 0.35)
+
 # Draw the outline
 for (x0, y0), (x1, y1) in zip(outline, outline[1:] + outline[:1]):
     fill(min(x0, x1) - 0.6 / scale, min(y0, y1) - 0.6 / scale,
          max(x0, x1) + 0.6 / scale, max(y0, y1) + 0.6 / scale, (0, 0, 0))
+
+# Draw each pin as a mark of 5 pixels, wider than the outline
+for x0, y0, x1, y1 in pins:
+    x = (x0 + x1) / 2
+    y = (y0 + y1) / 2
+    fill(x - 2 / scale, y - 2 / scale, x + 2 / scale, y + 2 / scale, pin_colour)
 
 # Write the PNG
 def chunk(kind, data):
@@ -68,4 +102,5 @@ with open(os.environ["SNAPSHOT_PNG"], "wb") as handle:
     handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
     handle.write(chunk(b"IDAT", zlib.compress(raw, 9)))
     handle.write(chunk(b"IEND", b""))
-print("wrote " + os.environ["SNAPSHOT_PNG"])
+print(f"wrote {os.environ['SNAPSHOT_PNG']}: {len(boxes)} cells and macros, {len(pins)} pins, "
+      f"{len(wires)} wire segments, {len(stripes)} stripes")

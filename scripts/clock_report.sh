@@ -8,8 +8,9 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 1
 
 usage() {
-  echo "usage: scripts/clock_report.sh ODB OUT_DIR [SPEF]" >&2
-  echo "  SPEF serves both corners; without it parasitics are estimated from placement" >&2
+  echo "usage: scripts/clock_report.sh ODB OUT_DIR [SPEF | VIEWS_DIR]" >&2
+  echo "  a SPEF serves both corners; a views folder gives ptd_rcmax.spef to the slow corner" >&2
+  echo "  and ptd_rcmin.spef to the fast one; without either, parasitics are estimated" >&2
   exit 2
 }
 [ $# -ge 2 ] || usage
@@ -35,9 +36,15 @@ command -v openroad > /dev/null || stop "openroad is not on PATH"
 for mode in live replay shift; do
   [ -f "constraints/ptd_$mode.sdc" ] || stop "missing constraints/ptd_$mode.sdc"
 done
-if [ -n "$spef" ]; then
-  [ -f "$spef" ] || stop "missing parasitics $spef"
+spef_slow=$spef
+spef_fast=$spef
+if [ -d "$spef" ]; then
+  spef_slow=$spef/ptd_rcmax.spef
+  spef_fast=$spef/ptd_rcmin.spef
 fi
+for file in $spef_slow $spef_fast; do
+  [ -f "$file" ] || stop "missing parasitics $file"
+done
 mkdir -p "$out" || stop "cannot make $out"
 
 # Time every mode at both corners, one session each
@@ -47,7 +54,9 @@ for mode in live replay shift; do
     result=$out/clock_${mode}_$corner.txt
     log=$out/clock_${mode}_$corner.log
     rm -f "$result"
-    if ! ODB=$odb MODE=$mode CORNER=$corner OUT=$result SPEF=$spef THREADS=${THREADS:-8} \
+    corner_spef=$spef_slow
+    [ "$corner" = fast ] && corner_spef=$spef_fast
+    if ! ODB=$odb MODE=$mode CORNER=$corner OUT=$result SPEF=$corner_spef THREADS=${THREADS:-8} \
       timeout 1800 openroad -no_init -exit scripts/clock_report.tcl > "$log" 2>&1; then
       tail -20 "$log"
       stop "the $mode $corner session failed, see $log"

@@ -44,6 +44,6 @@ check-floorplan-ci: $(BUILD)/scan/ptd.odb
 	@echo "== floorplan and scan check"
 	@CHECK_DB=$(BUILD)/scan/ptd.odb $(CHECK_FLOORPLAN)
 
-ci: ci-cases ci-function test-reset-xcheck test-clock-switch test-bad-inputs ci-flow ci-early \
-  check-floorplan-ci test-check-floorplan
-	@echo "ci: 10 passed, 0 failed"
+ci: ci-cases ci-function test-reset-xcheck test-clock-switch test-bad-inputs test-switch-rtl \
+  test-switch-rtl-bad ci-flow ci-early check-floorplan-ci test-check-floorplan
+	@echo "ci: 12 passed, 0 failed"

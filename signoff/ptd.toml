@@ -84,3 +84,28 @@ modes = ["replay"]
 from = ["live_data", "live_valid", "u_clock_switch.live_selected_delay", "u_clock_switch.u_live_sync.q"]
 to = ["u_trace_in.word_data", "u_trace_in.spare_data", "u_trace_in.word_valid", "u_trace_in.spare_valid", "u_trace_in.live_ready", "u_trace_in.replay_ready", "u_trace_in.input_word_pulse"]
 reason = "in replay mode the live port is shut: live_ready is 0 and held cleared by live_port_open, so live words are masked at the input mux; the live leg's enables change only while the live leg is off or CCLK runs from clk_live (PTD specification, Clock switch)"
+
+# Clock switch test on the final netlist with SDF delays. Each build line damages the copy's
+# final netlist in place; the SDF still comes from the undamaged database, and the test drops
+# the wires whose ends the fault moved. Each command runs the one case that shows its fault.
+# On the second pass's netlist live_to_replay passes, but restart fails,
+# so the first row can only pass its clean run once the forced release is fixed.
+
+# The live leg is forced low at the clk_mem edge of step 1 of the forced release instead of
+# the falling edge after it, so a clk_live that rises just after step 1 gives a short CCLK
+# high phase (PTD specification, Clock switch).
+[[fault]]
+name = "switch_force_on_step_one"
+build = "python3 tests/switch_netlist/plant_fault.py --fault force_on_step_one --netlist build/ptd/final/ptd.v --out build/ptd/final/ptd.v"
+command = "make test-switch-netlist-slow SWITCH_CASES=restart"
+says = "high phase of"
+needs = ["build/ptd/final/ptd.v", "build/ptd/final/ptd.odb", "build/ptd/final/ptd.def", "build/ptd/views/ptd.spef", "build/ptd/views/ptd_rcmax.spef"]
+
+# The clk_mem gate enable follows the mode synchronizer instead of the forced-release register,
+# so the clk_mem leg opens while the live leg still runs (PTD specification, Clock switch).
+[[fault]]
+name = "switch_memory_gate_early"
+build = "python3 tests/switch_netlist/plant_fault.py --fault memory_gate_early --netlist build/ptd/final/ptd.v --out build/ptd/final/ptd.v"
+command = "make test-switch-netlist-slow SWITCH_CASES=live_to_replay"
+says = "legs are high together"
+needs = ["build/ptd/final/ptd.v", "build/ptd/final/ptd.odb", "build/ptd/final/ptd.def", "build/ptd/views/ptd.spef", "build/ptd/views/ptd_rcmax.spef"]

@@ -254,16 +254,79 @@ if {$corner eq "slow"} {
 # the SRAM strips. Each live slow session pads every leaf that comes over
 # half a pad ahead of the latest register, and every SRAM clock pin that
 # comes over half a pad ahead of the latest register less the SRAM lead.
+#
+# A leaf that comes over half a pad after the 99th percentile of the
+# leaves, and is fed by a pad of an earlier ECO session, first loses that
+# pad: the first session of the third pass took a leaf of the refill
+# engine, whose registers spread over 900 um, to 3.32 ns, 0.36 ns after
+# every other leaf, where a buf_2 pad took over its registers because the
+# routed net's antenna diodes made the leaf look as if it also drove the
+# tree. Antenna diodes now count as no loads, so such a leaf is padded in
+# front of its input.
+proc remove_pad {pad} {
+  set input [[$pad findITerm A] getNet]
+  set output [[$pad findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $pad} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output
+}
+proc clock_pad_of {driver} {
+  if {[string match eco_clock_pad_* [$driver getName]]} {
+    return $driver
+  }
+  set input [$driver findITerm [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+  set feeder [net_driver [$input getNet]]
+  if {[string match eco_clock_pad_* [$feeder getName]]} {
+    return $feeder
+  }
+  return ""
+}
+proc pad_eco_leaf {driver registers count} {
+  if {$count <= 0} {
+    return
+  }
+  set output [$driver findITerm [expr {[$driver findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]]
+  set loads {}
+  foreach iterm [net_loads [$output getNet]] {
+    if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == [llength $registers]} {
+    pad_pin [$driver findITerm [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]] $count $driver
+  } else {
+    pad_leaf $driver $registers $count
+  }
+}
 set clock_pads 0
+set clock_pads_removed 0
 if {$mode eq "live" && $corner eq "slow"} {
   set leaf_pad_prefix eco_clock_pad_$name
   lassign [cclk_leaves [$block findNet cclk]] leaves macros
+  set arrivals [lsort -real [lmap figures [dict values $leaves] {lindex $figures 0}]]
+  set usual [lindex $arrivals [expr {int(0.99 * ([llength $arrivals] - 1))}]]
+  set early [tcl::mathfunc::min [lindex $arrivals 0] {*}[dict values $macros]]
+  set latest [lindex $arrivals end]
+  foreach driver [dict keys $leaves] {
+    if {[lindex [dict get $leaves $driver] 0] > $usual + $pad_delay / 2} {
+      set pad [clock_pad_of $driver]
+      if {$pad ne ""} {
+        remove_pad $pad
+        incr clock_pads_removed
+        dict unset leaves $driver
+      }
+    }
+  }
   set target [tcl::mathfunc::max {*}[lmap figures [dict values $leaves] {lindex $figures 0}]]
-  set early [tcl::mathfunc::min {*}[lmap figures [dict values $leaves] {lindex $figures 0}] {*}[dict values $macros]]
   dict for {driver figures} $leaves {
     lassign $figures arrival registers
     set count [expr {int(round(($target - $arrival) / $pad_delay))}]
-    pad_leaf $driver $registers $count
+    pad_eco_leaf $driver $registers $count
     incr clock_pads [expr {max($count, 0)}]
   }
   dict for {input arrival} $macros {
@@ -273,7 +336,8 @@ if {$mode eq "live" && $corner eq "slow"} {
       incr clock_pads $count
     }
   }
-  puts [format "eco %s: CCLK sinks %.3f to %.3f ns, %d clock pads" $name $early $target $clock_pads]
+  puts [format "eco %s: CCLK sinks %.3f to %.3f ns, %d clock pads taken off, target %.3f ns, %d clock pads" \
+    $name $early $latest $clock_pads_removed $target $clock_pads]
 }
 
 

@@ -38,10 +38,11 @@ source [file dirname [info script]]/route_layers.tcl
 # The parasitics are read ahead of the constraints, whose port budgets
 # follow the clock arrivals, and the constraints are read with the tree
 # built.
-# The extraction runs in a session of its own and is read here as SPEF. extract_parasitics alone leaves the timer without wire
-# parasitics (a first session so saw hold misses of 0.24 ns where the SPEF
-# gives 0.08 ns), and it reorders the database's wires: a database written
-# after it gave the detailed router non-orthogonal wires (DRT-1010).
+# The extraction runs in a session of its own and is read here as SPEF.
+# extract_parasitics alone leaves the timer without wire parasitics (a
+# first session so saw hold misses of 0.24 ns where the SPEF gives
+# 0.08 ns), and it reorders the database's wires: a database written after
+# it gave the detailed router non-orthogonal wires (DRT-1010).
 set flow_dir [file dirname [info script]]
 proc extract {odb label} {
   set dir $::stage_dir/parasitics_${::name}_$label

@@ -61,8 +61,10 @@ route: $(BUILD)/route/ptd.odb
 # fast sessions and the rerouting moved. A fast session whose mode misses
 # nothing passes the database on unchanged. Replay times the same CCLK
 # paths as live, one leg later on both ends, so it has no session of its
-# own.
-ECO_RUNS ?= 1_live_slow 2_live_fast 3_shift_fast 4_live_slow
+# own. The last slow session pads the CCLK leaves again, which moves hold
+# (slow hold -0.110 ns after it in the third pass), so two fast sessions
+# follow it.
+ECO_RUNS ?= 1_live_slow 2_live_fast 3_shift_fast 4_live_slow 5_live_fast 6_shift_fast
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/ptd.odb FORCE
 	@flow/stamp.sh $@ $(BUILD)/route/ptd.odb flow/setup.tcl flow/clock_tree.tcl flow/eco.tcl flow/views.tcl flow/route_layers.tcl \

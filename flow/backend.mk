@@ -61,14 +61,17 @@ route: $(BUILD)/route/ptd.odb
 # fast sessions and the rerouting moved. A fast session whose mode misses
 # nothing passes the database on unchanged. Replay times the same CCLK
 # paths as live, one leg later on both ends, so it has no session of its
-# own. The last slow session pads the CCLK leaves again, which moves hold
-# (slow hold -0.110 ns after it in the third pass), so two fast sessions
-# follow it.
-ECO_RUNS ?= 1_live_slow 2_live_fast 3_shift_fast 4_live_slow 5_live_fast 6_shift_fast
+# own. The sessions in CLOCK_BALANCE_RUNS pad the CCLK leaves again on
+# the extracted routes, which moves hold: after the fourth session of the
+# third pass hold stood at -0.110 ns (slow, at SRAM tag inputs). Two fast
+# sessions and a slow one that pads nothing follow it.
+ECO_RUNS ?= 1_live_slow 2_live_fast 3_shift_fast 4_live_slow 5_live_fast 6_shift_fast 7_live_slow
+CLOCK_BALANCE_RUNS ?= 1_live_slow 4_live_slow
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/ptd.odb FORCE
 	@flow/stamp.sh $@ $(BUILD)/route/ptd.odb flow/setup.tcl flow/clock_tree.tcl flow/eco.tcl flow/views.tcl flow/route_layers.tcl \
-	  $(foreach mode,$(MODES),constraints/ptd_$(mode).sdc) "ECO_RUNS=$(ECO_RUNS)" $(TOOLS)
+	  $(foreach mode,$(MODES),constraints/ptd_$(mode).sdc) "ECO_RUNS=$(ECO_RUNS)" \
+	  "CLOCK_BALANCE_RUNS=$(CLOCK_BALANCE_RUNS)" $(TOOLS)
 
 $(BUILD)/eco/ptd.odb: $(BUILD)/eco/inputs.sha
 	@mkdir -p $(BUILD)/eco
@@ -80,6 +83,7 @@ $(BUILD)/eco/ptd.odb: $(BUILD)/eco/inputs.sha
 	  echo "   $$run"; \
 	  mkdir -p $(BUILD)/eco/$$run; \
 	  if ! STAGE_DIR=$(BUILD)/eco RUN=$$run MODE=$$mode CORNER=$$corner IN_ODB=$$input \
+	    CLOCK_BALANCE="$(CLOCK_BALANCE_RUNS)" \
 	    OUT_ODB=$(BUILD)/eco/$$run/ptd.odb SDC_FILE=constraints/ptd_$$mode.sdc \
 	    $(OPENROAD) flow/eco.tcl > $(BUILD)/eco/$$run.log 2>&1; then \
 	    tail -40 $(BUILD)/eco/$$run.log; echo "eco failed, see $(BUILD)/eco/$$run.log"; exit 1; \

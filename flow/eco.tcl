@@ -251,9 +251,13 @@ if {$corner eq "slow"} {
 # arrivals moved by up to 0.23 ns in either direction in the second full
 # pass: the hub's taps came 0.13 to 0.23 ns earlier than estimated, and
 # walker 3's latest leaves 0.13 ns later, where their inner nets ran round
-# the SRAM strips. Each live slow session pads every leaf that comes over
-# half a pad ahead of the latest register, and every SRAM clock pin that
-# comes over half a pad ahead of the latest register less the SRAM lead.
+# the SRAM strips. Each live slow session named in CLOCK_BALANCE pads
+# every leaf that comes over half a pad ahead of the latest register, and
+# every SRAM clock pin that comes over half a pad ahead of the latest
+# register less the SRAM lead. Padding moves hold, so the session after the
+# last balancing session that repairs at the slow corner pads nothing: in
+# the third pass the second balancing session left SRAM tag inputs at
+# -0.11 ns of slow hold, under SRAM clock pins that it had padded.
 #
 # A leaf that comes over half a pad after the 99th percentile of the
 # leaves, and is fed by a pad of an earlier ECO session, first loses that
@@ -305,7 +309,7 @@ proc pad_eco_leaf {driver registers count} {
 }
 set clock_pads 0
 set clock_pads_removed 0
-if {$mode eq "live" && $corner eq "slow"} {
+if {$mode eq "live" && $corner eq "slow" && [info exists ::env(CLOCK_BALANCE)] && $name in $::env(CLOCK_BALANCE)} {
   set leaf_pad_prefix eco_clock_pad_$name
   lassign [cclk_leaves [$block findNet cclk]] leaves macros
   set arrivals [lsort -real [lmap figures [dict values $leaves] {lindex $figures 0}]]

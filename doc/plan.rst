@@ -235,6 +235,15 @@ about 2.6 ns, or 2.75 ns with the 5% derate, under the 3.0 ns limit. The
 ``clk_mem`` leg is buffered to the same delay, so the two legs agree within
 the 0.3 ns allowed, and skew stays within 0.6 ns in every domain.
 
+Insertion is judged at the latest sink of a clock, and skew over every sink
+of a domain, SRAM clock pins included. The CCLK tree is therefore balanced
+leaf by leaf. Each tap is padded by its latest register and each leaf buffer
+to within half a pad (about 0.065 ns) of the latest register of any tap.
+Each SRAM clock pin is a tap of its own and is padded to 0.3 ns ahead of
+that target, because the read path of an SRAM takes most of a CCLK period
+from its clock pin. The timing ECO balances the leaves and SRAM clock pins
+again on the extracted routes.
+
 Resets
 ------
 

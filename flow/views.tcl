@@ -56,6 +56,9 @@ proc read_parasitics {corner} {
 # master clock there: a combinational generated clock has its master's
 # waveform, and its latency runs through the same switch cells. The model
 # sets the port budgets aside, so they are read against the ideal clock.
+# Each session writes its constraints under its own part's name: the live
+# sessions of two corners, run side by side with one shared file, once gave
+# a live typical model without a single arc.
 proc read_mode {mode {model 0}} {
   global stage_dir
   set ::clock_tree_built [expr {!$model}]
@@ -87,7 +90,7 @@ proc read_mode {mode {model 0}} {
       }
       lappend kept $line
     }
-    set file $stage_dir/ptd_${mode}_model.sdc
+    set file $stage_dir/${::part}_model.sdc
     set handle [open $file w]
     puts $handle [join $kept "\n"]
     close $handle

@@ -28,6 +28,7 @@ proc role {inst} {
     clkbuf_* "clock tree below the taps"
     clkload* "clock tree below the taps"
     clock_leaf_pad_* "clock leaf pads"
+    eco_clock_pad_* "clock leaf pads of the ECO"
     clock_pad_* "clock tap pads"
     clock_* "clock trunks and taps"
     fanout* "design rule repair"

@@ -109,3 +109,31 @@ build = "python3 tests/switch_netlist/plant_fault.py --fault memory_gate_early -
 command = "make test-switch-netlist-slow SWITCH_CASES=live_to_replay"
 says = "legs are high together"
 needs = ["build/ptd/final/ptd.v", "build/ptd/final/ptd.odb", "build/ptd/final/ptd.def", "build/ptd/views/ptd.spef", "build/ptd/views/ptd_rcmax.spef"]
+
+# Hand-off views committed in views/ by make handoff-commit, each as built by
+# flow/views.tcl (make views) into build/ptd/handoff. The manifest is
+# committed too but not listed: it names the commit that built it, which a
+# rebuild at any later commit changes.
+[[rebuilt]]
+committed = "views/ptd.lef"
+built = "build/ptd/handoff/ptd.lef"
+
+[[rebuilt]]
+committed = "views/ptd_*.lib"
+built = "build/ptd/handoff/ptd_*.lib"
+
+[[rebuilt]]
+committed = "views/ptd_live.sdc"
+built = "build/ptd/handoff/ptd_live.sdc"
+
+[[rebuilt]]
+committed = "views/ptd_replay.sdc"
+built = "build/ptd/handoff/ptd_replay.sdc"
+
+[[rebuilt]]
+committed = "views/ptd_shift.sdc"
+built = "build/ptd/handoff/ptd_shift.sdc"
+
+[[rebuilt]]
+committed = "views/ptd_live_pins.txt"
+built = "build/ptd/handoff/ptd_live_pins.txt"

@@ -284,11 +284,13 @@ switch itself ends within 8 ``clk_mem`` cycles of the write. If
 ``clk_live`` stops in live mode, CCLK stops with it, the record port still
 drains on ``hclk``, and a switch to replay mode releases the stopped leg.
 
-Note that this release is open on the layout. With the delays of pass-2's
+Note that this release is open on the layout. With the delays of pass-3's
 final netlist, a switch to replay mode off a ``clk_live`` stopped high gave
-one CCLK low phase of 1.420 ns at the slow corner and 3.517 ns at the fast
-one, against the specification's 4.2 ns (``make test-switch-netlist``).
-Every other switch case passed on that netlist. Until the release is
+one CCLK low phase of 1.361 ns at the slow corner and 3.531 ns at the fast
+one, against the specification's 4.2 ns, and 2.676 ns when ``clk_live``
+restarted inside the release (``make test-switch-netlist``). The other four
+switch cases passed on that netlist, the slowest in 7.11 ``clk_mem``
+cycles. Until the release is
 fixed, switch to replay mode before the target halts where you can.
 
 Resets

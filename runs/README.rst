@@ -122,6 +122,27 @@ of each run that decided something is listed below the table.
      - 0
      - DRC and LVS pass; electrical fails (2 SRAM output loads)
      - 0.777 mm2 of cells, 57.9% over the L
+   * - pass-3, first attempt
+     - 0e3941b, a fresh clone, ``THREADS=10``
+     - detailed route, stopped: walker 3's leaves at 3.015 ns at global route
+     - -0.575 at global route before repair, 0.000 after
+     -
+     -
+     - +0.107 (global route)
+     - 0
+     -
+     -
+   * - pass-3
+     - c0336a2, a fresh clone, ``THREADS=10`` then 12; ECO sessions 3 to 7
+       by hand at 89014d9 and 168a665
+     - GDS, views, ECO; whole sign-off run and own checks
+     - +0.032 (sign-off, worst flip-flop path)
+     - 0.00
+     - replay +0.310; shift met
+     - +0.092 (sign-off, every mode and corner)
+     - 0
+     - SIGNOFF PASS (29 checks); the clock report and the netlist switch test fail
+     - 0.798 mm2 of cells
 
 ``WAYPOINT_DEPTH`` 4 is used from place-1 on. Figures of place-1 and place-2
 come from ``build/ptd/place/timing_<mode>.rpt`` of those runs; the synthesis
@@ -138,7 +159,7 @@ Records
 - ``2026-12-20-cts-trial.rst``: a trial of the back-end scripts through
   routing, GDS and extraction, with the clock report's figures.
 - ``signoff.csv``: the main figures of the last whole sign-off run
-  (pass-2), written by the sign-off command itself (``make signoff
+  (pass-3), written by the sign-off command itself (``make signoff
   SIGNOFF_ARGS=--record``); its ``record`` check compares later runs with
   it.
 - ``2026-12-20-first-pass.rst``: the first full pass of the frozen RTL
@@ -146,5 +167,9 @@ Records
   run, with what each attempt found. Report excerpts are in ``pass-1/``.
 - ``2026-12-20-second-pass.rst``: ``make signoff`` from a clean checkout in
   one go (pass-2), the trials on pass-1's layout that led to its ECO, and
-  a trial of the ECO of e3547c8. Report excerpts are in ``pass-2/``;
-  ``signoff.csv`` now holds pass-2's figures.
+  a trial of the ECO of e3547c8. Report excerpts are in ``pass-2/``.
+- ``2026-12-21-third-pass.rst``: the CCLK tree balanced by leaf, with SRAM
+  clock pins of their own and the leaves balanced again in the ECO; the
+  clock report judged at the latest sink and over every sink; the
+  area breakdown. Report excerpts are in ``pass-3/``; ``signoff.csv`` now
+  holds pass-3's figures.

@@ -9,105 +9,141 @@ FIFO that the host drains on `hclk` (125 MHz). It is one flat block in IHP
 SG13G2, shaped as an L around the front end, with ten SRAM macros and about
 33,000 logic cells. One layout serves the live, replay and scan shift modes.
 
-![Routed layout, Metal3 to TopMetal1 (pass-2)](runs/ptd_routed.png)
+![Final layout of pass-3: SRAM macros in grey, cells coloured by unit, the L around the front end's notch, pins in black, routing faint](runs/ptd_final.png)
 
 ## Targets and results
 
 Figures name the run (see `runs/README.rst`) and the commit of its inputs.
-pass-2 is one run of `make signoff SIGNOFF_ARGS=--record` in a fresh clone
-at e00d5f6, from synthesis to GDS, the hand-off views, the whole sign-off
-run in the live, replay and shift modes at the slow, typical and fast
-corners, and the project's own checks, in one go (3 h 24 min on 12
-threads). Its record is `runs/2026-12-20-second-pass.rst`; pass-1's is
-`runs/2026-12-20-first-pass.rst`.
+pass-3 is `make signoff SIGNOFF_ARGS=--record` in a fresh clone at c0336a2,
+from synthesis through routing and two ECO sessions under make; the other
+five ECO sessions ran by hand with the ECO rule's commands after two fixes
+of the ECO script (89014d9, 168a665), and make then went on to GDS, the
+views, the whole sign-off run and the own checks. Its record is
+`runs/2026-12-21-third-pass.rst`. The project's own checks were also run
+on pass-3's final database in a side folder: the clock report and the scan,
+reset and switch checks at 71d156a, and the views with their checks at
+a82c219, which reads the maximum RC at the slow corner and the minimum at
+the fast one, as sign-off reads them.
 
-Nothing is signed off. The whole sign-off run of pass-2 ended SIGNOFF FAIL:
-27 checks passed (DRC, LVS, routing, antennas, grid, IR, power, gatesim,
-equivalence, RTL match, crossings, clocks, constraints among them). `slack`
-failed only on two rows of `signoff/pending` left from pass-1 that nothing
-failed under any more: every setup and hold item passed. `electrical`
-failed on two SRAM output loads. The rows now in `signoff/pending` were
-written after that run; a run of the two checks with them (`--only
-slack,electrical`) on pass-2's layout reads `slack` PASS and `electrical`
-OPEN (`runs/pass-2/pending_check.txt`).
+The whole sign-off run of pass-3 ended SIGNOFF PASS: 29 checks passed
+(setup and hold in every mode at the slow, typical and fast corners,
+electrical, DRC with the kit's main and extra rules, LVS, routing,
+antennas, grid, IR, power, gatesim, equivalence, crossings, clocks,
+constraints, bench, coverage, mutants and goals among them), with
+`signoff/pending` empty (`runs/pass-3/signoff.txt`). The design is still
+not signed off, because the project's clock report and the switch test on
+the netlist fail on that layout (Open, below).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup, every mode and corner | 0 or better, with the specification's periods, uncertainties and 5% OCV | met in every mode and corner; worst flip-flop path +0.120 ns (CCLK, live, slow), register port +0.373 ns; 0 ns at a borrowing lockup latch | pass-2 (sign-off), e00d5f6 |
-| Hold, every mode and corner | 0 or better, 0.05 ns uncertainty | met in every mode and corner, worst +0.078 ns (fast) | pass-2 (sign-off), e00d5f6 |
-| Design rules (slew, load, fanout) | Liberty's and the SDC's limits | slews and fanout met (worst SRAM input slew 0.451 ns of 0.595 ns); 2 SRAM data outputs over 64 fF at the slow corner (67.3 and 66.0 fF) | pass-2 (sign-off), e00d5f6 |
-| CCLK insertion | 3.0 ns or less from `clk_live` and from `clk_mem`, legs within 0.3 ns | 2.736 ns live, 2.702 ns replay, legs 0.034 ns apart (slow, extracted) | pass-2 (clock report), e00d5f6 |
-| Skew | 0.6 ns or less in every domain | CCLK 0.661 ns at the slow corner (0.449 ns fast), `sclk` over every tree 0.661 ns; `clk_mem` 0.263 ns, `hclk` 0.042 ns, `clk_live` 0.125 ns (slow, extracted) | pass-2 (clock report), e00d5f6 |
-| CCLK phase | 4.2 ns or more | 4.216 ns at the registers and 4.210 ns at the switch output (live, slow, extracted); 4.228 and 4.226 ns fast | pass-2 (clock report), e00d5f6 |
-| Clock switch | 8 `clk_mem` cycles or less | 7.24 cycles worst (zero-delay unit bench) | `make test-clock-switch`, f6eb90f |
-| Sequential IPC | 0.99 or more | 0.996 (32-bit 0.998, 16-bit 0.9987, mixed 0.9986) | pass-2 (sign-off bench), e00d5f6 |
-| Input words per cycle | 0.99 or more | 1.0 | pass-2 (sign-off bench), e00d5f6 |
-| Size | about 32,000 logic cells | 32,796 logic cells at `WAYPOINT_DEPTH` 4, 0.531 mm2 synthesized (sign-off counts 32,840 cells) | pass-1 (synthesis), 3e7b62d; pass-2 (sign-off), e00d5f6 |
-| Outline | 3:2 L less a notch of about a sixth, 53% starting utilization | 2479.68 x 1653.12 um less 886.56 x 769.44 um (16.6%), 53.0% at the floorplan, 55.7% placed, 57.9% final | pass-2 (floorplan check on the final database), e00d5f6 |
-| Static IR drop | 3% or less per rail | 0.187% on VDD (2.25 mV), 0.193% on VSS (2.32 mV) | pass-2 (sign-off), e00d5f6 |
-| Coverage | 90% of lines and branches | 98.5% lines, 98.1% branches | signoff coverage, f6eb90f; passed again in pass-2 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | signoff mutants, f6eb90f; passed again in pass-2 |
-| Routing, DRC, LVS, antennas | none allowed | sign-off routing, antenna, DRC (the kit's main and extra rules) and LVS pass; 0 router violations, 0 antenna nets | pass-2 (sign-off), e00d5f6 |
-| Scan | every chain shifts | 8 chains of 742 or 743 flip-flops, 5 lockup latches, all shift on the final netlist | pass-2 (`make test-scan-shift`), e00d5f6 |
-
+| Setup, every mode and corner | 0 or better, with the specification's periods, uncertainties and 5% OCV | met in every mode and corner; worst flip-flop path +0.032 ns (CCLK, live, slow), replay +0.310 ns; 0 ns at a borrowing lockup latch | pass-3 (sign-off), 168a665 |
+| Hold, every mode and corner | 0 or better, 0.05 ns uncertainty | met in every mode and corner, worst +0.092 ns (fast, at an SRAM input) | pass-3 (sign-off), 168a665 |
+| Design rules (slew, load, fanout) | Liberty's and the SDC's limits | met: slews, loads and fanout, SRAM output loads included (28 of 28 items) | pass-3 (sign-off), 168a665 |
+| CCLK insertion | 3.0 ns or less from `clk_live` and from `clk_mem` at the latest sink, legs within 0.3 ns | missed: 3.160 ns live and 3.124 ns replay at the latest register (slow, maximum RC); mean 2.969 and 2.934 ns; legs 0.036 ns apart | pass-3 (clock report), 71d156a |
+| Skew over every sink, SRAM clock pins included | 0.6 ns or less in every domain | CCLK 0.545 ns (slow) and 0.217 ns (fast) in live and replay, CCLK with `clk_mem` in replay 0.545 ns; `clk_mem` 0.365 ns, `hclk` 0.413 ns, `clk_live` 0.124 ns; missed: `sclk` over every tree in shift 0.998 ns (slow) | pass-3 (clock report), 71d156a |
+| CCLK phase | 4.2 ns or more | 4.201 ns at the registers and 4.211 ns at the switch output (live, slow); missed at the SRAM clock pins: 4.146 ns slow, 4.195 ns fast | pass-3 (clock report), 71d156a |
+| Clock switch | within 8 `clk_mem` cycles, no CCLK phase under 4.2 ns | RTL: all six cases pass, 6.82 cycles worst; final netlist with SDF: four cases pass, 7.11 cycles worst (slow), but a release off a stopped-high `clk_live` leaves a CCLK low phase of 1.361 ns (slow) and 3.531 ns (fast), and 2.676 ns when `clk_live` restarts inside it | `make test-switch-rtl`, `make test-switch-netlist` on pass-3, 71d156a |
+| Sequential IPC | 0.99 or more | 0.996 (32-bit 0.998, 16-bit 0.9987, mixed 0.9986) | pass-2 (sign-off bench), e00d5f6; bench passed again in pass-3 |
+| Input words per cycle | 0.99 or more | 1.0 | pass-2 (sign-off bench), e00d5f6; bench passed again in pass-3 |
+| Size | about 32,000 logic cells | 32,796 logic cells at `WAYPOINT_DEPTH` 4, 0.531 mm2 synthesized; 0.798 mm2 of standard cells in the final layout (breakdown in the pass-3 record) | pass-3 (synthesis, `scripts/cell_area.tcl`), c0336a2 |
+| Outline | 3:2 L less a notch of about a sixth, 53% starting utilization | 2479.68 x 1653.12 um less 886.56 x 769.44 um (16.6%), 53.0% at the floorplan; die area 4,099,210 um2 against the goal of 4,100,000 | pass-3 (floorplan), c0336a2 |
+| Static IR drop | 3% or less per rail | 0.18% on VDD (2.17 mV), 0.25% on VSS (2.96 mV), at 70.1 mW | pass-3 (sign-off), 168a665 |
+| Coverage | 90% of lines and branches | 98.5% lines, 98.1% branches | signoff coverage, f6eb90f; passed again in pass-3 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | signoff mutants, f6eb90f; passed again in pass-3 |
+| Routing, DRC, LVS, antennas | none allowed | sign-off DRC (the kit's main and extra rules), LVS, routing and antenna checks pass; 0 router violations and 0 antenna nets | pass-3 (sign-off), 168a665 |
+| Scan | every chain shifts | 8 chains of 742 or 743 flip-flops, 5 lockup latches, all shift on the final netlist | pass-3 (`make test-scan-shift`), 71d156a |
+| Hand-off views | Liberty of each mode at each corner equal to the flat block | every model within 5 ps of the flat block's setup, hold and clock-to-output; pin order and LEF agree | pass-3 (`make check-liberty`, `make check-pin-order`), a82c219 |
 
 ## Status
 
 RTL freeze is declared: the RTL is frozen from commit dbdf578 (see "RTL
-freeze" in `doc/plan.rst`), at 32,796 logic cells, 0.531 mm2 of synthesized
-standard cells, 1.104 mm2 of macros and the L outline above. A later RTL
-change needs a reason from a report, a review finding or a failing test,
-named in its commit.
+freeze" in `doc/plan.rst`). A later RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit.
+
+Nothing is signed off, and release 1.0 is not made: the project's clock
+report and the switch test on the netlist still fail (below).
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`,
-`doc/units.rst`) and the design review table; the full RTL of every unit;
-the reference model, the generated cases and the self-checking bench, whose
-eleven runs all pass; coverage and mutants; the project's reset X check and
-clock switch unit bench; the whole flow through synthesis, scan, the
-L-shaped floorplan, the power grid, placement, scan stitching (eight
-chains), the clock trees, routing, the timing ECO, fill, GDS and the
-hand-off views (LEF with the L outline, Liberty for each corner, netlist,
-SPEF, an SDC for each mode); the crossing list; `make signoff` from a clean
-checkout to the whole sign-off run and the project's own checks, in one go
-(pass-2); setup and hold in every mode and corner; SRAM input slews,
-register loads and clock fanout; the CCLK phase. `make ci` runs the
-function checks, synthesis to global placement, the early sign-off check
-and the floorplan check; it passed from a clean clone at e3547c8 ("ci: 10
-passed, 0 failed"), and before at e9c4b9b, 6e6ec0e and fa1316d.
+`doc/units.rst`), the design review table with the closure findings, and
+the integration guide; the full RTL of every unit; the reference model,
+the generated cases and the self-checking bench; coverage and mutants; the
+reset X check, the clock switch unit bench and the switch cases on the RTL;
+the whole flow from synthesis to GDS and the hand-off views with their
+manifest; in pass-3, every check of the sign-off run (SIGNOFF PASS, 29 checks);
+CCLK skew over every sink, the CCLK legs and the phase at the registers and
+the switch output; scan shift on the final netlist; the floorplan and scan
+targets (63 of 63 on the final database, 58.6% over the L); the Liberty
+models against the flat block, and the pin order against the LEF. `make
+ci` passed from a clean clone at 528d494 ("ci: 12 passed, 0 failed").
 
-Open (each stands in `signoff/pending`, under a sign-off key or, for the
-clock report, a key of its own):
+Open (each stands in `signoff/pending` under a key of its own, with its
+best figure):
 
-- Two SRAM data outputs drive 67.3 and 66.0 fF at the slow corner (limit
-  64 fF), long nets to the walker. The ECO of e3547c8 buffers SRAM outputs
-  from 50 fF; in a trial on pass-1's layout, sign-off's `slack` and
-  `electrical` then passed, but no whole pass has run on e3547c8.
-- The project's clock report fails CCLK skew at the slow corner: 0.661 ns
-  (limit 0.6 ns) in live and replay mode and for `sclk` over every tree in
-  shift mode, between walker 3's latest leaves (3.175 ns) and the earliest
-  refill engine register (2.514 ns); 0.449 ns at the fast corner.
+- CCLK insertion at the latest sink: 3.160 ns (limit 3.0 ns), slow,
+  maximum RC, pass-3. Before the ECO padded the leaves on the extracted
+  routes, the latest sink read 2.841 ns at nominal RC, and the ECO then
+  padded every leaf up to the latest one, where only the sinks more than
+  the skew window ahead of it needed pads. The next step is an ECO balance
+  that pads only the early sinks and leaves the latest where it is.
+- CCLK phase at two SRAM clock pins: 4.146 ns (slow) and 4.195 ns (fast),
+  limit 4.2 ns. Their pads are chains of up to six `sg13g2_buf_2`, whose
+  rise and fall do not match; the registers' pads alternate cells for that,
+  the SRAM pins' do not yet.
+- `sclk` skew over every tree in shift mode: 0.998 ns (slow). The tree
+  stage balances the `sclk` branches of the `clk_mem` and `hclk` trees to
+  CCLK, and the ECO's CCLK pads then moved CCLK 0.2 to 0.4 ns later; the
+  shift balance has to follow the ECO.
+- The clock switch on the netlist with SDF: a forced release off a
+  stopped-high `clk_live` leaves a CCLK low phase of 1.361 ns (pass-3,
+  slow; 1.420 ns on pass-2's netlist). The switch's own `clk_mem` registers are padded to the CCLK mean
+  insertion in replay mode, so the release's second step reaches the OR
+  about 4.4 ns after its falling `clk_mem` edge, while the `clk_mem` leg's
+  next rising edge arrives 5.9 ns after it. Even without that padding the
+  gates leave about 3.5 ns, so the release needs a later second step or an
+  earlier gate opening, which is an RTL change; the netlist fault
+  `switch_force_on_step_one` of `signoff/ptd.toml` cannot pass its clean
+  run until then.
 - One mutant survives: a reset synchronizer stage of the live leg, which the
   forced release also clears in operation and the test mode bypasses, so no
   port shows it.
-- The bad-input runs of the clock report and the scan shift were last run
-  on pass-1.
 
 ## Building and testing
 
 The test command is `make ci`. It runs, in order: the model's unit tests, the
 sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, the
-project's reset and clock switch checks with their bad-input variants,
-synthesis through global placement with the flow check, the early sign-off
-check on the placed database, and the floorplan check.
+project's reset and clock switch checks with their bad-input variants, the
+switch cases on the RTL with their bad inputs, synthesis through global
+placement with the flow check, the early sign-off check on the placed
+database, and the floorplan check.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks above, about 20 minutes |
+| `make ci` | the checks above, about 20 minutes on 12 threads ("ci: 12 passed, 0 failed" from a clean clone at 528d494, 24 minutes on 4 threads) |
 | `make place` | synthesis, floorplan, grid and placement, with timing in every mode |
-| `make views` | every stage to the clock trees (`cts`), routing (`route`), the timing ECO on the extracted design (`eco`), fill and GDS (`finish`) and the hand-off views in `build/ptd/views` (about 2.3 hours on 12 threads) |
-| `make signoff` | every stage from a clean checkout to GDS and the hand-off views, then the whole sign-off run and the project's own checks: reset X, clock switch, scan shift on the final netlist, clock report on the extracted design, floorplan, scan chains and utilization over the L on the final database (3 h 24 min on 12 threads in pass-2; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
-| `make test-scan-shift-bad`, `make test-clock-report`, `make test-check-floorplan`, `make test-bad-inputs` | each own check on a planted fault, which it must fail |
+| `make views` | every stage to the clock trees (`cts`), routing (`route`), the timing ECO on the extracted design (`eco`), fill and GDS (`finish`), then the hand-off in `build/ptd/handoff` (below) |
+| `make signoff` | every stage from a clean checkout to GDS and the hand-off, then the whole sign-off run and the project's own checks: reset X, clock switch unit bench, scan shift on the final netlist, clock report on the extracted design, floorplan, scan chains and utilization over the L on the final database, the Liberty and pin order checks, and the switch cases on the final netlist with SDF delays (about 4 hours; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make test-scan-shift-bad`, `make test-clock-report`, `make test-check-floorplan`, `make test-bad-inputs`, `make test-switch-rtl-bad`, `make test-switch-netlist-bad`, `make test-check-liberty-bad`, `make test-check-pin-order-bad` | each own check on a planted fault, which it must fail |
+| `make final-image` | the picture of the final database, `runs/ptd_final.png` |
+| `make handoff-commit` | copies the text views of the hand-off into `views/` |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
+
+The hand-off in `build/ptd/handoff`, with `manifest.txt` giving each file's
+checksum and the commit it was built from:
+
+| File | Contents |
+|---|---|
+| `ptd.gds` | the filled layout, top cell `ptd` |
+| `ptd.lef` | the abstract: the L outline, pins, obstructions on Metal1 to Metal5, the TopMetal1 grid as supply pins, nothing on TopMetal2 |
+| `ptd_{live,replay,shift}_{slow,typical,fast}.lib` | Liberty of each mode at each corner, each written with one corner loaded |
+| `ptd.v` | the final netlist |
+| `ptd_rcmax.spef`, `ptd_rcnom.spef`, `ptd_rcmin.spef` | parasitics at the maximum, nominal and minimum RC corners |
+| `ptd_{live,replay,shift}.sdc`, `ptd_*_source.sdc` | the SDC of each mode as timed after the tree, and the source SDCs |
+| `ptd_live_pins.txt` | the live pin order agreed with the front end |
+
+`views/` holds the text views of pass-3 (built by `make views` of a82c219 on
+pass-3's final database), generated files that `[[rebuilt]]` in
+`signoff/ptd.toml` compares with each new build. `doc/integration.rst` is
+the guide for the chip integrator.
 
 Build outputs go to `build/`, which may be a link to a cache folder.
 
@@ -128,7 +164,8 @@ flow's platform files under `$FLOW_HOME`.
 | `tests/` | generated cases and the project's own unit benches |
 | `constraints/` | one SDC per mode (live, replay, shift) |
 | `flow/` | the Tcl flow library and its make rules |
-| `scripts/` | the project's own checks (floorplan, reset X, clock switch, scan shift, clocks) |
+| `scripts/` | the project's own checks (floorplan, reset X, clock switch on the RTL and the netlist, scan shift, clocks, Liberty views, pin order) and the area by role |
 | `signoff/` | the sign-off configuration and the specification's limits |
-| `doc/` | the specification, interface, unit interfaces, design review |
+| `doc/` | the specification, interface, unit interfaces, design review, integration guide |
 | `runs/` | the runs table, run records, report excerpts and pictures |
+| `views/` | the text views of the last hand-off, generated by `make handoff-commit` |

@@ -543,12 +543,15 @@ Other addresses read as 0, and writes to them or to read-only registers are
 ignored. CTRL resets to MODE 1 (replay, because ``clk_mem`` always runs) and
 STREAM_EN 0. CTRL and SCRATCH are reset by ``rst_core_n`` only.
 
-STATUS and the counters are snapshots that the PTD refreshes from CCLK in
-the background, at least once every 64 HCLK cycles while CCLK runs. A write
-to CTRL takes effect in the core in the background as well. CONFIG_PENDING
-is 1 from the write until the core has taken the new STREAM_EN. MODE_ACTIVE
-is the source driving CCLK (0 for ``clk_live``), SWITCH_BUSY is 1 while a
-switch is in progress, and LIVE_CLOCK is 1 while ``clk_live`` toggles.
+STREAM_SYNCED, STREAM_ERROR and the counters are snapshots that the PTD
+refreshes from CCLK in the background, at least once every 64 HCLK cycles
+while CCLK runs. MODE_ACTIVE, SWITCH_BUSY and LIVE_CLOCK come from the
+clock switch through two-register synchronizers on HCLK, so they stay
+current while CCLK is stopped. A write to CTRL takes effect in the core in
+the background as well. CONFIG_PENDING is 1 from the write until the core
+has taken the new STREAM_EN. MODE_ACTIVE is the source driving CCLK (0 for
+``clk_live``), SWITCH_BUSY is 1 while a switch is in progress or MODE
+differs from MODE_ACTIVE, and LIVE_CLOCK is 1 while ``clk_live`` toggles.
 STREAM_SYNCED bit i is 1 while walker i is synchronized. STREAM_ERROR bit i
 is set when stream i writes an ERROR record, and cleared when the stream is
 disabled.

@@ -76,8 +76,8 @@ targets (63 of 63 on the final database, 58.6% over the L); the Liberty
 models against the flat block, and the pin order against the LEF. `make
 ci` passed from a clean clone at 528d494 ("ci: 12 passed, 0 failed").
 
-Open (each stands in `signoff/pending` under a key of its own, with its
-best figure):
+Open (the first four stand in `signoff/pending` under keys of their own,
+with their best figures, and so does the netlist switch fault):
 
 - CCLK insertion at the latest sink: 3.160 ns (limit 3.0 ns), slow,
   maximum RC, pass-3. Before the ECO padded the leaves on the extracted
@@ -95,14 +95,14 @@ best figure):
   shift balance has to follow the ECO.
 - The clock switch on the netlist with SDF: a forced release off a
   stopped-high `clk_live` leaves a CCLK low phase of 1.361 ns (pass-3,
-  slow; 1.420 ns on pass-2's netlist). The switch's own `clk_mem` registers are padded to the CCLK mean
-  insertion in replay mode, so the release's second step reaches the OR
-  about 4.4 ns after its falling `clk_mem` edge, while the `clk_mem` leg's
-  next rising edge arrives 5.9 ns after it. Even without that padding the
-  gates leave about 3.5 ns, so the release needs a later second step or an
-  earlier gate opening, which is an RTL change; the netlist fault
-  `switch_force_on_step_one` of `signoff/ptd.toml` cannot pass its clean
-  run until then.
+  slow; 1.420 ns on pass-2's netlist). The switch's own `clk_mem`
+  registers are padded to the CCLK mean insertion in replay mode, so the
+  release's second step reaches the OR about 4.4 ns after its falling
+  `clk_mem` edge, while the `clk_mem` leg's next rising edge arrives 5.9 ns
+  after it. Even without that padding the gates leave about 3.5 ns, so the
+  `clk_mem` gate must open later after the second step, which is an RTL
+  change; the netlist fault `switch_force_on_step_one` of
+  `signoff/ptd.toml` cannot pass its clean run until then.
 - One mutant survives: a reset synchronizer stage of the live leg, which the
   forced release also clears in operation and the test mode bypasses, so no
   port shows it.

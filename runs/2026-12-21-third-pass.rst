@@ -316,8 +316,12 @@ What failed or went unchecked
   constraints file. a82c219 names that file by session, and the rebuilt
   views passed the Liberty check; the committed ``views/`` are those.
 - The clock report that ``make signoff`` ran at 168a665 read nominal RC at
-  both corners; the figures above come from the report of 71d156a, which
-  reads the maximum and minimum RC SPEFs.
+  both corners and failed the same five items (insertion 3.082 ns live and
+  3.039 ns replay, SRAM phase 4.143 ns, ``sclk`` skew 0.946 ns; CCLK skew
+  0.520 ns passed); the figures above come from the report of 71d156a,
+  which reads the maximum and minimum RC SPEFs. The rest of that run's own
+  checks passed: reset X, the clock switch unit bench, scan shift and the
+  floorplan (63 of 63). ``make signoff`` so ended with exit status 2.
 - Icarus evaluates no timing check in the switch test, and the typical
   corner's clock insertion was not measured.
 - The ECO's pads (1,489 cells) were not removed where skew did not need

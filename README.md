@@ -74,7 +74,7 @@ CCLK skew over every sink, the CCLK legs and the phase at the registers and
 the switch output; scan shift on the final netlist; the floorplan and scan
 targets (63 of 63 on the final database, 58.6% over the L); the Liberty
 models against the flat block, and the pin order against the LEF. `make
-ci` passed from a clean clone at 528d494 ("ci: 12 passed, 0 failed").
+ci` passed from a clean clone at da092d7 ("ci: 12 passed, 0 failed").
 
 Open (the first four stand in `signoff/pending` under keys of their own,
 with their best figures, and so does the netlist switch fault):
@@ -118,7 +118,7 @@ database, and the floorplan check.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks above, about 20 minutes on 12 threads ("ci: 12 passed, 0 failed" from a clean clone at 528d494, 24 minutes on 4 threads) |
+| `make ci` | the checks above, about 20 minutes ("ci: 12 passed, 0 failed" from a clean clone at da092d7, 18 minutes on 10 threads) |
 | `make place` | synthesis, floorplan, grid and placement, with timing in every mode |
 | `make views` | every stage to the clock trees (`cts`), routing (`route`), the timing ECO on the extracted design (`eco`), fill and GDS (`finish`), then the hand-off in `build/ptd/handoff` (below) |
 | `make signoff` | every stage from a clean checkout to GDS and the hand-off, then the whole sign-off run and the project's own checks: reset X, clock switch unit bench, scan shift on the final netlist, clock report on the extracted design, floorplan, scan chains and utilization over the L on the final database, the Liberty and pin order checks, and the switch cases on the final netlist with SDF delays (about 4 hours; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |

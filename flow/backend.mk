@@ -55,23 +55,26 @@ $(BUILD)/route/ptd.odb: $(BUILD)/route/inputs.sha
 route: $(BUILD)/route/ptd.odb
 
 # Timing ECO on the extracted, routed design
-# The design rules, setup and hold are repaired in live mode at the slow
-# corner, then hold at the fast corner in the live and shift modes, one
-# session each, and then once more all at the slow corner, for what the
-# fast sessions and the rerouting moved. A fast session whose mode misses
-# nothing passes the database on unchanged. Replay times the same CCLK
-# paths as live, one leg later on both ends, so it has no session of its
-# own. The sessions in CLOCK_BALANCE_RUNS pad the CCLK leaves again on
-# the extracted routes, which moves hold: after the fourth session of the
-# third pass hold stood at -0.110 ns (slow, at SRAM tag inputs). Two fast
-# sessions and a slow one that pads nothing follow it.
-ECO_RUNS ?= 1_live_slow 2_live_fast 3_shift_fast 4_live_slow 5_live_fast 6_shift_fast 7_live_slow
-CLOCK_BALANCE_RUNS ?= 1_live_slow 4_live_slow
+# The first session repairs the design rules, setup and hold in live mode
+# at the slow corner, after it has padded the early CCLK sinks into the
+# clock window (CLOCK_BALANCE_RUNS). The live fast session repairs hold.
+# The shift slow session first balances the sclk branches of the clk_mem
+# and hclk trees against CCLK (SCLK_BALANCE_RUNS), which the tree stage
+# matched on placement estimates only, and the shift fast session repairs
+# hold after it. A last live slow session repairs what the fast sessions
+# and the rerouting moved, and pads nothing. A fast session whose mode
+# misses nothing passes the database on unchanged. Replay times the same
+# CCLK paths as live, one leg later on both ends, so it has no session of
+# its own. The third pass padded in two sessions, every leaf up to the
+# latest one, and needed seven sessions to repair the hold that this moved.
+ECO_RUNS ?= 1_live_slow 2_live_fast 3_shift_slow 4_shift_fast 5_live_slow
+CLOCK_BALANCE_RUNS ?= 1_live_slow
+SCLK_BALANCE_RUNS ?= 3_shift_slow
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/ptd.odb FORCE
 	@flow/stamp.sh $@ $(BUILD)/route/ptd.odb flow/setup.tcl flow/clock_tree.tcl flow/eco.tcl flow/extract.tcl flow/route_layers.tcl \
 	  $(foreach mode,$(MODES),constraints/ptd_$(mode).sdc) "ECO_RUNS=$(ECO_RUNS)" \
-	  "CLOCK_BALANCE_RUNS=$(CLOCK_BALANCE_RUNS)" $(TOOLS)
+	  "CLOCK_BALANCE_RUNS=$(CLOCK_BALANCE_RUNS)" "SCLK_BALANCE_RUNS=$(SCLK_BALANCE_RUNS)" $(TOOLS)
 
 $(BUILD)/eco/ptd.odb: $(BUILD)/eco/inputs.sha
 	@mkdir -p $(BUILD)/eco
@@ -83,7 +86,7 @@ $(BUILD)/eco/ptd.odb: $(BUILD)/eco/inputs.sha
 	  echo "   $$run"; \
 	  mkdir -p $(BUILD)/eco/$$run; \
 	  if ! STAGE_DIR=$(BUILD)/eco RUN=$$run MODE=$$mode CORNER=$$corner IN_ODB=$$input \
-	    CLOCK_BALANCE="$(CLOCK_BALANCE_RUNS)" \
+	    CLOCK_BALANCE="$(CLOCK_BALANCE_RUNS)" SCLK_BALANCE="$(SCLK_BALANCE_RUNS)" \
 	    OUT_ODB=$(BUILD)/eco/$$run/ptd.odb SDC_FILE=constraints/ptd_$$mode.sdc \
 	    $(OPENROAD) flow/eco.tcl > $(BUILD)/eco/$$run.log 2>&1; then \
 	    tail -40 $(BUILD)/eco/$$run.log; echo "eco failed, see $(BUILD)/eco/$$run.log"; exit 1; \

@@ -246,18 +246,25 @@ if {$corner eq "slow"} {
   }
 }
 
-# Balance the CCLK leaves on the extracted routes
-# The tree stage balanced the leaves on placement estimates. Routed, the
-# arrivals moved by up to 0.23 ns in either direction in the second full
-# pass: the hub's taps came 0.13 to 0.23 ns earlier than estimated, and
-# walker 3's latest leaves 0.13 ns later, where their inner nets ran round
-# the SRAM strips. Each live slow session named in CLOCK_BALANCE pads
-# every leaf that comes over half a pad ahead of the latest register, and
-# every SRAM clock pin that comes over half a pad ahead of the latest
-# register less the SRAM lead. Padding moves hold, so the session after the
-# last balancing session that repairs at the slow corner pads nothing: in
-# the third pass the second balancing session left SRAM tag inputs at
-# -0.11 ns of slow hold, under SRAM clock pins that it had padded.
+# Balance the CCLK sinks into a window on the extracted routes
+# The tree stage balanced the leaves on placement estimates. The session
+# named in CLOCK_BALANCE measures every CCLK sink on the extracted routes
+# and pads only the leaves whose earliest register comes more than
+# clock_window ahead of the latest sink, up to that floor, and the SRAM
+# clock pins that come more than sram_window ahead of it. Every other leaf
+# is left alone, so the latest sink, which sets the insertion delay, does
+# not move. The third pass padded every leaf up to the latest register
+# instead (1,489 pads): the latest sink then came at 3.160 ns against the
+# 2.841 ns before the padding, over the specification's 3.0 ns.
+#
+# Each pad is an sg13g2_buf_2 or an sg13g2_buf_4, chosen to even the sink's
+# rising and falling latencies: at the slow corner a buf_2 pad makes the
+# fall about 5 ps later than the rise, and a buf_4 pad about 20 ps
+# earlier. A sink whose latencies still differ by more than phase_skew
+# after that has buf_2 pads in its own chain changed to buf_4, or buf_4
+# pads to buf_2. In the third pass the SRAM clock pins' chains of up to
+# eight buf_2 pads gave falls 91 ps after rises, a CCLK phase of 4.146 ns
+# against the 4.2 ns minimum.
 #
 # A leaf that comes over half a pad after the 99th percentile of the
 # leaves, and is fed by a pad of an earlier ECO session, first loses that
@@ -267,6 +274,12 @@ if {$corner eq "slow"} {
 # routed net's antenna diodes made the leaf look as if it also drove the
 # tree. Antenna diodes now count as no loads, so such a leaf is padded in
 # front of its input.
+set clock_window 0.30
+set sram_window 0.40
+set eco_pad_delay 0.105
+set phase_skew 0.015
+set pad_skew(sg13g2_buf_2) 0.005
+set pad_skew(sg13g2_buf_4) -0.020
 proc remove_pad {pad} {
   set input [[$pad findITerm A] getNet]
   set output [[$pad findITerm X] getNet]
@@ -290,9 +303,34 @@ proc clock_pad_of {driver} {
   }
   return ""
 }
-proc pad_eco_leaf {driver registers count} {
+
+# Choose the master of the next pad from the skew it leaves
+# skew is the sink's falling latency less its rising one, in ns.
+proc next_pad_master {skew} {
+  return [expr {$skew > 0 ? "sg13g2_buf_4" : "sg13g2_buf_2"}]
+}
+
+# Put pads in front of one input pin, at a cell; returns the skew left
+proc eco_pad_pin {pin count at skew} {
+  global leaf_pad_count leaf_pad_prefix pad_skew
+  lassign [inst_xy $at] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set master [next_pad_master $skew]
+    set skew [expr {$skew + $pad_skew($master)}]
+    set pad [split_net [$pin getNet] [list $pin] $master ${leaf_pad_prefix}_[incr leaf_pad_count] $x $y]
+    set pin [$pad findITerm A]
+  }
+  return $skew
+}
+
+# Pad a leaf's registers; returns the skew left
+# Where the leaf drives only registers, the pads go in front of its input;
+# where it also drives the next level of the tree, a first pad takes over
+# its registers.
+proc eco_pad_leaf {driver registers count skew} {
+  global leaf_pad_count leaf_pad_prefix pad_skew
   if {$count <= 0} {
-    return
+    return $skew
   }
   set output [$driver findITerm [expr {[$driver findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]]
   set loads {}
@@ -302,22 +340,99 @@ proc pad_eco_leaf {driver registers count} {
     }
   }
   if {[llength $loads] == [llength $registers]} {
-    pad_pin [$driver findITerm [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]] $count $driver
+    set pin [$driver findITerm [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
   } else {
-    pad_leaf $driver $registers $count
+    set master [next_pad_master $skew]
+    set skew [expr {$skew + $pad_skew($master)}]
+    set pad [split_net [$output getNet] $registers $master ${leaf_pad_prefix}_[incr leaf_pad_count] \
+      {*}[centroid $registers]]
+    set pin [$pad findITerm A]
+    incr count -1
   }
+  return [eco_pad_pin $pin $count $driver $skew]
 }
+
+# Even a sink's rising and falling latencies with the pads of its chain
+# Walks up from the input pin of a leaf cell or an SRAM clock pin through
+# the pads that feed it alone (tree-stage leaf pads and ECO pads), and
+# changes buf_2 pads to buf_4 where the fall comes late, or buf_4 to buf_2
+# where it comes early, until the difference is within phase_skew.
+# Returns {skew changed}.
+proc even_phase {pin skew} {
+  global pad_skew phase_skew
+  set changed 0
+  while {abs($skew) > $phase_skew} {
+    set driver [net_driver [$pin getNet]]
+    set name [$driver getName]
+    if {![string match clock_leaf_pad_* $name] && ![string match eco_clock_pad_* $name]} {
+      break
+    }
+    set loads 0
+    foreach iterm [net_loads [$pin getNet]] {
+      if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        incr loads
+      }
+    }
+    if {$loads > 1} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    set want [expr {$skew > 0 ? "sg13g2_buf_4" : "sg13g2_buf_2"}]
+    if {$master ne $want && [info exists pad_skew($master)]} {
+      $driver swapMaster [[ord::get_db] findMaster $want]
+      set skew [expr {$skew - $pad_skew($master) + $pad_skew($want)}]
+      incr changed
+    }
+    set pin [$driver findITerm A]
+  }
+  return [list $skew $changed]
+}
+
+# Collect the CCLK sinks by leaf
+# Returns {leaves macros}: leaves maps each leaf cell to {earliest latest
+# skew registers}, with the skew of its worst register, and macros each
+# SRAM clock pin to {arrival skew}.
+proc cclk_sinks {net} {
+  sta::worst_slack_cmd max
+  set leaves [dict create]
+  set macros [dict create]
+  foreach sink [tree_sinks $net] {
+    set latency [pin_latency $sink cclk]
+    if {$latency eq ""} {
+      continue
+    }
+    lassign $latency rise fall
+    set skew [expr {$fall - $rise}]
+    set iterm [sink_iterm $sink]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      dict set macros $iterm [list $rise $skew]
+      continue
+    }
+    set driver [net_driver [$iterm getNet]]
+    if {[dict exists $leaves $driver]} {
+      lassign [dict get $leaves $driver] earliest latest worst registers
+      if {abs($skew) > abs($worst)} {
+        set worst $skew
+      }
+      dict set leaves $driver [list [expr {min($earliest, $rise)}] [expr {max($latest, $rise)}] $worst \
+        [lappend registers $iterm]]
+    } else {
+      dict set leaves $driver [list $rise $rise $skew [list $iterm]]
+    }
+  }
+  return [list $leaves $macros]
+}
+
 set clock_pads 0
 set clock_pads_removed 0
+set clock_pads_changed 0
 if {$mode eq "live" && $corner eq "slow" && [info exists ::env(CLOCK_BALANCE)] && $name in $::env(CLOCK_BALANCE)} {
   set leaf_pad_prefix eco_clock_pad_$name
-  lassign [cclk_leaves [$block findNet cclk]] leaves macros
-  set arrivals [lsort -real [lmap figures [dict values $leaves] {lindex $figures 0}]]
+  lassign [cclk_sinks [$block findNet cclk]] leaves macros
+  set arrivals [lsort -real [lmap figures [dict values $leaves] {lindex $figures 1}]]
   set usual [lindex $arrivals [expr {int(0.99 * ([llength $arrivals] - 1))}]]
-  set early [tcl::mathfunc::min [lindex $arrivals 0] {*}[dict values $macros]]
-  set latest [lindex $arrivals end]
   foreach driver [dict keys $leaves] {
-    if {[lindex [dict get $leaves $driver] 0] > $usual + $pad_delay / 2} {
+    if {[lindex [dict get $leaves $driver] 1] > $usual + $eco_pad_delay / 2} {
       set pad [clock_pad_of $driver]
       if {$pad ne ""} {
         remove_pad $pad
@@ -326,22 +441,151 @@ if {$mode eq "live" && $corner eq "slow" && [info exists ::env(CLOCK_BALANCE)] &
       }
     }
   }
-  set target [tcl::mathfunc::max {*}[lmap figures [dict values $leaves] {lindex $figures 0}]]
+  set earliest [tcl::mathfunc::min {*}[lmap figures [dict values $leaves] {lindex $figures 0}] \
+    {*}[lmap figures [dict values $macros] {lindex $figures 0}]]
+  set latest [tcl::mathfunc::max {*}[lmap figures [dict values $leaves] {lindex $figures 1}] \
+    {*}[lmap figures [dict values $macros] {lindex $figures 0}]]
+  set floor [expr {$latest - $clock_window}]
+  set sram_floor [expr {$latest - $sram_window}]
+  set padded_leaves 0
   dict for {driver figures} $leaves {
-    lassign $figures arrival registers
-    set count [expr {int(round(($target - $arrival) / $pad_delay))}]
-    pad_eco_leaf $driver $registers $count
-    incr clock_pads [expr {max($count, 0)}]
-  }
-  dict for {input arrival} $macros {
-    set count [expr {int(round(($target - $sram_lead - $arrival) / $pad_delay))}]
+    lassign $figures first last skew registers
+    set count [expr {int(ceil(($floor - $first) / $eco_pad_delay - 0.2))}]
+    while {$count > 0 && $last + $count * $eco_pad_delay > $latest} {
+      incr count -1
+    }
+    set input [$driver findITerm [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
     if {$count > 0} {
-      pad_pin $input $count [net_driver [$input getNet]]
+      set skew [eco_pad_leaf $driver $registers $count $skew]
       incr clock_pads $count
+      incr padded_leaves
+    }
+    lassign [even_phase $input $skew] skew changed
+    incr clock_pads_changed $changed
+  }
+  set padded_pins 0
+  dict for {input figures} $macros {
+    lassign $figures arrival skew
+    set count [expr {int(ceil(($sram_floor - $arrival) / $eco_pad_delay - 0.2))}]
+    while {$count > 0 && $arrival + $count * $eco_pad_delay > $latest - $eco_pad_delay} {
+      incr count -1
+    }
+    if {$count > 0} {
+      set skew [eco_pad_pin $input $count [net_driver [$input getNet]] $skew]
+      incr clock_pads $count
+      incr padded_pins
+    }
+    lassign [even_phase $input $skew] skew changed
+    incr clock_pads_changed $changed
+  }
+  puts [format "eco %s: CCLK sinks %.3f to %.3f ns, %d clock pads taken off, floor %.3f ns (SRAM clock pins %.3f ns)" \
+    $name $earliest $latest $clock_pads_removed $floor $sram_floor]
+  puts [format "eco %s: %d clock pads on %d leaves and %d SRAM clock pins, %d pads changed for the phase" \
+    $name $clock_pads $padded_leaves $padded_pins $clock_pads_changed]
+  lassign [cclk_sinks [$block findNet cclk]] leaves macros
+  set values [concat [lmap figures [dict values $leaves] {lindex $figures 0}] \
+    [lmap figures [dict values $leaves] {lindex $figures 1}] [lmap figures [dict values $macros] {lindex $figures 0}]]
+  set skews [concat [lmap figures [dict values $leaves] {expr {abs([lindex $figures 2])}}] \
+    [lmap figures [dict values $macros] {expr {abs([lindex $figures 1])}}]]
+  puts [format "eco %s: CCLK sinks with the new pads, whose nets have no wire parasitics yet: %.3f to %.3f ns, largest rise and fall difference %.3f ns" \
+    $name [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [tcl::mathfunc::max {*}$skews]]
+}
+
+# Balance the sclk trees against each other in shift mode
+# sclk reaches CCLK through the live leg's test mux, and the clk_mem and
+# hclk trees through a test mux at each root, whose sclk branches the tree
+# stage padded to the CCLK mean on placement estimates. The sign-off skew
+# over every tree spans every sink of the three, SRAM clock pins included:
+# in the third pass the hclk tree's record FIFO read port came 1.0 ns
+# ahead of the latest CCLK register (slow), after the ECO moved CCLK. The
+# shift session named in SCLK_BALANCE measures each tree's earliest and
+# latest sink on the extracted routes and adds pads to, or takes the tree
+# stage's pads off, each branch, so that the span over all three is
+# smallest.
+if {$mode eq "shift" && [info exists ::env(SCLK_BALANCE)] && $name in $::env(SCLK_BALANCE)} {
+  # The span counts the clock pins of registers, latches and SRAMs, as the
+  # project's clock report does, and not the clock switch's own gates.
+  set register_pins [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set register_pins [get_full_name $pin] 1
+  }
+  proc sclk_span {root_pin} {
+    global register_pins
+    set values {}
+    foreach sink [tree_sinks [$root_pin getNet]] {
+      if {![dict exists $register_pins $sink]} {
+        continue
+      }
+      set latency [pin_latency $sink sclk]
+      if {$latency ne ""} {
+        lappend values [lindex $latency 0]
+      }
+    }
+    if {[llength $values] == 0} {
+      error "no sclk sink below [[$root_pin getInst] getName]"
+    }
+    return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+  sta::worst_slack_cmd max
+  set cclk_span [sclk_span [[$block findInst u_clock_switch.u_cclk_or.u_cell] findITerm X]]
+  set spans [dict create]
+  set pads [dict create]
+  foreach {tree mux} {clk_mem u_clk_mem_mux.u_cell hclk u_hclk_mux.u_cell} {
+    set input [[$block findInst $mux] findITerm A1]
+    dict set spans $tree [sclk_span [[$block findInst $mux] findITerm X]]
+    set chain {}
+    set pin $input
+    while {[string match clock_pad_sclk_* [[net_driver [$pin getNet]] getName]]
+           || [string match eco_sclk_pad_* [[net_driver [$pin getNet]] getName]]} {
+      set pad [net_driver [$pin getNet]]
+      lappend chain $pad
+      set pin [$pad findITerm A]
+    }
+    dict set pads $tree $chain
+  }
+  proc span_with {cclk_span spans shifts} {
+    lassign $cclk_span low high
+    dict for {tree span} $spans {
+      lassign $span first last
+      set shift [dict get $shifts $tree]
+      set low [expr {min($low, $first + $shift)}]
+      set high [expr {max($high, $last + $shift)}]
+    }
+    return [expr {$high - $low}]
+  }
+  set best ""
+  set best_counts {}
+  for {set mem [expr {-[llength [dict get $pads clk_mem]]}]} {$mem <= 12} {incr mem} {
+    for {set h [expr {-[llength [dict get $pads hclk]]}]} {$h <= 12} {incr h} {
+      set span [span_with $cclk_span $spans [dict create clk_mem [expr {$mem * $eco_pad_delay}] \
+        hclk [expr {$h * $eco_pad_delay}]]]
+      if {$best eq "" || $span < $best - 0.001 || (abs($span - $best) <= 0.001 && abs($mem) + abs($h) < \
+          abs([lindex $best_counts 0]) + abs([lindex $best_counts 1]))} {
+        set best $span
+        set best_counts [list $mem $h]
+      }
     }
   }
-  puts [format "eco %s: CCLK sinks %.3f to %.3f ns, %d clock pads taken off, target %.3f ns, %d clock pads" \
-    $name $early $latest $clock_pads_removed $target $clock_pads]
+  puts [format "eco %s: sclk sinks: CCLK %.3f to %.3f ns, clk_mem %.3f to %.3f ns, hclk %.3f to %.3f ns, span %.3f ns" \
+    $name {*}$cclk_span {*}[dict get $spans clk_mem] {*}[dict get $spans hclk] \
+    [span_with $cclk_span $spans [dict create clk_mem 0 hclk 0]]]
+  set pad_index 0
+  foreach tree {clk_mem hclk} count $best_counts {
+    set mux [expr {$tree eq "clk_mem" ? "u_clk_mem_mux.u_cell" : "u_hclk_mux.u_cell"}]
+    set input [[$block findInst $mux] findITerm A1]
+    if {$count < 0} {
+      foreach pad [lrange [dict get $pads $tree] 0 [expr {-$count - 1}]] {
+        remove_pad $pad
+      }
+    }
+    lassign [inst_xy [$block findInst $mux]] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set pad [split_net [$input getNet] [list $input] sg13g2_buf_2 eco_sclk_pad_${name}_[incr pad_index] $x $y]
+      set input [$pad findITerm A]
+    }
+    puts [format "eco %s: sclk branch to %s: %+d pads" $name $tree $count]
+  }
+  puts [format "eco %s: sclk span over every tree expected %.3f ns" $name $best]
 }
 
 

@@ -251,9 +251,13 @@ if {$corner eq "slow"} {
 # named in CLOCK_BALANCE measures every CCLK sink on the extracted routes
 # and pads only the leaves whose earliest register comes more than
 # clock_window ahead of the latest sink, up to that floor, and the SRAM
-# clock pins that come more than sram_window ahead of it. Every other leaf
-# is left alone, so the latest sink, which sets the insertion delay, does
-# not move. The third pass padded every leaf up to the latest register
+# clock pins that come more than sram_window ahead of it. The latest sink
+# is the later of the latest CCLK sink and the latest clk_mem register,
+# since replay times the two as one clock: on the third pass's routed
+# database a clk_mem lockup latch came 0.10 ns after the latest CCLK
+# register, and a first trial that left it out read 0.639 ns of CCLK and
+# clk_mem skew in replay. No leaf is padded past the latest CCLK sink, so
+# the sink that sets the insertion delay does not move. The third pass padded every leaf up to the latest register
 # instead (1,489 pads): the latest sink then came at 3.160 ns against the
 # 2.841 ns before the padding, over the specification's 3.0 ns.
 #
@@ -423,6 +427,43 @@ proc cclk_sinks {net} {
   return [list $leaves $macros]
 }
 
+# Name the clock pins of registers, latches and SRAMs
+# The balances count these, as the project's clock report does, and not
+# the clock switch's own gates. Names are the database's, as tree_sinks
+# gives them.
+proc register_clock_pins {} {
+  set found [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && $iterm ne ""} {
+      dict set found "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
+    }
+  }
+  return $found
+}
+
+# Find the latest clk_mem register below the clk_mem tree's root
+# In replay mode CCLK and clk_mem are timed as one clock, and the skew over
+# their sinks together is held to the same 0.6 ns.
+proc latest_clk_mem_sink {} {
+  global block
+  set registers [register_clock_pins]
+  set latest ""
+  foreach sink [tree_sinks [[[$block findInst u_clk_mem_mux.u_cell] findITerm X] getNet]] {
+    if {![dict exists $registers $sink]} {
+      continue
+    }
+    set latency [pin_latency $sink clk_mem]
+    if {$latency ne "" && ($latest eq "" || [lindex $latency 0] > $latest)} {
+      set latest [lindex $latency 0]
+    }
+  }
+  if {$latest eq ""} {
+    error "no clk_mem register below u_clk_mem_mux.u_cell"
+  }
+  return $latest
+}
+
 set clock_pads 0
 set clock_pads_removed 0
 set clock_pads_changed 0
@@ -445,8 +486,9 @@ if {$mode eq "live" && $corner eq "slow" && [info exists ::env(CLOCK_BALANCE)] &
     {*}[lmap figures [dict values $macros] {lindex $figures 0}]]
   set latest [tcl::mathfunc::max {*}[lmap figures [dict values $leaves] {lindex $figures 1}] \
     {*}[lmap figures [dict values $macros] {lindex $figures 0}]]
-  set floor [expr {$latest - $clock_window}]
-  set sram_floor [expr {$latest - $sram_window}]
+  set memory_latest [latest_clk_mem_sink]
+  set floor [expr {max($latest, $memory_latest) - $clock_window}]
+  set sram_floor [expr {max($latest, $memory_latest) - $sram_window}]
   set padded_leaves 0
   dict for {driver figures} $leaves {
     lassign $figures first last skew registers
@@ -478,8 +520,8 @@ if {$mode eq "live" && $corner eq "slow" && [info exists ::env(CLOCK_BALANCE)] &
     lassign [even_phase $input $skew] skew changed
     incr clock_pads_changed $changed
   }
-  puts [format "eco %s: CCLK sinks %.3f to %.3f ns, %d clock pads taken off, floor %.3f ns (SRAM clock pins %.3f ns)" \
-    $name $earliest $latest $clock_pads_removed $floor $sram_floor]
+  puts [format "eco %s: CCLK sinks %.3f to %.3f ns, latest clk_mem register %.3f ns, %d clock pads taken off, floor %.3f ns (SRAM clock pins %.3f ns)" \
+    $name $earliest $latest $memory_latest $clock_pads_removed $floor $sram_floor]
   puts [format "eco %s: %d clock pads on %d leaves and %d SRAM clock pins, %d pads changed for the phase" \
     $name $clock_pads $padded_leaves $padded_pins $clock_pads_changed]
   lassign [cclk_sinks [$block findNet cclk]] leaves macros
@@ -503,12 +545,7 @@ if {$mode eq "live" && $corner eq "slow" && [info exists ::env(CLOCK_BALANCE)] &
 # stage's pads off, each branch, so that the span over all three is
 # smallest.
 if {$mode eq "shift" && [info exists ::env(SCLK_BALANCE)] && $name in $::env(SCLK_BALANCE)} {
-  # The span counts the clock pins of registers, latches and SRAMs, as the
-  # project's clock report does, and not the clock switch's own gates.
-  set register_pins [dict create]
-  foreach pin [all_registers -clock_pins] {
-    dict set register_pins [get_full_name $pin] 1
-  }
+  set register_pins [register_clock_pins]
   proc sclk_span {root_pin} {
     global register_pins
     set values {}

@@ -1,6 +1,6 @@
 # Clock trees, routing, finish, hand-off views and sign-off
 
-.PHONY: cts route eco finish views clock-report test-clock-report routed-image signoff \
+.PHONY: cts route eco closure finish views clock-report test-clock-report routed-image signoff \
   check-floorplan-final
 
 CORNERS := slow fast
@@ -99,12 +99,56 @@ $(BUILD)/eco/ptd.odb: $(BUILD)/eco/inputs.sha
 
 eco: $(BUILD)/eco/ptd.odb
 
+# Closure ECO on the ECO's database
+# flow/closure.tcl delays the clock pins of the CCLK registers whose setup
+# slack stays under 0.15 ns (slow, nominal extraction) by one pad each,
+# where insertion, hold and the paths downstream allow it, and routes the
+# pads. Fast sessions of flow/eco.tcl in live and shift mode then repair
+# the hold that this moved. The fourth pass's ECO left -0.060 ns of setup
+# at sign-off's maximum RC from a late walker leaf to an early cache leaf.
+CLOSURE_HOLD_RUNS ?= 7_live_fast 8_shift_fast
+
+$(BUILD)/closure/inputs.sha: $(BUILD)/eco/ptd.odb FORCE
+	@flow/stamp.sh $@ $(BUILD)/eco/ptd.odb flow/setup.tcl flow/clock_tree.tcl flow/closure.tcl flow/eco.tcl \
+	  flow/extract.tcl flow/route_layers.tcl $(foreach mode,$(MODES),constraints/ptd_$(mode).sdc) \
+	  "CLOSURE_HOLD_RUNS=$(CLOSURE_HOLD_RUNS)" $(TOOLS)
+
+$(BUILD)/closure/ptd.odb: $(BUILD)/closure/inputs.sha
+	@mkdir -p $(BUILD)/closure/6_skew_live_slow
+	@echo "== closure"
+	@rm -f $@ $(BUILD)/closure/closure.txt
+	@start=$$(date +%s); \
+	echo "   6_skew_live_slow"; \
+	if ! STAGE_DIR=$(BUILD)/closure RUN=6_skew_live_slow IN_ODB=$(BUILD)/eco/ptd.odb \
+	  OUT_ODB=$(BUILD)/closure/6_skew_live_slow/ptd.odb SDC_FILE=constraints/ptd_live.sdc \
+	  $(OPENROAD) flow/closure.tcl > $(BUILD)/closure/6_skew_live_slow.log 2>&1; then \
+	  tail -40 $(BUILD)/closure/6_skew_live_slow.log; echo "closure failed, see $(BUILD)/closure/6_skew_live_slow.log"; exit 1; \
+	fi; \
+	sed 's/^/   /' $(BUILD)/closure/6_skew_live_slow.txt | tee -a $(BUILD)/closure/closure.txt; \
+	input=$(BUILD)/closure/6_skew_live_slow/ptd.odb; \
+	for run in $(CLOSURE_HOLD_RUNS); do \
+	  mode_corner=$${run#*_}; mode=$${mode_corner%_*}; corner=$${mode_corner#*_}; \
+	  echo "   $$run"; \
+	  mkdir -p $(BUILD)/closure/$$run; \
+	  if ! STAGE_DIR=$(BUILD)/closure RUN=$$run MODE=$$mode CORNER=$$corner IN_ODB=$$input \
+	    OUT_ODB=$(BUILD)/closure/$$run/ptd.odb SDC_FILE=constraints/ptd_$$mode.sdc \
+	    $(OPENROAD) flow/eco.tcl > $(BUILD)/closure/$$run.log 2>&1; then \
+	    tail -40 $(BUILD)/closure/$$run.log; echo "closure failed, see $(BUILD)/closure/$$run.log"; exit 1; \
+	  fi; \
+	  sed 's/^/   /' $(BUILD)/closure/eco_$$run.txt | tee -a $(BUILD)/closure/closure.txt; \
+	  input=$(BUILD)/closure/$$run/ptd.odb; \
+	done; \
+	cp $$input $@ && \
+	echo "closure done in $$(( $$(date +%s) - start )) s" | tee $(BUILD)/closure/time.txt
+
+closure: $(BUILD)/closure/ptd.odb
+
 # Fill, final database, netlist and GDS
-$(BUILD)/final/inputs.sha: $(BUILD)/eco/ptd.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/eco/ptd.odb flow/setup.tcl flow/finish.tcl $(TOOLS)
+$(BUILD)/final/inputs.sha: $(BUILD)/closure/ptd.odb FORCE
+	@flow/stamp.sh $@ $(BUILD)/closure/ptd.odb flow/setup.tcl flow/finish.tcl $(TOOLS)
 
 $(BUILD)/final/ptd.odb: $(BUILD)/final/inputs.sha
-	$(call run_stage,final,STAGE_DIR=$(BUILD)/final ROUTE_DIR=$(BUILD)/eco \
+	$(call run_stage,final,STAGE_DIR=$(BUILD)/final ROUTE_DIR=$(BUILD)/closure \
 	  PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) flow/finish.tcl)
 
 finish: $(BUILD)/final/ptd.odb
@@ -277,7 +321,7 @@ check-floorplan-final: $(BUILD)/final/ptd.odb
 	@CHECK_DB=$(BUILD)/final/ptd.odb $(CHECK_FLOORPLAN)
 
 signoff:
-	$(MAKE) synth floorplan pdn global_place place scan cts route eco finish views
+	$(MAKE) synth floorplan pdn global_place place scan cts route eco closure finish views
 	@status=0; \
 	echo "== signoff run"; \
 	signoff run signoff/ptd.toml --out build/signoff/ptd $(SIGNOFF_ARGS) || status=1; \

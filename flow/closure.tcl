@@ -1,0 +1,197 @@
+# Useful skew on the last CCLK setup misses of the ECO's database
+#
+# The ECO pads only the CCLK sinks that come more than the clock window
+# ahead of the latest sink, so a path from a late leaf to an early one
+# loses up to the window. On the fourth pass's ECO database, sign-off's
+# maximum RC read -0.060 ns of setup (live, slow) from walker 0's pc[1],
+# clocked at 2.843 ns, to cache 0's miss_line[14], clocked at 2.491 ns,
+# and three more cache miss_line registers within 0.06 ns; repair_timing
+# had reached its end on them. This session delays the clock of each CCLK
+# register whose setup slack at the slow corner, on the nominal
+# extraction, is under skew_slack, by one pad in front of its own clock
+# pin, where:
+# - its clock comes at least two pads ahead of the latest CCLK sink, so
+#   that the insertion delay does not move;
+# - its own hold slack at the slow corner exceeds hold_floor;
+# - the paths that start at it keep setup_floor of setup slack after the
+#   pad.
+# The fast session after this one repairs hold at the fast corner. The
+# session then legalizes the pads, routes their nets and extracts the
+# result, as the ECO sessions do.
+#
+# Environment: IN_ODB, OUT_ODB, STAGE_DIR, SDC_FILE, and optionally RUN.
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clock_tree.tcl
+set stage_dir $::env(STAGE_DIR)
+set name [expr {[info exists ::env(RUN)] ? $::env(RUN) : "skew_live_slow"}]
+set skew_slack 0.15
+set hold_floor 0.30
+set setup_floor 0.30
+set eco_pad_delay 0.105
+set_thread_count $thread_count
+
+read_kit slow
+read_db $::env(IN_ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source $platform_dir/setRC.tcl
+source [file dirname [info script]]/route_layers.tcl
+
+# Extract and time the routed design, as the ECO sessions do
+set flow_dir [file dirname [info script]]
+proc extract {odb label} {
+  set dir $::stage_dir/parasitics_${::name}_$label
+  file mkdir $dir
+  if {[catch {exec env ODB=$odb SPEF=$dir/ptd.spef THREADS=$::thread_count \
+    openroad -no_init -exit $::flow_dir/extract.tcl >& $dir/parasitics.log}]
+    || ![file exists $dir/ptd.spef]} {
+    error "extraction of $odb failed, see $dir/parasitics.log"
+  }
+  return $dir/ptd.spef
+}
+if {[file tail $::env(IN_ODB)] ne "ptd.odb" || [file tail $::env(OUT_ODB)] ne "ptd.odb"} {
+  error "IN_ODB and OUT_ODB must each be a ptd.odb in a folder of its own"
+}
+set spef [extract $::env(IN_ODB) before]
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+read_spef $spef
+proc slack_line {label} {
+  set line [format "%s %s setup WNS %.3f TNS %.3f  hold WNS %.3f TNS %.3f ns" $label \
+    $::name [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
+    [expr {[sta::worst_slack_cmd min] * 1e9}] [expr {[sta::total_negative_slack_cmd min] * 1e9}]]
+  puts $line
+  return $line
+}
+set before [slack_line before]
+tee -file $stage_dir/${name}_before.rpt -quiet \
+  [list report_checks -path_delay max -group_path_count 20 -format end]
+
+# Choose the registers
+# The endpoints are all read before any pad goes in: reading path ends
+# after an insertion crashed OpenROAD in an ECO trial (Path::vertex).
+lassign [cclk_leaves [$block findNet cclk]] leaves macros
+set latest [tcl::mathfunc::max {*}[lmap figures [dict values $leaves] {lindex $figures 0}]]
+set candidates {}
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $skew_slack] {
+  lappend candidates [list [get_property $path endpoint] [get_property $path slack]]
+}
+set chosen {}
+foreach entry $candidates {
+  lassign $entry pin slack
+  set pin_name [get_full_name $pin]
+  set cell [get_cells -of_objects $pin]
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  set clock_iterm [$inst findITerm CLK]
+  if {[[$inst getMaster] isBlock] || $clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+    puts [format "%s: %s (%.3f ns) is not a register's data pin, left" $name $pin_name $slack]
+    continue
+  }
+  set clock_name "[$inst getName]/CLK"
+  set latency [pin_latency $clock_name cclk]
+  if {$latency eq ""} {
+    puts [format "%s: %s (%.3f ns) is not clocked by CCLK, left" $name $pin_name $slack]
+    continue
+  }
+  set arrival [lindex $latency 0]
+  set hold [get_property $pin slack_min]
+  set outgoing 1e9
+  foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+    set value [get_property $output slack_max]
+    if {[string is double -strict $value]} {
+      set outgoing [expr {min($outgoing, $value)}]
+    }
+  }
+  if {$arrival + 2 * $eco_pad_delay > $latest} {
+    puts [format "%s: %s (%.3f ns) is clocked at %.3f ns, too near the latest sink %.3f ns, left" \
+      $name $pin_name $slack $arrival $latest]
+    continue
+  }
+  if {![string is double -strict $hold] || $hold < $hold_floor || $outgoing < $setup_floor + $eco_pad_delay} {
+    puts [format "%s: %s (%.3f ns) keeps %s ns of hold and %.3f ns of setup downstream, left" \
+      $name $pin_name $slack $hold $outgoing]
+    continue
+  }
+  if {[lsearch -exact [lmap item $chosen {lindex $item 0}] [$inst getName]] >= 0} {
+    continue
+  }
+  lappend chosen [list [$inst getName] $pin_name $slack $arrival]
+}
+
+# Pad each chosen register's clock pin
+set places_before [dict create]
+foreach inst [$block getInsts] {
+  dict set places_before [$inst getName] 1
+}
+global_route -start_incremental
+set leaf_pad_prefix eco_skew_pad_$name
+foreach item $chosen {
+  lassign $item inst_name pin_name slack arrival
+  set inst [$block findInst $inst_name]
+  pad_pin [$inst findITerm CLK] 1 $inst
+  puts [format "%s: %s (%.3f ns, clocked at %.3f ns): one pad in front of its clock pin" \
+    $name $pin_name $slack $arrival]
+}
+puts [format "%s: %d of %d endpoints under %.2f ns padded, latest CCLK sink %.3f ns" $name \
+  [llength $chosen] [llength $candidates] $skew_slack $latest]
+
+# Legalize the new cells only and route their nets
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $places_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+global_connect
+set touched {}
+foreach inst [$block getInsts] {
+  if {![dict exists $places_before [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [lsearch -exact $touched $net] < 0} {
+        lappend touched $net
+      }
+    }
+  }
+}
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "$name: [llength $touched] nets to route again"
+global_route -end_incremental -allow_congestion -congestion_report_file $stage_dir/${name}_congestion.rpt
+detailed_route -output_drc $stage_dir/${name}_drc.rpt -verbose 1
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 40
+  check_placement
+  detailed_route -output_drc $stage_dir/${name}_drc.rpt -verbose 1
+}
+global_connect
+write_db $::env(OUT_ODB)
+
+# Time the result on fresh parasitics
+read_spef [extract $::env(OUT_ODB) after]
+set after [slack_line after]
+set drc_count 0
+if {[file exists $stage_dir/${name}_drc.rpt]} {
+  set handle [open $stage_dir/${name}_drc.rpt]
+  set drc_count [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+set handle [open $stage_dir/$name.txt w]
+puts $handle "$before\n$after\n$name: [llength $chosen] registers padded, [llength $touched] nets routed again,\
+  $drc_count router violations, [check_antennas] antenna nets"
+close $handle

@@ -101,9 +101,9 @@ eco: $(BUILD)/eco/ptd.odb
 
 # Closure ECO on the ECO's database
 # flow/closure.tcl delays the clock pins of the CCLK registers whose setup
-# slack stays under 0.15 ns (slow, nominal extraction) by one pad each,
-# where insertion, hold and the paths downstream allow it, and routes the
-# pads. Fast sessions of flow/eco.tcl in live and shift mode then repair
+# slack stays under 0.10 ns (slow, the extraction scaled to sign-off's
+# maximum RC) by one or two pads each, where insertion, hold and the paths
+# downstream allow it, and routes the pads. Fast sessions of flow/eco.tcl in live and shift mode then repair
 # the hold that this moved. The fourth pass's ECO left -0.060 ns of setup
 # at sign-off's maximum RC from a late walker leaf to an early cache leaf.
 CLOSURE_HOLD_RUNS ?= 7_live_fast 8_shift_fast

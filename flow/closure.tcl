@@ -6,11 +6,13 @@
 # maximum RC read -0.060 ns of setup (live, slow) from walker 0's pc[1],
 # clocked at 2.843 ns, to cache 0's miss_line[14], clocked at 2.491 ns,
 # and three more cache miss_line registers within 0.06 ns; repair_timing
-# had reached its end on them. This session delays the clock of each CCLK
-# register whose setup slack at the slow corner, on the nominal
-# extraction, is under skew_slack, by one pad in front of its own clock
-# pin, where:
-# - its clock comes at least two pads ahead of the latest CCLK sink, so
+# had reached its end on them. At the nominal extraction, which the ECO
+# reads, those paths kept over 0.15 ns: the session therefore times the
+# extraction with its capacitance scaled to sign-off's maximum RC (1.12),
+# and delays the clock of each CCLK register whose setup slack is under
+# skew_slack there by one or two pads in front of its own clock pin (as
+# many as bring the slack to skew_slack), where:
+# - its clock stays at least one pad ahead of the latest CCLK sink, so
 #   that the insertion delay does not move;
 # - its own hold slack at the slow corner exceeds hold_floor;
 # - the paths that start at it keep setup_floor of setup slack after the
@@ -25,7 +27,7 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clock_tree.tcl
 set stage_dir $::env(STAGE_DIR)
 set name [expr {[info exists ::env(RUN)] ? $::env(RUN) : "skew_live_slow"}]
-set skew_slack 0.15
+set skew_slack 0.10
 set hold_floor 0.30
 set setup_floor 0.30
 set eco_pad_delay 0.105
@@ -53,7 +55,22 @@ proc extract {odb label} {
 if {[file tail $::env(IN_ODB)] ne "ptd.odb" || [file tail $::env(OUT_ODB)] ne "ptd.odb"} {
   error "IN_ODB and OUT_ODB must each be a ptd.odb in a folder of its own"
 }
-set spef [extract $::env(IN_ODB) before]
+set nominal_spef [extract $::env(IN_ODB) before]
+set rc_max_scale 1.12
+proc scale_spef {nominal scale} {
+  set handle [open $nominal]
+  set text [read $handle]
+  close $handle
+  if {[string first "\n*C_UNIT 1 PF\n" $text] < 0} {
+    error "$nominal has no capacitance unit of 1 PF"
+  }
+  set scaled [file rootname $nominal]_rcmax.spef
+  set handle [open $scaled w]
+  puts -nonewline $handle [string map [list "\n*C_UNIT 1 PF\n" "\n*C_UNIT $scale PF\n"] $text]
+  close $handle
+  return $scaled
+}
+set spef [scale_spef $nominal_spef $rc_max_scale]
 read_spef $spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -107,12 +124,13 @@ foreach entry $candidates {
       set outgoing [expr {min($outgoing, $value)}]
     }
   }
-  if {$arrival + 2 * $eco_pad_delay > $latest} {
+  set count [expr {min(2, max(1, int(ceil(($skew_slack - $slack) / $eco_pad_delay))))}]
+  if {$arrival + ($count + 1) * $eco_pad_delay > $latest} {
     puts [format "%s: %s (%.3f ns) is clocked at %.3f ns, too near the latest sink %.3f ns, left" \
       $name $pin_name $slack $arrival $latest]
     continue
   }
-  if {![string is double -strict $hold] || $hold < $hold_floor || $outgoing < $setup_floor + $eco_pad_delay} {
+  if {![string is double -strict $hold] || $hold < $hold_floor || $outgoing < $setup_floor + $count * $eco_pad_delay} {
     puts [format "%s: %s (%.3f ns) keeps %s ns of hold and %.3f ns of setup downstream, left" \
       $name $pin_name $slack $hold $outgoing]
     continue
@@ -120,7 +138,7 @@ foreach entry $candidates {
   if {[lsearch -exact [lmap item $chosen {lindex $item 0}] [$inst getName]] >= 0} {
     continue
   }
-  lappend chosen [list [$inst getName] $pin_name $slack $arrival]
+  lappend chosen [list [$inst getName] $pin_name $slack $arrival $count]
 }
 
 # Pad each chosen register's clock pin
@@ -131,11 +149,11 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set leaf_pad_prefix eco_skew_pad_$name
 foreach item $chosen {
-  lassign $item inst_name pin_name slack arrival
+  lassign $item inst_name pin_name slack arrival count
   set inst [$block findInst $inst_name]
-  pad_pin [$inst findITerm CLK] 1 $inst
-  puts [format "%s: %s (%.3f ns, clocked at %.3f ns): one pad in front of its clock pin" \
-    $name $pin_name $slack $arrival]
+  pad_pin [$inst findITerm CLK] $count $inst
+  puts [format "%s: %s (%.3f ns, clocked at %.3f ns): %d pads in front of its clock pin" \
+    $name $pin_name $slack $arrival $count]
 }
 puts [format "%s: %d of %d endpoints under %.2f ns padded, latest CCLK sink %.3f ns" $name \
   [llength $chosen] [llength $candidates] $skew_slack $latest]
@@ -183,7 +201,7 @@ global_connect
 write_db $::env(OUT_ODB)
 
 # Time the result on fresh parasitics
-read_spef [extract $::env(OUT_ODB) after]
+read_spef [scale_spef [extract $::env(OUT_ODB) after] $rc_max_scale]
 set after [slack_line after]
 set drc_count 0
 if {[file exists $stage_dir/${name}_drc.rpt]} {

@@ -12,8 +12,8 @@
 # and delays the clock of each CCLK register whose setup slack is under
 # skew_slack there by one or two pads in front of its own clock pin (as
 # many as bring the slack to skew_slack), where:
-# - its clock stays at least one pad ahead of the latest CCLK sink, so
-#   that the insertion delay does not move;
+# - its clock, late, with its pads stays at or ahead of the latest CCLK
+#   sink, so that the insertion delay does not move;
 # - its own hold slack at the slow corner exceeds hold_floor;
 # - the paths that start at it keep setup_floor of setup slack after the
 #   pad.
@@ -125,8 +125,10 @@ foreach entry $candidates {
     }
   }
   set count [expr {min(2, max(1, int(ceil(($skew_slack - $slack) / $eco_pad_delay))))}]
-  if {$arrival + ($count + 1) * $eco_pad_delay > $latest} {
-    puts [format "%s: %s (%.3f ns) is clocked at %.3f ns, too near the latest sink %.3f ns, left" \
+  set room [expr {int(floor(($latest - $arrival) / $eco_pad_delay))}]
+  set count [expr {min($count, $room)}]
+  if {$count < 1} {
+    puts [format "%s: %s (%.3f ns) is clocked at %.3f ns, less than a pad ahead of the latest sink %.3f ns, left" \
       $name $pin_name $slack $arrival $latest]
     continue
   }

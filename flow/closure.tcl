@@ -17,9 +17,9 @@
 # - its own hold slack at the slow corner exceeds hold_floor;
 # - the paths that start at it keep setup_floor of setup slack after the
 #   pad.
-# The fast session after this one repairs hold at the fast corner. The
-# session then legalizes the pads, routes their nets and extracts the
-# result, as the ECO sessions do.
+# The session then repairs setup to repair_margin on the same parasitics,
+# legalizes the new and resized cells, routes their nets and extracts the
+# result, as the ECO sessions do; the fast sessions after it repair hold.
 #
 # Environment: IN_ODB, OUT_ODB, STAGE_DIR, SDC_FILE, and optionally RUN.
 
@@ -31,6 +31,7 @@ set skew_slack 0.10
 set hold_floor 0.30
 set setup_floor 0.30
 set eco_pad_delay 0.105
+set repair_margin 0.05
 set_thread_count $thread_count
 
 read_kit slow
@@ -143,11 +144,29 @@ foreach entry $candidates {
   lappend chosen [list [$inst getName] $pin_name $slack $arrival $count]
 }
 
-# Pad each chosen register's clock pin
-set places_before [dict create]
-foreach inst [$block getInsts] {
-  dict set places_before [$inst getName] 1
+# Note each instance's place and master, and each net's pins
+# The same record as the ECO sessions keep, to find what to route again.
+proc snapshot {} {
+  set places [dict create]
+  set pins [dict create]
+  foreach inst [$::block getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  }
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return [list $places $pins]
 }
+
+# Pad each chosen register's clock pin
+lassign [snapshot] places_before pins_before
 global_route -start_incremental
 set leaf_pad_prefix eco_skew_pad_$name
 foreach item $chosen {
@@ -160,10 +179,27 @@ foreach item $chosen {
 puts [format "%s: %d of %d endpoints under %.2f ns padded, latest CCLK sink %.3f ns" $name \
   [llength $chosen] [llength $candidates] $skew_slack $latest]
 
-# Legalize the new cells only and route their nets
+# Repair what setup the pads leave, on the maximum RC
+# A pad gives its register less than its own delay where the reroute
+# moves the data path: on the fourth pass's ECO database cache 0's
+# miss_line[14] went from -0.060 to -0.022 ns with one pad, its clock then
+# too near the latest sink for a second.
+set_dont_use [concat $dont_use_cells sg13g2_buf_1]
+if {[sta::worst_slack_cmd max] * 1e9 < $repair_margin} {
+  if {[catch {repair_timing -setup -setup_margin $repair_margin -repair_tns 100 -skip_buffer_removal} message]} {
+    puts "$name: setup repair stopped ($message); again without buffering"
+    repair_timing -setup -setup_margin $repair_margin -repair_tns 100 -skip_buffer_removal \
+      -skip_buffering -skip_gate_cloning
+  }
+}
+puts [format "%s: setup WNS %.3f ns after the pads and the repair, with the new nets unrouted" $name \
+  [expr {[sta::worst_slack_cmd max] * 1e9}]]
+
+# Legalize the new and resized cells only and route their nets
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $places_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $places_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $places_before [$inst getName]] 2] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -174,17 +210,25 @@ foreach inst $locked {
 }
 check_placement
 global_connect
-set touched {}
-foreach inst [$block getInsts] {
-  if {![dict exists $places_before [$inst getName]]} {
-    foreach iterm [$inst getITerms] {
+lassign [snapshot] places_after pins_after
+set touched [dict create]
+dict for {inst place} $places_after {
+  if {![dict exists $places_before $inst] || [dict get $places_before $inst] ne $place} {
+    foreach iterm [[$block findInst $inst] getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [lsearch -exact $touched $net] < 0} {
-        lappend touched $net
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] 1
       }
     }
   }
 }
+dict for {net pins} $pins_after {
+  if {![dict exists $pins_before $net] || [dict get $pins_before $net] ne $pins} {
+    dict set touched $net 1
+  }
+}
+set touched [lmap net_name [dict keys $touched] {$block findNet $net_name}]
+set touched [lsearch -all -inline -not -exact $touched NULL]
 foreach net $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -106,26 +106,33 @@ eco: $(BUILD)/eco/ptd.odb
 # downstream allow it, and routes the pads. Fast sessions of flow/eco.tcl in live and shift mode then repair
 # the hold that this moved. The fourth pass's ECO left -0.060 ns of setup
 # at sign-off's maximum RC from a late walker leaf to an early cache leaf.
-CLOSURE_HOLD_RUNS ?= 7_live_fast 8_shift_fast
+# A second skew session repairs on the routed pads: on the fourth pass the
+# first one left -0.006 ns at cache 0's miss_line[14], whose clock had no
+# room for a second pad, with the new nets still unrouted in its repair.
+CLOSURE_SKEW_RUNS ?= 6_skew_live_slow 7_skew_live_slow
+CLOSURE_HOLD_RUNS ?= 8_live_fast 9_shift_fast
 
 $(BUILD)/closure/inputs.sha: $(BUILD)/eco/ptd.odb FORCE
 	@flow/stamp.sh $@ $(BUILD)/eco/ptd.odb flow/setup.tcl flow/clock_tree.tcl flow/closure.tcl flow/eco.tcl \
 	  flow/extract.tcl flow/route_layers.tcl $(foreach mode,$(MODES),constraints/ptd_$(mode).sdc) \
-	  "CLOSURE_HOLD_RUNS=$(CLOSURE_HOLD_RUNS)" $(TOOLS)
+	  "CLOSURE_SKEW_RUNS=$(CLOSURE_SKEW_RUNS)" "CLOSURE_HOLD_RUNS=$(CLOSURE_HOLD_RUNS)" $(TOOLS)
 
 $(BUILD)/closure/ptd.odb: $(BUILD)/closure/inputs.sha
-	@mkdir -p $(BUILD)/closure/6_skew_live_slow
+	@mkdir -p $(BUILD)/closure
 	@echo "== closure"
 	@rm -f $@ $(BUILD)/closure/closure.txt
-	@start=$$(date +%s); \
-	echo "   6_skew_live_slow"; \
-	if ! STAGE_DIR=$(BUILD)/closure RUN=6_skew_live_slow IN_ODB=$(BUILD)/eco/ptd.odb \
-	  OUT_ODB=$(BUILD)/closure/6_skew_live_slow/ptd.odb SDC_FILE=constraints/ptd_live.sdc \
-	  $(OPENROAD) flow/closure.tcl > $(BUILD)/closure/6_skew_live_slow.log 2>&1; then \
-	  tail -40 $(BUILD)/closure/6_skew_live_slow.log; echo "closure failed, see $(BUILD)/closure/6_skew_live_slow.log"; exit 1; \
-	fi; \
-	sed 's/^/   /' $(BUILD)/closure/6_skew_live_slow.txt | tee -a $(BUILD)/closure/closure.txt; \
-	input=$(BUILD)/closure/6_skew_live_slow/ptd.odb; \
+	@start=$$(date +%s); input=$(BUILD)/eco/ptd.odb; \
+	for run in $(CLOSURE_SKEW_RUNS); do \
+	  echo "   $$run"; \
+	  mkdir -p $(BUILD)/closure/$$run; \
+	  if ! STAGE_DIR=$(BUILD)/closure RUN=$$run IN_ODB=$$input \
+	    OUT_ODB=$(BUILD)/closure/$$run/ptd.odb SDC_FILE=constraints/ptd_live.sdc \
+	    $(OPENROAD) flow/closure.tcl > $(BUILD)/closure/$$run.log 2>&1; then \
+	    tail -40 $(BUILD)/closure/$$run.log; echo "closure failed, see $(BUILD)/closure/$$run.log"; exit 1; \
+	  fi; \
+	  sed 's/^/   /' $(BUILD)/closure/$$run.txt | tee -a $(BUILD)/closure/closure.txt; \
+	  input=$(BUILD)/closure/$$run/ptd.odb; \
+	done; \
 	for run in $(CLOSURE_HOLD_RUNS); do \
 	  mode_corner=$${run#*_}; mode=$${mode_corner%_*}; corner=$${mode_corner#*_}; \
 	  echo "   $$run"; \

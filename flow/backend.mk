@@ -1,6 +1,6 @@
 # Clock trees, routing, finish, hand-off views and sign-off
 
-.PHONY: cts route eco closure finish views clock-report test-clock-report routed-image signoff \
+.PHONY: cts route eco closure drive finish views clock-report test-clock-report routed-image signoff \
   check-floorplan-final
 
 CORNERS := slow fast
@@ -150,12 +150,37 @@ $(BUILD)/closure/ptd.odb: $(BUILD)/closure/inputs.sha
 
 closure: $(BUILD)/closure/ptd.odb
 
+# Buffer the weak drivers on the last setup misses
+# flow/drive.tcl puts an sg13g2_buf_8 after each logic cell that drives
+# 40 fF or more on a path under 0.05 ns of setup at the maximum RC (live,
+# slow). On the fourth pass the closure stage left cache 0's miss_line[14]
+# at -0.022 ns there, behind an sg13g2_a21oi_2 driving 0.068 pF.
+$(BUILD)/drive/inputs.sha: $(BUILD)/closure/ptd.odb FORCE
+	@flow/stamp.sh $@ $(BUILD)/closure/ptd.odb flow/setup.tcl flow/drive.tcl flow/extract.tcl \
+	  flow/route_layers.tcl constraints/ptd_live.sdc $(TOOLS)
+
+$(BUILD)/drive/ptd.odb: $(BUILD)/drive/inputs.sha
+	@mkdir -p $(BUILD)/drive/10_drive_live_slow
+	@echo "== drive"
+	@rm -f $@
+	@start=$$(date +%s); \
+	if ! STAGE_DIR=$(BUILD)/drive RUN=10_drive_live_slow IN_ODB=$(BUILD)/closure/ptd.odb \
+	  OUT_ODB=$(BUILD)/drive/10_drive_live_slow/ptd.odb SDC_FILE=constraints/ptd_live.sdc \
+	  $(OPENROAD) flow/drive.tcl > $(BUILD)/drive/10_drive_live_slow.log 2>&1; then \
+	  tail -40 $(BUILD)/drive/10_drive_live_slow.log; echo "drive failed, see $(BUILD)/drive/10_drive_live_slow.log"; exit 1; \
+	fi; \
+	sed 's/^/   /' $(BUILD)/drive/10_drive_live_slow.txt; \
+	cp $(BUILD)/drive/10_drive_live_slow/ptd.odb $@ && \
+	echo "drive done in $$(( $$(date +%s) - start )) s" | tee $(BUILD)/drive/time.txt
+
+drive: $(BUILD)/drive/ptd.odb
+
 # Fill, final database, netlist and GDS
-$(BUILD)/final/inputs.sha: $(BUILD)/closure/ptd.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/closure/ptd.odb flow/setup.tcl flow/finish.tcl $(TOOLS)
+$(BUILD)/final/inputs.sha: $(BUILD)/drive/ptd.odb FORCE
+	@flow/stamp.sh $@ $(BUILD)/drive/ptd.odb flow/setup.tcl flow/finish.tcl $(TOOLS)
 
 $(BUILD)/final/ptd.odb: $(BUILD)/final/inputs.sha
-	$(call run_stage,final,STAGE_DIR=$(BUILD)/final ROUTE_DIR=$(BUILD)/closure \
+	$(call run_stage,final,STAGE_DIR=$(BUILD)/final ROUTE_DIR=$(BUILD)/drive \
 	  PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) flow/finish.tcl)
 
 finish: $(BUILD)/final/ptd.odb
@@ -328,7 +353,7 @@ check-floorplan-final: $(BUILD)/final/ptd.odb
 	@CHECK_DB=$(BUILD)/final/ptd.odb $(CHECK_FLOORPLAN)
 
 signoff:
-	$(MAKE) synth floorplan pdn global_place place scan cts route eco closure finish views
+	$(MAKE) synth floorplan pdn global_place place scan cts route eco closure drive finish views
 	@status=0; \
 	echo "== signoff run"; \
 	signoff run signoff/ptd.toml --out build/signoff/ptd $(SIGNOFF_ARGS) || status=1; \

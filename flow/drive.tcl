@@ -1,0 +1,183 @@
+# Buffer the weak drivers on the last setup misses of the closure database
+#
+# On the fourth pass the closure stage's skew sessions left cache 0's
+# miss_line[14] at -0.006 and then -0.022 ns of setup at the maximum RC: its
+# clock had no room for another pad, and repair_timing only swapped pins.
+# The path's largest stage is an sg13g2_a21oi_2 in walker 0 that drives
+# 0.068 pF across to the cache in 0.489 ns. This session reads every
+# endpoint under drive_slack on the maximum RC (the extraction with its
+# capacitance scaled by 1.12, as the views stage writes it), walks its
+# worst path, and puts an sg13g2_buf_8 after each logic cell on it (no
+# buffer, no register, no SRAM) that drives at least drive_load, beside
+# that cell. It then legalizes the new cells only, routes their nets and
+# extracts the result, as the ECO sessions do.
+#
+# Environment: IN_ODB, OUT_ODB, STAGE_DIR, SDC_FILE, and optionally RUN.
+
+source [file dirname [info script]]/setup.tcl
+set stage_dir $::env(STAGE_DIR)
+set name [expr {[info exists ::env(RUN)] ? $::env(RUN) : "drive_live_slow"}]
+set drive_slack 0.05
+set drive_load 0.040
+set rc_max_scale 1.12
+set_thread_count $thread_count
+
+read_kit slow
+read_db $::env(IN_ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source $platform_dir/setRC.tcl
+source [file dirname [info script]]/route_layers.tcl
+
+# Extract, and scale the capacitance to the maximum RC
+set flow_dir [file dirname [info script]]
+proc extract {odb label} {
+  set dir $::stage_dir/parasitics_${::name}_$label
+  file mkdir $dir
+  if {[catch {exec env ODB=$odb SPEF=$dir/ptd.spef THREADS=$::thread_count \
+    openroad -no_init -exit $::flow_dir/extract.tcl >& $dir/parasitics.log}]
+    || ![file exists $dir/ptd.spef]} {
+    error "extraction of $odb failed, see $dir/parasitics.log"
+  }
+  set handle [open $dir/ptd.spef]
+  set text [read $handle]
+  close $handle
+  if {[string first "\n*C_UNIT 1 PF\n" $text] < 0} {
+    error "$dir/ptd.spef has no capacitance unit of 1 PF"
+  }
+  set handle [open $dir/ptd_rcmax.spef w]
+  puts -nonewline $handle [string map [list "\n*C_UNIT 1 PF\n" "\n*C_UNIT $::rc_max_scale PF\n"] $text]
+  close $handle
+  return $dir/ptd_rcmax.spef
+}
+if {[file tail $::env(IN_ODB)] ne "ptd.odb" || [file tail $::env(OUT_ODB)] ne "ptd.odb"} {
+  error "IN_ODB and OUT_ODB must each be a ptd.odb in a folder of its own"
+}
+set spef [extract $::env(IN_ODB) before]
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+read_spef $spef
+proc slack_line {label} {
+  set line [format "%s %s setup WNS %.3f TNS %.3f  hold WNS %.3f TNS %.3f ns" $label \
+    $::name [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
+    [expr {[sta::worst_slack_cmd min] * 1e9}] [expr {[sta::total_negative_slack_cmd min] * 1e9}]]
+  puts $line
+  return $line
+}
+set before [slack_line before]
+
+# Find the weak drivers on the worst paths
+# Every path is read before any buffer goes in.
+set nets {}
+foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+    -slack_max $drive_slack] {
+  set slack [get_property $path slack]
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL"} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    set master_name [$master getName]
+    if {[$master isBlock] || [$master isSequential] || [string match sg13g2_buf_* $master_name]
+        || [string match sg13g2_dlygate* $master_name]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set sta_net [get_nets -of_objects $pin]
+    set load [$sta_net capacitance [sta::cmd_scene] max]
+    if {$load * 1e12 >= $drive_load && [lsearch -exact [lmap entry $nets {lindex $entry 0}] $net] < 0} {
+      lappend nets [list $net $sta_net]
+      puts [format "%s: %s (%s) drives %.3f pF on a path of %.3f ns slack" $name [get_full_name $pin] \
+        $master_name [expr {$load * 1e12}] $slack]
+    }
+  }
+}
+
+# Buffer each, beside its driver
+set places_before [dict create]
+foreach inst [$block getInsts] {
+  dict set places_before [$inst getName] 1
+}
+global_route -start_incremental
+set index 0
+foreach entry $nets {
+  lassign $entry net sta_net
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  lassign [$driver getAvgXY] found x y
+  incr index
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $sta_net \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_drive_${name}_$index -net_name eco_drive_${name}_${index}_net
+}
+puts [format "%s: %d drivers buffered" $name [llength $nets]]
+
+# Legalize the new cells only and route their nets
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $places_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+global_connect
+set touched {}
+foreach inst [$block getInsts] {
+  if {![dict exists $places_before [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [lsearch -exact $touched $net] < 0} {
+        lappend touched $net
+      }
+    }
+  }
+}
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "$name: [llength $touched] nets to route again"
+global_route -end_incremental -allow_congestion -congestion_report_file $stage_dir/${name}_congestion.rpt
+detailed_route -output_drc $stage_dir/${name}_drc.rpt -verbose 1
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 40
+  check_placement
+  detailed_route -output_drc $stage_dir/${name}_drc.rpt -verbose 1
+}
+global_connect
+write_db $::env(OUT_ODB)
+
+# Time the result on fresh parasitics
+read_spef [extract $::env(OUT_ODB) after]
+set after [slack_line after]
+set drc_count 0
+if {[file exists $stage_dir/${name}_drc.rpt]} {
+  set handle [open $stage_dir/${name}_drc.rpt]
+  set drc_count [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+set handle [open $stage_dir/$name.txt w]
+puts $handle "$before\n$after\n$name: [llength $nets] drivers buffered, [llength $touched] nets routed again,\
+  $drc_count router violations, [check_antennas] antenna nets"
+close $handle

@@ -253,3 +253,52 @@ Closure review
      - The plan's Timing corners section states it and its consequence for
        hold.
      - PTD specification, Timing corners
+   * - C9
+     - The ECO padded every CCLK leaf up to the latest register on the
+       extracted routes (1,489 pads in pass-3), which took the latest sink
+       from 2.841 ns (nominal RC) before the ECO to 3.160 ns at the maximum
+       RC, over the 3.0 ns insertion limit.
+     - high
+     - The ECO's balancing session pads only the leaves whose earliest
+       register comes more than 0.30 ns ahead of the later of the latest
+       CCLK sink and the latest ``clk_mem`` register, and the SRAM clock
+       pins more than 0.40 ns ahead of it, never past the latest CCLK
+       sink. A closure stage then delays the clock pins of the few CCLK
+       registers whose setup, read at the maximum RC, stays under 0.10 ns,
+       and a drive stage buffers the weak drivers of what is left.
+     - ``make clock-report`` and sign-off on pass-4
+   * - C10
+     - The SRAM clock pins' pad chains of ``sg13g2_buf_2`` made the fall
+       91 ps later than the rise, a CCLK phase of 4.146 ns (limit 4.2 ns).
+     - high
+     - Each ECO pad is an ``sg13g2_buf_2`` or an ``sg13g2_buf_4``, chosen by
+       the sink's fall less rise latency (about +5 and -20 ps a pad at the
+       slow corner), and the pads of a sink's own chain are changed between
+       the two until the difference is within 15 ps.
+     - ``make clock-report`` on pass-4
+   * - C11
+     - The ``sclk`` branches were balanced to CCLK's mean in the tree stage
+       and not again after the ECO moved CCLK: ``sclk`` skew over every
+       tree 0.998 ns.
+     - high
+     - A shift slow ECO session measures the earliest and latest ``sclk``
+       register of each tree on the extracted routes and adds or removes
+       branch pads for the smallest span.
+     - ``make clock-report`` on pass-4
+   * - C12
+     - A forced release off a ``clk_live`` stopped high leaves a CCLK low
+       phase of 1.361 ns on the netlist (slow): step 2 reaches the switch
+       output about 4.4 ns after its falling ``clk_mem`` edge, through a
+       register on the balanced ``clk_mem`` tree and the clear of the live
+       leg synchronizer, and the ``clk_mem`` leg rises 5.9 ns after it.
+     - high
+     - Open. A change that moved step 1 to the falling edge 2.5 cycles
+       after the live selection drops and step 2 to the rising edge after
+       it (55defdd) passed the clock switch unit bench and the switch cases
+       on RTL, but the top-level bench then saw ``live_ready`` fall on a
+       falling ``clk_mem`` edge after a stop, against the interface's rule
+       that a port changes on a rising edge; it was reverted (6358746).
+       A later ready drop lets a restarting ``clk_live`` send a word that
+       CCLK does not take, and one more ``clk_mem`` cycle breaks the
+       8-cycle switch limit (7.62 cycles in the top-level bench).
+     - ``make test-switch-netlist`` (fails), ``signoff/pending``

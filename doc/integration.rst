@@ -9,13 +9,14 @@ its records and reaches its registers. The behaviour at the ports is in the
 PTD interface specification, and the design of the block in the PTD
 specification.
 
-Figures here come from pass-3, the third run of ``make signoff``, and from
-the clock report of 71d156a and the views of a82c219 on pass-3's final
-database (record in ``runs/2026-12-21-third-pass.rst``). Each table of
-figures names its run. Note that the block is not signed off. Its open items are listed
-in the README; those that reach you are the CCLK insertion at the latest
-register, 3.160 ns at the slow corner against 3.0 ns (see Clocks), and the
-clock switch's release off a stopped-high ``clk_live`` (see Modes).
+Figures here come from pass-4, the fourth layout, with the clock report of
+6358746 and the views of 89d2d89 on pass-4's final database (record in
+``runs/2026-12-21-fourth-pass.rst``), except where a table names pass-3:
+the abstract, supply and pin tables were read on pass-3's views, and
+pass-4 reuses pass-3's layout up to routing. Note that the block is not
+signed off. Its open items are listed in the README; the one that reaches
+you is the clock switch's release off a stopped-high ``clk_live`` (see
+Modes).
 
 Placing the block
 -----------------
@@ -23,7 +24,7 @@ Placing the block
 .. figure:: ../runs/ptd_final.png
    :width: 100%
 
-   The final database of pass-3, drawn by ``make final-image``.
+   The final database of pass-4, drawn by ``make final-image``.
    Routing is drawn faintly, TopMetal1 supply stripes as tan lines and the
    signal pins in black.
 
@@ -217,7 +218,7 @@ pins, on the extracted layout, with the maximum RC parasitics at the slow
 corner and the minimum ones at the fast corner. The typical corner was not
 measured.
 
-.. list-table:: Clock insertion delay in ns, earliest / mean / latest (pass-3, clock report of 71d156a)
+.. list-table:: Clock insertion delay in ns, earliest / mean / latest (pass-4, clock report of 6358746)
    :header-rows: 1
 
    * - Clock at the registers
@@ -228,40 +229,40 @@ measured.
    * - CCLK, live mode
      - ``clk_live``
      - 4,528
-     - 2.686 / 2.969 / 3.160
-     - 1.126 / 1.257 / 1.315
+     - 2.676 / 2.753 / 2.896
+     - 1.120 / 1.167 / 1.244
    * - CCLK, replay mode
      - ``clk_mem``
      - 4,528
-     - 2.650 / 2.934 / 3.124
-     - 1.119 / 1.250 / 1.308
+     - 2.640 / 2.717 / 2.861
+     - 1.113 / 1.160 / 1.237
    * - ``clk_live``
      - ``clk_live``
      - 10
-     - 2.772 / 2.809 / 2.896
-     - 1.172 / 1.188 / 1.225
+     - 2.774 / 2.811 / 2.898
+     - 1.173 / 1.189 / 1.226
    * - ``clk_mem``
      - ``clk_mem``
      - 720
-     - 2.610 / 2.629 / 2.975
-     - 1.131 / 1.141 / 1.262
+     - 2.611 / 2.630 / 2.976
+     - 1.131 / 1.141 / 1.263
    * - ``hclk``
      - ``hclk``
      - 687
-     - 2.351 / 2.374 / 2.402
-     - 1.026 / 1.045 / 1.059
+     - 2.348 / 2.372 / 2.399
+     - 1.025 / 1.044 / 1.058
    * - ``sclk``, shift mode, every tree
      - ``sclk``
      - 5,945
-     - 3.249 / 3.609 / 3.884
-     - 1.393 / 1.540 / 1.629
+     - 3.277 / 3.470 / 3.635
+     - 1.412 / 1.483 / 1.560
 
 The two CCLK legs agree within 0.036 ns at the slow corner, so one set of
 port budgets holds in both modes. CCLK skew over every sink, SRAM clock
-pins included, is 0.545 ns at the slow corner and 0.217 ns at the fast
-one, within the specification's 0.6 ns. The latest CCLK register, 3.160 ns
-at the slow corner, is over the specification's 3.0 ns and stands open, as
-does the ``sclk`` skew over every tree in shift mode (0.998 ns).
+pins included, is 0.394 ns at the slow corner and 0.215 ns at the fast
+one, and the ``sclk`` skew over every tree in shift mode 0.429 ns, within
+the specification's 0.6 ns. The latest CCLK register, 2.896 ns at the slow
+corner, is within the specification's 3.0 ns.
 
 Modes
 -----
@@ -284,8 +285,8 @@ switch itself ends within 8 ``clk_mem`` cycles of the write. If
 ``clk_live`` stops in live mode, CCLK stops with it, the record port still
 drains on ``hclk``, and a switch to replay mode releases the stopped leg.
 
-Note that this release is open on the layout. With the delays of pass-3's
-final netlist, a switch to replay mode off a ``clk_live`` stopped high gave
+Note that this release is open on the layout. pass-4 keeps pass-3's
+switch RTL. With the delays of pass-3's final netlist, a switch to replay mode off a ``clk_live`` stopped high gave
 one CCLK low phase of 1.361 ns at the slow corner and 3.531 ns at the fast
 one, against the specification's 4.2 ns, and 2.676 ns when ``clk_live``
 restarted inside the release (``make test-switch-netlist``). The other four
@@ -387,7 +388,7 @@ the functional modes are bounded at 8.0 ns as asynchronous paths, with no
 hold check. In the shift mode every functional port is bounded the same
 way. The budgets assume a ``sg13g2_buf_2`` driving each input and 10 fF
 on each output. The Liberty views give the real pin capacitances and
-output tables, so use them for your own drivers and loads. In pass-3 every
+output tables, so use them for your own drivers and loads. In pass-4 every
 setup and hold check passed in every mode at the slow, typical and fast
 corners (sign-off).
 
@@ -543,7 +544,7 @@ Hand-off files
    * - ``manifest.txt``
      - the commit of the checkout and the checksum of every file above
 
-The views of pass-3 were built by ``make views`` of a82c219 on pass-3's
+The views of pass-4 were built by ``make views`` of 89d2d89 on pass-4's
 final database, and ``views/`` in the repository holds their text files
 with the manifest. ``make check-liberty`` held every Liberty model within
 5 ps of the flat block's setup, hold and clock-to-output at its mode and

@@ -241,8 +241,18 @@ leaf by leaf. Each tap is padded by its latest register and each leaf buffer
 to within half a pad (about 0.065 ns) of the latest register of any tap.
 Each SRAM clock pin is a tap of its own and is padded to 0.3 ns ahead of
 that target, because the read path of an SRAM takes most of a CCLK period
-from its clock pin. The timing ECO balances the leaves and SRAM clock pins
-again on the extracted routes.
+from its clock pin. On the extracted routes the timing ECO pads only the
+sinks that fall more than a window ahead of the latest one, 0.30 ns for
+registers and 0.40 ns for SRAM clock pins, counting the latest ``clk_mem``
+register, since replay times CCLK and ``clk_mem`` as one clock; no pad
+takes a sink past the latest CCLK sink, which sets the insertion delay.
+Each pad is an ``sg13g2_buf_2`` or an ``sg13g2_buf_4``, whichever evens
+the sink's rising and falling latencies, since the 4.2 ns phase leaves
+37 ps for their difference. A shift session of the ECO then matches the
+``sclk`` branches of the ``clk_mem`` and ``hclk`` trees to CCLK by the
+span of all three trees' sinks. The few CCLK registers that the window's
+skew still leaves short of setup get a pad in front of their own clock
+pin, within the latest sink (the closure stage).
 
 Resets
 ------

@@ -143,6 +143,18 @@ of each run that decided something is listed below the table.
      - 0
      - SIGNOFF PASS (29 checks); the clock report and the netlist switch test fail
      - 0.798 mm2 of cells
+   * - pass-4
+     - pass-3's stages to routing (same input stamps); ECO at 6358746,
+       closure and drive stages, GDS and views at 89d2d89, ``THREADS=12``;
+       sign-off in a clean clone of dcd8b21
+     - GDS, views, ECO; whole sign-off run and own checks
+     - +0.12 (views, worst flip-flop path); met at sign-off
+     - 0.00
+     - replay and shift met
+     - +0.087 (sign-off, every mode and corner)
+     - 0
+     - SIGNOFF OPEN (30 checks pass, faults open on the switch); clock report passes; the netlist switch test fails
+     - 0.788 mm2 of cells
 
 ``WAYPOINT_DEPTH`` 4 is used from place-1 on. Figures of place-1 and place-2
 come from ``build/ptd/place/timing_<mode>.rpt`` of those runs; the synthesis
@@ -159,7 +171,7 @@ Records
 - ``2026-12-20-cts-trial.rst``: a trial of the back-end scripts through
   routing, GDS and extraction, with the clock report's figures.
 - ``signoff.csv``: the main figures of the last whole sign-off run
-  (pass-3), written by the sign-off command itself (``make signoff
+  (pass-4), written by the sign-off command itself (``make signoff
   SIGNOFF_ARGS=--record``); its ``record`` check compares later runs with
   it.
 - ``2026-12-20-first-pass.rst``: the first full pass of the frozen RTL
@@ -171,5 +183,10 @@ Records
 - ``2026-12-21-third-pass.rst``: the CCLK tree balanced by leaf, with SRAM
   clock pins of their own and the leaves balanced again in the ECO; the
   clock report judged at the latest sink and over every sink; the
-  area breakdown. Report excerpts are in ``pass-3/``; ``signoff.csv`` now
-  holds pass-3's figures.
+  area breakdown. Report excerpts are in ``pass-3/``.
+- ``2026-12-21-fourth-pass.rst``: an ECO that pads only the CCLK sinks
+  ahead of a clock window with pads that even rise and fall, the ``sclk``
+  balance after it, the closure and drive stages for the setup that the
+  window cost, and the clock switch change that was tried and withdrawn.
+  Report excerpts are in ``pass-4/``; ``signoff.csv`` holds pass-4's
+  figures.

@@ -185,31 +185,38 @@ A switch from live to replay drops the live leg through the live leg's own
 synchronizer on falling edges of ``clk_live``. Its first output drops
 ``live_port_enable``, so that ``live_ready`` falls at the next CCLK edge,
 and one ``clk_live`` cycle later the gate enable falls. The controller does
-not wait for an acknowledge. After three ``clk_mem`` cycles it first clears
-the live gate enable directly, which acts as soon as ``clk_live`` is low,
-and on the following falling edge of ``clk_mem``, 5 ns later, forces the
-leg low, which releases a ``clk_live`` stopped high. A ``clk_live`` that
+not wait for an acknowledge. Two and a half ``clk_mem`` cycles after it
+drops the live selection, on a falling edge of ``clk_mem``, it first clears
+the live gate enable directly (step 1), which acts as soon as ``clk_live``
+is low. On the next rising edge, 5 ns later, it forces the leg low (step
+2), which releases a ``clk_live`` stopped high. A ``clk_live`` that
 restarts during the release therefore gives either a pulse of at least
-5 ns or none. The ``clk_mem`` gate enable is set on the same falling edge,
-so the first ``clk_mem`` edge through the switch comes 5 ns after the
-forced cut. Step 1 also clears the live port's ready register through the
-live gate enable (``live_port_open``), so a ``clk_live`` that restarts sees
-no ready. A switch from replay to live drops
+5 ns or none. The ``clk_mem`` gate enable is set on the same rising edge
+and takes effect through the gate's falling-edge register, so the first
+``clk_mem`` edge through the switch comes one whole ``clk_mem`` cycle after
+step 2. Step 2 runs from a register on the ``clk_mem`` tree through the
+clear of the live leg synchronizer, and on the layout it reaches the switch
+output up to about 4.4 ns after its edge; the whole cycle leaves the CCLK
+low phase above 4.2 ns. Step 1 also clears the live port's ready register
+through the live gate enable (``live_port_open``), so a ``clk_live`` that
+restarts sees no ready. A switch from replay to live drops
 ``replay_port_enable`` one ``clk_mem`` cycle before the ``clk_mem`` gate
 enable, then enables the live leg through its synchronizer, and raises
 ``live_port_enable`` one ``clk_live`` cycle after the gate opens.
 
 The switch time counts from the ``hclk`` edge that writes CTRL. From live
 to replay, the mode synchronizer takes up to three ``clk_mem`` edges and
-the bounded wait three. Step 2 and the ``clk_mem`` gate enable then take
-effect on the next falling edge, and the first gated edge of ``clk_mem``
-follows half a cycle later, at most seven cycles after the write. From
-replay to live, the synchronizer, two controller cycles and the live leg
-synchronizer are followed by the first ``clk_live`` edge through the open
-gate, which the clock switch unit bench measures at up to 7.3 cycles. Both
-directions stay inside the eight ``clk_mem`` cycles allowed. The handshake
-with the live leg needs three falling edges of ``clk_live`` within the
-three-cycle wait, which holds for ``clk_live`` at 105 MHz or more.
+the bounded wait two and a half cycles to step 1. Step 2 and the
+``clk_mem`` gate enable follow on the next rising edge, and the first gated
+edge of ``clk_mem`` one cycle later, at most seven cycles after the write.
+From replay to live, the synchronizer, two controller cycles and the live
+leg synchronizer are followed by the first ``clk_live`` edge through the
+open gate, which the clock switch unit bench measures at up to 7.3 cycles.
+Both directions stay inside the eight ``clk_mem`` cycles allowed. The live
+gate passes its last edge at most two and a half ``clk_live`` cycles after
+the live selection drops (two falling edges through the synchronizer, then
+half a cycle), which comes before step 1 for ``clk_live`` at 100 MHz or
+more; the clock switch unit bench runs ``clk_live`` down to 105 MHz.
 
 Half of 8.474 ns is 4.237 ns, which leaves 37 ps above the 4.2 ns minimum
 phase for the difference between rising and falling delays along the live

@@ -83,8 +83,8 @@ module clock_switch (
   state_t     state;
   logic [1:0] wait_count;
   logic       select_live;
+  logic       live_allow_request;
   logic       live_allow;
-  logic       live_pass_request;
   logic       live_pass;
   logic       memory_keep;
   logic       memory_enable;
@@ -95,8 +95,8 @@ module clock_switch (
       state <= REPLAY;
       wait_count <= '0;
       select_live <= 1'b0;
-      live_allow <= 1'b0;
-      live_pass_request <= 1'b0;
+      live_allow_request <= 1'b0;
+      live_pass <= 1'b0;
       memory_keep <= 1'b1;
       replay_port_enable <= 1'b0;
     end else begin
@@ -108,7 +108,7 @@ module clock_switch (
           replay_port_enable <= memory_enable;
           if (!mode_sync) begin
             replay_port_enable <= 1'b0;
-            live_pass_request <= 1'b1;
+            live_pass <= 1'b1;
             state <= STOP_MEMORY;
           end
         end
@@ -123,12 +123,12 @@ module clock_switch (
         end
 
         // Hand the switch to the live leg synchronizer
-        // live_pass was released 1.5 cycles earlier, while select_live was
+        // live_pass was released two cycles earlier, while select_live was
         // still 0, so the live leg leaves its clear with every register at
         // its reset value.
         START_LIVE: begin
           select_live <= 1'b1;
-          live_allow <= 1'b1;
+          live_allow_request <= 1'b1;
           state <= LIVE;
         end
 
@@ -141,17 +141,24 @@ module clock_switch (
         end
 
         // Wait for the live leg to close on its own
-        // Three clk_mem cycles cover the live leg synchronizer, the port
-        // enable and the gate enable for a clk_live of 105 MHz or more. The
-        // controller does not wait for an acknowledge, so a stopped clk_live
-        // is left in bounded time. Step 1 of the forced release then clears
-        // the latch enable of the live gate directly, and step 2 follows on
-        // the next falling clk_mem edge.
+        // The controller does not wait for an acknowledge, so a stopped
+        // clk_live is left in bounded time. Step 1 of the forced release
+        // clears the latch enable of the live gate on the falling clk_mem
+        // edge 2.5 cycles after select_live fell. The live gate passes its
+        // last edge at most 2.5 clk_live cycles after select_live (two
+        // falling edges through the synchronizer, then half a cycle), so a
+        // clk_live of 100 MHz or more (118 MHz nominal) has closed by then.
+        // Step 2 forces the live leg low on the next rising edge, and the
+        // clk_mem leg's first rising edge comes one whole cycle after step
+        // 2, so the delay of step 2 through the leg clear fits in the low
+        // phase.
         DRAIN_LIVE: begin
           wait_count <= wait_count + 2'd1;
+          if (wait_count == 2'd1) begin
+            live_allow_request <= 1'b0;
+          end
           if (wait_count == 2'd2) begin
-            live_allow <= 1'b0;
-            live_pass_request <= 1'b0;
+            live_pass <= 1'b0;
             memory_keep <= 1'b1;
             state <= REPLAY;
           end
@@ -175,18 +182,17 @@ module clock_switch (
     end
   end
 
-  // Force the live leg low half a cycle after step 1
-  // A clk_live that restarts during the release finds its gate latch
-  // already closed. A high phase that began just before step 1 is cut at
-  // this falling edge, 5 ns later, so it stays above 4.2 ns, and the
-  // clk_mem leg's first rising edge comes another 5 ns after the cut. The
-  // same register holds the live leg synchronizer clear until live is
-  // selected again.
+  // Close the live gate latch on the falling edge: step 1
+  // Step 2, live_pass, follows half a cycle later on the rising edge. A
+  // clk_live that restarts during the release finds its gate latch already
+  // closed. A high phase that began just before step 1 is cut by step 2,
+  // 5 ns later, so it stays above 4.2 ns. live_pass low also holds the live
+  // leg synchronizer clear until live is selected again.
   always_ff @(negedge clk_mem or negedge rst_switch_n) begin
     if (!rst_switch_n) begin
-      live_pass <= 1'b0;
+      live_allow <= 1'b0;
     end else begin
-      live_pass <= live_pass_request;
+      live_allow <= live_allow_request;
     end
   end
 

@@ -88,11 +88,10 @@ reason = "in replay mode the live port is shut: live_ready is 0 and held cleared
 # Clock switch test on the final netlist with SDF delays. Each build line damages the copy's
 # final netlist in place; the SDF still comes from the undamaged database, and the test drops
 # the wires whose ends the fault moved. Each command runs the one case that shows its fault.
-# On the second pass's netlist live_to_replay passes, but restart fails,
-# so the first row can only pass its clean run once the forced release is fixed.
+
 
 # The live leg is forced low at the clk_mem edge of step 1 of the forced release instead of
-# the falling edge after it, so a clk_live that rises just after step 1 gives a short CCLK
+# the rising edge after it, so a clk_live that rises just after step 1 gives a short CCLK
 # high phase (PTD specification, Clock switch).
 [[fault]]
 name = "switch_force_on_step_one"

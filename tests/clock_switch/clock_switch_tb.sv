@@ -140,6 +140,27 @@ module clock_switch_tb;
     end
   end
 
+  // Hand CCLK from the live leg to the clk_mem leg a whole cycle apart
+  // The forced release runs on clk_mem registers, which sit on the clk_mem
+  // tree of the layout. The clk_mem leg's first edge therefore comes at
+  // least one clk_mem cycle after the live leg fell, so that the delay of
+  // step 2 through the leg clear fits in the CCLK low phase (PTD
+  // specification, Clock switch).
+  realtime live_leg_fall = NEVER;
+  int      handover_checks = 0;
+
+  always @(negedge dut.live_leg) live_leg_fall = $realtime;
+
+  always @(posedge dut.memory_leg) begin
+    if (measuring && cclk_source == SOURCE_LIVE) begin
+      handover_checks++;
+      if ($realtime - live_leg_fall < MEMORY_PERIOD - SETTLE) begin
+        fail($sformatf("clk_mem leg rose %0.3f ns after the live leg fell, less than one clk_mem cycle",
+                       $realtime - live_leg_fall));
+      end
+    end
+  end
+
   always @(posedge dut.memory_leg) begin
     memory_leg_edge = $realtime;
     cclk_rise = $realtime;
@@ -611,9 +632,11 @@ module clock_switch_tb;
              replay_words_seen);
     $display("clock_switch: shortest CCLK phase: high %0.3f ns, low %0.3f ns (limit %0.1f)", shortest_high,
              shortest_low, PHASE_MIN);
+    $display("clock_switch: %0d handovers from the live leg to the clk_mem leg checked for a whole clk_mem cycle",
+             handover_checks);
     if (switch_count[CASE_TO_LIVE] == 0 || switch_count[CASE_STOPPED_HIGH] == 0 || switch_count[CASE_STOPPED_LOW] == 0
         || switch_count[CASE_RESTART] == 0 || live_close_checks == 0 || replay_close_checks == 0
-        || live_open_checks == 0 || replay_open_checks == 0) begin
+        || live_open_checks == 0 || replay_open_checks == 0 || handover_checks == 0) begin
       fail("a check never ran");
     end
     if (errors == 0) begin

@@ -11,7 +11,7 @@ CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+ |[^()\s]+)\s*\)")
 
 FAULTS = {
     "force_on_step_one": "the live leg is forced low at the clk_mem edge of step 1 of the forced release, "
-                         "not on the falling edge after it",
+                         "not on the rising edge after it",
     "memory_gate_early": "the clk_mem gate enable follows the mode synchronizer, so the clk_mem leg opens "
                          "before the live leg is forced low",
 }
@@ -53,7 +53,7 @@ def main():
     if arguments.fault == "force_on_step_one":
         # Feed the leg clear from the step 1 register instead of step 2
         old = escaped("u_clock_switch.live_pass")
-        new = escaped("u_clock_switch.live_pass_request")
+        new = escaped("u_clock_switch.live_allow")
         for match, cell, name, pins in instances:
             for pin, net in pins.items():
                 if net == old and pin not in ("Q", "X", "Y") and not cell.startswith("sg13g2_dllrq"):

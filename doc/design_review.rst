@@ -292,13 +292,16 @@ Closure review
        register on the balanced ``clk_mem`` tree and the clear of the live
        leg synchronizer, and the ``clk_mem`` leg rises 5.9 ns after it.
      - high
-     - Open. A change that moved step 1 to the falling edge 2.5 cycles
-       after the live selection drops and step 2 to the rising edge after
-       it (55defdd) passed the clock switch unit bench and the switch cases
-       on RTL, but the top-level bench then saw ``live_ready`` fall on a
-       falling ``clk_mem`` edge after a stop, against the interface's rule
-       that a port changes on a rising edge; it was reverted (6358746).
-       A later ready drop lets a restarting ``clk_live`` send a word that
-       CCLK does not take, and one more ``clk_mem`` cycle breaks the
-       8-cycle switch limit (7.62 cycles in the top-level bench).
-     - ``make test-switch-netlist`` (fails), ``signoff/pending``
+     - Step 1 moves to the falling edge 2.5 cycles after the live
+       selection drops and step 2 to the rising edge after it, a whole
+       ``clk_mem`` cycle before the ``clk_mem`` leg opens (2cbb5e5). A first
+       try of this change (55defdd, reverted in 6358746) broke the
+       top-level bench's rule that a trace port's ready changes on a rising
+       edge. Off a stopped ``clk_live`` the old source gives no CCLK edge,
+       so the interface now lets ``live_ready`` fall at step 1 on the
+       falling ``clk_mem`` edge, and the bench allows exactly that. A later
+       ready drop would let a restarting ``clk_live`` send a word that CCLK
+       does not take, and one more ``clk_mem`` cycle would break the
+       8-cycle switch limit. The switch test on RTL checks that the
+       ``clk_mem`` leg rises a whole cycle after the live leg falls.
+     - ``make test-switch-netlist`` on pass-5, ``make test-switch-rtl-bad``

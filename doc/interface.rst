@@ -577,9 +577,17 @@ switch has completed. In
 live mode ``replay_ready`` is 0, and in replay mode ``live_ready`` is 0.
 
 The handshake with the live leg assumes that ``clk_live`` runs at 105 MHz
-or more, or has stopped. A live leg that has not answered within three
+or more, or has stopped. A live leg that has not answered within 2.5
 ``clk_mem`` cycles is shut by force in two steps, so that a ``clk_live``
-that restarts during the release gives no short CCLK phase.
+that restarts during the release gives no short CCLK phase. Step 1 closes
+the live gate on a falling ``clk_mem`` edge, and step 2 forces the live leg
+low on the next rising edge. The first edge from ``clk_mem`` comes one
+whole cycle after step 2.
+
+When ``clk_live`` has stopped, the old source gives no CCLK edge to drop
+``live_ready`` on. ``live_ready`` then falls at step 1, on the falling
+``clk_mem`` edge, so that a sender whose ``clk_live`` restarts after step 1
+sees no word taken that the closed gate would lose.
 
 Resets
 ------

@@ -199,7 +199,9 @@ clear of the live leg synchronizer, and on the layout it reaches the switch
 output up to about 4.4 ns after its edge; the whole cycle leaves the CCLK
 low phase above 4.2 ns. Step 1 also clears the live port's ready register
 through the live gate enable (``live_port_open``), so a ``clk_live`` that
-restarts sees no ready. A switch from replay to live drops
+restarts sees no ready. Off a stopped ``clk_live`` there is no CCLK edge
+from the old source, and ``live_ready`` falls on that falling ``clk_mem``
+edge. A switch from replay to live drops
 ``replay_port_enable`` one ``clk_mem`` cycle before the ``clk_mem`` gate
 enable, then enables the live leg through its synchronizer, and raises
 ``live_port_enable`` one ``clk_live`` cycle after the gate opens.

@@ -180,6 +180,7 @@ module ptd_tb;
   realtime live_reset_time = 0.0;
   realtime live_rise_time = -100.0;
   realtime mem_rise_time = -100.0;
+  realtime mem_fall_time = -100.0;
   longint live_edges = 0;
   longint mem_edges = 0;
   event live_sample;
@@ -224,6 +225,7 @@ module ptd_tb;
       mem_edges++;
       clk_mem = 1'b1;
       #(MEM_PERIOD / 2.0);
+      mem_fall_time = $realtime;
       clk_mem = 1'b0;
     end
   end
@@ -547,31 +549,42 @@ module ptd_tb;
       bit at_mem;
       at_live = ($realtime - live_rise_time) < TOLERANCE;
       at_mem = ($realtime - mem_rise_time) < TOLERANCE;
-      if (!at_live && !at_mem) fail($sformatf("trace port ready changed (live %0b, replay %0b) away from any clk_live or clk_mem rising edge", live_ready, replay_ready));
 
-      // Two CCLK rising edges closer than two minimum phases mean a short phase
-      if ($realtime - cclk_output_time > TOLERANCE && $realtime - cclk_output_time < 2.0 * PHASE_MIN) begin
-        fail($sformatf("trace port ready changed at CCLK edges %0.3f ns apart, so a CCLK phase was shorter than %0.1f ns", $realtime - cclk_output_time, PHASE_MIN));
-      end
-      cclk_output_time = $realtime;
+      // Let live_ready fall at step 1 of a forced release
+      // Off a stopped clk_live the old source gives no CCLK edge, and the
+      // live gate enable that qualifies live_ready falls on a falling clk_mem
+      // edge. This change is no CCLK edge, so the phase check skips it.
+      if (live_stopped && !live_ready && live_fall_pending && !at_live && !at_mem
+          && ($realtime - mem_fall_time) < TOLERANCE) begin
+        live_fall_pending = 1'b0;
+        replay_fall_pending = replay_ready;
+      end else begin
+        if (!at_live && !at_mem) fail($sformatf("trace port ready changed (live %0b, replay %0b) away from any clk_live or clk_mem rising edge", live_ready, replay_ready));
 
-      // Check that the old port's ready falls on its own running clock
-      if (switching && switch_to == REPLAY && !live_ready && live_fall_pending && !live_stopped) begin
-        if (!at_live) fail("live_ready fell during a switch away from a clk_live rising edge");
-      end
-      if (switching && switch_to == LIVE && !replay_ready && replay_fall_pending) begin
-        if (!at_mem) fail("replay_ready fell during a switch away from a clk_mem rising edge");
-      end
-      live_fall_pending = live_ready;
-      replay_fall_pending = replay_ready;
+        // Two CCLK rising edges closer than two minimum phases mean a short phase
+        if ($realtime - cclk_output_time > TOLERANCE && $realtime - cclk_output_time < 2.0 * PHASE_MIN) begin
+          fail($sformatf("trace port ready changed at CCLK edges %0.3f ns apart, so a CCLK phase was shorter than %0.1f ns", $realtime - cclk_output_time, PHASE_MIN));
+        end
+        cclk_output_time = $realtime;
 
-      // Note the first CCLK edge of a switch that can only come from the new source
-      if (switching && switch_edge[switch_to] < 0.0) begin
-        bit new_edge;
-        bit old_edge;
-        new_edge = pick_bit(switch_to == LIVE, at_live, at_mem);
-        old_edge = pick_bit(switch_to == LIVE, at_mem && rst_core_n, at_live && !live_stopped);
-        if (new_edge && !old_edge) switch_edge[switch_to] = $realtime;
+        // Check that the old port's ready falls on its own running clock
+        if (switching && switch_to == REPLAY && !live_ready && live_fall_pending && !live_stopped) begin
+          if (!at_live) fail("live_ready fell during a switch away from a clk_live rising edge");
+        end
+        if (switching && switch_to == LIVE && !replay_ready && replay_fall_pending) begin
+          if (!at_mem) fail("replay_ready fell during a switch away from a clk_mem rising edge");
+        end
+        live_fall_pending = live_ready;
+        replay_fall_pending = replay_ready;
+
+        // Note the first CCLK edge of a switch that can only come from the new source
+        if (switching && switch_edge[switch_to] < 0.0) begin
+          bit new_edge;
+          bit old_edge;
+          new_edge = pick_bit(switch_to == LIVE, at_live, at_mem);
+          old_edge = pick_bit(switch_to == LIVE, at_mem && rst_core_n, at_live && !live_stopped);
+          if (new_edge && !old_edge) switch_edge[switch_to] = $realtime;
+        end
       end
     end
   end

@@ -546,6 +546,33 @@ module switch_tb;
     if (measuring && switch_live === 1'b1 && switch_memory === 1'b1) fail("the live and clk_mem legs are high together");
   end
 
+`ifdef FUNCTIONAL
+  // Hand the switch output from the live leg to the clk_mem leg a cycle apart
+  // The RTL runs the forced release with no delay. On the layout step 2
+  // reaches the switch through the clk_mem tree and the live leg clear
+  // several ns after its edge, so at zero delay the clk_mem leg must rise at
+  // least one whole clk_mem cycle after the live leg fell (PTD plan, Clock
+  // switch). The netlist runs take the real delays instead.
+  realtime live_leg_fall = -1.0e9;
+  int      last_leg = NONE;
+  int      handover_checks = 0;
+
+  always @(negedge switch_live) live_leg_fall = $realtime;
+
+  always @(posedge switch_live) last_leg = LIVE;
+
+  always @(posedge switch_memory) begin
+    if (last_leg == LIVE && measuring) begin
+      handover_checks++;
+      if ($realtime - live_leg_fall < MEM_PERIOD - 0.01) begin
+        fail($sformatf("the clk_mem leg rose %0.3f ns after the live leg fell, less than one clk_mem cycle",
+                       $realtime - live_leg_fall));
+      end
+    end
+    last_leg = REPLAY;
+  end
+`endif
+
   // Watch the phases at the switch output and at the far clock pins
   phase_monitor #(.NAME("switch output"), .PHASE_MIN(PHASE_MIN)) u_out_monitor (
     .clk   (switch_out),
@@ -595,6 +622,10 @@ module switch_tb;
   task automatic switch_mode(input int port, input string label);
     realtime write_time;
     real     elapsed;
+`ifdef FUNCTIONAL
+    int      handover_before;
+    handover_before = handover_checks;
+`endif
     live_forced = port == REPLAY && live_stopped;
     switch_target = port;
     switching = 1'b1;
@@ -611,6 +642,11 @@ module switch_tb;
         fail($sformatf("switch %s took %0.3f ns, more than 8 clk_mem cycles", label, elapsed));
       end
     end
+`ifdef FUNCTIONAL
+    if (port == REPLAY && elapsed >= 0.0 && handover_checks == handover_before) begin
+      fail($sformatf("switch %s: no handover from the live leg to the clk_mem leg was checked", label));
+    end
+`endif
     live_forced = 1'b0;
   endtask
 

@@ -15,6 +15,15 @@ test-bad-inputs:
 	scripts/reset_xcheck.sh --bad
 	scripts/clock_switch.sh --bad
 
+# Prove mutant survivor 31 of the mutants check equivalent, and fail the
+# proof on a planted mutation that a port shows
+.PHONY: test-parser-proof test-parser-proof-bad
+test-parser-proof:
+	scripts/parser_proof.sh --out $(BUILD)/parser_proof
+
+test-parser-proof-bad:
+	scripts/parser_proof.sh --bad --out $(BUILD)/parser_proof_bad
+
 # Checks run on every landing
 # Runs are pinned to a fixed thread count so that they repeat exactly.
 CI_THREADS ?= 12
@@ -45,5 +54,6 @@ check-floorplan-ci: $(BUILD)/scan/ptd.odb
 	@CHECK_DB=$(BUILD)/scan/ptd.odb $(CHECK_FLOORPLAN)
 
 ci: ci-cases ci-function test-reset-xcheck test-clock-switch test-bad-inputs test-switch-rtl \
-  test-switch-rtl-bad ci-flow ci-early check-floorplan-ci test-check-floorplan
-	@echo "ci: 12 passed, 0 failed"
+  test-switch-rtl-bad test-parser-proof test-parser-proof-bad ci-flow ci-early check-floorplan-ci \
+  test-check-floorplan
+	@echo "ci: 14 passed, 0 failed"

@@ -97,16 +97,30 @@ Open (both stand in `signoff/pending` under keys of their own):
   (6358746). The ways left, neither tried yet, are in the pass-4 record.
   The netlist fault `switch_force_on_step_one` of `signoff/ptd.toml`
   cannot pass its clean run until then. Release 1.0 is not made.
-- One mutant survives: a reset synchronizer stage of the live leg, which the
-  forced release also clears in operation and the test mode bypasses, so no
-  port shows it.
+- Two mutants survive (28 of 30 caught, 2 more proved equivalent by the
+  check; `signoff run --only mutants` at 5ebb0a6). Survivor 13 holds a
+  reset synchronizer stage of the live leg at 1; the forced release also
+  clears that leg in operation and the test mode bypasses it, so no port
+  shows it. Survivor 31, new with the switch RTL of 2cbb5e5 since the draw
+  follows the RTL, holds bit 0 of the parser state at 1 in the `HEADER`
+  compare that loads `exception`. It adds loads only in `UNSYNCED`, whose
+  only way out is a sync packet, and `exception` is read only in
+  `ADDRESS`, which is entered only through a `HEADER` byte that loads it
+  again, so no input sequence shows the mutant. `make test-parser-proof`
+  proves this by k-induction (SymbiYosys, depth 30) on a miter of the
+  parser against the mutant, in both readings of the stuck bit (on the
+  load of `exception` alone, and on the compare it shares with
+  `count_low`); `make test-parser-proof-bad` plants a stuck bit that a
+  port shows, and the proof fails on it. The mutants check itself still
+  counts the survivor, since its own equivalence proof leaves it open.
 
 ## Building and testing
 
 The test command is `make ci`. It runs, in order: the model's unit tests, the
 sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, the
 project's reset and clock switch checks with their bad-input variants, the
-switch cases on the RTL with their bad inputs, synthesis through global
+switch cases on the RTL with their bad inputs, the proof that mutant
+survivor 31 is equivalent with its bad input, synthesis through global
 placement with the flow check, the early sign-off check on the placed
 database, and the floorplan check.
 
@@ -116,7 +130,7 @@ database, and the floorplan check.
 | `make place` | synthesis, floorplan, grid and placement, with timing in every mode |
 | `make views` | every stage to the clock trees (`cts`), routing (`route`), the timing ECO on the extracted design (`eco`), the useful-skew closure (`closure`) and drive (`drive`) stages, fill and GDS (`finish`), then the hand-off in `build/ptd/handoff` (below) |
 | `make signoff` | every stage from a clean checkout to GDS and the hand-off, then the whole sign-off run and the project's own checks: reset X, clock switch unit bench, scan shift on the final netlist, clock report on the extracted design, floorplan, scan chains and utilization over the L on the final database, the Liberty and pin order checks, and the switch cases on the final netlist with SDF delays (about 4 hours; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
-| `make test-scan-shift-bad`, `make test-clock-report`, `make test-check-floorplan`, `make test-bad-inputs`, `make test-switch-rtl-bad`, `make test-switch-netlist-bad`, `make test-check-liberty-bad`, `make test-check-pin-order-bad` | each own check on a planted fault, which it must fail |
+| `make test-scan-shift-bad`, `make test-clock-report`, `make test-check-floorplan`, `make test-bad-inputs`, `make test-switch-rtl-bad`, `make test-switch-netlist-bad`, `make test-check-liberty-bad`, `make test-check-pin-order-bad`, `make test-parser-proof-bad` | each own check on a planted fault, which it must fail |
 | `make final-image` | the picture of the final database, `runs/ptd_final.png` |
 | `make handoff-commit` | copies the text views of the hand-off into `views/` |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
@@ -143,7 +157,7 @@ Build outputs go to `build/`, which may be a link to a cache folder.
 
 The project needs these tools on the path: `signoff` (the sign-off command of
 this machine, which judges the design; only its SIGNOFF PASS counts as signed
-off), Yosys 0.69 with `read_slang`, OpenROAD with OpenSTA, Verilator 5,
+off), Yosys 0.69 with `read_slang`, SymbiYosys with Yices 2, OpenROAD with OpenSTA, Verilator 5,
 Icarus Verilog 13, KLayout with its Python module (`$PYTHON_EXE`), Python 3.11
 and GNU make, and the IHP SG13G2 kit under `$PDK_ROOT` with the OpenROAD
 flow's platform files under `$FLOW_HOME`.

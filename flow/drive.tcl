@@ -12,6 +12,15 @@
 # that cell. It then legalizes the new cells only, routes their nets and
 # extracts the result, as the ECO sessions do.
 #
+# On the fifth pass sign-off found one clock pin over its slew limit: the
+# ECO's last pad in front of stream 3's data SRAM, an sg13g2_buf_2, drove
+# 0.15 pF of wire to its A_CLK, 0.686 ns of slew at the slow corner and
+# maximum RC against the macro's 0.595 ns. Before buffering, this session
+# also steps the buffer that drives each clock pin over its slew limit
+# (a register's CLK or an SRAM's A_CLK or B_CLK) up the ladder
+# sg13g2_buf_2, _4, _8, _16 until the pin meets its limit. An upsized
+# buffer is legalized with the new cells and its nets are routed again.
+#
 # Environment: IN_ODB, OUT_ODB, STAGE_DIR, SDC_FILE, and optionally RUN.
 
 source [file dirname [info script]]/setup.tcl
@@ -67,6 +76,50 @@ proc slack_line {label} {
   return $line
 }
 set before [slack_line before]
+
+# Step up the drivers of clock pins over their slew limit
+set ladder {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+proc clock_slew_misses {} {
+  set misses {}
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]
+        && [regexp {/(A_CLK|B_CLK|CLK)$} $pin_name]} {
+      lappend misses $pin_name
+    }
+  }
+  return $misses
+}
+set resized {}
+for {set round 1} {$round < [llength $ladder]} {incr round} {
+  set misses [clock_slew_misses]
+  if {[llength $misses] == 0} {
+    break
+  }
+  foreach pin_name $misses {
+    set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+    set inst [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    set step [lsearch -exact $ladder $master]
+    if {$step < 0 || $step == [llength $ladder] - 1} {
+      puts "$name: $pin_name over its slew limit, driven by [get_full_name $inst] ($master), which is not on the ladder"
+      continue
+    }
+    set larger [lindex $ladder [expr {$step + 1}]]
+    replace_cell $inst $larger
+    puts "$name: $pin_name over its slew limit: [get_full_name $inst] from $master to $larger"
+    if {[lsearch -exact $resized [get_full_name $inst]] < 0} {
+      lappend resized [get_full_name $inst]
+    }
+  }
+  sta::worst_slack_cmd max
+}
+set left [clock_slew_misses]
+if {[llength $left] > 0} {
+  puts "$name: clock pins still over their slew limit: $left"
+}
+puts [format "%s: %d clock drivers upsized" $name [llength $resized]]
 
 # Find the weak drivers on the worst paths
 # Every path is read before any buffer goes in.
@@ -128,6 +181,13 @@ puts [format "%s: %d drivers buffered" $name [llength $nets]]
 
 # Legalize the new cells only and route their nets
 set locked {}
+set resized_db {}
+foreach inst_name $resized {
+  lappend resized_db [sta::sta_to_db_inst [get_cells [string map {[ \\[ ] \\]} $inst_name]]]
+}
+foreach inst $resized_db {
+  dict unset places_before [$inst getName]
+}
 foreach inst [$block getInsts] {
   if {[dict exists $places_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -178,6 +238,7 @@ if {[file exists $stage_dir/${name}_drc.rpt]} {
   close $handle
 }
 set handle [open $stage_dir/$name.txt w]
-puts $handle "$before\n$after\n$name: [llength $nets] drivers buffered, [llength $touched] nets routed again,\
+puts $handle "$before\n$after\n$name: [llength $nets] drivers buffered, [llength $resized] clock drivers upsized,\
+  [llength $touched] nets routed again,\
   $drc_count router violations, [check_antennas] antenna nets"
 close $handle

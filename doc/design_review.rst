@@ -305,3 +305,18 @@ Closure review
        8-cycle switch limit. The switch test on RTL checks that the
        ``clk_mem`` leg rises a whole cycle after the live leg falls.
      - ``make test-switch-netlist`` on pass-5, ``make test-switch-rtl-bad``
+   * - C13
+     - On pass-5's first final database the ECO's last pad in front of
+       stream 3's data SRAM, an ``sg13g2_buf_2`` placed beside the leaf
+       driver it follows, drives 0.15 pF of wire to the SRAM's ``A_CLK``:
+       0.686 ns of slew at the slow corner against the macro's 0.595 ns.
+       The ECO's and the closure stage's sessions do not read slew on
+       clock pins.
+     - high
+     - The drive stage steps up the buffer that drives a register or SRAM
+       clock pin over its slew limit (``sg13g2_buf_2`` to ``_4``, ``_8``,
+       ``_16``) until the pin meets it, and routes its nets again
+       (2842d09). Here it chose ``sg13g2_buf_4``; the pin's CCLK phase
+       stays at 4.226 ns.
+     - sign-off ``electrical`` on pass-5 (28 of 28), ``make clock-report``
+       on pass-5

@@ -9,14 +9,13 @@ its records and reaches its registers. The behaviour at the ports is in the
 PTD interface specification, and the design of the block in the PTD
 specification.
 
-Figures here come from pass-4, the fourth layout, with the clock report of
-6358746 and the views of 89d2d89 on pass-4's final database (record in
-``runs/2026-12-21-fourth-pass.rst``), except where a table names pass-3:
-the abstract, supply and pin tables were read on pass-3's views, and
-pass-4 reuses pass-3's layout up to routing. Note that the block is not
-signed off. Its open items are listed in the README; the one that reaches
-you is the clock switch's release off a stopped-high ``clk_live`` (see
-Modes).
+Figures here come from pass-5, the fifth layout, with the clock report of
+5d07657 and the views built by ``make views`` of 2842d09 on pass-5's final database
+(record in ``runs/2026-12-21-fifth-pass.rst``), except where a table names
+an earlier pass: the abstract, supply and pin tables were read on pass-3's
+views, and pass-5's LEF abstract is the same file (the ``rebuilt`` check of
+sign-off compares it with the committed one). The README says what is
+signed off and what is open.
 
 Placing the block
 -----------------
@@ -24,7 +23,7 @@ Placing the block
 .. figure:: ../runs/ptd_final.png
    :width: 100%
 
-   The final database of pass-4, drawn by ``make final-image``.
+   The final database of pass-5, drawn by ``make final-image``.
    Routing is drawn faintly, TopMetal1 supply stripes as tan lines and the
    signal pins in black.
 
@@ -142,7 +141,7 @@ block's figure comes from the sign-off run, which feeds each net over its
 whole TopMetal1 pins, so the chip's share runs from its supply to the
 block's stripes, the drop along the stripes between your straps included.
 
-.. list-table:: Static drop per rail (pass-2, e00d5f6)
+.. list-table:: Static drop per rail (pass-5, release 1.0 sign-off run)
    :header-rows: 1
 
    * - Rail
@@ -151,16 +150,16 @@ block's stripes, the drop along the stripes between your straps included.
      - Left to the chip
    * - ``VDD``
      - 36 mV (3%)
-     - 2.25 mV (0.187%)
-     - 33.75 mV (2.81%)
+     - 3.24 mV (0.270%)
+     - 32.76 mV (2.73%)
    * - ``VSS``
      - 36 mV (3%)
-     - 2.32 mV (0.193%)
-     - 33.68 mV (2.81%)
+     - 2.49 mV (0.208%)
+     - 33.51 mV (2.79%)
 
 The drop was computed at the block power of the sign-off workload,
-63.78 mW (live mode, typical corner), which is a mean current of about
-53 mA on each rail.
+65.7 mW (live mode, typical corner), which is a mean current of about
+55 mA on each rail.
 
 Clocks
 ------
@@ -218,7 +217,7 @@ pins, on the extracted layout, with the maximum RC parasitics at the slow
 corner and the minimum ones at the fast corner. The typical corner was not
 measured.
 
-.. list-table:: Clock insertion delay in ns, earliest / mean / latest (pass-4, clock report of 6358746)
+.. list-table:: Clock insertion delay in ns, earliest / mean / latest (pass-5, clock report of 5d07657)
    :header-rows: 1
 
    * - Clock at the registers
@@ -229,40 +228,44 @@ measured.
    * - CCLK, live mode
      - ``clk_live``
      - 4,528
-     - 2.676 / 2.753 / 2.896
-     - 1.120 / 1.167 / 1.244
+     - 2.562 / 2.688 / 2.849
+     - 1.086 / 1.140 / 1.225
    * - CCLK, replay mode
      - ``clk_mem``
      - 4,528
-     - 2.640 / 2.717 / 2.861
-     - 1.113 / 1.160 / 1.237
+     - 2.506 / 2.633 / 2.793
+     - 1.074 / 1.128 / 1.213
    * - ``clk_live``
      - ``clk_live``
      - 10
-     - 2.774 / 2.811 / 2.898
-     - 1.173 / 1.189 / 1.226
+     - 2.696 / 2.729 / 2.806
+     - 1.138 / 1.152 / 1.186
    * - ``clk_mem``
      - ``clk_mem``
      - 720
-     - 2.611 / 2.630 / 2.976
-     - 1.131 / 1.141 / 1.263
+     - 2.647 / 2.706 / 2.865
+     - 1.120 / 1.164 / 1.215
    * - ``hclk``
      - ``hclk``
      - 687
-     - 2.348 / 2.372 / 2.399
-     - 1.025 / 1.044 / 1.058
+     - 2.073 / 2.460 / 2.496
+     - 0.920 / 1.091 / 1.109
    * - ``sclk``, shift mode, every tree
      - ``sclk``
      - 5,945
-     - 3.277 / 3.470 / 3.635
-     - 1.412 / 1.483 / 1.560
+     - 3.101 / 3.434 / 3.585
+     - 1.326 / 1.478 / 1.556
 
-The two CCLK legs agree within 0.036 ns at the slow corner, so one set of
-port budgets holds in both modes. CCLK skew over every sink, SRAM clock
-pins included, is 0.394 ns at the slow corner and 0.215 ns at the fast
-one, and the ``sclk`` skew over every tree in shift mode 0.429 ns, within
-the specification's 0.6 ns. The latest CCLK register, 2.896 ns at the slow
-corner, is within the specification's 3.0 ns.
+The earliest and mean figures of CCLK are those of the registers; the
+earliest of ``clk_live``, ``clk_mem``, ``hclk`` and ``sclk`` count every
+sink, SRAM clock pins included (the earliest ``hclk`` sink is the record
+FIFO's read clock pin). The two CCLK legs agree within 0.056 ns at the
+slow corner, so one set of port budgets holds in both modes. CCLK skew over
+every sink, SRAM clock pins included, is 0.484 ns at the slow corner and
+0.230 ns at the fast one, and the ``sclk`` skew over every tree in shift
+mode 0.484 ns, within the specification's 0.6 ns. The latest CCLK
+register, 2.849 ns at the slow corner, is within the specification's
+3.0 ns.
 
 Modes
 -----
@@ -285,14 +288,16 @@ switch itself ends within 8 ``clk_mem`` cycles of the write. If
 ``clk_live`` stops in live mode, CCLK stops with it, the record port still
 drains on ``hclk``, and a switch to replay mode releases the stopped leg.
 
-Note that this release is open on the layout. pass-4 keeps pass-3's
-switch RTL. With the delays of pass-3's final netlist, a switch to replay mode off a ``clk_live`` stopped high gave
-one CCLK low phase of 1.361 ns at the slow corner and 3.531 ns at the fast
-one, against the specification's 4.2 ns, and 2.676 ns when ``clk_live``
-restarted inside the release (``make test-switch-netlist``). The other four
-switch cases passed on that netlist, the slowest in 7.11 ``clk_mem``
-cycles. Until the release is
-fixed, switch to replay mode before the target halts where you can.
+A switch to replay mode off a stopped ``clk_live`` shuts the live leg by
+force in two steps, on a falling and then a rising ``clk_mem`` edge, and
+the first ``clk_mem`` edge reaches CCLK one whole cycle after the second
+step (PTD interface specification, Mode switch). ``live_ready`` then falls
+at the first step, on the falling ``clk_mem`` edge, since the stopped clock
+gives no edge of its own. With the delays of pass-5's final netlist
+(``make test-switch-netlist``), every switch case passes at the slow and
+the fast corner, ``clk_live`` stopped high or low and restarting inside
+the release included; see the README for the shortest CCLK phase and the
+slowest switch.
 
 Resets
 ------
@@ -388,9 +393,9 @@ the functional modes are bounded at 8.0 ns as asynchronous paths, with no
 hold check. In the shift mode every functional port is bounded the same
 way. The budgets assume a ``sg13g2_buf_2`` driving each input and 10 fF
 on each output. The Liberty views give the real pin capacitances and
-output tables, so use them for your own drivers and loads. In pass-4 every
+output tables, so use them for your own drivers and loads. In pass-5 every
 setup and hold check passed in every mode at the slow, typical and fast
-corners (sign-off).
+corners (the release 1.0 sign-off run).
 
 Choose the views by the kind of analysis:
 
@@ -422,7 +427,7 @@ block (PTD specification, Clock switch). Each chain runs from
 ``scan_in[i]`` to ``scan_out[i]``, and a lockup latch sits where a chain
 crosses from one tree or clock edge to another.
 
-.. list-table:: Scan chains (pass-2, e00d5f6)
+.. list-table:: Scan chains (pass-5, chains of the scan stage as stitched)
    :header-rows: 1
 
    * - Chain
@@ -447,14 +452,14 @@ crosses from one tree or clock edge to another.
      - CCLK
 
 A full load takes 743 ``sclk`` cycles, 29.72 us. Every chain shifted
-correctly in the simulation of the final netlist of pass-2
-(``make test-scan-shift``, 481 s). The ``scan_in`` and ``scan_out``
+correctly in the simulation of the final netlist of pass-5
+(``make test-scan-shift``, 514 s). The ``scan_in`` and ``scan_out``
 budgets are in Port timing.
 
 ``test_mode`` and ``scan_en`` are held constant in every timing mode, so
 no path from them is timed. Change them only while ``sclk`` is stopped,
 and keep both at 0 in operation. Capture (``test_mode`` 1, ``scan_en`` 0)
-is not a timed mode of this hand-off, and pass-2 checked shift only.
+is not a timed mode of this hand-off, and pass-5 checked shift only.
 
 Pin order with the front end
 ----------------------------
@@ -544,7 +549,7 @@ Hand-off files
    * - ``manifest.txt``
      - the commit of the checkout and the checksum of every file above
 
-The views of pass-4 were built by ``make views`` of 89d2d89 on pass-4's
+The views of pass-5 were built by ``make views`` of 2842d09 on pass-5's
 final database, and ``views/`` in the repository holds their text files
 with the manifest. ``make check-liberty`` held every Liberty model within
 5 ps of the flat block's setup, hold and clock-to-output at its mode and

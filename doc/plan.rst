@@ -578,6 +578,11 @@ frozen RTL at ``WAYPOINT_DEPTH`` 4 (``make synth``) gives:
 After the freeze an RTL change needs a reason from a report, a review
 finding or a failing test, and its commit message names that reason.
 
+Changes after the freeze: the clock switch's forced release (2cbb5e5, for
+the switch test's failing release off a stopped-high ``clk_live`` on the
+netlist, review finding C12). Synthesis of the released RTL gives 32,800
+logic cells, of which 5,940 flip-flops (pass-5).
+
 Floorplan
 ---------
 

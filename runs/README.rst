@@ -155,6 +155,19 @@ of each run that decided something is listed below the table.
      - 0
      - SIGNOFF OPEN (30 checks pass, faults open on the switch); clock report passes; the netlist switch test fails
      - 0.788 mm2 of cells
+   * - pass-5
+     - every stage from synthesis under make in a clean clone of 2cbb5e5
+       (``run8``, ``THREADS=12``); drive stage, GDS and views again at
+       2842d09 (``run9``, ``THREADS=8``); release sign-off in a clean
+       clone of 9122125
+     - GDS, views; record run, release sign-off run and own checks
+     - +0.12 (views, worst flip-flop path); met at sign-off
+     - 0.00
+     - replay and shift met
+     - +0.072 (sign-off, every mode and corner)
+     - 0
+     - SIGNOFF PASS with ``--release`` (release 1.0); clock report, switch test on the netlist and every own check pass
+     - 0.788 mm2 of cells
 
 ``WAYPOINT_DEPTH`` 4 is used from place-1 on. Figures of place-1 and place-2
 come from ``build/ptd/place/timing_<mode>.rpt`` of those runs; the synthesis
@@ -170,10 +183,10 @@ Records
 - ``2026-12-20-placement.rst``: the first placements of the full design.
 - ``2026-12-20-cts-trial.rst``: a trial of the back-end scripts through
   routing, GDS and extraction, with the clock report's figures.
-- ``signoff.csv``: the main figures of the last whole sign-off run
-  (pass-4), written by the sign-off command itself (``make signoff
-  SIGNOFF_ARGS=--record``); its ``record`` check compares later runs with
-  it.
+- ``signoff.csv``: the main figures of pass-5's final layout, written by
+  the sign-off command itself in a run of its own (``signoff run
+  signoff/ptd.toml --record --only`` the eight checks that give them); its
+  ``record`` check compares later runs with it.
 - ``2026-12-20-first-pass.rst``: the first full pass of the frozen RTL
   through the clock trees, routing, ECO, GDS, views and the whole sign-off
   run, with what each attempt found. Report excerpts are in ``pass-1/``.
@@ -188,5 +201,10 @@ Records
   ahead of a clock window with pads that even rise and fall, the ``sclk``
   balance after it, the closure and drive stages for the setup that the
   window cost, and the clock switch change that was tried and withdrawn.
-  Report excerpts are in ``pass-4/``; ``signoff.csv`` holds pass-4's
-  figures.
+  Report excerpts are in ``pass-4/``.
+- ``2026-12-21-fifth-pass.rst``: the forced release of the clock switch
+  with its second step a whole cycle ahead of the ``clk_mem`` leg, every
+  stage again from synthesis, the clock pin slew that the first sign-off
+  run found and the drive stage's step-up for it, and the release 1.0
+  sign-off run. Report excerpts are in ``pass-5/``; ``signoff.csv`` holds
+  pass-5's figures.

@@ -79,9 +79,10 @@ the registers, the SRAM clock pins and the switch output); scan shift on
 the final netlist; the floorplan and scan targets (63 of 63 on the final
 database); the Liberty models against the flat block and the pin order
 against the LEF; each own check seen to fail on its bad input on the
-final database. `make ci` passed from a clean clone of 5d07657 with an
-empty HOME ("ci: 14 passed, 0 failed", 41 minutes on 3 threads beside the
-sign-off runs).
+final database. `make ci` passed from a clean clone of 1c2a4a8, the
+release record, with an empty HOME ("ci: 14 passed, 0 failed", 20 minutes
+on 12 threads), and before that from a clean clone of 5d07657 (41 minutes
+on 3 threads beside the sign-off runs).
 
 Open, and not in `signoff/pending` since sign-off passes them:
 

@@ -24,6 +24,13 @@ test-parser-proof:
 test-parser-proof-bad:
 	scripts/parser_proof.sh --bad --out $(BUILD)/parser_proof_bad
 
+# Show that the top-level bench fails a design whose live_ready falls on a
+# falling clk_mem edge while clk_live runs (the bench allows that only at
+# step 1 of a forced release off a stopped clk_live)
+.PHONY: test-bench-bad
+test-bench-bad:
+	scripts/bench_bad.sh --out $(BUILD)/bench_bad
+
 # Checks run on every landing
 # Runs are pinned to a fixed thread count so that they repeat exactly.
 CI_THREADS ?= 12
@@ -55,5 +62,5 @@ check-floorplan-ci: $(BUILD)/scan/ptd.odb
 
 ci: ci-cases ci-function test-reset-xcheck test-clock-switch test-bad-inputs test-switch-rtl \
   test-switch-rtl-bad test-parser-proof test-parser-proof-bad ci-flow ci-early check-floorplan-ci \
-  test-check-floorplan
-	@echo "ci: 14 passed, 0 failed"
+  test-check-floorplan test-bench-bad
+	@echo "ci: 15 passed, 0 failed"

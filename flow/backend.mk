@@ -1,6 +1,6 @@
 # Clock trees, routing, finish, hand-off views and sign-off
 
-.PHONY: cts route eco closure drive finish views clock-report test-clock-report routed-image signoff \
+.PHONY: cts route eco closure drive phase finish views clock-report test-clock-report routed-image signoff \
   check-floorplan-final
 
 CORNERS := slow fast
@@ -175,12 +175,37 @@ $(BUILD)/drive/ptd.odb: $(BUILD)/drive/inputs.sha
 
 drive: $(BUILD)/drive/ptd.odb
 
+# Even the CCLK phase at the typical corner
+# flow/phase.tcl changes the sg13g2_buf_2 pads of a CCLK tap whose phase is
+# under 4.202 ns at the typical corner (live, nominal RC), and whose falls
+# come after its rises, to sg13g2_buf_1, and routes their nets again. On the
+# fifth pass the byte queue's tap read 4.198 ns there.
+$(BUILD)/phase/inputs.sha: $(BUILD)/drive/ptd.odb FORCE
+	@flow/stamp.sh $@ $(BUILD)/drive/ptd.odb flow/setup.tcl flow/typical.tcl flow/clock_tree.tcl \
+	  flow/phase.tcl flow/extract.tcl flow/route_layers.tcl constraints/ptd_live.sdc $(TOOLS)
+
+$(BUILD)/phase/ptd.odb: $(BUILD)/phase/inputs.sha
+	@mkdir -p $(BUILD)/phase/11_phase_live_typical
+	@echo "== phase"
+	@rm -f $@
+	@start=$$(date +%s); \
+	if ! STAGE_DIR=$(BUILD)/phase RUN=11_phase_live_typical IN_ODB=$(BUILD)/drive/ptd.odb \
+	  OUT_ODB=$(BUILD)/phase/11_phase_live_typical/ptd.odb SDC_FILE=constraints/ptd_live.sdc \
+	  $(OPENROAD) flow/phase.tcl > $(BUILD)/phase/11_phase_live_typical.log 2>&1; then \
+	  tail -40 $(BUILD)/phase/11_phase_live_typical.log; echo "phase failed, see $(BUILD)/phase/11_phase_live_typical.log"; exit 1; \
+	fi; \
+	sed 's/^/   /' $(BUILD)/phase/11_phase_live_typical.txt; \
+	cp $(BUILD)/phase/11_phase_live_typical/ptd.odb $@ && \
+	echo "phase done in $$(( $$(date +%s) - start )) s" | tee $(BUILD)/phase/time.txt
+
+phase: $(BUILD)/phase/ptd.odb
+
 # Fill, final database, netlist and GDS
-$(BUILD)/final/inputs.sha: $(BUILD)/drive/ptd.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/drive/ptd.odb flow/setup.tcl flow/finish.tcl $(TOOLS)
+$(BUILD)/final/inputs.sha: $(BUILD)/phase/ptd.odb FORCE
+	@flow/stamp.sh $@ $(BUILD)/phase/ptd.odb flow/setup.tcl flow/finish.tcl $(TOOLS)
 
 $(BUILD)/final/ptd.odb: $(BUILD)/final/inputs.sha
-	$(call run_stage,final,STAGE_DIR=$(BUILD)/final ROUTE_DIR=$(BUILD)/drive \
+	$(call run_stage,final,STAGE_DIR=$(BUILD)/final ROUTE_DIR=$(BUILD)/phase \
 	  PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) flow/finish.tcl)
 
 finish: $(BUILD)/final/ptd.odb
@@ -208,7 +233,7 @@ VIEW_RUN := STAGE_DIR=$(BUILD)/views FINAL_DIR=$(BUILD)/final HANDOFF_DIR=$(HAND
   PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) flow/views.tcl
 
 $(BUILD)/views/inputs.sha: $(BUILD)/final/ptd.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/final/ptd.odb $(BUILD)/final/ptd.gds flow/setup.tcl flow/views.tcl \
+	@flow/stamp.sh $@ $(BUILD)/final/ptd.odb $(BUILD)/final/ptd.gds flow/setup.tcl flow/typical.tcl flow/views.tcl \
 	  $(foreach mode,$(MODES),constraints/ptd_$(mode).sdc) flow/live_pins.txt \
 	  RC_MAX_SCALE=$(RC_MAX_SCALE) RC_MIN_SCALE=$(RC_MIN_SCALE) $(TOOLS)
 
@@ -353,7 +378,7 @@ check-floorplan-final: $(BUILD)/final/ptd.odb
 	@CHECK_DB=$(BUILD)/final/ptd.odb $(CHECK_FLOORPLAN)
 
 signoff:
-	$(MAKE) synth floorplan pdn global_place place scan cts route eco closure drive finish views
+	$(MAKE) synth floorplan pdn global_place place scan cts route eco closure drive phase finish views
 	@status=0; \
 	echo "== signoff run"; \
 	signoff run signoff/ptd.toml --out build/signoff/ptd $(SIGNOFF_ARGS) || status=1; \

@@ -11,30 +11,14 @@ set_thread_count $thread_count
 set rc_corner [dict create slow rcmax typical rcnom fast rcmin]
 set corner_pvt [dict create slow "1.08 V, 125 C" typical "1.20 V, 25 C" fast "1.32 V, -40 C"]
 set corner_vdd [dict create slow 1.08 typical 1.20 fast 1.32]
-set cell_lib(typical) $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+source [file dirname [info script]]/typical.tcl
 
 # Read the kit at one corner
-# read_kit knows the slow and fast views. The typical views are the flow
-# platform's standard cell library and the kit's sg13g2_sram views, all at
-# 1.20 V and 25 C.
 proc read_corner {corner} {
-  global tech_lef cell_lef cell_lib macro_names sram_dir
-  if {$corner ne "typical"} {
+  if {$corner eq "typical"} {
+    read_kit_typical
+  } else {
     read_kit $corner
-    return
-  }
-  read_lef $tech_lef
-  read_lef $cell_lef
-  foreach name $macro_names {
-    read_lef [macro_view $name lef slow]
-  }
-  read_liberty $cell_lib(typical)
-  foreach name $macro_names {
-    set file $sram_dir/lib/${name}_typ_1p20V_25C.lib
-    if {![file exists $file]} {
-      error "no typical Liberty view of $name"
-    }
-    read_liberty $file
   }
 }
 

@@ -171,19 +171,10 @@ switch $role {
     source [file dirname [info script]]/../flow/setup.tcl
     set_thread_count $thread_count
 
-    # Read the kit at the corner
-    # read_kit knows the slow and fast views; the typical ones are read as
-    # the views stage reads them, all at 1.20 V and 25 C.
+    # Read the kit at the corner, the typical one as the views stage reads it
+    source [file dirname [info script]]/../flow/typical.tcl
     if {$corner eq "typical"} {
-      read_lef $tech_lef
-      read_lef $cell_lef
-      foreach name $macro_names {
-        read_lef [macro_view $name lef slow]
-      }
-      read_liberty $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-      foreach name $macro_names {
-        read_liberty $sram_dir/lib/${name}_typ_1p20V_25C.lib
-      }
+      read_kit_typical
     } else {
       read_kit $corner
     }

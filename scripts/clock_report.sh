@@ -9,8 +9,9 @@ cd "$root" || exit 1
 
 usage() {
   echo "usage: scripts/clock_report.sh ODB OUT_DIR [SPEF | VIEWS_DIR]" >&2
-  echo "  a SPEF serves both corners; a views folder gives ptd_rcmax.spef to the slow corner" >&2
-  echo "  and ptd_rcmin.spef to the fast one; without either, parasitics are estimated" >&2
+  echo "  a SPEF serves every corner; a views folder gives ptd_rcmax.spef to the slow corner," >&2
+  echo "  ptd_rcnom.spef to the typical one and ptd_rcmin.spef to the fast one; without either," >&2
+  echo "  parasitics are estimated" >&2
   exit 2
 }
 [ $# -ge 2 ] || usage
@@ -37,24 +38,27 @@ for mode in live replay shift; do
   [ -f "constraints/ptd_$mode.sdc" ] || stop "missing constraints/ptd_$mode.sdc"
 done
 spef_slow=$spef
+spef_typical=$spef
 spef_fast=$spef
 if [ -d "$spef" ]; then
   spef_slow=$spef/ptd_rcmax.spef
+  spef_typical=$spef/ptd_rcnom.spef
   spef_fast=$spef/ptd_rcmin.spef
 fi
-for file in $spef_slow $spef_fast; do
+for file in $spef_slow $spef_typical $spef_fast; do
   [ -f "$file" ] || stop "missing parasitics $file"
 done
 mkdir -p "$out" || stop "cannot make $out"
 
-# Time every mode at both corners, one session each
+# Time every mode at every corner, one session each
 for mode in live replay shift; do
-  for corner in slow fast; do
+  for corner in slow typical fast; do
     echo "clock_report: timing $mode mode at the $corner corner"
     result=$out/clock_${mode}_$corner.txt
     log=$out/clock_${mode}_$corner.log
     rm -f "$result"
     corner_spef=$spef_slow
+    [ "$corner" = typical ] && corner_spef=$spef_typical
     [ "$corner" = fast ] && corner_spef=$spef_fast
     if ! ODB=$odb MODE=$mode CORNER=$corner OUT=$result SPEF=$corner_spef THREADS=${THREADS:-8} \
       timeout 1800 openroad -no_init -exit scripts/clock_report.tcl > "$log" 2>&1; then
@@ -116,12 +120,12 @@ awk -v insertion_limit="$insertion_limit" -v leg_limit="$leg_limit" -v skew_limi
   { printf "FAIL unparsed line in %s: %s\n", FILENAME, $0; failed++ }
   END {
     split("live replay shift", modes, " ")
-    split("slow fast", corners, " ")
-    for (m = 1; m <= 3; m++) for (c = 1; c <= 2; c++) {
+    split("slow typical fast", corners, " ")
+    for (m = 1; m <= 3; m++) for (c = 1; c <= 3; c++) {
       run = modes[m] "," corners[c]
       if (!(run in ended)) { printf "FAIL %s %s: no figures\n", modes[m], corners[c]; failed++ }
     }
-    for (c = 1; c <= 2; c++) {
+    for (c = 1; c <= 3; c++) {
       corner = corners[c]
       for (m = 1; m <= 2; m++) {
         mode = modes[m]
@@ -168,8 +172,9 @@ awk -v insertion_limit="$insertion_limit" -v leg_limit="$leg_limit" -v skew_limi
     printf "clock report: %d failed\n", failed
     exit failed > 0
   }
-' "$out"/clock_live_slow.txt "$out"/clock_live_fast.txt "$out"/clock_replay_slow.txt \
-  "$out"/clock_replay_fast.txt "$out"/clock_shift_slow.txt "$out"/clock_shift_fast.txt | tee "$report"
+' "$out"/clock_live_slow.txt "$out"/clock_live_typical.txt "$out"/clock_live_fast.txt \
+  "$out"/clock_replay_slow.txt "$out"/clock_replay_typical.txt "$out"/clock_replay_fast.txt \
+  "$out"/clock_shift_slow.txt "$out"/clock_shift_typical.txt "$out"/clock_shift_fast.txt | tee "$report"
 status=$?
 if [ $status -ne 0 ]; then
   echo "FAIL clock report"

@@ -6,7 +6,12 @@ set corner $::env(CORNER)
 set out_file $::env(OUT)
 set_thread_count $thread_count
 
-read_kit $corner
+source [file dirname [info script]]/../flow/typical.tcl
+if {$corner eq "typical"} {
+  read_kit_typical
+} else {
+  read_kit $corner
+}
 read_db $::env(ODB)
 set block [ord::get_db_block]
 

@@ -1,5 +1,6 @@
 // Behavioural model of the kit's latch clock gate with test enable, for
-// the proof only: a latch open while CLK is low, and an AND
+// the proof and for scripts/bench_bad.sh: a latch open while CLK is low,
+// and an AND
 module sg13g2_slgcp_1 (
   input  logic CLK,
   input  logic GATE,

@@ -4,7 +4,7 @@ ptd,bench_sequential_ipc,0.996
 ptd,bench_sequential_ipc_16,0.9987
 ptd,bench_sequential_ipc_32,0.998
 ptd,bench_sequential_ipc_mix,0.9986
-ptd,cell_area_um2,787682
+ptd,cell_area_um2,787678
 ptd,core_area_um2,3.92805e+06
 ptd,die_area_um2,4.09921e+06
 ptd,excepted_endpoints,11948
@@ -12,7 +12,7 @@ ptd,exceptions,62
 ptd,hold_slack_ns,0.072277
 ptd,max_delays_ns,8
 ptd,period_ns,8.474
-ptd,power_mw,65.6553
+ptd,power_mw,65.6533
 ptd,setup_slack_ns,0
 ptd,synth_cells,32844
 ptd,timed_endpoints,50717

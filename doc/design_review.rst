@@ -320,3 +320,34 @@ Closure review
        stays at 4.226 ns.
      - sign-off ``electrical`` on pass-5 (28 of 28), ``make clock-report``
        on pass-5
+   * - C14
+     - The clock report judged the CCLK phase at the slow and fast corners
+       only. Run at the typical corner on pass-5's final database (live,
+       nominal RC), it read 4.198 ns at 302 registers of the byte queue,
+       against the 4.2 ns minimum: their falls came 39 ps after their rises,
+       27 ps of that from the clock switch cells and 12 ps from the tap's
+       tree. The tree stage and the ECO even rises and falls at the slow
+       corner alone, where the same registers read 4.217 ns.
+     - high
+     - The clock report runs every mode at the typical corner too, with
+       the nominal RC parasitics. A phase stage after the drive stage
+       (``flow/phase.tcl``, ecdd363) times live mode at the typical corner
+       and changes the ``sg13g2_buf_2`` pads of a CCLK tap under 4.202 ns
+       whose falls come late to ``sg13g2_buf_1``, one at a time from the
+       tap, until the tap reaches 4.206 ns, and routes their nets again. On
+       pass-6 it changed two byte queue pads (4.207 ns at the typical
+       corner after routing).
+     - ``make clock-report`` on pass-6 (slow, typical, fast)
+   * - C15
+     - The top-level bench lets ``live_ready`` fall on a falling
+       ``clk_mem`` edge at step 1 of a forced release off a stopped
+       ``clk_live`` (5ebb0a6). That relaxation of the rule that a trace
+       port's ready changes only on a rising edge was not seen to fail on a
+       bad input.
+     - medium
+     - ``scripts/bench_bad.sh`` builds the bench with Verilator on a copy
+       of the RTL whose step 1 comes at the first falling ``clk_mem`` edge
+       of a switch to replay while ``clk_live`` still runs, and requires
+       BENCH FAIL with the error for a ready change away from a rising
+       edge; the same run on the unchanged RTL must pass.
+     - ``make test-bench-bad`` (in ``make ci``)

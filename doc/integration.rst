@@ -9,11 +9,12 @@ its records and reaches its registers. The behaviour at the ports is in the
 PTD interface specification, and the design of the block in the PTD
 specification.
 
-Figures here come from pass-5, the fifth layout, with the clock report of
-5d07657 and the views built by ``make views`` of 2842d09 on pass-5's final database
-(record in ``runs/2026-12-21-fifth-pass.rst``), except where a table names
-an earlier pass: the abstract, supply and pin tables were read on pass-3's
-views, and pass-5's LEF abstract is the same file (the ``rebuilt`` check of
+Figures here come from pass-6, the layout of release 1.0, with the clock
+report of ecdd363 and the views built by ``make views`` of ecdd363 on
+pass-6's final database (record in ``runs/2026-12-21-sixth-pass.rst``),
+except where a table names an earlier pass: the abstract, supply and pin
+tables were read on pass-3's views, and pass-6's LEF abstract is the same
+file (the ``rebuilt`` check of
 sign-off compares it with the committed one). The README says what is
 signed off and what is open.
 
@@ -23,7 +24,7 @@ Placing the block
 .. figure:: ../runs/ptd_final.png
    :width: 100%
 
-   The final database of pass-5, drawn by ``make final-image``.
+   The final database of pass-6, drawn by ``make final-image``.
    Routing is drawn faintly, TopMetal1 supply stripes as tan lines and the
    signal pins in black.
 
@@ -141,7 +142,7 @@ block's figure comes from the sign-off run, which feeds each net over its
 whole TopMetal1 pins, so the chip's share runs from its supply to the
 block's stripes, the drop along the stripes between your straps included.
 
-.. list-table:: Static drop per rail (pass-5, release 1.0 sign-off run)
+.. list-table:: Static drop per rail (pass-6, release 1.0 sign-off run)
    :header-rows: 1
 
    * - Rail
@@ -214,46 +215,53 @@ the chip's clock trees (for example as the pin's clock latency in clock
 tree synthesis), and the earliest and latest arrivals as its spread. The figures are late
 arrivals with the 5% derate, from the source port to the register clock
 pins, on the extracted layout, with the maximum RC parasitics at the slow
-corner and the minimum ones at the fast corner. The typical corner was not
-measured.
+corner, the nominal ones at the typical corner and the minimum ones at the
+fast corner.
 
-.. list-table:: Clock insertion delay in ns, earliest / mean / latest (pass-5, clock report of 5d07657)
+.. list-table:: Clock insertion delay in ns, earliest / mean / latest (pass-6, clock report of ecdd363)
    :header-rows: 1
 
    * - Clock at the registers
      - Source port
      - Registers
      - Slow corner
+     - Typical corner
      - Fast corner
    * - CCLK, live mode
      - ``clk_live``
      - 4,528
      - 2.562 / 2.688 / 2.849
+     - 1.612 / 1.693 / 1.811
      - 1.086 / 1.140 / 1.225
    * - CCLK, replay mode
      - ``clk_mem``
      - 4,528
-     - 2.506 / 2.633 / 2.793
+     - 2.506 / 2.632 / 2.793
+     - 1.591 / 1.671 / 1.790
      - 1.074 / 1.128 / 1.213
    * - ``clk_live``
      - ``clk_live``
      - 10
      - 2.696 / 2.729 / 2.806
+     - 1.679 / 1.711 / 1.784
      - 1.138 / 1.152 / 1.186
    * - ``clk_mem``
      - ``clk_mem``
      - 720
      - 2.647 / 2.706 / 2.865
+     - 1.658 / 1.712 / 1.824
      - 1.120 / 1.164 / 1.215
    * - ``hclk``
      - ``hclk``
      - 687
      - 2.073 / 2.460 / 2.496
+     - 1.332 / 1.582 / 1.607
      - 0.920 / 1.091 / 1.109
    * - ``sclk``, shift mode, every tree
      - ``sclk``
      - 5,945
      - 3.101 / 3.434 / 3.585
+     - 1.957 / 2.176 / 2.288
      - 1.326 / 1.478 / 1.556
 
 The earliest and mean figures of CCLK are those of the registers; the
@@ -293,7 +301,7 @@ force in two steps, on a falling and then a rising ``clk_mem`` edge, and
 the first ``clk_mem`` edge reaches CCLK one whole cycle after the second
 step (PTD interface specification, Mode switch). ``live_ready`` then falls
 at the first step, on the falling ``clk_mem`` edge, since the stopped clock
-gives no edge of its own. With the delays of pass-5's final netlist
+gives no edge of its own. With the delays of pass-6's final netlist
 (``make test-switch-netlist``), every switch case passes at the slow and
 the fast corner, ``clk_live`` stopped high or low and restarting inside
 the release included; see the README for the shortest CCLK phase and the
@@ -393,7 +401,7 @@ the functional modes are bounded at 8.0 ns as asynchronous paths, with no
 hold check. In the shift mode every functional port is bounded the same
 way. The budgets assume a ``sg13g2_buf_2`` driving each input and 10 fF
 on each output. The Liberty views give the real pin capacitances and
-output tables, so use them for your own drivers and loads. In pass-5 every
+output tables, so use them for your own drivers and loads. In pass-6 every
 setup and hold check passed in every mode at the slow, typical and fast
 corners (the release 1.0 sign-off run).
 
@@ -427,7 +435,7 @@ block (PTD specification, Clock switch). Each chain runs from
 ``scan_in[i]`` to ``scan_out[i]``, and a lockup latch sits where a chain
 crosses from one tree or clock edge to another.
 
-.. list-table:: Scan chains (pass-5, chains of the scan stage as stitched)
+.. list-table:: Scan chains (pass-6, chains of the scan stage as stitched)
    :header-rows: 1
 
    * - Chain
@@ -452,14 +460,14 @@ crosses from one tree or clock edge to another.
      - CCLK
 
 A full load takes 743 ``sclk`` cycles, 29.72 us. Every chain shifted
-correctly in the simulation of the final netlist of pass-5
-(``make test-scan-shift``, 514 s). The ``scan_in`` and ``scan_out``
+correctly in the simulation of the final netlist of pass-6
+(``make test-scan-shift``, 436 s). The ``scan_in`` and ``scan_out``
 budgets are in Port timing.
 
 ``test_mode`` and ``scan_en`` are held constant in every timing mode, so
 no path from them is timed. Change them only while ``sclk`` is stopped,
 and keep both at 0 in operation. Capture (``test_mode`` 1, ``scan_en`` 0)
-is not a timed mode of this hand-off, and pass-5 checked shift only.
+is not a timed mode of this hand-off, and pass-6 checked shift only.
 
 Pin order with the front end
 ----------------------------
@@ -549,7 +557,7 @@ Hand-off files
    * - ``manifest.txt``
      - the commit of the checkout and the checksum of every file above
 
-The views of pass-5 were built by ``make views`` of 2842d09 on pass-5's
+The views of pass-6 were built by ``make views`` of ecdd363 on pass-6's
 final database, and ``views/`` in the repository holds their text files
 with the manifest. ``make check-liberty`` held every Liberty model within
 5 ps of the flat block's setup, hold and clock-to-output at its mode and

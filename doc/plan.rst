@@ -223,8 +223,12 @@ more; the clock switch unit bench runs ``clk_live`` down to 105 MHz.
 Half of 8.474 ns is 4.237 ns, which leaves 37 ps above the 4.2 ns minimum
 phase for the difference between rising and falling delays along the live
 leg and the tree. The switch and tree cells are therefore chosen for
-balanced edges, and the phase is measured at the switch output and at the
-registers at both corners.
+balanced edges, and the phase is measured at the switch output, at the
+registers and at the SRAM clock pins at the slow, typical and fast corners.
+The tree stage and the ECO even each sink's rising and falling latencies at
+the slow corner; a phase stage after them evens the taps that still come
+within 2 ps of the minimum at the typical corner, where the switch cells'
+falls lag their rises most (27 ps at the switch output).
 
 In shift mode ``test_mode`` selects ``sclk`` at the live leg's test mux,
 holds the live gate open and the ``clk_mem`` gate shut. The ``clk_mem`` and

@@ -168,6 +168,29 @@ of each run that decided something is listed below the table.
      - 0
      - SIGNOFF PASS with ``--release`` (release 1.0); clock report, switch test on the netlist and every own check pass
      - 0.788 mm2 of cells
+   * - pass-6
+     - pass-5's build folder up to the drive stage (copied, ``run12``);
+       phase stage, GDS and views under make in a clean clone of ecdd363
+       (``THREADS=8``); release sign-off in a clean clone of aa78fe4
+     - GDS, views; record run, release sign-off run and own checks
+     - +0.12 (views, worst flip-flop path); met at sign-off
+     - 0.00
+     - replay and shift met
+     - +0.072 (sign-off, every mode and corner)
+     - 0
+     - SIGNOFF PASS with ``--release`` (release 1.0); clock report at three corners, switch test on the netlist and every own check pass
+     - 0.788 mm2 of cells
+   * - run11
+     - every stage from an empty build folder under make in a clean clone
+       of 4358063 (``THREADS=12`` to the closure stage, 8 after it)
+     - fill and GDS (stopped in the views stage)
+     - as pass-5
+     -
+     -
+     -
+     -
+     - every database equal to pass-5's byte for byte; the GDS equal in content (date stamps aside)
+     -
 
 ``WAYPOINT_DEPTH`` 4 is used from place-1 on. Figures of place-1 and place-2
 come from ``build/ptd/place/timing_<mode>.rpt`` of those runs; the synthesis
@@ -183,7 +206,7 @@ Records
 - ``2026-12-20-placement.rst``: the first placements of the full design.
 - ``2026-12-20-cts-trial.rst``: a trial of the back-end scripts through
   routing, GDS and extraction, with the clock report's figures.
-- ``signoff.csv``: the main figures of pass-5's final layout, written by
+- ``signoff.csv``: the main figures of pass-6's final layout, written by
   the sign-off command itself in a run of its own (``signoff run
   signoff/ptd.toml --record --only`` the eight checks that give them); its
   ``record`` check compares later runs with it.
@@ -206,5 +229,9 @@ Records
   with its second step a whole cycle ahead of the ``clk_mem`` leg, every
   stage again from synthesis, the clock pin slew that the first sign-off
   run found and the drive stage's step-up for it, and the release 1.0
-  sign-off run. Report excerpts are in ``pass-5/``; ``signoff.csv`` holds
-  pass-5's figures.
+  sign-off run of pass-5. Report excerpts are in ``pass-5/``.
+- ``2026-12-21-sixth-pass.rst``: the CCLK phase miss at the typical corner
+  and the phase stage that evens it, the clock report at three corners,
+  the release 1.0 sign-off run of pass-6, and a rebuild of the stages
+  before it from an empty build folder. Report excerpts are in
+  ``pass-6/``; ``signoff.csv`` holds pass-6's figures.

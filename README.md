@@ -9,52 +9,63 @@ FIFO that the host drains on `hclk` (125 MHz). It is one flat block in IHP
 SG13G2, shaped as an L around the front end, with ten SRAM macros and about
 33,000 logic cells. One layout serves the live, replay and scan shift modes.
 
-![Final layout of pass-5: SRAM macros in grey, cells coloured by unit, the L around the front end's notch, pins in black, routing faint](runs/ptd_final.png)
+![Final layout of pass-6: SRAM macros in grey, cells coloured by unit, the L around the front end's notch, pins in black, routing faint](runs/ptd_final.png)
 
 ## Release 1.0
 
-Release 1.0 is commit 9122125, the layout of pass-5. From a clean
-checkout of it, `make signoff SIGNOFF_ARGS="--release -j 10"
-SIGNOFF_CHECKS=` found every stage up to date on pass-5's build folder and
+Release 1.0 is commit aa78fe4, the layout of pass-6. From a clean
+checkout of it, `make signoff THREADS=8 SIGNOFF_ARGS="--release -j 8"
+SIGNOFF_CHECKS=` found every stage up to date on pass-6's build folder and
 `signoff run signoff/ptd.toml --release` ended SIGNOFF PASS with
 `signoff/pending` empty: 32 checks passed, `frozen` and `levels` not
-applicable (`runs/pass-5/signoff.txt`). `runs/signoff.csv`
-holds that layout's figures, written by a run of its own
-(`signoff run --record --only` the eight checks that give them, on the same
-build folder, since the command refuses `--record` with `--release`); the
-release run's `record` check compared with it. The project's own checks
-passed on the same final database. The record of the pass is
-`runs/2026-12-21-fifth-pass.rst`.
+applicable (`runs/pass-6/signoff.txt`). `runs/signoff.csv` holds that layout's
+figures, written by a run of its own (`signoff run --record --only` the
+eight checks that give them, on the same build folder, since the command
+refuses `--record` with `--release`); the release run's `record` check
+compared with it. The project's own checks passed on the same final
+database. The record of the pass is `runs/2026-12-21-sixth-pass.rst`.
+
+pass-6 is pass-5's layout (whose release run on 9122125 also ended
+SIGNOFF PASS) with one more stage, the phase stage, after the clock report
+was extended to the typical corner and read a CCLK phase of 4.198 ns there.
+A rebuild from an empty build folder in a clean clone of 4358063 (run
+`run11`: synthesis to the closure stage on 12 threads, the drive stage and
+fill on 8, as pass-5 ran them) gave every stage's database identical to
+pass-5's byte for byte, the final database and netlist included; the GDS
+differs only in its date stamps (KLayout's `strmcmp` finds no difference).
+The stages under pass-6 before its phase stage therefore rebuild from the
+committed files.
 
 ## Targets and results
 
 Figures name the run (see `runs/README.rst`) and the commit of its inputs.
-pass-5's stages from synthesis to the closure stage ran under make in a
-clean clone of 2cbb5e5 (run `run8`, 12 threads); the drive stage, fill,
-GDS and views again in a clean clone of 2842d09 (run `run9`, 8 threads),
-after sign-off found one clock pin over its slew limit on `run8`'s layout.
-"Release" below is the release sign-off run on 9122125; "own checks" are the
-project's scripts of 5d07657 on the same final database.
+pass-6's stages from synthesis to the closure stage ran under make in a
+clean clone of 2cbb5e5 (run `run8`, 12 threads), the drive stage in a clean
+clone of 2842d09 (run `run9`, 8 threads), and the phase stage, fill, GDS and
+views in a clean clone of ecdd363 (run `run12`, 8 threads, on a copy of
+`run9`'s build folder); the stages before the phase stage are pass-5's.
+"Release" below is the release sign-off run on aa78fe4; "own checks" are the
+project's scripts of ecdd363 on the same final database.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup, every mode and corner | 0 or better, with the specification's periods, uncertainties and 5% OCV | met in live, replay and shift at the slow, typical and fast corners (60 of 60 items); worst flip-flop path +0.12 ns (CCLK, live, slow, maximum RC, in the views' timing); 0 ns at a borrowing lockup latch | pass-5 (release `slack`, views of 2842d09) |
-| Hold, every mode and corner | 0 or better, 0.05 ns uncertainty | met in every mode and corner: +0.072 ns at the fast corner (an SRAM data input), +0.116 ns typical, +0.111 ns slow | pass-5 (release) |
-| Design rules (slew, load, fanout) | Liberty's and the SDC's limits | met (28 of 28 items); the worst clock pin slew 0.521 ns against 0.595 ns at an SRAM clock pin, the worst SRAM output load 53.2 fF against 64 fF | pass-5 (release) |
-| CCLK insertion | 3.0 ns or less from `clk_live` and from `clk_mem` at the latest sink, legs within 0.3 ns | met: 2.849 ns live and 2.793 ns replay at the latest register (slow, maximum RC), 1.225 ns fast; mean 2.688 ns live; legs 0.056 ns apart | pass-5 (own checks: clock report) |
-| Skew over every sink, SRAM clock pins included | 0.6 ns or less in every domain | met: CCLK 0.484 ns (slow) and 0.230 ns (fast), CCLK with `clk_mem` in replay 0.556 ns; `clk_mem` 0.218 ns, `hclk` 0.423 ns, `clk_live` 0.111 ns; `sclk` over every tree in shift 0.484 ns (slow) | pass-5 (own checks: clock report) |
-| CCLK phase | 4.2 ns or more | met: 4.202 ns at the registers, 4.213 ns at the SRAM clock pins and 4.214 ns at the switch output (live, slow); 4.220, 4.225 and 4.226 ns fast | pass-5 (own checks: clock report) |
-| Clock switch | within 8 `clk_mem` cycles, no CCLK phase under 4.2 ns | met on the RTL (six cases) and on the final netlist with SDF at the slow and fast corners: all six cases pass, the slowest switch 7.23 `clk_mem` cycles (restart, slow), the shortest CCLK phase 4.215 ns (slow) and 4.223 ns (fast); both planted switch faults caught, by the test and by sign-off's `faults` | pass-5 (own checks: `make test-switch-rtl`, `make test-switch-netlist`, `-bad`; release `faults`) |
-| Sequential IPC | 0.99 or more | 0.996 (32-bit 0.998, 16-bit 0.9987, mixed 0.9986) | pass-5 (release `bench`, `goals`) |
-| Input words per cycle | 0.99 or more | 1.0 | pass-5 (release `bench`, `goals`) |
-| Size | about 32,000 logic cells | 32,800 logic cells (32,844 cells) at `WAYPOINT_DEPTH` 4; 0.788 mm2 of standard cells in the final layout | pass-5 (release `size`, `placement`) |
-| Outline | 3:2 L less a notch of about a sixth, 53% starting utilization | 2479.68 x 1653.12 um less 886.56 x 769.44 um (16.6%), 53.0% at the floorplan, 58.2% over the L in the final layout; die area 4,099,209 um2 against the goal of 4,100,000 | pass-5 (own checks: floorplan check; release `goals`) |
-| Static IR drop | 3% or less per rail | 0.27% on VDD (3.24 mV), 0.21% on VSS (2.49 mV), at 65.7 mW | pass-5 (release `ir`, `power`) |
-| Coverage | 90% of lines and branches | 98.5% lines, 98.3% branches | pass-5 (release `coverage`) |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (2 more proved equivalent by the check; survivors below) | pass-5 (release `mutants`) |
-| Routing, DRC, LVS, antennas | none allowed | DRC (the kit's main rules), LVS, routing and antenna checks pass; 0 router violations and 0 antenna nets after every ECO, closure and drive session | pass-5 (release) |
-| Scan | every chain shifts | 8 chains of 742 or 743 flip-flops, 5 lockup latches, all shift on the final netlist | pass-5 (own checks: `make test-scan-shift`) |
-| Hand-off views | Liberty of each mode at each corner equal to the flat block | every model within 5 ps of the flat block's setup, hold and clock-to-output (9 of 9); pin order and LEF agree; the committed views equal the rebuilt ones (14 of 14) | pass-5 (own checks: `make check-liberty`, `make check-pin-order`; release `rebuilt`) |
+| Setup, every mode and corner | 0 or better, with the specification's periods, uncertainties and 5% OCV | met in live, replay and shift at the slow, typical and fast corners (60 of 60 items); worst flip-flop path +0.12 ns (CCLK, live, slow, maximum RC, in the views' timing); 0 ns at a borrowing lockup latch | pass-6 (release `slack`, views of ecdd363) |
+| Hold, every mode and corner | 0 or better, 0.05 ns uncertainty | met in every mode and corner: +0.072 ns at the fast corner (an SRAM data input), +0.116 ns typical, +0.111 ns slow | pass-6 (release) |
+| Design rules (slew, load, fanout) | Liberty's and the SDC's limits | met (28 of 28 items); the worst clock pin slew 0.521 ns against 0.595 ns at an SRAM clock pin, the worst SRAM output load 53.2 fF against 64 fF | pass-6 (release) |
+| CCLK insertion | 3.0 ns or less from `clk_live` and from `clk_mem` at the latest sink, legs within 0.3 ns | met: 2.849 ns live and 2.793 ns replay at the latest register (slow, maximum RC), 1.811 ns typical, 1.225 ns fast; mean 2.688 ns live (slow); legs 0.056 ns apart | pass-6 (own checks: clock report) |
+| Skew over every sink, SRAM clock pins included | 0.6 ns or less in every domain | met: CCLK 0.484 ns (slow), 0.331 ns (typical) and 0.230 ns (fast), CCLK with `clk_mem` in replay 0.556 ns (slow); `clk_mem` 0.218 ns, `hclk` 0.423 ns, `clk_live` 0.111 ns; `sclk` over every tree in shift 0.484 ns (slow) | pass-6 (own checks: clock report) |
+| CCLK phase | 4.2 ns or more | met at every corner: at the registers 4.202 ns (slow), 4.203 ns (typical) and 4.223 ns (fast); at the SRAM clock pins 4.213, 4.204 and 4.225 ns; at the switch output 4.214, 4.210 and 4.226 ns (live). pass-5 read 4.198 ns at the typical corner, which the clock report did not then measure | pass-6 (own checks: clock report) |
+| Clock switch | within 8 `clk_mem` cycles, no CCLK phase under 4.2 ns | met on the RTL (six cases) and on the final netlist with SDF at the slow and fast corners: all six cases pass, the slowest switch 7.23 `clk_mem` cycles (restart, slow), the shortest CCLK phase 4.215 ns (slow) and 4.223 ns (fast); both planted switch faults caught, by the test and by sign-off's `faults` | pass-6 (own checks: `make test-switch-rtl`, `make test-switch-netlist`, `-bad`; release `faults`) |
+| Sequential IPC | 0.99 or more | 0.996 (32-bit 0.998, 16-bit 0.9987, mixed 0.9986) | pass-6 (release `bench`, `goals`) |
+| Input words per cycle | 0.99 or more | 1.0 | pass-6 (release `bench`, `goals`) |
+| Size | about 32,000 logic cells | 32,800 logic cells (32,844 cells) at `WAYPOINT_DEPTH` 4; 0.788 mm2 of standard cells in the final layout | pass-6 (release `size`, `placement`) |
+| Outline | 3:2 L less a notch of about a sixth, 53% starting utilization | 2479.68 x 1653.12 um less 886.56 x 769.44 um (16.6%), 53.0% at the floorplan, 58.2% over the L in the final layout; die area 4,099,209 um2 against the goal of 4,100,000 | pass-6 (own checks: floorplan check; release `goals`) |
+| Static IR drop | 3% or less per rail | 0.27% on VDD (3.24 mV), 0.21% on VSS (2.49 mV), at 65.7 mW | pass-6 (release `ir`, `power`) |
+| Coverage | 90% of lines and branches | 98.5% lines, 98.3% branches | pass-6 (release `coverage`) |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (2 more proved equivalent by the check; survivors below) | pass-6 (release `mutants`) |
+| Routing, DRC, LVS, antennas | none allowed | DRC (the kit's main rules), LVS, routing and antenna checks pass; 0 router violations and 0 antenna nets after every ECO, closure, drive and phase session | pass-6 (release) |
+| Scan | every chain shifts | 8 chains of 742 or 743 flip-flops, 5 lockup latches, all shift on the final netlist | pass-6 (own checks: `make test-scan-shift`) |
+| Hand-off views | Liberty of each mode at each corner equal to the flat block | every model within 5 ps of the flat block's setup, hold and clock-to-output (9 of 9); pin order and LEF agree; the committed views equal the rebuilt ones (14 of 14) | pass-6 (own checks: `make check-liberty`, `make check-pin-order`; release `rebuilt`) |
 
 ## Status
 
@@ -62,7 +73,7 @@ RTL freeze is declared: the RTL is frozen from commit dbdf578 (see "RTL
 freeze" in `doc/plan.rst`). Since then the RTL changed once more, in the
 clock switch (2cbb5e5), for the failing switch test on pass-4's netlist.
 
-Signed off: release 1.0, 9122125 (SIGNOFF PASS with `--release`, nothing
+Signed off: release 1.0, aa78fe4 (SIGNOFF PASS with `--release`, nothing
 pending).
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`,
@@ -71,29 +82,32 @@ the integration guide; the full RTL of every unit; the reference model,
 the generated cases and the self-checking bench; coverage and mutants; the
 reset X check, the clock switch unit bench and the switch cases on the RTL
 and on the final netlist with SDF at the slow and fast corners; the whole
-flow from synthesis to GDS, with the ECO, closure and drive stages on the
-routed database, and the hand-off views with their manifest; every item of
-the clock report (CCLK insertion at the latest sink, skew over every sink
-in every domain, `sclk` over every tree, the legs, and the CCLK phase at
-the registers, the SRAM clock pins and the switch output); scan shift on
+flow from synthesis to GDS, with the ECO, closure, drive and phase stages
+on the routed database, and the hand-off views with their manifest; every
+item of the clock report at the slow, typical and fast corners (CCLK
+insertion at the latest sink, skew over every sink in every domain, `sclk`
+over every tree, the legs, and the CCLK phase at the registers, the SRAM
+clock pins and the switch output); the top-level bench's rule for a
+`live_ready` fall at step 1 of a forced release, seen to fail on a design
+that drops it while `clk_live` runs (`make test-bench-bad`); scan shift on
 the final netlist; the floorplan and scan targets (63 of 63 on the final
 database); the Liberty models against the flat block and the pin order
 against the LEF; each own check seen to fail on its bad input on the
-final database. `make ci` passed from a clean clone of 1c2a4a8, the
-release record, with an empty HOME ("ci: 14 passed, 0 failed", 20 minutes
-on 12 threads), and before that from a clean clone of 5d07657 (41 minutes
-on 3 threads beside the sign-off runs).
+final database. `make ci` passed from a clean clone of d761554 with an
+empty HOME ("ci: 15 passed, 0 failed", 21 minutes on 6 threads).
 
 Open, and not in `signoff/pending` since sign-off passes them:
 
-- The CCLK phase at the registers is 4.202 ns at the slow corner, 2 ps
-  over the specification's 4.2 ns, and CCLK with `clk_mem` skew in replay
-  is 0.556 ns against 0.6 ns. Both pass, with little margin.
+- The CCLK phase at the registers is 4.202 ns at the slow corner and
+  4.203 ns at the typical corner, 2 and 3 ps over the specification's
+  4.2 ns, and CCLK with `clk_mem` skew in replay is 0.556 ns against
+  0.6 ns. All pass, with little margin. The phase stage evens taps at the
+  typical corner only; nothing evens the slow corner's lowest tap (walker
+  3's registers) after the ECO.
 - The release run does not run the kit's extra DRC rules for a block of
   over 10,000 cells. A whole `--record` run on the same final database
-  (a clean clone of 5d07657, `-j 4`) ran them, and they passed; that run
-  ended SIGNOFF PASS too, and its figures equal those in
-  `runs/signoff.csv`.
+  (a clean clone of aa78fe4, `-j 4`), which runs them, was still running
+  at this commit.
 - Two mutants survive (28 of 30 caught, 2 more proved equivalent by the
   check). Survivor 31, new with the switch RTL of 2cbb5e5 since the draw
   follows the RTL, holds bit 0 of the parser state at 1 in the `HEADER`
@@ -118,6 +132,8 @@ Open, and not in `signoff/pending` since sign-off passes them:
   the SDF timing checks and none of the models' own timing checks, and
   leaves out the wire delays of data nets (the test's summary lists what
   it left out). Timing of those paths rests on sign-off's static timing.
+  It runs at the slow and fast corners; the typical corner is not
+  simulated.
 
 ## Building and testing
 
@@ -127,15 +143,17 @@ project's reset and clock switch checks with their bad-input variants, the
 switch cases on the RTL with their bad inputs, the proof that mutant
 survivor 31 is equivalent with its bad input, synthesis through global
 placement with the flow check, the early sign-off check on the placed
-database, and the floorplan check.
+database, the floorplan check, and the top-level bench on a deliberate
+design bug, which it must fail.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks above, about 20 minutes alone ("ci: 14 passed, 0 failed" from a clean clone at 5d07657, 41 minutes on 3 threads beside two sign-off runs) |
+| `make ci` | the checks above, about 21 minutes on 6 threads ("ci: 15 passed, 0 failed" from a clean clone of d761554 with an empty HOME) |
 | `make place` | synthesis, floorplan, grid and placement, with timing in every mode |
-| `make views` | every stage to the clock trees (`cts`), routing (`route`), the timing ECO on the extracted design (`eco`), the useful-skew closure (`closure`) and drive (`drive`) stages, fill and GDS (`finish`), then the hand-off in `build/ptd/handoff` (below) |
-| `make signoff` | every stage from a clean checkout to GDS and the hand-off, then the whole sign-off run and the project's own checks: reset X, clock switch unit bench, scan shift on the final netlist, clock report on the extracted design, floorplan, scan chains and utilization over the L on the final database, the Liberty and pin order checks, and the switch cases on the final netlist with SDF delays (about 4 hours; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` holds the release bars; the command takes the two only in separate runs) |
-| `make test-scan-shift-bad`, `make test-clock-report`, `make test-check-floorplan`, `make test-bad-inputs`, `make test-switch-rtl-bad`, `make test-switch-netlist-bad`, `make test-check-liberty-bad`, `make test-check-pin-order-bad`, `make test-parser-proof-bad` | each own check on a planted fault, which it must fail |
+| `make views` | every stage to the clock trees (`cts`), routing (`route`), the timing ECO on the extracted design (`eco`), the useful-skew closure (`closure`), drive (`drive`) and typical-corner phase (`phase`) stages, fill and GDS (`finish`), then the hand-off in `build/ptd/handoff` (below) |
+| `make signoff` | every stage from a clean checkout to GDS and the hand-off, then the whole sign-off run and the project's own checks: reset X, clock switch unit bench, scan shift on the final netlist, clock report on the extracted design at the slow, typical and fast corners, floorplan, scan chains and utilization over the L on the final database, the Liberty and pin order checks, and the switch cases on the final netlist with SDF delays (about 4 hours; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` holds the release bars; the command takes the two only in separate runs) |
+| `make test-scan-shift-bad`, `make test-clock-report`, `make test-check-floorplan`, `make test-bad-inputs`, `make test-switch-rtl-bad`, `make test-switch-netlist-bad`, `make test-check-liberty-bad`, `make test-check-pin-order-bad`, `make test-parser-proof-bad`, `make test-bench-bad` | each own check on a planted fault, which it must fail |
+| `scripts/phase_trial.sh`, `scripts/clock_path_trace.tcl` | trials, not checks: the CCLK phase by unit with some cells' masters changed in place, and the rising and falling latency along one register's clock path |
 | `make final-image` | the picture of the final database, `runs/ptd_final.png` |
 | `make handoff-commit` | copies the text views of the hand-off into `views/` |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
@@ -153,8 +171,8 @@ checksum and the commit it was built from:
 | `ptd_{live,replay,shift}.sdc`, `ptd_*_source.sdc` | the SDC of each mode as timed after the tree, and the source SDCs |
 | `ptd_live_pins.txt` | the live pin order agreed with the front end |
 
-`views/` holds the text views of pass-5 (built by `make views` of 2842d09 on
-pass-5's final database), generated files that `[[rebuilt]]` in
+`views/` holds the text views of pass-6 (built by `make views` of ecdd363 on
+pass-6's final database), generated files that `[[rebuilt]]` in
 `signoff/ptd.toml` compares with each new build. `doc/integration.rst` is
 the guide for the chip integrator.
 

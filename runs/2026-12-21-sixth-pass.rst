@@ -174,7 +174,7 @@ Both on ``run12``'s build folder, each in a clean clone and with its own
    record of run 1, and ``rebuilt`` found the committed views equal to the
    rebuilt ones (14 of 14). This is release 1.0.
 
-A whole ``--record`` run at ``-j 4`` started on the same build at 21:42
+A whole ``--record`` run at ``-j 4`` started on the same build at 21:40
 UTC, beside the others, in a clean clone of aa78fe4 (``--out`` of its
 own), to run the kit's extra DRC rules, which the release run leaves out.
 It was still running at this commit.

@@ -5,7 +5,12 @@ set corner $::env(CORNER)
 set out_dir $::env(OUT_DIR)
 set_thread_count $thread_count
 
-read_kit $corner
+source [file dirname [info script]]/typical.tcl
+if {$corner eq "typical"} {
+  read_kit_typical
+} else {
+  read_kit $corner
+}
 read_db $::env(FINAL_DB)
 read_spef $::env(SPEF)
 

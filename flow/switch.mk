@@ -1,7 +1,7 @@
 # Clock switch test on the RTL and on the final netlist
 
 .PHONY: switch-sdf test-switch-rtl test-switch-rtl-bad test-switch-netlist test-switch-netlist-slow \
-  test-switch-netlist-fast test-switch-netlist-bad
+  test-switch-netlist-typical test-switch-netlist-fast test-switch-netlist-bad
 
 # The netlist targets read the final database, netlist and DEF and the
 # extracted parasitics of whatever pass left them in $(BUILD), and depend on
@@ -42,6 +42,11 @@ test-switch-netlist-slow:
 
 test-switch-netlist-fast:
 	$(SWITCH_TEST) netlist --build $(BUILD) --out $(SWITCH_DIR) --corners fast --cases $(SWITCH_CASES)
+
+# The typical corner (nominal RC, late delays), beside the two that
+# test-switch-netlist runs
+test-switch-netlist-typical:
+	$(SWITCH_TEST) netlist --build $(BUILD) --out $(SWITCH_DIR)/typical --corners typical --cases $(SWITCH_CASES)
 
 # Plant each fault in a copy of the final netlist, which the test must fail
 test-switch-netlist-bad:

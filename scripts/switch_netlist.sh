@@ -38,6 +38,12 @@ while [ $# -gt 0 ]; do
 done
 [ -n "$out" ] || out=$build/switch_netlist
 [ "$mode" = bad ] && corners=slow
+for corner in $corners; do
+  case "$corner" in
+    slow|typical|fast) ;;
+    *) echo "switch_netlist: unknown corner $corner (slow, typical or fast)" >&2; exit 2 ;;
+  esac
+done
 
 compile_limit=900
 run_limit=2400
@@ -71,7 +77,7 @@ done
 if [ "${mode#rtl}" = "$mode" ]; then
   command -v openroad > /dev/null || stop "openroad is not on PATH"
   for file in "$build/final/ptd.odb" "$build/final/ptd.v" "$build/final/ptd.def" "$build/views/ptd.spef" \
-    flow/sdf.tcl flow/setup.tcl constraints/ptd_live.sdc; do
+    flow/sdf.tcl flow/setup.tcl flow/typical.tcl constraints/ptd_live.sdc; do
     [ -f "$file" ] || stop "missing file $file"
   done
 fi
@@ -186,19 +192,20 @@ if [ "$mode" = rtl-bad ]; then
 fi
 
 # Write the delays of each corner, one OpenROAD session each
-# The slow corner reads the maximum RC parasitics and the fast one the
-# minimum, where the views have them, and the nominal ones otherwise. A
-# delay file is written again when the database, the parasitics or the
-# scripts are newer.
+# The slow corner reads the maximum RC parasitics, the typical one the
+# nominal and the fast one the minimum, where the views have them, and the
+# nominal ones otherwise. A delay file is written again when the database,
+# the parasitics or the scripts are newer.
 for corner in $corners; do
   sdf=$out/ptd_$corner.sdf
   spef=$build/views/ptd.spef
   rc=rcmax
+  [ "$corner" = typical ] && rc=rcnom
   [ "$corner" = fast ] && rc=rcmin
   [ -f "$build/views/ptd_$rc.spef" ] && spef=$build/views/ptd_$rc.spef
   echo "switch_netlist: $corner corner parasitics: $spef"
   fresh=1
-  for input in "$build/final/ptd.odb" "$spef" flow/sdf.tcl flow/setup.tcl constraints/ptd_live.sdc; do
+  for input in "$build/final/ptd.odb" "$spef" flow/sdf.tcl flow/setup.tcl flow/typical.tcl constraints/ptd_live.sdc; do
     [ -s "$sdf" ] && [ "$sdf" -nt "$input" ] || fresh=0
   done
   if [ "$fresh" -eq 1 ]; then

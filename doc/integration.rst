@@ -302,8 +302,8 @@ the first ``clk_mem`` edge reaches CCLK one whole cycle after the second
 step (PTD interface specification, Mode switch). ``live_ready`` then falls
 at the first step, on the falling ``clk_mem`` edge, since the stopped clock
 gives no edge of its own. With the delays of pass-6's final netlist
-(``make test-switch-netlist``), every switch case passes at the slow and
-the fast corner, ``clk_live`` stopped high or low and restarting inside
+(``make test-switch-netlist`` and ``make test-switch-netlist-typical``),
+every switch case passes at the slow, typical and fast corners, ``clk_live`` stopped high or low and restarting inside
 the release included; see the README for the shortest CCLK phase and the
 slowest switch.
 

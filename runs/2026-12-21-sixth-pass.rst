@@ -206,6 +206,14 @@ UTC (``pass-6/own_checks.txt``), every check and its bad input:
   register and SRAM clock pins of both arms, as in pass-5; both planted
   faults caught (``force_on_step_one`` with a high phase,
   ``memory_gate_early`` with both legs high);
+- the same switch test at the typical corner (nominal RC, late delays),
+  which the scripts could not run at ecdd363: ``make
+  test-switch-netlist-typical`` of e70cb00, on
+  the same side folder, 22:37 to 22:50 UTC
+  (``pass-6/switch_netlist_typical.txt``): all six cases pass, the slowest
+  switch 7.19 ``clk_mem`` cycles, the shortest CCLK phase 4.204 ns (a low
+  phase at the south arm's register, cache 0, whose tap the clock report
+  reads at 4.203 ns);
 - clock report at the slow, typical and fast corners: every item passes
   (above); its bad input (a 10 ps skew limit) fails on skew as it must;
 - scan shift: all 8 chains (743, 743, 743, 743, 742, 742, 742, 742, with 5
@@ -279,7 +287,9 @@ What failed or went unchecked
 - The switch test on the netlist runs in Icarus, which evaluates no SDF
   timing check and none of the models' own timing checks; data-net wire
   delays and COND paths are left out, and the SRAM models give no timing
-  beyond clock to output. The typical corner is not simulated.
+  beyond clock to output. The typical corner was simulated apart from
+  ``make test-switch-netlist`` (above), and ``make signoff`` does not run
+  it.
 - The phase trials and the path trace timed pads changed in place with the
   routed parasitics of the old cells' nets; the routed result of the
   stage is what the clock report judged.

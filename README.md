@@ -55,7 +55,7 @@ project's scripts of ecdd363 on the same final database.
 | CCLK insertion | 3.0 ns or less from `clk_live` and from `clk_mem` at the latest sink, legs within 0.3 ns | met: 2.849 ns live and 2.793 ns replay at the latest register (slow, maximum RC), 1.811 ns typical, 1.225 ns fast; mean 2.688 ns live (slow); legs 0.056 ns apart | pass-6 (own checks: clock report) |
 | Skew over every sink, SRAM clock pins included | 0.6 ns or less in every domain | met: CCLK 0.484 ns (slow), 0.331 ns (typical) and 0.230 ns (fast), CCLK with `clk_mem` in replay 0.556 ns (slow); `clk_mem` 0.218 ns, `hclk` 0.423 ns, `clk_live` 0.111 ns; `sclk` over every tree in shift 0.484 ns (slow) | pass-6 (own checks: clock report) |
 | CCLK phase | 4.2 ns or more | met at every corner: at the registers 4.202 ns (slow), 4.203 ns (typical) and 4.223 ns (fast); at the SRAM clock pins 4.213, 4.204 and 4.225 ns; at the switch output 4.214, 4.210 and 4.226 ns (live). pass-5 read 4.198 ns at the typical corner, which the clock report did not then measure | pass-6 (own checks: clock report) |
-| Clock switch | within 8 `clk_mem` cycles, no CCLK phase under 4.2 ns | met on the RTL (six cases) and on the final netlist with SDF at the slow and fast corners: all six cases pass, the slowest switch 7.23 `clk_mem` cycles (restart, slow), the shortest CCLK phase 4.215 ns (slow) and 4.223 ns (fast); both planted switch faults caught, by the test and by sign-off's `faults` | pass-6 (own checks: `make test-switch-rtl`, `make test-switch-netlist`, `-bad`; release `faults`) |
+| Clock switch | within 8 `clk_mem` cycles, no CCLK phase under 4.2 ns | met on the RTL (six cases) and on the final netlist with SDF at the slow, typical and fast corners: all six cases pass, the slowest switch 7.23 `clk_mem` cycles (restart, slow), the shortest CCLK phase 4.215 ns (slow), 4.204 ns (typical) and 4.223 ns (fast); both planted switch faults caught, by the test and by sign-off's `faults` | pass-6 (own checks: `make test-switch-rtl`, `make test-switch-netlist`, `-bad`; `make test-switch-netlist-typical` of e70cb00; release `faults`) |
 | Sequential IPC | 0.99 or more | 0.996 (32-bit 0.998, 16-bit 0.9987, mixed 0.9986) | pass-6 (release `bench`, `goals`) |
 | Input words per cycle | 0.99 or more | 1.0 | pass-6 (release `bench`, `goals`) |
 | Size | about 32,000 logic cells | 32,800 logic cells (32,844 cells) at `WAYPOINT_DEPTH` 4; 0.788 mm2 of standard cells in the final layout | pass-6 (release `size`, `placement`) |
@@ -132,8 +132,9 @@ Open, and not in `signoff/pending` since sign-off passes them:
   the SDF timing checks and none of the models' own timing checks, and
   leaves out the wire delays of data nets (the test's summary lists what
   it left out). Timing of those paths rests on sign-off's static timing.
-  It runs at the slow and fast corners; the typical corner is not
-  simulated.
+  `make test-switch-netlist` runs the slow and fast corners, and `make
+  test-switch-netlist-typical` the typical one; `make signoff` runs the
+  first only.
 
 ## Building and testing
 
@@ -153,6 +154,7 @@ design bug, which it must fail.
 | `make views` | every stage to the clock trees (`cts`), routing (`route`), the timing ECO on the extracted design (`eco`), the useful-skew closure (`closure`), drive (`drive`) and typical-corner phase (`phase`) stages, fill and GDS (`finish`), then the hand-off in `build/ptd/handoff` (below) |
 | `make signoff` | every stage from a clean checkout to GDS and the hand-off, then the whole sign-off run and the project's own checks: reset X, clock switch unit bench, scan shift on the final netlist, clock report on the extracted design at the slow, typical and fast corners, floorplan, scan chains and utilization over the L on the final database, the Liberty and pin order checks, and the switch cases on the final netlist with SDF delays (about 4 hours; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` holds the release bars; the command takes the two only in separate runs) |
 | `make test-scan-shift-bad`, `make test-clock-report`, `make test-check-floorplan`, `make test-bad-inputs`, `make test-switch-rtl-bad`, `make test-switch-netlist-bad`, `make test-check-liberty-bad`, `make test-check-pin-order-bad`, `make test-parser-proof-bad`, `make test-bench-bad` | each own check on a planted fault, which it must fail |
+| `make test-switch-netlist-typical` | the switch cases on the final netlist with SDF at the typical corner (nominal RC), which `make signoff` leaves out |
 | `scripts/phase_trial.sh`, `scripts/clock_path_trace.tcl` | trials, not checks: the CCLK phase by unit with some cells' masters changed in place, and the rising and falling latency along one register's clock path |
 | `make final-image` | the picture of the final database, `runs/ptd_final.png` |
 | `make handoff-commit` | copies the text views of the hand-off into `views/` |

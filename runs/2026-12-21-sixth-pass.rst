@@ -174,10 +174,13 @@ Both on ``run12``'s build folder, each in a clean clone and with its own
    record of run 1, and ``rebuilt`` found the committed views equal to the
    rebuilt ones (14 of 14). This is release 1.0.
 
-A whole ``--record`` run at ``-j 4`` started on the same build at 21:40
-UTC, beside the others, in a clean clone of aa78fe4 (``--out`` of its
-own), to run the kit's extra DRC rules, which the release run leaves out.
-It was still running at this commit.
+A whole ``--record`` run at ``-j 4`` ran on the same build from 21:40 to
+23:01 UTC, beside the others, in a clean clone of aa78fe4 (``--out`` of
+its own, ``pass-6/signoff_whole.txt``). It ended SIGNOFF PASS (31 checks
+passed; ``record`` not applicable, since it writes the record). Unlike the
+release run it ran the kit's extra DRC rules (862 KLayout rules against
+the release run's 590, 3,295 s at ``-j 4``), which passed, and the
+``runs/signoff.csv`` it wrote equals the committed one.
 
 Figures of the release run: setup met in live, replay and shift at the
 slow, typical and fast corners (60 of 60 items; 0 ns at a borrowing

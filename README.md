@@ -105,9 +105,11 @@ Open, and not in `signoff/pending` since sign-off passes them:
   typical corner only; nothing evens the slow corner's lowest tap (walker
   3's registers) after the ECO.
 - The release run does not run the kit's extra DRC rules for a block of
-  over 10,000 cells. A whole `--record` run on the same final database
-  (a clean clone of aa78fe4, `-j 4`), which runs them, was still running
-  at this commit.
+  over 10,000 cells (590 rules). A whole `--record` run on the same final
+  database (a clean clone of aa78fe4, `-j 4`) ran them (862 rules), and
+  they passed; that run ended SIGNOFF PASS too (31 checks passed), and the
+  figures it wrote equal those in `runs/signoff.csv`
+  (`runs/pass-6/signoff_whole.txt`).
 - Two mutants survive (28 of 30 caught, 2 more proved equivalent by the
   check). Survivor 31, new with the switch RTL of 2cbb5e5 since the draw
   follows the RTL, holds bit 0 of the parser state at 1 in the `HEADER`

@@ -239,7 +239,8 @@ UTC (``pass-6/own_checks.txt``), every check and its bad input:
 ``make ci`` from a clean clone of d761554 with an empty HOME (the
 environment of the CI, ``THREADS=6 CI_THREADS=6``): "ci: 15 passed,
 0 failed", 22:01 to 22:22 UTC (1,265 s), with ``make test-bench-bad`` in
-it.
+it; and again from a clean clone of a3d2b63, after the switch test's
+typical corner, 22:59 to 23:22 UTC (1,392 s): "ci: 15 passed, 0 failed".
 
 Rebuild from an empty build folder
 ----------------------------------

@@ -93,8 +93,10 @@ that drops it while `clk_live` runs (`make test-bench-bad`); scan shift on
 the final netlist; the floorplan and scan targets (63 of 63 on the final
 database); the Liberty models against the flat block and the pin order
 against the LEF; each own check seen to fail on its bad input on the
-final database. `make ci` passed from a clean clone of d761554 with an
-empty HOME ("ci: 15 passed, 0 failed", 21 minutes on 6 threads).
+final database. `make ci` passed from a clean clone of a3d2b63 with an
+empty HOME ("ci: 15 passed, 0 failed", 23 minutes on 6 threads beside a
+sign-off run), and before that from d761554 (21 minutes); the commits
+after a3d2b63 change only records and documents.
 
 Open, and not in `signoff/pending` since sign-off passes them:
 
@@ -151,7 +153,7 @@ design bug, which it must fail.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks above, about 21 minutes on 6 threads ("ci: 15 passed, 0 failed" from a clean clone of d761554 with an empty HOME) |
+| `make ci` | the checks above, about 21 minutes on 6 threads ("ci: 15 passed, 0 failed" from clean clones of d761554 and a3d2b63 with an empty HOME) |
 | `make place` | synthesis, floorplan, grid and placement, with timing in every mode |
 | `make views` | every stage to the clock trees (`cts`), routing (`route`), the timing ECO on the extracted design (`eco`), the useful-skew closure (`closure`), drive (`drive`) and typical-corner phase (`phase`) stages, fill and GDS (`finish`), then the hand-off in `build/ptd/handoff` (below) |
 | `make signoff` | every stage from a clean checkout to GDS and the hand-off, then the whole sign-off run and the project's own checks: reset X, clock switch unit bench, scan shift on the final netlist, clock report on the extracted design at the slow, typical and fast corners, floorplan, scan chains and utilization over the L on the final database, the Liberty and pin order checks, and the switch cases on the final netlist with SDF delays (about 4 hours; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` holds the release bars; the command takes the two only in separate runs) |

@@ -37,7 +37,7 @@ define run_stage
 	  echo "$(1) failed, see $(BUILD)/$(1)/$(1).log"; \
 	  exit 1; \
 	fi; \
-	echo "$(1) done in $$(( $$(date +%s) - start )) s" | tee $(BUILD)/$(1)/time.txt
+	echo "$(1) done in $$(( $$(date +%s) - start )) s (THREADS=$(THREADS))" | tee $(BUILD)/$(1)/time.txt
 endef
 
 # Synthesis

@@ -38,7 +38,7 @@ $(BUILD)/cts/ptd.odb: $(BUILD)/cts/inputs.sha
 	  input=$(BUILD)/cts/ptd_repair_$$run.odb; \
 	done && \
 	cp $$input $@ && \
-	echo "cts done in $$(( $$(date +%s) - start )) s" | tee $(BUILD)/cts/time.txt
+	echo "cts done in $$(( $$(date +%s) - start )) s (THREADS=$(THREADS))" | tee $(BUILD)/cts/time.txt
 
 cts: $(BUILD)/cts/ptd.odb
 
@@ -95,7 +95,7 @@ $(BUILD)/eco/ptd.odb: $(BUILD)/eco/inputs.sha
 	  input=$(BUILD)/eco/$$run/ptd.odb; \
 	done; \
 	cp $$input $@ && \
-	echo "eco done in $$(( $$(date +%s) - start )) s" | tee $(BUILD)/eco/time.txt
+	echo "eco done in $$(( $$(date +%s) - start )) s (THREADS=$(THREADS))" | tee $(BUILD)/eco/time.txt
 
 eco: $(BUILD)/eco/ptd.odb
 
@@ -146,7 +146,7 @@ $(BUILD)/closure/ptd.odb: $(BUILD)/closure/inputs.sha
 	  input=$(BUILD)/closure/$$run/ptd.odb; \
 	done; \
 	cp $$input $@ && \
-	echo "closure done in $$(( $$(date +%s) - start )) s" | tee $(BUILD)/closure/time.txt
+	echo "closure done in $$(( $$(date +%s) - start )) s (THREADS=$(THREADS))" | tee $(BUILD)/closure/time.txt
 
 closure: $(BUILD)/closure/ptd.odb
 
@@ -171,7 +171,7 @@ $(BUILD)/drive/ptd.odb: $(BUILD)/drive/inputs.sha
 	fi; \
 	sed 's/^/   /' $(BUILD)/drive/10_drive_live_slow.txt; \
 	cp $(BUILD)/drive/10_drive_live_slow/ptd.odb $@ && \
-	echo "drive done in $$(( $$(date +%s) - start )) s" | tee $(BUILD)/drive/time.txt
+	echo "drive done in $$(( $$(date +%s) - start )) s (THREADS=$(THREADS))" | tee $(BUILD)/drive/time.txt
 
 drive: $(BUILD)/drive/ptd.odb
 
@@ -196,7 +196,7 @@ $(BUILD)/phase/ptd.odb: $(BUILD)/phase/inputs.sha
 	fi; \
 	sed 's/^/   /' $(BUILD)/phase/11_phase_live_typical.txt; \
 	cp $(BUILD)/phase/11_phase_live_typical/ptd.odb $@ && \
-	echo "phase done in $$(( $$(date +%s) - start )) s" | tee $(BUILD)/phase/time.txt
+	echo "phase done in $$(( $$(date +%s) - start )) s (THREADS=$(THREADS))" | tee $(BUILD)/phase/time.txt
 
 phase: $(BUILD)/phase/ptd.odb
 
@@ -263,7 +263,7 @@ $(BUILD)/views/done.txt: $(BUILD)/views/inputs.sha
 	$(call view_parts,handoff) && \
 	cat $(BUILD)/views/timing_*.txt > $@ && \
 	cat $@ && \
-	echo "views done in $$(( $$(date +%s) - start )) s, sessions $$(cat $(BUILD)/views/*.time | \
+	echo "views done in $$(( $$(date +%s) - start )) s (THREADS=$(THREADS), $(VIEW_JOBS) sessions of $(VIEW_THREADS) threads at a time), sessions $$(cat $(BUILD)/views/*.time | \
 	  awk '{ total += $$2 } END { print total }') s in all" | tee $(BUILD)/views/time.txt
 
 views: $(BUILD)/views/done.txt
@@ -378,12 +378,18 @@ check-floorplan-final: $(BUILD)/final/ptd.odb
 	@CHECK_DB=$(BUILD)/final/ptd.odb $(CHECK_FLOORPLAN)
 
 signoff:
+	@echo "== make signoff with THREADS=$(THREADS), started $$(date -u '+%F %T') UTC"
 	$(MAKE) synth floorplan pdn global_place place scan cts route eco closure drive phase finish views
 	@status=0; \
 	echo "== signoff run"; \
-	signoff run signoff/ptd.toml --out build/signoff/ptd $(SIGNOFF_ARGS) || status=1; \
+	start=$$(date +%s); \
+	signoff run signoff/ptd.toml --out build/signoff/ptd -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	echo "signoff run done in $$(( $$(date +%s) - start )) s (-j $(THREADS))"; \
 	for target in $(SIGNOFF_CHECKS); do \
 	  echo "== $$target"; \
+	  start=$$(date +%s); \
 	  $(MAKE) $$target SCAN_NETLIST=$(BUILD)/final/ptd.v || { echo "FAIL $$target"; status=1; }; \
+	  echo "$$target done in $$(( $$(date +%s) - start )) s"; \
 	done; \
+	echo "== make signoff ended $$(date -u '+%F %T') UTC"; \
 	exit $$status

@@ -83,6 +83,61 @@ proc read_mode {mode {model 0}} {
   set_propagated_clock [all_clocks]
 }
 
+# Put each pin's timing groups in one fixed order
+# write_timing_model keeps an input's setup and hold margins, and an
+# output's clocked delays, in a map keyed by the address of the clock edge
+# (MakeTimingModel's ClockEdgeDelays), and writes the groups in that map's
+# order. The addresses follow the session's heap, which the environment
+# alone moves (Tcl copies it into the heap at start-up): the same database
+# at the same thread count gave rst_core_n's setup_rising and setup_falling
+# groups of the shift models in either order. Each run of adjacent timing()
+# groups is therefore sorted on its related pin (none for a clock's tree
+# path), its timing type and then its whole text.
+proc sort_timing_groups {text} {
+  set lines [split $text "\n"]
+  set out {}
+  set run {}
+  set count [llength $lines]
+  set index 0
+  while {$index < $count} {
+    set line [lindex $lines $index]
+    if {[regexp {^(\s*)timing\(\) \{$} $line -> indent]} {
+      set block [list $line]
+      set depth 1
+      incr index
+      while {$depth > 0} {
+        if {$index >= $count} {
+          error "a timing group of the timing model does not close"
+        }
+        set inner [lindex $lines $index]
+        incr depth [expr {[regexp -all {\{} $inner] - [regexp -all {\}} $inner]}]
+        lappend block $inner
+        incr index
+      }
+      set body [join $block "\n"]
+      set related ""
+      set type ""
+      regexp {\n\s*related_pin : "([^"]*)";} $body -> related
+      regexp {\n\s*timing_type : ([^;]*);} $body -> type
+      if {$type eq ""} {
+        error "a timing group of the timing model has no timing type:\n$body"
+      }
+      lappend run [list "$related $type" $body]
+      continue
+    }
+    foreach item [lsort -index 0 [lsort -index 1 $run]] {
+      lappend out [lindex $item 1]
+    }
+    set run {}
+    lappend out $line
+    incr index
+  }
+  foreach item [lsort -index 0 [lsort -index 1 $run]] {
+    lappend out [lindex $item 1]
+  }
+  return [join $out "\n"]
+}
+
 # Put a comment block at the head of a written file
 proc prepend_header {file lines prefix {first ""} {last ""}} {
   set handle [open $file]
@@ -228,6 +283,17 @@ switch -regexp -matchvar match $part {
     if {[string first "\n*C_UNIT 1 PF\n" $text] < 0} {
       error "the SPEF has no capacitance unit of 1 PF"
     }
+
+    # Date the SPEF by the checkout's commit
+    # write_spef stamps the time of the session, so two builds of the same
+    # database gave SPEFs that differed in that line alone.
+    set date [exec -ignorestderr env TZ=UTC git log -1 --date=format-local:%H:%M:%S\ %A\ %B\ %d,\ %Y --format=%cd]
+    if {![regsub {\n\*DATE "[^"\n]*"\n} $text "\n*DATE \"$date\"\n" text]} {
+      error "the SPEF has no date line"
+    }
+    set handle [open $stage_dir/ptd_rcnom.spef w]
+    puts -nonewline $handle $text
+    close $handle
     foreach {rc scale} [list rcmax $::env(RC_MAX_SCALE) rcmin $::env(RC_MIN_SCALE)] {
       set handle [open $stage_dir/ptd_$rc.spef w]
       puts -nonewline $handle [string map [list "\n*C_UNIT 1 PF\n" "\n*C_UNIT $scale PF\n"] $text]
@@ -268,6 +334,11 @@ switch -regexp -matchvar match $part {
     set index [string first "\n" $text [expr {$index + 1}]]
     set text [string replace $text $index $index \
       "\n  voltage_map (VDD, [dict get $corner_vdd $corner]);\n  voltage_map (VSS, 0.0);\n"]
+    set groups [regexp -all {\n\s*timing\(\) \{\n} $text]
+    set text [sort_timing_groups $text]
+    if {[regexp -all {\n\s*timing\(\) \{\n} $text] != $groups} {
+      error "sorting the timing groups changed their number"
+    }
     set handle [open $file w]
     puts -nonewline $handle $text
     close $handle

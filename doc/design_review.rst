@@ -351,3 +351,26 @@ Closure review
        BENCH FAIL with the error for a ready change away from a rising
        edge; the same run on the unchanged RTL must pass.
      - ``make test-bench-bad`` (in ``make ci``)
+   * - C16
+     - The specification did not say what a switch to live mode does
+       before ``clk_live`` has clocked the live leg's reset synchronizer
+       since ``rst_core_n`` (``clk_live`` stopped or not yet started, and
+       starting after the write), and no test drove it. The host sequence
+       of the interface switches to live only while LIVE_CLOCK is 1.
+     - low
+     - None needed in the RTL. The clock switch unit bench drives the case
+       72 times a seed: ``clk_live`` stopped high or low, in replay, in
+       live mode (left by the forced release) or within one cycle of the
+       release, then starting 0 to 250 ns after the write, at 118 and
+       105 MHz. On the RTL of 8f7272b every seed passes, with a shortest
+       CCLK phase of 4.237 ns and no glitch. The switch takes at most
+       6.78 ``clk_mem`` cycles from the later of the write and the first
+       ``clk_live`` edge, and 3.33 cycles from that edge when ``clk_live``
+       starts after the ``clk_mem`` leg has shut. "Mode switch" in the PTD
+       interface specification states the behaviour. A planted fault that
+       opens the live force gate while the leg's synchronizer is clear
+       fails the case. A second synchronizer stage stuck at 1 opens the leg
+       one or two ``clk_live`` cycles earlier, which no check of the bench
+       sees.
+     - ``make test-clock-switch``, ``make test-bad-inputs`` (both in
+       ``make ci``)

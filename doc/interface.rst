@@ -589,6 +589,15 @@ When ``clk_live`` has stopped, the old source gives no CCLK edge to drop
 ``clk_mem`` edge, so that a sender whose ``clk_live`` restarts after step 1
 sees no word taken that the closed gate would lose.
 
+You can also switch to live mode while ``clk_live`` is stopped or has not
+yet started, for example right after ``rst_core_n`` is released. The switch
+shuts the ``clk_mem`` leg as usual, and CCLK then stays low, with
+``live_ready`` at 0, until ``clk_live`` runs. It then starts on a rising
+edge of ``clk_live`` without a short pulse, whether ``clk_live`` was
+stopped high or low, and no phase is shorter than 4.2 ns. The switch
+completes within 8 ``clk_mem`` cycles, counted from the write or from the
+first edge of ``clk_live``, whichever comes later.
+
 Resets
 ------
 

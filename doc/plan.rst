@@ -236,6 +236,111 @@ holds the live gate open and the ``clk_mem`` gate shut. The ``clk_mem`` and
 ``sclk`` one mux from its functional source, and the three ``sclk`` branches
 are matched.
 
+Phase budget
+^^^^^^^^^^^^
+
+The constraints declare ``clk_live`` and ``clk_mem`` at their ports with
+the default waveform, a rise at zero and a fall at half the period. Every
+CCLK phase figure therefore assumes a source of exactly 50% duty cycle
+without jitter, driven into the port by an ``sg13g2_buf_2``, whose
+load-dependent rise and fall delays are counted as the block's. No
+duty-cycle error or jitter is declared, and the setup and hold
+uncertainties enter the setup and hold checks only. The clock report takes
+a sink's shortest phase as half the period less the size of the difference
+between its late rising and falling latencies, both with the 5% derate. It
+gives no phase for the registers that ``clk_live`` or ``clk_mem`` clock
+directly. The falling-edge registers of the clock switch are timed on the
+same ideal waveform.
+
+.. list-table:: Phase loss of the block in ps, half the period less the shortest CCLK phase (pass-6, clock report of ecdd363 on the final database)
+   :header-rows: 1
+
+   * - Mode, half period
+     - Sinks
+     - Slow corner
+     - Typical corner
+     - Fast corner
+   * - live, 4.237 ns
+     - registers
+     - 35
+     - 34
+     - 14
+   * - live, 4.237 ns
+     - SRAM clock pins
+     - 24
+     - 33
+     - 12
+   * - live, 4.237 ns
+     - switch output
+     - 23
+     - 27
+     - 11
+   * - replay, 5.000 ns
+     - registers
+     - 94
+     - 79
+     - 47
+   * - replay, 5.000 ns
+     - SRAM clock pins
+     - 96
+     - 78
+     - 45
+   * - replay, 5.000 ns
+     - switch output
+     - 105
+     - 72
+     - 43
+
+The report gives the size of each sink's difference between rise and fall
+but not its sign, so each port must deliver 4.2 ns plus the worst loss of
+its mode in both its high and its low phase. The PTD integration guide,
+Clocks, gives the resulting duty cycle at each port.
+
+The 4.2 ns minimum is this specification's limit on the phase at the
+sinks, not a need of the cells. The kit's Liberty asks for far less.
+
+.. list-table:: Minimum pulse width in the kit's Liberty at the slow corner, in ns
+   :header-rows: 1
+
+   * - Cell
+     - Clock pin
+     - High phase
+     - Low phase
+   * - ``sg13g2_sdfrbpq_1`` and ``sg13g2_sdfrbpq_2`` (every flip-flop)
+     - ``CLK``
+     - 0.121 and 0.147
+     - 0.208
+   * - ``sg13g2_slgcp_1`` (switch gates and unit clock gates)
+     - ``CLK``
+     - 0.362
+     - 0.160
+   * - ``RM_IHPSG13_1P_64x64_c2_bm_bist``, ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+       and ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - ``A_CLK``, ``B_CLK``
+     - 0.40
+     - none given
+
+The standard cell figures are those at the smallest tabulated clock slew
+(18.6 ps) and grow with the slew, to 0.852 ns at 0.516 ns. The SRAM figure
+is 0.21 ns at the typical and 0.12 ns at the fast corner. Applied at each
+sink's own slew by the pass-6 sign-off pulse-width check, they leave at
+least 3.81 ns of slack at every CCLK register and SRAM clock pin (an SRAM
+clock pin in live mode at the slow corner).
+
+The CCLK phase in live mode is open, because no real source meets the
+``clk_live`` requirement. A front end that guarantees 45% to 55% gives
+3.813 ns at 118 MHz, which is below 4.2 ns before any loss in the block,
+and even a block without loss would need the source within 49.56% to
+50.44%. Inside the block you can recover at most the block's own loss:
+switch and tree cells with balanced rise and fall delays, or inverting
+stages in pairs so that each cancels the rise and fall difference of the
+one before. The rest must come from a phase budget in this specification
+that states the duty cycle that the front end guarantees at ``clk_live``
+and sets the minimum CCLK phase from it, or from a ``clk_live`` that is
+50% by construction (for example divided by two in the front end from a
+clock at twice the rate). The ``clk_mem`` requirement is met by any 45% to
+55% source.
+
 Insertion delay
 ^^^^^^^^^^^^^^^
 

@@ -25,7 +25,12 @@ module clock_switch_tb;
   localparam int CASE_STOPPED_HIGH = 2;
   localparam int CASE_STOPPED_LOW = 3;
   localparam int CASE_RESTART = 4;
-  localparam int CASES = 5;
+  localparam int CASE_BEFORE_LIVE_CLOCK = 5;
+  localparam int CASES = 6;
+
+  localparam int STOP_IN_REPLAY = 0;
+  localparam int STOP_IN_LIVE = 1;
+  localparam int STOP_AFTER_RESET = 2;
 
   // Drive the switch
   logic clk_live = 1'b0;
@@ -125,7 +130,12 @@ module clock_switch_tb;
   int      cclk_source = SOURCE_NONE;
   bit      measuring = 1'b0;
 
-  always @(posedge clk_live) live_edge = $realtime;
+  int      live_rises = 0;
+
+  always @(posedge clk_live) begin
+    live_edge = $realtime;
+    live_rises++;
+  end
   always @(posedge clk_mem) memory_edge = $realtime;
 
   always @(posedge dut.live_leg) begin
@@ -185,6 +195,9 @@ module clock_switch_tb;
   realtime cclk_change = NEVER;
   realtime shortest_high = 1.0e9;
   realtime shortest_low = 1.0e9;
+  bit      case_watch = 1'b0;
+  realtime case_shortest_high = 1.0e9;
+  realtime case_shortest_low = 1.0e9;
 
   always @(cclk) begin
     realtime phase;
@@ -194,9 +207,11 @@ module clock_switch_tb;
         fail($sformatf("CCLK is %b", cclk));
       end else if (cclk === 1'b0) begin
         if (phase < shortest_high) shortest_high = phase;
+        if (case_watch && phase < case_shortest_high) case_shortest_high = phase;
         if (phase < PHASE_MIN) fail($sformatf("CCLK high phase of %0.3f ns", phase));
       end else begin
         if (phase < shortest_low) shortest_low = phase;
+        if (case_watch && phase < case_shortest_low) case_shortest_low = phase;
         if (phase < PHASE_MIN) fail($sformatf("CCLK low phase of %0.3f ns", phase));
       end
     end
@@ -425,7 +440,78 @@ module clock_switch_tb;
              worst_switch[kind], worst_switch[kind] / MEMORY_PERIOD, SWITCH_LIMIT / MEMORY_PERIOD);
   endtask
 
+  // Time a switch to live whose clk_live starts after the write
+  // The switch cannot finish before clk_live runs, so its time counts from
+  // the write or from the first clk_live edge, whichever comes later.
+  localparam int START_KINDS = 3;
+
+  // Start clk_live a few ns after the write, during the switch, or after
+  // the clk_mem leg has shut
+  function automatic real start_earliest(input int kind);
+    return kind == 0 ? 0.0 : kind == 1 ? 10.0 : 100.0;
+  endfunction
+
+  function automatic real start_latest(input int kind);
+    return kind == 0 ? 10.0 : kind == 1 ? 80.0 : 250.0;
+  endfunction
+
+  realtime worst_from_start [START_KINDS];
+  realtime worst_from_write [START_KINDS];
+  int      fewest_rises [START_KINDS];
+  int      most_rises [START_KINDS];
+
+  task automatic switch_before_live_clock(input realtime start_delay, input int start_kind);
+    realtime start_time;
+    realtime origin;
+    realtime elapsed;
+    int      rises_before;
+    bit      done;
+    write_mode(1'b0);
+    start_time = write_time + start_delay;
+    done = 1'b0;
+    fork
+      begin
+        #(start_delay);
+        rises_before = live_rises;
+        start_live();
+      end
+      begin
+        fork
+          begin
+            forever begin
+              @(posedge cclk);
+              #(SETTLE);
+              if (cclk_source == SOURCE_LIVE && cclk_rise > write_time) begin
+                done = 1'b1;
+                break;
+              end
+            end
+          end
+          begin
+            #(start_delay + 3.0 * SWITCH_LIMIT);
+          end
+        join_any
+        disable fork;
+      end
+    join
+    switch_count[CASE_BEFORE_LIVE_CLOCK]++;
+    if (!done) begin
+      fail("switch to live before clk_live started did not complete");
+      return;
+    end
+    origin = start_time > write_time ? start_time : write_time;
+    elapsed = cclk_rise - origin;
+    if (elapsed > worst_from_start[start_kind]) worst_from_start[start_kind] = elapsed;
+    if (cclk_rise - write_time > worst_from_write[start_kind]) worst_from_write[start_kind] = cclk_rise - write_time;
+    if (live_rises - rises_before < fewest_rises[start_kind]) fewest_rises[start_kind] = live_rises - rises_before;
+    if (live_rises - rises_before > most_rises[start_kind]) most_rises[start_kind] = live_rises - rises_before;
+    if (elapsed > SWITCH_LIMIT) begin
+      fail($sformatf("switch to live took %0.3f ns from the later of the write and the clk_live start", elapsed));
+    end
+  endtask
+
   int      trial;
+  int      errors_before_case;
   realtime memory_offset;
   realtime host_offset;
   realtime live_offset;
@@ -623,6 +709,86 @@ module clock_switch_tb;
     end
     live_steady = 1'b0;
 
+    // Switch to live before clk_live has clocked the live leg
+    // rst_core_n is released while clk_live is stopped, or clk_live stops
+    // within one cycle of the release, so the live leg's reset synchronizer
+    // is still clear when the host writes MODE. clk_live stopped in live
+    // mode leaves a stale level in the live gate latch when it stopped high.
+    // clk_live runs at 118 MHz and at 105 MHz.
+    $display("clock_switch: live requested before clk_live has run since rst_core_n");
+    for (int kind = 0; kind < START_KINDS; kind++) begin
+      worst_from_start[kind] = 0.0;
+      worst_from_write[kind] = 0.0;
+      fewest_rises[kind] = 1000;
+      most_rises[kind] = 0;
+    end
+    errors_before_case = errors;
+    case_watch = 1'b1;
+    for (trial = 0; trial < 72; trial++) begin
+      logic    level;
+      int      history;
+      int      start_kind;
+      realtime start_delay;
+      level = trial % 2 == 0;
+      history = trial / 2 % 3;
+      start_kind = trial / 6 % START_KINDS;
+      live_half = trial / 18 % 2 == 0 ? LIVE_PERIOD / 2.0 : LIVE_SLOWEST_PERIOD / 2.0;
+
+      // Stop clk_live and return to replay
+      if (history == STOP_IN_LIVE) begin
+        if (mode_replay !== 1'b0) begin
+          switch_mode(1'b0, CASE_TO_LIVE);
+        end
+        #(draw(20.0, 60.0));
+        stop_live(level);
+        #(draw(0.0, 40.0));
+        switch_mode(1'b1, level ? CASE_STOPPED_HIGH : CASE_STOPPED_LOW);
+      end else begin
+        if (mode_replay !== 1'b1) begin
+          switch_mode(1'b1, CASE_TO_REPLAY);
+        end
+        #(draw(20.0, 60.0));
+        if (history == STOP_IN_REPLAY) begin
+          stop_live(level);
+        end
+      end
+      #(draw(20.0, 60.0));
+
+      // Reset the core, which puts CTRL back to replay
+      rst_core_n = 1'b0;
+      rst_live_n = 1'b0;
+      mode_replay = 1'b1;
+      #(draw(20.0, 100.0));
+      rst_core_n = 1'b1;
+      rst_live_n = 1'b1;
+      if (history == STOP_AFTER_RESET) begin
+        #(draw(0.0, 4.0));
+        stop_live(level);
+      end
+      #(draw(4.0 * MEMORY_PERIOD, 10.0 * MEMORY_PERIOD));
+      if (cclk_source != SOURCE_MEMORY || replay_port_enable !== 1'b1 || live_port_enable !== 1'b0) begin
+        fail("not in replay after rst_core_n");
+      end
+
+      // Request live, then start clk_live
+      start_delay = draw(start_earliest(start_kind), start_latest(start_kind));
+      switch_before_live_clock(start_delay, start_kind);
+      #(draw(20.0, 60.0));
+      if (cclk_source != SOURCE_LIVE || $realtime - cclk_rise > MEMORY_PERIOD || live_port_enable !== 1'b1) begin
+        fail("CCLK not from clk_live, or the live port shut, after the switch");
+      end
+    end
+    case_watch = 1'b0;
+    live_half = LIVE_PERIOD / 2.0;
+    for (int kind = 0; kind < START_KINDS; kind++) begin
+      $display("  clk_live started %0.0f to %0.0f ns after the write: worst %0.3f ns from the start (%0.2f clk_mem cycles,",
+               start_earliest(kind), start_latest(kind), worst_from_start[kind], worst_from_start[kind] / MEMORY_PERIOD);
+      $display("    limit %0.1f), %0.3f ns from the write, first CCLK edge at clk_live rising edge %0d to %0d",
+               SWITCH_LIMIT / MEMORY_PERIOD, worst_from_write[kind], fewest_rises[kind], most_rises[kind]);
+    end
+    $display("  %0d switches, shortest CCLK phase: high %0.3f ns, low %0.3f ns, %0d errors",
+             switch_count[CASE_BEFORE_LIVE_CLOCK], case_shortest_high, case_shortest_low, errors - errors_before_case);
+
     // Report
     $display("clock_switch: %0d removed clk_live edges and %0d removed clk_mem edges checked", live_removed,
              memory_removed);
@@ -635,8 +801,8 @@ module clock_switch_tb;
     $display("clock_switch: %0d handovers from the live leg to the clk_mem leg checked for a whole clk_mem cycle",
              handover_checks);
     if (switch_count[CASE_TO_LIVE] == 0 || switch_count[CASE_STOPPED_HIGH] == 0 || switch_count[CASE_STOPPED_LOW] == 0
-        || switch_count[CASE_RESTART] == 0 || live_close_checks == 0 || replay_close_checks == 0
-        || live_open_checks == 0 || replay_open_checks == 0 || handover_checks == 0) begin
+        || switch_count[CASE_RESTART] == 0 || switch_count[CASE_BEFORE_LIVE_CLOCK] == 0 || live_close_checks == 0
+        || replay_close_checks == 0 || live_open_checks == 0 || replay_open_checks == 0 || handover_checks == 0) begin
       fail("a check never ran");
     end
     if (errors == 0) begin

@@ -156,7 +156,7 @@ design bug, which it must fail.
 | `make ci` | the checks above, about 21 minutes on 6 threads ("ci: 15 passed, 0 failed" from clean clones of d761554 and a3d2b63 with an empty HOME) |
 | `make place` | synthesis, floorplan, grid and placement, with timing in every mode |
 | `make views` | every stage to the clock trees (`cts`), routing (`route`), the timing ECO on the extracted design (`eco`), the useful-skew closure (`closure`), drive (`drive`) and typical-corner phase (`phase`) stages, fill and GDS (`finish`), then the hand-off in `build/ptd/handoff` (below) |
-| `make signoff` | every stage from a clean checkout to GDS and the hand-off, then the whole sign-off run and the project's own checks: reset X, clock switch unit bench, scan shift on the final netlist, clock report on the extracted design at the slow, typical and fast corners, floorplan, scan chains and utilization over the L on the final database, the Liberty and pin order checks, and the switch cases on the final netlist with SDF delays (about 4 hours; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` holds the release bars; the command takes the two only in separate runs) |
+| `make signoff` | every stage from a clean checkout to GDS and the hand-off, then the whole sign-off run and the project's own checks: reset X, clock switch unit bench, scan shift on the final netlist, clock report on the extracted design at the slow, typical and fast corners, floorplan, scan chains and utilization over the L on the final database, the Liberty and pin order checks, and the switch cases on the final netlist with SDF delays (run it as `make signoff THREADS=8 SIGNOFF_ARGS=--release`: every stage and the sign-off run then use 8 threads, and the layout repeats exactly only at a fixed thread count; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` holds the release bars; the command takes the two only in separate runs) |
 | `make test-scan-shift-bad`, `make test-clock-report`, `make test-check-floorplan`, `make test-bad-inputs`, `make test-switch-rtl-bad`, `make test-switch-netlist-bad`, `make test-check-liberty-bad`, `make test-check-pin-order-bad`, `make test-parser-proof-bad`, `make test-bench-bad` | each own check on a planted fault, which it must fail |
 | `make test-switch-netlist-typical` | the switch cases on the final netlist with SDF at the typical corner (nominal RC), which `make signoff` leaves out |
 | `scripts/phase_trial.sh`, `scripts/clock_path_trace.tcl` | trials, not checks: the CCLK phase by unit with some cells' masters changed in place, and the rising and falling latency along one register's clock path |

@@ -64,3 +64,36 @@ ci: ci-cases ci-function test-reset-xcheck test-clock-switch test-bad-inputs tes
   test-switch-rtl-bad test-parser-proof test-parser-proof-bad ci-flow ci-early check-floorplan-ci \
   test-check-floorplan test-bench-bad
 	@echo "ci: 15 passed, 0 failed"
+
+# Timing exceptions of every mode with the endpoints that each covers
+# The final database is read where it stands and never rebuilt from here.
+.PHONY: exception-breakdown test-exception-breakdown-bad
+EXCEPTION_THREADS ?= 4
+exception-breakdown:
+	THREADS=$(EXCEPTION_THREADS) scripts/exception_breakdown.sh $(BUILD)/final/ptd.odb $(BUILD)/exception_breakdown
+
+# Show the breakdown failing on three planted faults: in live mode an
+# exception whose -to names a pin that does not exist and one between two
+# clocks that no path joins, in replay mode an exception inside a loop,
+# which its parser does not read
+test-exception-breakdown-bad:
+	@rm -rf $(BUILD)/exception_breakdown_bad
+	@mkdir -p $(BUILD)/exception_breakdown_bad/sdc
+	@cp constraints/ptd_live.sdc constraints/ptd_replay.sdc $(BUILD)/exception_breakdown_bad/sdc/
+	@printf '%s\n' '# Planted fault: no hold check to a missing pin' \
+	  'set_false_path -hold -to [get_pins u_no_such_unit.u_register/D]' \
+	  '# Planted fault: no hold check between clocks that no path joins' \
+	  'set_false_path -hold -from [get_clocks clk_live] -to [get_clocks hclk]' >> $(BUILD)/exception_breakdown_bad/sdc/ptd_live.sdc
+	@printf '%s\n' '# Planted fault: an exception inside a loop' \
+	  'foreach port {rec_ready} { set_false_path -hold -from [get_ports $$port] }' >> $(BUILD)/exception_breakdown_bad/sdc/ptd_replay.sdc
+	@if THREADS=$(EXCEPTION_THREADS) scripts/exception_breakdown.sh $(BUILD)/final/ptd.odb $(BUILD)/exception_breakdown_bad \
+	  --sdc-dir $(BUILD)/exception_breakdown_bad/sdc --modes "live replay" > $(BUILD)/exception_breakdown_bad/run.log 2>&1; then \
+	  cat $(BUILD)/exception_breakdown_bad/run.log; echo "FAIL: the breakdown passed the planted faults"; exit 1; \
+	fi
+	@grep -m 1 '^FAIL ptd_live.sdc:[0-9]*: -to names nothing' $(BUILD)/exception_breakdown_bad/run.log || \
+	  { cat $(BUILD)/exception_breakdown_bad/run.log; echo "FAIL: the missing pin was not reported"; exit 1; }
+	@grep -m 1 '^FAIL ptd_live.sdc:[0-9]*: .* covers no endpoint' $(BUILD)/exception_breakdown_bad/run.log || \
+	  { cat $(BUILD)/exception_breakdown_bad/run.log; echo "FAIL: the empty exception was not reported"; exit 1; }
+	@grep -m 1 '^FAIL ptd_replay.sdc:[0-9]*: cannot parse' $(BUILD)/exception_breakdown_bad/run.log || \
+	  { cat $(BUILD)/exception_breakdown_bad/run.log; echo "FAIL: the exception in a loop was not reported"; exit 1; }
+	@echo "PASS: the breakdown failed on each planted fault"

@@ -275,6 +275,42 @@ mode 0.484 ns, within the specification's 0.6 ns. The latest CCLK
 register, 2.849 ns at the slow corner, is within the specification's
 3.0 ns.
 
+Duty cycle
+^^^^^^^^^^
+
+The block's timing and its CCLK phase figures assume that ``clk_live`` and
+``clk_mem`` reach their ports with exactly 50% duty cycle and no jitter
+(PTD specification, Phase budget). For CCLK to keep the specification's
+4.2 ns phase at every sink at every corner, the port that CCLK takes in a
+mode must deliver a high and a low phase of at least 4.2 ns plus the
+block's worst phase loss in that mode.
+
+.. list-table:: Narrowest phase needed at the ports (pass-6, clock report of ecdd363)
+   :header-rows: 1
+
+   * - Port
+     - Period
+     - Narrowest high or low phase
+     - Duty cycle
+     - Met by a 45% to 55% source
+   * - ``clk_live`` (CCLK in live mode)
+     - 8.474 ns
+     - 4.235 ns
+     - 49.976% to 50.024%
+     - no
+   * - ``clk_mem`` (CCLK in replay mode)
+     - 10.0 ns
+     - 4.305 ns
+     - 43.05% to 56.95%
+     - yes
+
+The ``clk_mem`` requirement leaves ample room for an ordinary source. The
+``clk_live`` requirement, each phase within 2 ps of half the period, is
+not one that a clock source can meet, so with a real front end the block
+does not keep 4.2 ns in live mode. The PTD specification, Phase budget,
+lists this as open and gives the far smaller pulse widths that the cells
+themselves need.
+
 Modes
 -----
 
@@ -425,6 +461,212 @@ Take the SDCs as timed after the tree for timing. The source SDCs compute
 the port budgets with a helper of the sign-off tool when they are read, so
 they need that tool. The corners, and the views of the SRAM macros at each
 corner, are described in the PTD specification, Timing corners.
+
+Timing exceptions
+-----------------
+
+The SDC of each mode holds two kinds of exception. Case analysis fixes the
+clock switch and the test controls for the mode. Every other exception is
+one of a pair on one group of paths: a ``set_max_delay`` of 8.0 ns with
+``-ignore_clock_latency``, which bounds paths that have no clock relation
+to be timed against, and a ``set_false_path -hold``, which removes their
+hold check. No path is cut for setup, so every excepted endpoint is still
+timed against the 8.0 ns bound. The pairs cover the crossings between
+asynchronous clocks, each of which goes through a synchronizer, a
+handshake with held data or a Gray-coded FIFO pointer, and the ports that
+have no budget in the mode.
+
+Sign-off reports 62 exceptions and 11,948 excepted endpoints of 50,717
+timed endpoints. Each figure adds up the three modes at the slow corner.
+The 62 exceptions count every exception command, case analysis included.
+The 11,948 add up the endpoints of each exception, so an endpoint under a
+bound is counted again under its hold cut, and again under any further
+exception that reaches it. Counted once in each mode, 5,972 endpoints
+(11.8%) are excepted. In the functional modes that is 3.6% (live) and 2.9%
+(replay) of the endpoints. Most excepted endpoints are in the shift mode,
+where every reset synchronizer passes its reset port straight through, so
+the four resets reach the reset pins of 4,371 registers.
+
+The table gives each exception or pair with the endpoints that it covers
+in each mode, each endpoint counted once. An endpoint is what OpenSTA
+takes as one: a register data or reset pin, an SRAM input, an output
+port, or a pin where a bounded path stops without a check (an antenna
+diode on a reset net, or a gate input whose output a mode constant holds).
+No exception reaches an SRAM pin. Case analysis covers no endpoint in this
+count. Lines are those of ``constraints/ptd_live.sdc``, ``ptd_replay.sdc``
+and ``ptd_shift.sdc``.
+
+.. list-table:: Exceptions and the endpoints that they cover (pass-6)
+   :header-rows: 1
+
+   * - Exception (lines)
+     - Paths
+     - Live
+     - Replay
+     - Shift
+     - Reason
+   * - Clock switch legs (live and replay 26, 28, 30)
+     - case analysis on the three switch gates
+     - set
+     - set
+     - not set
+     - Opens the leg of the mode's source clock and shuts the other, so
+       that CCLK is timed from ``clk_live`` in live mode and from
+       ``clk_mem`` in replay mode.
+   * - Test controls (live and replay 34, 36, shift 24, 26)
+     - case analysis on ``test_mode`` and ``scan_en``
+     - 0
+     - 0
+     - 1
+     - At 0 the functional clocks reach the trees and every scan register
+       takes its functional input. At 1 ``sclk`` reaches every tree and
+       every scan register takes its scan input.
+   * - Port of the other mode and the resets (live and replay 75, 77)
+     - from 37 input ports
+     - 106
+     - 95
+     -
+     - The replay port is ignored in live mode and the live port in replay
+       mode. The resets are asserted asynchronously and released through
+       a reset synchronizer in each domain.
+   * - Unused ready (live and replay 79, 81)
+     - to ``replay_ready`` (live), ``live_ready`` (replay)
+     - 1
+     - 1
+     -
+     - The ready output of the other mode's port is held low.
+   * - Scan inputs in operation (live and replay 90, 92)
+     - from ``scan_in``
+     - 9
+     - 9
+     -
+     - With ``scan_en`` at 0 a scan input reaches only the scan data pin
+       of the first register of its chain, which the register does not
+       select.
+   * - Scan outputs in operation (live and replay 94, 96)
+     - to ``scan_out``
+     - 8
+     - 8
+     -
+     - A scan output only follows the last register of its chain.
+   * - CCLK to ``clk_mem`` (live 106, 108)
+     - from ``cclk`` to ``clk_mem``
+     - 43
+     -
+     -
+     - Refill FIFOs and switch enables. A FIFO word written on CCLK is
+       read on ``clk_mem`` only after its Gray-coded write pointer has
+       passed a synchronizer, so it is stable when read. In replay mode
+       CCLK comes from ``clk_mem`` and these paths are timed as
+       synchronous.
+   * - ``clk_mem`` to CCLK (live 110, 112)
+     - from ``clk_mem`` to ``cclk``
+     - 77
+     -
+     -
+     - Refill FIFOs and switch enables, as in the other direction. They
+       include the 64-bit line words of the refill responses. Timed as
+       synchronous in replay mode.
+   * - CCLK to ``hclk`` (live 115, 117, replay 112, 114)
+     - from ``cclk`` to ``hclk``
+     - 341
+     - 341
+     -
+     - Record FIFO write pointer (Gray-coded, through a synchronizer) and
+       the status handshake, whose counter snapshot (320 of these
+       endpoints) is held stable while ``hclk`` takes it.
+   * - ``hclk`` to CCLK (live 119, 121, replay 116, 118)
+     - from ``hclk`` to ``cclk``
+     - 18
+     - 18
+     -
+     - Configuration handshake, whose stream enables are held stable while
+       CCLK takes them, and the record FIFO read pointer (Gray-coded).
+   * - ``clk_live`` to CCLK (replay 107, 109)
+     - from ``clk_live`` to ``cclk``
+     -
+     - 3
+     -
+     - Live port enable, from the live leg while CCLK runs from
+       ``clk_mem``.
+   * - ``clk_live`` to ``clk_mem`` (live 124, 126, replay 121, 123)
+     - from ``clk_live`` to ``clk_mem``
+     - 2
+     - 2
+     -
+     - Activity toggle and live leg state, through two-register
+       synchronizers.
+   * - ``clk_mem`` to ``clk_live`` (live 128, 130, replay 125, 127)
+     - from ``clk_mem`` to ``clk_live``
+     - 5
+     - 5
+     -
+     - Live leg select, which the switch controller sends to the live
+       leg's falling-edge synchronizer.
+   * - ``hclk`` to ``clk_mem`` (live 133, 135, replay 130, 132)
+     - from ``hclk`` to ``clk_mem``
+     - 1
+     - 1
+     -
+     - Mode select, through a two-register synchronizer.
+   * - ``clk_mem`` to ``hclk`` (live 137, 139, replay 134, 136)
+     - from ``clk_mem`` to ``hclk``
+     - 3
+     - 3
+     -
+     - Status snapshot of MODE_ACTIVE, SWITCH_BUSY and LIVE_CLOCK, through
+       synchronizers.
+   * - Functional inputs in shift (shift 56, 58)
+     - from 178 input ports
+     -
+     -
+     - 4,776
+     - No functional port has a budget in shift mode, and the functional
+       registers change on every shift edge. The resets are held
+       inactive, and they reach 4,371 register reset pins through the
+       reset synchronizers.
+   * - Functional outputs in shift (shift 60, 62)
+     - to 98 output ports
+     -
+     -
+     - 98
+     - No functional port has a budget in shift mode.
+
+.. list-table:: Totals (pass-6, slow corner)
+   :header-rows: 1
+
+   * - Figure
+     - Live
+     - Replay
+     - Shift
+     - All modes
+   * - Exceptions, case analysis included (sign-off ``exceptions``)
+     - 29
+     - 27
+     - 6
+     - 62
+   * - Endpoints summed over the exceptions (sign-off
+       ``excepted_endpoints``)
+     - 1,228
+     - 972
+     - 9,748
+     - 11,948
+   * - Excepted endpoints, each counted once in its mode
+     - 613
+     - 485
+     - 4,874
+     - 5,972
+   * - Timed endpoints (sign-off ``timed_endpoints``)
+     - 16,912
+     - 16,901
+     - 16,904
+     - 50,717
+
+The figures come from ``make exception-breakdown``
+(``scripts/exception_breakdown.tcl``) on pass-6's final database, and its
+output is ``runs/pass-6/exception_breakdown.txt``. The sign-off figures in
+the totals are those of the release 1.0 sign-off run, and the script's sums
+equal them.
 
 Scan
 ----

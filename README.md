@@ -11,6 +11,27 @@ SG13G2, shaped as an L around the front end, with ten SRAM macros and about
 
 ![Final layout of pass-6: SRAM macros in grey, cells coloured by unit, the L around the front end's notch, pins in black, routing faint](runs/ptd_final.png)
 
+The picture's colours (`flow/snapshot.py`, which `make final-image` runs):
+
+| Unit | Instances | Colour |
+|---|---|---|
+| Opcode walkers | `u_stream[0..3].u_walker` | red `#d62728` |
+| Image cache logic | `u_stream[0..3].u_cache` | orange `#ff7f0e` |
+| Packet parsers | `u_stream[0..3].u_parser` | green `#2ca02c` |
+| Waypoint queues | `u_stream[0..3].u_waypoints` | light green `#98df8a` |
+| Trace input and deformatter | `u_trace_in`, `u_deformatter` | blue `#1f77b4` |
+| Byte queue | `u_byte_queue` | light blue `#aec7e8` |
+| Refill engine | `u_refill_engine` | purple `#9467bd` |
+| Record builder | `u_record_builder` | brown `#8c564b` |
+| Record FIFO | `u_record_fifo` | light brown `#c49c94` |
+| Register port | `u_register_port` | pink `#e377c2` |
+| Clock switch | `u_clock_switch` | cyan `#17becf` (a small patch at the notch's inner corner) |
+| SRAM macros (10) | `*.u_ram.u_macro`, `*.u_cache.u_data.u_macro`, `*.u_cache.u_tag.u_macro` | grey `#bebebe` |
+| Other cells | clock tree buffers and pads, buffers added by the flow, antenna diodes, scan lockup latches, the top level's reset synchronizers and clock muxes | dark grey `#6e6e6e` |
+| Signal routing | | very light grey `#e8e8e8` |
+| Supply stripes | TopMetal1 | ochre `#c89628` at 35% |
+| Outline and signal pins | | black |
+
 ## Release 1.0
 
 Release 1.0 is commit aa78fe4, the layout of pass-6. From a clean

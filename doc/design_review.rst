@@ -374,3 +374,19 @@ Closure review
        sees.
      - ``make test-clock-switch``, ``make test-bad-inputs`` (both in
        ``make ci``)
+   * - C17
+     - The PTD interface specification, Resets, does not say what CCLK does
+       while ``rst_core_n`` is asserted. A probe bench on the RTL of
+       8f7272b (not committed) asserted ``rst_core_n`` 100 times a seed
+       while CCLK ran from ``clk_live``: the reset drops the live leg and
+       opens the ``clk_mem`` leg at the same moment, and CCLK gave high
+       phases down to 0.039 ns and low phases down to 0.055 ns.
+     - medium
+     - Open, no fix yet. Every CCLK register with a reset is held in reset while
+       the pulses come, but the registers without a reset and the SRAM
+       clock pins see them; whether any of that state must survive a core
+       reset has not been checked. Candidate fixes: a statement in the
+       specification that core state is undefined after ``rst_core_n``
+       asserts, or a switch that stops CCLK glitch-free before the reset
+       reaches its legs.
+     - none: no committed test drives a reset while CCLK runs

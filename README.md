@@ -152,7 +152,29 @@ Open, and not in `signoff/pending` since sign-off passes them:
   to live mode only while LIVE_CLOCK is 1) no port shows it. Out of that
   sequence, a switch to live mode made before a stopped `clk_live` has
   clocked the synchronizer could open the leg one or two `clk_live` cycles
-  early; no test drives that, and no proof of it was run.
+  early. The clock switch unit bench now drives that case (72 switches a
+  seed, `clk_live` stopped high or low and starting 0 to 250 ns after the
+  write): every seed passes on the RTL, with no CCLK phase under 4.237 ns,
+  no glitch and at most 6.78 `clk_mem` cycles from the later of the write
+  and the first `clk_live` edge (review C16). A probe of the same bench
+  with the synchronizer's second stage forced to 1 (not committed) also
+  passed every seed: the leg opened on the second or third `clk_live`
+  edge instead of the third or fourth. The specification sets no edge
+  count for that case, so survivor 13 breaks no stated rule that a test
+  could hold it to.
+- A probe on the RTL (not committed) asserted `rst_core_n` while CCLK ran
+  from `clk_live`. The reset drops the live leg and opens the `clk_mem`
+  leg at once, and CCLK gave pulses down to 0.039 ns. The interface
+  specification does not say what CCLK does during a core reset, and no
+  test drives it (review C17, open).
+- The CCLK phase in live mode holds only for an ideal `clk_live`. The
+  timing assumes exactly 50% duty at the ports, and the block loses up to
+  35 ps of phase in live mode (pass-6, clock report), so CCLK keeps
+  4.2 ns only if `clk_live` is within 49.976% to 50.024%, which no clock
+  source guarantees (a 45% to 55% source gives 3.813 ns before any loss).
+  `clk_mem` needs 43.05% to 56.95%. The cells need at most 0.40 ns
+  (Liberty minimum pulse width). The PTD specification, Phase budget,
+  lists it as open, with what would recover the block's own loss.
 - The switch test on the netlist runs in Icarus, which evaluates none of
   the SDF timing checks and none of the models' own timing checks, and
   leaves out the wire delays of data nets (the test's summary lists what

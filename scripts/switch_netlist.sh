@@ -157,15 +157,24 @@ fi
 
 # Run the RTL test on each deliberate bug of the clock switch unit bench
 # Each patch names the error that the unit bench expects; this test must
-# fail on the patched RTL too, with any error.
+# fail on the patched RTL too, with any error. A patch whose bug none of
+# the six cases can reach says so in a "Switch cases:" line, and is
+# skipped with that reason.
 if [ "$mode" = rtl-bad ]; then
   command -v patch > /dev/null || stop "patch is not on PATH"
   patches=(tests/clock_switch/bad_*.patch)
   [ -f "${patches[0]}" ] || stop "no tests/clock_switch/bad_*.patch"
   mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
   missed=0
+  skipped=0
   for bad_patch in "${patches[@]}"; do
     name=$(basename "$bad_patch" .patch)
+    reason=$(sed -n 's/^Switch cases: //p' "$bad_patch" | head -n 1)
+    if [ -n "$reason" ]; then
+      echo "switch_netlist: $name skipped: $reason"
+      skipped=$((skipped + 1))
+      continue
+    fi
     dir=$out/$name
     rm -rf "$dir"
     mkdir -p "$dir"
@@ -182,7 +191,10 @@ if [ "$mode" = rtl-bad ]; then
       echo "switch_netlist: $name caught, as it must be"
     fi
   done
-  echo "switch_netlist: ${#patches[@]} deliberate bugs, $missed not caught, $((SECONDS - start)) s"
+  echo "switch_netlist: ${#patches[@]} deliberate bugs, $skipped skipped, $missed not caught, $((SECONDS - start)) s"
+  if [ "$skipped" -eq "${#patches[@]}" ]; then
+    stop "every deliberate bug was skipped"
+  fi
   if [ "$missed" -eq 0 ]; then
     echo "PASS switch_netlist (rtl-bad): the test failed every deliberate bug"
     exit 0

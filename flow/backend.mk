@@ -268,6 +268,13 @@ $(BUILD)/views/done.txt: $(BUILD)/views/inputs.sha
 
 views: $(BUILD)/views/done.txt
 
+# Build the views twice more from the final database and compare them
+# Two fresh builds, at THREADS 4 and 8 and in different environments, must
+# give every hand-off file to the byte.
+.PHONY: views-twice
+views-twice: $(BUILD)/final/ptd.odb
+	scripts/views_twice.sh $(BUILD)/final $(BUILD)/views_twice
+
 .PHONY: handoff-commit check-liberty test-check-liberty-bad check-pin-order test-check-pin-order-bad
 
 # Copy the small text views into the repository

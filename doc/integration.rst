@@ -799,8 +799,13 @@ Hand-off files
    * - ``manifest.txt``
      - the commit of the checkout and the checksum of every file above
 
-The views of pass-6 were built by ``make views`` of ecdd363 on pass-6's
-final database, and ``views/`` in the repository holds their text files
-with the manifest. ``make check-liberty`` held every Liberty model within
+Every file of the hand-off is the same to the byte however often it is
+built from the same final database and checkout, at any thread count. Each
+Liberty model lists a pin's timing groups sorted by related pin and timing
+type, and each SPEF carries the commit date of the checkout as its date.
+``make views-twice`` builds the hand-off twice more and compares every
+file. The views of release 1.0.1 were built by ``make views`` of cfdf099 on
+the final database of release 1.0, and ``views/`` in the repository holds
+their text files with the manifest. ``make check-liberty`` held every Liberty model within
 5 ps of the flat block's setup, hold and clock-to-output at its mode and
 corner, and ``make check-pin-order`` the pin order file to the LEF.

@@ -191,6 +191,18 @@ of each run that decided something is listed below the table.
      -
      - every database equal to pass-5's byte for byte; the GDS equal in content (date stamps aside)
      -
+   * - rel101
+     - ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` from an empty
+       build folder in a clean clone of 0064aa1, every stage at
+       ``THREADS=8``
+     - GDS, views; release sign-off run and own checks
+     - +0.12 (views, worst flip-flop path); met at sign-off
+     - 0.00
+     - replay and shift met
+     - +0.072 (sign-off, every mode and corner)
+     - 0
+     - SIGNOFF PASS with ``--release`` (release 1.0.1); every database equal to pass-6's byte for byte, the GDS equal in content
+     - 0.788 mm2 of cells
 
 ``WAYPOINT_DEPTH`` 4 is used from place-1 on. Figures of place-1 and place-2
 come from ``build/ptd/place/timing_<mode>.rpt`` of those runs; the synthesis
@@ -206,7 +218,8 @@ Records
 - ``2026-12-20-placement.rst``: the first placements of the full design.
 - ``2026-12-20-cts-trial.rst``: a trial of the back-end scripts through
   routing, GDS and extraction, with the clock report's figures.
-- ``signoff.csv``: the main figures of pass-6's final layout, written by
+- ``signoff.csv``: the main figures of release 1.0.1's final layout
+  (pass-6's), written by
   the sign-off command itself in a run of its own (``signoff run
   signoff/ptd.toml --record --only`` the eight checks that give them); its
   ``record`` check compares later runs with it.
@@ -235,3 +248,7 @@ Records
   the release 1.0 sign-off run of pass-6, and a rebuild of the stages
   before it from an empty build folder. Report excerpts are in
   ``pass-6/``; ``signoff.csv`` holds pass-6's figures.
+- ``2026-12-22-release-1.0.1.rst``: the order of the Liberty timing
+  groups and its fix, the two-build comparison of the hand-off, and the
+  release 1.0.1 run from an empty build folder with each stage's time.
+  Report excerpts are in ``release-1.0.1/``.

@@ -32,61 +32,63 @@ The picture's colours (`flow/snapshot.py`, which `make final-image` runs):
 | Supply stripes | TopMetal1 | ochre `#c89628` at 35% |
 | Outline and signal pins | | black |
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is commit aa78fe4, the layout of pass-6. From a clean
-checkout of it, `make signoff THREADS=8 SIGNOFF_ARGS="--release -j 8"
-SIGNOFF_CHECKS=` found every stage up to date on pass-6's build folder and
-`signoff run signoff/ptd.toml --release` ended SIGNOFF PASS with
-`signoff/pending` empty: 32 checks passed, `frozen` and `levels` not
-applicable (`runs/pass-6/signoff.txt`). `runs/signoff.csv` holds that layout's
-figures, written by a run of its own (`signoff run --record --only` the
-eight checks that give them, on the same build folder, since the command
-refuses `--record` with `--release`); the release run's `record` check
-compared with it. The project's own checks passed on the same final
-database. The record of the pass is `runs/2026-12-21-sixth-pass.rst`.
+Release 1.0.1 is commit 0064aa1. It has release 1.0's layout: the final
+database's SHA-256 is 6f06e16a3415fa6e89e2adce94e080a752943c85d42fdaf094a055dff8c18b0a,
+as in 1.0, and the netlist and GDS layers are 1.0's. It fixes the order in
+which the views generator writes Liberty timing groups, which had made a
+rebuild of 1.0 fail sign-off's `rebuilt` check, and gives the hand-off
+views that every build now repeats to the byte.
 
-pass-6 is pass-5's layout (whose release run on 9122125 also ended
-SIGNOFF PASS) with one more stage, the phase stage, after the clock report
-was extended to the typical corner and read a CCLK phase of 4.198 ns there.
-A rebuild from an empty build folder in a clean clone of 4358063 (run
-`run11`: synthesis to the closure stage on 12 threads, the drive stage and
-fill on 8, as pass-5 ran them) gave every stage's database identical to
-pass-5's byte for byte, the final database and netlist included; the GDS
-differs only in its date stamps (KLayout's `strmcmp` finds no difference).
-The stages under pass-6 before its phase stage therefore rebuild from the
-committed files.
+In a clean clone of 0064aa1 with `build/` a link to an empty folder,
+`make signoff THREADS=8 SIGNOFF_ARGS=--release` ran every stage at
+THREADS=8 and then `signoff run signoff/ptd.toml -j 8 --release`, which
+ended SIGNOFF PASS with `signoff/pending` empty: 32 checks passed,
+`frozen` and `levels` not applicable, `rebuilt` 14 of 14 and `record` 20
+of 20 (`runs/release-1.0.1/signoff.txt`). The whole command took 4 h 18 min, of
+which 2 h 48 min were the stages, 48 min the sign-off run and 43 min the
+own checks. Every stage's database came out identical
+to 1.0's builds. `runs/signoff.csv` was renewed from the same build folder
+by `signoff run --record --only` the eight checks that give the figures,
+since the command refuses `--record` with `--release`; it came out
+identical to 1.0's. The record is `runs/2026-12-22-release-1.0.1.rst`.
+
+Release 1.0 (aa78fe4) was signed off on a build folder copied from other
+clones and stages built at other commits and thread counts
+(`runs/2026-12-21-sixth-pass.rst`).
 
 ## Targets and results
 
 Figures name the run (see `runs/README.rst`) and the commit of its inputs.
-pass-6's stages from synthesis to the closure stage ran under make in a
-clean clone of 2cbb5e5 (run `run8`, 12 threads), the drive stage in a clean
-clone of 2842d09 (run `run9`, 8 threads), and the phase stage, fill, GDS and
-views in a clean clone of ecdd363 (run `run12`, 8 threads, on a copy of
-`run9`'s build folder); the stages before the phase stage are pass-5's.
-"Release" below is the release sign-off run on aa78fe4; "own checks" are the
-project's scripts of ecdd363 on the same final database.
+Release 1.0.1's layout is pass-6's, rebuilt to the same bytes from an empty
+build folder by `make signoff` in a clean clone of 0064aa1 (run `rel101`,
+THREADS=8). "Release" below is that run's sign-off, whose figures equal
+pass-6's release run on aa78fe4 item for item (the same hold slack at each
+corner, IR drop, power, coverage and mutants); "own checks" are the
+project's scripts run by the same `make signoff` on the same final
+database, with the additions named in a row. pass-6's record
+(`runs/2026-12-21-sixth-pass.rst`) gives how the layout was made.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup, every mode and corner | 0 or better, with the specification's periods, uncertainties and 5% OCV | met in live, replay and shift at the slow, typical and fast corners (60 of 60 items); worst flip-flop path +0.12 ns (CCLK, live, slow, maximum RC, in the views' timing); 0 ns at a borrowing lockup latch | pass-6 (release `slack`, views of ecdd363) |
-| Hold, every mode and corner | 0 or better, 0.05 ns uncertainty | met in every mode and corner: +0.072 ns at the fast corner (an SRAM data input), +0.116 ns typical, +0.111 ns slow | pass-6 (release) |
-| Design rules (slew, load, fanout) | Liberty's and the SDC's limits | met (28 of 28 items); the worst clock pin slew 0.521 ns against 0.595 ns at an SRAM clock pin, the worst SRAM output load 53.2 fF against 64 fF | pass-6 (release) |
-| CCLK insertion | 3.0 ns or less from `clk_live` and from `clk_mem` at the latest sink, legs within 0.3 ns | met: 2.849 ns live and 2.793 ns replay at the latest register (slow, maximum RC), 1.811 ns typical, 1.225 ns fast; mean 2.688 ns live (slow); legs 0.056 ns apart | pass-6 (own checks: clock report) |
-| Skew over every sink, SRAM clock pins included | 0.6 ns or less in every domain | met: CCLK 0.484 ns (slow), 0.331 ns (typical) and 0.230 ns (fast), CCLK with `clk_mem` in replay 0.556 ns (slow); `clk_mem` 0.218 ns, `hclk` 0.423 ns, `clk_live` 0.111 ns; `sclk` over every tree in shift 0.484 ns (slow) | pass-6 (own checks: clock report) |
-| CCLK phase | 4.2 ns or more | met at every corner: at the registers 4.202 ns (slow), 4.203 ns (typical) and 4.223 ns (fast); at the SRAM clock pins 4.213, 4.204 and 4.225 ns; at the switch output 4.214, 4.210 and 4.226 ns (live). pass-5 read 4.198 ns at the typical corner, which the clock report did not then measure | pass-6 (own checks: clock report) |
-| Clock switch | within 8 `clk_mem` cycles, no CCLK phase under 4.2 ns | met on the RTL (six cases) and on the final netlist with SDF at the slow, typical and fast corners: all six cases pass, the slowest switch 7.23 `clk_mem` cycles (restart, slow), the shortest CCLK phase 4.215 ns (slow), 4.204 ns (typical) and 4.223 ns (fast); both planted switch faults caught, by the test and by sign-off's `faults` | pass-6 (own checks: `make test-switch-rtl`, `make test-switch-netlist`, `-bad`; `make test-switch-netlist-typical` of e70cb00; release `faults`) |
-| Sequential IPC | 0.99 or more | 0.996 (32-bit 0.998, 16-bit 0.9987, mixed 0.9986) | pass-6 (release `bench`, `goals`) |
-| Input words per cycle | 0.99 or more | 1.0 | pass-6 (release `bench`, `goals`) |
-| Size | about 32,000 logic cells | 32,800 logic cells (32,844 cells) at `WAYPOINT_DEPTH` 4; 0.788 mm2 of standard cells in the final layout | pass-6 (release `size`, `placement`) |
-| Outline | 3:2 L less a notch of about a sixth, 53% starting utilization | 2479.68 x 1653.12 um less 886.56 x 769.44 um (16.6%), 53.0% at the floorplan, 58.2% over the L in the final layout; die area 4,099,209 um2 against the goal of 4,100,000 | pass-6 (own checks: floorplan check; release `goals`) |
-| Static IR drop | 3% or less per rail | 0.27% on VDD (3.24 mV), 0.21% on VSS (2.49 mV), at 65.7 mW | pass-6 (release `ir`, `power`) |
-| Coverage | 90% of lines and branches | 98.5% lines, 98.3% branches | pass-6 (release `coverage`) |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (2 more proved equivalent by the check; survivors below) | pass-6 (release `mutants`) |
-| Routing, DRC, LVS, antennas | none allowed | DRC (the kit's main rules), LVS, routing and antenna checks pass; 0 router violations and 0 antenna nets after every ECO, closure, drive and phase session | pass-6 (release) |
-| Scan | every chain shifts | 8 chains of 742 or 743 flip-flops, 5 lockup latches, all shift on the final netlist | pass-6 (own checks: `make test-scan-shift`) |
-| Hand-off views | Liberty of each mode at each corner equal to the flat block | every model within 5 ps of the flat block's setup, hold and clock-to-output (9 of 9); pin order and LEF agree; the committed views equal the rebuilt ones (14 of 14) | pass-6 (own checks: `make check-liberty`, `make check-pin-order`; release `rebuilt`) |
+| Setup, every mode and corner | 0 or better, with the specification's periods, uncertainties and 5% OCV | met in live, replay and shift at the slow, typical and fast corners (60 of 60 items); worst flip-flop path +0.12 ns (CCLK, live, slow, maximum RC, in the views' timing); 0 ns at a borrowing lockup latch | 1.0.1 (release `slack`, views of 0064aa1) |
+| Hold, every mode and corner | 0 or better, 0.05 ns uncertainty | met in every mode and corner: +0.072 ns at the fast corner (an SRAM data input), +0.116 ns typical, +0.111 ns slow | 1.0.1 (release) |
+| Design rules (slew, load, fanout) | Liberty's and the SDC's limits | met (28 of 28 items); the worst clock pin slew 0.521 ns against 0.595 ns at an SRAM clock pin, the worst SRAM output load 53.2 fF against 64 fF | 1.0.1 (release) |
+| CCLK insertion | 3.0 ns or less from `clk_live` and from `clk_mem` at the latest sink, legs within 0.3 ns | met: 2.849 ns live and 2.793 ns replay at the latest register (slow, maximum RC), 1.811 ns typical, 1.225 ns fast; mean 2.688 ns live (slow); legs 0.056 ns apart | 1.0.1 (own checks: clock report) |
+| Skew over every sink, SRAM clock pins included | 0.6 ns or less in every domain | met: CCLK 0.484 ns (slow), 0.331 ns (typical) and 0.230 ns (fast), CCLK with `clk_mem` in replay 0.556 ns (slow); `clk_mem` 0.218 ns, `hclk` 0.423 ns, `clk_live` 0.111 ns; `sclk` over every tree in shift 0.484 ns (slow) | 1.0.1 (own checks: clock report) |
+| CCLK phase | 4.2 ns or more | met at every corner: at the registers 4.202 ns (slow), 4.203 ns (typical) and 4.223 ns (fast); at the SRAM clock pins 4.213, 4.204 and 4.225 ns; at the switch output 4.214, 4.210 and 4.226 ns (live). pass-5 read 4.198 ns at the typical corner, which the clock report did not then measure | 1.0.1 (own checks: clock report) |
+| Clock switch | within 8 `clk_mem` cycles, no CCLK phase under 4.2 ns | met on the RTL (six cases) and on the final netlist with SDF at the slow, typical and fast corners: all six cases pass, the slowest switch 7.23 `clk_mem` cycles (restart, slow), the shortest CCLK phase 4.215 ns (slow), 4.204 ns (typical) and 4.223 ns (fast); both planted switch faults caught by sign-off's `faults` (and by `make test-switch-netlist-bad` on pass-6's identical database) | 1.0.1 (own checks: `make test-switch-netlist` and `make test-switch-netlist-typical` of 0064aa1 on a copy of the final folder; release `faults`; the RTL cases and their bad inputs in `make ci` of be2e9ff; `make test-switch-netlist-bad` on pass-6) |
+| Sequential IPC | 0.99 or more | 0.996 (32-bit 0.998, 16-bit 0.9987, mixed 0.9986) | 1.0.1 (release `bench`, `goals`) |
+| Input words per cycle | 0.99 or more | 1.0 | 1.0.1 (release `bench`, `goals`) |
+| Size | about 32,000 logic cells | 32,800 logic cells (32,844 cells) at `WAYPOINT_DEPTH` 4; 0.788 mm2 of standard cells in the final layout | 1.0.1 (release `size`, `placement`) |
+| Outline | 3:2 L less a notch of about a sixth, 53% starting utilization | 2479.68 x 1653.12 um less 886.56 x 769.44 um (16.6%), 53.0% at the floorplan, 58.2% over the L in the final layout; die area 4,099,209 um2 against the goal of 4,100,000 | 1.0.1 (own checks: floorplan check; release `goals`) |
+| Static IR drop | 3% or less per rail | 0.27% on VDD (3.24 mV), 0.21% on VSS (2.49 mV), at 65.7 mW | 1.0.1 (release `ir`, `power`) |
+| Coverage | 90% of lines and branches | 98.5% lines, 98.3% branches | 1.0.1 (release `coverage`) |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (2 more proved equivalent by the check; survivors below) | 1.0.1 (release `mutants`) |
+| Routing, DRC, LVS, antennas | none allowed | DRC (the kit's main rules), LVS, routing and antenna checks pass; 0 router violations and 0 antenna nets after every ECO, closure, drive and phase session | 1.0.1 (release) |
+| Scan | every chain shifts | 8 chains of 742 or 743 flip-flops, 5 lockup latches, all shift on the final netlist | 1.0.1 (own checks: `make test-scan-shift`) |
+| Hand-off views | Liberty of each mode at each corner equal to the flat block | every model within 5 ps of the flat block's setup, hold and clock-to-output (9 of 9); pin order and LEF agree; the committed views equal the rebuilt ones (14 of 14) | 1.0.1 (own checks: `make check-liberty`, `make check-pin-order`; release `rebuilt`) |
 
 ## Status
 
@@ -94,8 +96,20 @@ RTL freeze is declared: the RTL is frozen from commit dbdf578 (see "RTL
 freeze" in `doc/plan.rst`). Since then the RTL changed once more, in the
 clock switch (2cbb5e5), for the failing switch test on pass-4's netlist.
 
-Signed off: release 1.0, aa78fe4 (SIGNOFF PASS with `--release`, nothing
-pending).
+Signed off: release 1.0.1, 0064aa1 (SIGNOFF PASS with `--release` by
+`make signoff` from an empty build folder, nothing pending), with release
+1.0's layout. Release 1.0, aa78fe4, was signed off on a copied build
+folder.
+
+Release 1.0.1's other items are closed: the views generator writes every
+model in one fixed order, and two fresh builds at THREADS 4 and 8 give
+every hand-off file to the byte (`make views-twice`); the integration
+guide gives the duty cycle that the clock ports need and the timing
+exceptions with their endpoints in each mode (`make exception-breakdown`,
+seen to fail on three planted faults by `make
+test-exception-breakdown-bad`); the picture has a legend; the clock switch
+unit bench drives a switch to live mode before `clk_live` has run since
+`rst_core_n` (review C16).
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`,
 `doc/units.rst`), the design review table with the closure findings, and
@@ -114,10 +128,10 @@ that drops it while `clk_live` runs (`make test-bench-bad`); scan shift on
 the final netlist; the floorplan and scan targets (63 of 63 on the final
 database); the Liberty models against the flat block and the pin order
 against the LEF; each own check seen to fail on its bad input on the
-final database. `make ci` passed from a clean clone of a3d2b63 with an
-empty HOME ("ci: 15 passed, 0 failed", 23 minutes on 6 threads beside a
-sign-off run), and before that from d761554 (21 minutes); the commits
-after a3d2b63 change only records and documents.
+final database. `make ci` passed from clean clones of be2e9ff and
+1bc57f0 with an empty HOME ("ci: 15 passed, 0 failed", 22 minutes on 6
+threads beside the release run); the commits after 1bc57f0 change only
+records and documents.
 
 Open, and not in `signoff/pending` since sign-off passes them:
 
@@ -128,11 +142,15 @@ Open, and not in `signoff/pending` since sign-off passes them:
   typical corner only; nothing evens the slow corner's lowest tap (walker
   3's registers) after the ECO.
 - The release run does not run the kit's extra DRC rules for a block of
-  over 10,000 cells (590 rules). A whole `--record` run on the same final
-  database (a clean clone of aa78fe4, `-j 4`) ran them (862 rules), and
-  they passed; that run ended SIGNOFF PASS too (31 checks passed), and the
-  figures it wrote equal those in `runs/signoff.csv`
-  (`runs/pass-6/signoff_whole.txt`).
+  over 10,000 cells (590 rules, "the kit's extra rules were not run"). A
+  whole `--record` run on pass-6's final database (a clean clone of
+  aa78fe4, `-j 4`) ran them (862 rules), and they passed; that run ended
+  SIGNOFF PASS too (31 checks passed) (`runs/pass-6/signoff_whole.txt`).
+  Release 1.0.1's GDS equals pass-6's by KLayout's `strmcmp`, and no
+  whole run was made on 1.0.1's build itself.
+- In the release run, `faults` noted that the project folder is over
+  3 GB, so its copies of the project lacked 69 built files of over 1 MB;
+  both planted faults were still caught.
 - Two mutants survive (28 of 30 caught, 2 more proved equivalent by the
   check). Survivor 31, new with the switch RTL of 2cbb5e5 since the draw
   follows the RTL, holds bit 0 of the parser state at 1 in the `HEADER`
@@ -196,12 +214,14 @@ design bug, which it must fail.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks above, about 21 minutes on 6 threads ("ci: 15 passed, 0 failed" from clean clones of d761554 and a3d2b63 with an empty HOME) |
+| `make ci` | the checks above, about 22 minutes on 6 threads ("ci: 15 passed, 0 failed" from clean clones of be2e9ff and 1bc57f0 with an empty HOME) |
 | `make place` | synthesis, floorplan, grid and placement, with timing in every mode |
 | `make views` | every stage to the clock trees (`cts`), routing (`route`), the timing ECO on the extracted design (`eco`), the useful-skew closure (`closure`), drive (`drive`) and typical-corner phase (`phase`) stages, fill and GDS (`finish`), then the hand-off in `build/ptd/handoff` (below) |
-| `make signoff` | every stage from a clean checkout to GDS and the hand-off, then the whole sign-off run and the project's own checks: reset X, clock switch unit bench, scan shift on the final netlist, clock report on the extracted design at the slow, typical and fast corners, floorplan, scan chains and utilization over the L on the final database, the Liberty and pin order checks, and the switch cases on the final netlist with SDF delays (run it as `make signoff THREADS=8 SIGNOFF_ARGS=--release`: every stage and the sign-off run then use 8 threads, and the layout repeats exactly only at a fixed thread count; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` holds the release bars; the command takes the two only in separate runs) |
+| `make signoff` | every stage from a clean checkout to GDS and the hand-off, then the whole sign-off run and the project's own checks: reset X, clock switch unit bench, scan shift on the final netlist, clock report on the extracted design at the slow, typical and fast corners, floorplan, scan chains and utilization over the L on the final database, the Liberty and pin order checks, and the switch cases on the final netlist with SDF delays (run it as `make signoff THREADS=8 SIGNOFF_ARGS=--release`: every stage and the sign-off run then use 8 threads, and the layout repeats exactly only at a fixed thread count; about 4 h 20 min from an empty build folder, of which 2 h 48 min are the stages (run `rel101`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` holds the release bars; the command takes the two only in separate runs) |
 | `make test-scan-shift-bad`, `make test-clock-report`, `make test-check-floorplan`, `make test-bad-inputs`, `make test-switch-rtl-bad`, `make test-switch-netlist-bad`, `make test-check-liberty-bad`, `make test-check-pin-order-bad`, `make test-parser-proof-bad`, `make test-bench-bad` | each own check on a planted fault, which it must fail |
 | `make test-switch-netlist-typical` | the switch cases on the final netlist with SDF at the typical corner (nominal RC), which `make signoff` leaves out |
+| `make views-twice` | builds the hand-off twice more from the final database, at THREADS 4 and 8 in different environments, and compares every file byte for byte |
+| `make exception-breakdown`, `make test-exception-breakdown-bad` | every timing exception of each mode with the endpoints that it covers, on the final database, and the same on three planted faults, which it must fail |
 | `scripts/phase_trial.sh`, `scripts/clock_path_trace.tcl` | trials, not checks: the CCLK phase by unit with some cells' masters changed in place, and the rising and falling latency along one register's clock path |
 | `make final-image` | the picture of the final database, `runs/ptd_final.png` |
 | `make handoff-commit` | copies the text views of the hand-off into `views/` |
@@ -220,8 +240,9 @@ checksum and the commit it was built from:
 | `ptd_{live,replay,shift}.sdc`, `ptd_*_source.sdc` | the SDC of each mode as timed after the tree, and the source SDCs |
 | `ptd_live_pins.txt` | the live pin order agreed with the front end |
 
-`views/` holds the text views of pass-6 (built by `make views` of ecdd363 on
-pass-6's final database), generated files that `[[rebuilt]]` in
+`views/` holds the text views of release 1.0.1 (built by `make views` of
+cfdf099 on release 1.0's final database, and equal to those that the
+release run built), generated files that `[[rebuilt]]` in
 `signoff/ptd.toml` compares with each new build. `doc/integration.rst` is
 the guide for the chip integrator.
 

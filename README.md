@@ -9,7 +9,7 @@ FIFO that the host drains on `hclk` (125 MHz). It is one flat block in IHP
 SG13G2, shaped as an L around the front end, with ten SRAM macros and about
 33,000 logic cells. One layout serves the live, replay and scan shift modes.
 
-![Final layout of pass-6: SRAM macros in grey, cells coloured by unit, the L around the front end's notch, pins in black, routing faint](runs/ptd_final.png)
+![Final layout of release 1.0.1 (the layout of pass-6): SRAM macros in grey, cells coloured by unit, the L around the front end's notch, pins in black, routing faint](runs/ptd_final.png)
 
 The picture's colours (`flow/snapshot.py`, which `make final-image` runs):
 

@@ -1,9 +1,24 @@
 # Clock trees, routing, finish, hand-off views and sign-off
 
-.PHONY: cts route eco closure drive phase finish views clock-report test-clock-report routed-image signoff \
-  check-floorplan-final
+.PHONY: spare cts route eco closure drive phase finish views clock-report test-clock-report routed-image signoff \
+  check-floorplan-final check-spares test-check-spares-bad
 
 CORNERS := slow fast
+
+# Spare-cell groups, before the clock tree (PTD specification, Floorplan,
+# Spare cells)
+# The groups are placed by query from the placed units, fixed and marked
+# dont-touch, and their flip-flops hang on their domains' root nets, so the
+# tree stage builds through them.
+$(BUILD)/spare/inputs.sha: $(BUILD)/scan/ptd.odb FORCE
+	@flow/stamp.sh $@ $(BUILD)/scan/ptd.odb flow/setup.tcl flow/clock_tree.tcl flow/spare.tcl flow/spare_rules.tcl flow/spare_plan.txt $(TOOLS)
+
+$(BUILD)/spare/ptd.odb: $(BUILD)/spare/inputs.sha
+	$(call run_stage,spare,STAGE_DIR=$(BUILD)/spare SCAN_DIR=$(BUILD)/scan SPARE_PLAN=flow/spare_plan.txt \
+	  $(OPENROAD) flow/spare.tcl)
+	@grep -v '^group ' $(BUILD)/spare/spare.rpt
+
+spare: $(BUILD)/spare/ptd.odb
 
 # Clock trees and timing repair
 # The tree is built and balanced in live mode, its clk_mem side in replay
@@ -12,8 +27,8 @@ CORNERS := slow fast
 # slow corner first, then hold at the fast corner.
 CTS_REPAIRS := 1_live_slow 2_replay_slow 3_shift_slow 4_live_fast 5_replay_fast 6_shift_fast
 
-$(BUILD)/cts/inputs.sha: $(BUILD)/scan/ptd.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/scan/ptd.odb flow/setup.tcl flow/clock_tree.tcl flow/cts.tcl flow/route_layers.tcl \
+$(BUILD)/cts/inputs.sha: $(BUILD)/spare/ptd.odb FORCE
+	@flow/stamp.sh $@ $(BUILD)/spare/ptd.odb flow/setup.tcl flow/clock_tree.tcl flow/cts.tcl flow/route_layers.tcl \
 	  $(foreach mode,$(MODES),constraints/ptd_$(mode).sdc) $(TOOLS)
 
 $(BUILD)/cts/ptd.odb: $(BUILD)/cts/inputs.sha
@@ -26,7 +41,7 @@ $(BUILD)/cts/ptd.odb: $(BUILD)/cts/inputs.sha
 	  if ! env STAGE_DIR=$(BUILD)/cts "$$@" $(OPENROAD) flow/cts.tcl > $(BUILD)/cts/$$name.log 2>&1; then \
 	    tail -40 $(BUILD)/cts/$$name.log; echo "cts failed, see $(BUILD)/cts/$$name.log"; exit 1; \
 	  fi; }; \
-	cts_run tree CTS_STEP=tree IN_ODB=$(BUILD)/scan/ptd.odb SDC_FILE=constraints/ptd_live.sdc && \
+	cts_run tree CTS_STEP=tree IN_ODB=$(BUILD)/spare/ptd.odb SDC_FILE=constraints/ptd_live.sdc && \
 	cts_run replay CTS_STEP=replay IN_ODB=$(BUILD)/cts/ptd_tree.odb SDC_FILE=constraints/ptd_replay.sdc && \
 	cts_run shift CTS_STEP=shift IN_ODB=$(BUILD)/cts/ptd_balanced.odb SDC_FILE=constraints/ptd_shift.sdc && \
 	input=$(BUILD)/cts/ptd_shift_balanced.odb && \
@@ -374,7 +389,7 @@ routed-image: runs/ptd_routed.png
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS := test-reset-xcheck test-clock-switch test-scan-shift clock-report check-floorplan-final \
-  check-liberty check-pin-order test-switch-netlist
+  check-spares check-liberty check-pin-order test-switch-netlist
 
 # Hold the final database to the floorplan and scan targets
 # The notch, pin sides, macros, layers and the eight chains are read from
@@ -384,9 +399,31 @@ check-floorplan-final: $(BUILD)/final/ptd.odb
 	@echo "== floorplan and scan check of the final database"
 	@CHECK_DB=$(BUILD)/final/ptd.odb $(CHECK_FLOORPLAN)
 
+# Hold the spare cells of the final database to the plan
+SPARE_CHECK := openroad -no_init -exit scripts/check_spares.tcl
+
+check-spares: $(BUILD)/final/ptd.odb
+	@echo "== spare cells of the final database against the plan"
+	@CHECK_DB=$(BUILD)/final/ptd.odb SPARE_DIR=$(BUILD)/spare SPARE_PLAN=flow/spare_plan.txt $(SPARE_CHECK)
+
+# Show the spare check failing on a plan that leaves the clock switch's
+# region, and so its units, without a group
+test-check-spares-bad: $(BUILD)/final/ptd.odb
+	@echo "== spare check on a plan without the clock switch region"
+	@mkdir -p $(BUILD)/check_spares_bad
+	@grep -v '^region clock_switch ' flow/spare_plan.txt > $(BUILD)/check_spares_bad/plan.txt
+	@! cmp -s flow/spare_plan.txt $(BUILD)/check_spares_bad/plan.txt || { echo "FAIL: the plan has no clock_switch region to leave out"; exit 1; }
+	@if CHECK_DB=$(BUILD)/final/ptd.odb SPARE_DIR=$(BUILD)/spare SPARE_PLAN=$(BUILD)/check_spares_bad/plan.txt \
+	  $(SPARE_CHECK) > $(BUILD)/check_spares_bad/check.log 2>&1; then \
+	  cat $(BUILD)/check_spares_bad/check.log; echo "FAIL: the spare check passed a plan without the clock switch region"; exit 1; \
+	fi
+	@grep '^FAIL regions: [0-9]* logic cells of u_clock_switch lie in no region' $(BUILD)/check_spares_bad/check.log || \
+	  { cat $(BUILD)/check_spares_bad/check.log; echo "FAIL: the clock switch was not found without a group"; exit 1; }
+	@echo "PASS: the spare check failed the plan without the clock switch region"
+
 signoff:
 	@echo "== make signoff with THREADS=$(THREADS), started $$(date -u '+%F %T') UTC"
-	$(MAKE) synth floorplan pdn global_place place scan cts route eco closure drive phase finish views
+	$(MAKE) synth floorplan pdn global_place place scan spare cts route eco closure drive phase finish views
 	@status=0; \
 	echo "== signoff run"; \
 	start=$$(date +%s); \

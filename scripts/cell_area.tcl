@@ -23,6 +23,8 @@ proc role {inst} {
     return antenna
   }
   foreach {pattern role} {
+    spare_*_tie_* "spare-cell tie cells"
+    spare_* "spare cells"
     scan_lockup_* "scan lockup latches"
     scan_* "scan port buffers"
     clkbuf_* "clock tree below the taps"

@@ -395,8 +395,14 @@ set plain 0
 set scan 0
 set open_enables 0
 set stitched 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  # Spare flip-flops stay off the chains, with their scan pins tied
+  if {[string match spare_g*_dff_* [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
   if {[string match sg13g2_sdf* $master]} {
     incr scan
     if {[[$inst findITerm SCE] getNet] eq "NULL"} {
@@ -410,7 +416,7 @@ foreach inst [$block getInsts] {
     incr plain
   }
 }
-judge [expr {$plain == 0 && $scan > 0}] scan_flops "$scan scan flops, $plain plain flops"
+judge [expr {$plain == 0 && $scan > 0}] scan_flops "$scan scan flops, $plain plain flops ($spare_flops spare flip-flops apart)"
 judge [expr {$open_enables == 0}] scan_enables "$open_enables scan enables open"
 
 # Count the chains: each scan_out port must trace back to a scan_in port

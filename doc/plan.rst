@@ -748,6 +748,180 @@ of ``flow/live_pins.txt``; the replay and refill ports with ``clk_mem`` and
 ``hclk`` and ``rst_host_n`` on the east edge; the test pins and ``sclk`` on
 the north edge of the east arm. Every port has a buffer at its pin.
 
+Spare cells
+^^^^^^^^^^^
+
+The base layers carry spare cells, so that a small functional fix after
+tape-out needs new Metal1 to Metal5 and via masks only. The cells are placed
+in groups. ``flow/spare_plan.txt`` holds the plan below in a form that the
+flow reads, and ``flow/spare.tcl`` inserts it between the scan stage and the
+clock tree.
+
+.. list-table:: One group
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Why
+   * - ``sg13g2_inv_2``
+     - 2
+     - turning a bit over, such as a status or enable polarity; the commonest
+       fix
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - gating or qualifying a condition; with the inverters, any two-input
+       function
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - adding a term to an and-or or or-and condition in one cell; with one
+       input tied they serve as a second NAND2 or NOR2
+   * - ``sg13g2_mux2_1``
+     - 1
+     - selecting between two sources, as most next-state logic here does
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a parity, compare or conditional-inversion fix
+   * - ``sg13g2_buf_4``
+     - 1
+     - driving a new connection of up to a few hundred um, or a split load
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a flag or pipeline register; every register of the design has an
+       asynchronous reset, so the spare ones have one too
+   * - ``sg13g2_tiehi``
+     - 1
+     - a spare constant 1, for a fix that needs one, since every other tie
+       of the group is low
+   * - ``sg13g2_tielo``
+     - 4
+     - ties for the group's 26 inputs
+
+A group is sized for a fix of a few gates and one or two registers, which
+is what a missed qualifier, a wrong polarity or a one-cycle delay needs. A
+larger fix, or one on the CCLK path, the clock switch's glitch-free logic
+or a wide datapath, needs the base layers: the CCLK phase margin of a few
+ps leaves no room for a spare cell in that path, and the clock switch's
+cells are hand-placed against the glitch proof.
+
+Every input of a group is tied low through the group's own tie cells, and
+every output is left open. All the inputs of one cell hang on one tie
+cell, at most eight pins to a tie cell (the kit's fanout limit), whole
+cells being packed in the order of the table, so that freeing one cell's
+pins touches no other cell. A spare flip-flop's reset is tied low too, so
+it stays cleared, and a change that uses one joins its reset to the
+domain's synchronized reset.
+
+Each spare flip-flop's clock pin is on the root net of a clock domain, so
+that the tree stage builds the domain's tree through it and a change that
+uses it touches no clock net. The domains are those of the tree roots that
+the scan stage names: ``cclk`` (the CCLK OR), ``clk_mem`` and ``hclk`` (their
+test muxes). The first flip-flop of a group takes the domain with most
+flip-flops within the plan's radius of the group, the second the next
+domain there, or the first again; ties between domains go by name, so the
+choice repeats. A domain that neither rule gives any spare flip-flop takes
+the second one of the group with most of its flip-flops within the radius.
+``clk_live`` has no spare flip-flop: its eight registers of the live port
+share the net that feeds the CCLK live leg, whose phase margin is 2 to 3 ps,
+and a spare load there would take from it. A fix in the live port's
+registers needs the base layers. ``sclk`` has no registers of its own: in
+shift mode it reaches every register through the test muxes.
+
+Spare flip-flops are ``sg13g2_sdfrbpq_1`` scan cells, off the scan chains:
+scan enable and scan data are tied low with the data input. With the reset
+tied low they hold 0, their outputs are open, and they hide no fault of the
+logic. They are off the chains so that the chains, their lengths and the
+shift test stay as built, and so that no change has to cut a chain. A
+change that uses one can stitch it into a chain in metal through its scan
+pins, or leave it unscanned and say so in its record.
+
+Count and placement. The groups cover the logic by query, not by typed
+coordinates. A logic cell is any standard cell of a unit but buffers, delay
+cells, ties, fill and diodes. Every logic cell must lie in one of eight
+regions, found by the units' name prefixes, compared literally after the
+database's escapes are taken out; a unit that matches no region stops the
+stage, and so does a region that matches no cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Units
+     - Served by
+   * - ``tile_0`` to ``tile_3``
+     - the walker and the cache of each stream
+     - its own groups only
+   * - ``front``
+     - the four parsers and waypoint queues, the deformatter, the byte queue
+       and the trace input
+     - any group
+   * - ``record``
+     - the record builder and the record FIFO
+     - any group
+   * - ``refill_host``
+     - the refill engine and the register port
+     - any group
+   * - ``clock_switch``
+     - the clock switch, the test muxes, the reset synchronizers and the
+       scan lockup latches
+     - its own groups only
+
+A walker tile is served only by its own groups, because a group of the next
+tile can lie across a tag SRAM, where the distance in a line understates
+the route. The clock switch's region is served only by its own groups, so
+that a fix there never reaches into the logic beside it.
+
+The stage bins the logic cells of the scan stage's database into 25 um
+bins. It first gives each region one group, at the bin whose neighbourhood
+within the selection radius of 175 um holds most of that region's cells.
+Then, while any logic cell is further than the selection radius from every
+group that may serve it, it adds a group at the bin that covers most of
+those cells. Last, measured cell by cell, while any logic cell is further
+than the radius less the allowance and 5 um from every group that may
+serve it, the worst cell's bin gets a group. Ties between bins go by bin
+order, so the choice repeats. Each group's cells go to the bin's centroid
+and are legalized there with every other cell locked; the 5 um is room for
+the legalizer's shift of a group's centre. The stage releases the walkers'
+placement fences first (the tree stage did so before), since a group in a
+fence made the legalizer fail on fenced walker cells. The groups are then
+fixed. The gates and ties are marked dont-touch, so that repair never sizes,
+buffers or removes them. The flip-flops cannot be, since the tree stage
+moves their clock pins onto leaf nets, and are checked instead.
+
+The rule is that every logic cell has a group centre within 200 um, among
+the groups that may serve it. The stage holds the placement to 185 um,
+leaving an allowance of 15 um for the cells that the tree and the repairs
+move later. A distance is measured in a line; the route is longer by up to
+the square root of two on Manhattan tracks, and a fix that sends a signal
+to a group and back doubles it, so 200 um of Metal2 to Metal5 can add some
+40 to 80 ps to a changed path at the slow corner. At 150 um the rule of
+release 1.0.1's first trial needed 66 groups, 2.6% of the logic, above the
+share of 1 to 2% that spare cells usually take.
+
+On the placement of release 1.0.1 the rule gives 55 groups: 880 spare
+cells, of which 550 are logic cells, 1.68% of the design's 32,805 logic
+cells counted alike, and 275 tie cells, the 55 spare ``sg13g2_tiehi``
+among them. The flip-flops are 86 on ``cclk``, 14 on ``clk_mem`` and 10 on
+``hclk``. The regions have 5, 6, 7 and 5 (tiles 0 to 3), 14, 2, 12 and 4
+groups in the order above, and the largest distance from a logic cell to
+its nearest group centre is 180.7 um, in ``refill_host`` (stage ``spare`` at
+commit 2747c01). A group in the dense walker tiles is spread by the
+legalizer: group ``spare_g27`` in tile 2 has a cell 111.7 um from its
+centre, where most groups keep theirs within 20 to 60 um.
+
+The stage prints the largest distance and stops if it exceeds the radius
+less the allowance. ``scripts/check_spares.tcl`` (``make check-spares``)
+holds the final database to the plan: every unit's logic cell lies in a
+region, every region has a group among its cells, every group is whole,
+fixed where it was put, its cells unsized, its inputs on tie cells, one tie
+cell to a cell and at most eight pins to a tie cell, its outputs open, each
+spare flip-flop's clock comes from its domain's tree, every planned domain
+has spare flip-flops and no other has, the stage's figure is within the
+radius less the allowance, and every logic cell lies within the radius of a
+group that may serve it. ``make test-check-spares-bad`` runs it on a plan
+without the ``clock_switch`` region, which must fail; it fails on the
+stage database of commit 2747c01 with the clock switch, the test muxes, the
+reset synchronizers and the lockup latches named as units without a group.
+
 Power grid
 ----------
 

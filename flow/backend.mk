@@ -389,7 +389,7 @@ routed-image: runs/ptd_routed.png
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS := test-reset-xcheck test-clock-switch test-scan-shift clock-report check-floorplan-final \
-  check-spares check-liberty check-pin-order test-switch-netlist
+  check-spares test-check-spares-bad check-liberty check-pin-order test-switch-netlist
 
 # Hold the final database to the floorplan and scan targets
 # The notch, pin sides, macros, layers and the eight chains are read from

@@ -79,8 +79,9 @@ if {$stage_distance eq "" || [dict size $stage_groups] == 0} {
   puts "spare check: $passed passed, $failed failed"
   exit 1
 }
-judge [expr {$stage_distance <= $radius}] stage_distance \
-  "the stage measured $stage_distance um from a logic cell to its nearest group (plan: at most $radius um)"
+set allowance [dict get $plan allowance]
+judge [expr {$stage_distance <= $radius - $allowance}] stage_distance \
+  "the stage measured $stage_distance um from a logic cell to its nearest group (plan: at most $radius um less $allowance um)"
 
 # Read the stage's database for the places that the groups were given
 set stage [odb::dbDatabase_create]
@@ -178,6 +179,8 @@ foreach entry [dict get $plan cells] {
 }
 set centres [dict create]
 set bad_groups 0
+set served [dict create]
+set tie_fanout 8
 dict for {group info} $stage_groups {
   set members {}
   foreach inst [$block getInsts] {
@@ -273,6 +276,35 @@ dict for {group info} $stage_groups {
       }
     }
   }
+  foreach domain $domains {
+    dict incr served $domain
+  }
+
+  # One tie cell per cell, at most eight pins on a tie cell
+  foreach inst $members {
+    set name [$inst getName]
+    if {[string match *_tie_* $name]} {
+      set load 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set load [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+        }
+      }
+      if {$load > $tie_fanout} {
+        lappend problems "$name drives $load pins, over $tie_fanout"
+      }
+      continue
+    }
+    set tie_nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK" && [$iterm getNet] ne "NULL"} {
+        lappend tie_nets [[$iterm getNet] getName]
+      }
+    }
+    if {[llength [lsort -unique $tie_nets]] > 1} {
+      lappend problems "$name has its inputs on [llength [lsort -unique $tie_nets]] tie cells"
+    }
+  }
   if {$domains ne [dict get $info flops]} {
     lappend problems "flip-flop clocks from [join $domains ,], the stage gave [join [dict get $info flops] ,]"
   }
@@ -290,7 +322,7 @@ dict for {group info} $stage_groups {
   if {[llength $members] > 0} {
     set cx [expr {$sum_x / [llength $members]}]
     set cy [expr {$sum_y / [llength $members]}]
-    dict set centres $group [list $cx $cy]
+    dict set centres $group [list $cx $cy $region]
     foreach cell $logic {
       lassign $cell x y cell_region
       if {$cell_region == $region && hypot($x - $cx, $y - $cy) <= 50.0} {
@@ -309,7 +341,26 @@ dict for {group info} $stage_groups {
   }
 }
 judge [expr {$bad_groups == 0}] groups \
-  "[expr {[dict size $stage_groups] - $bad_groups}] of [dict size $stage_groups] groups whole, unsized, fixed in place, tied, open and clocked from their domains"
+  "[expr {[dict size $stage_groups] - $bad_groups}] of [dict size $stage_groups] groups whole, unsized, fixed in place, tied one tie cell to a cell, open and clocked from their domains"
+
+# Every planned domain has spare flip-flops, and no other domain has
+set domain_problems {}
+foreach domain [dict get $plan domains] {
+  if {![dict exists $served $domain]} {
+    lappend domain_problems "no spare flip-flop on $domain"
+  }
+}
+dict for {domain count} $served {
+  if {$domain ni [dict get $plan domains]} {
+    lappend domain_problems "$count spare flip-flops on $domain, which the plan leaves out"
+  }
+}
+set served_text {}
+dict for {domain count} $served {
+  lappend served_text "$domain $count"
+}
+judge [expr {[llength $domain_problems] == 0}] domains \
+  "[join $served_text {, }] spare flip-flops; plan [join [dict get $plan domains] {, }][expr {[llength $domain_problems] ? "; [join $domain_problems {; }]" : ""}]"
 
 # Every region has a group of its own
 foreach name $region_names {
@@ -331,19 +382,26 @@ foreach inst [$block getInsts] {
 }
 judge [expr {$strays == 0}] spare_names "$strays cells named spare_* that the stage did not insert"
 
-# Every logic cell lies within the radius of a group
+# Every logic cell lies within the radius of a group that may serve it
+# A cell of an "own" region counts only its region's groups.
 set worst 0.0
 set worst_at ""
 foreach cell $logic {
-  lassign $cell x y
+  lassign $cell x y cell_region
   set nearest ""
   dict for {group xy} $centres {
+    if {[lindex $xy 2] < 0 || ![admissible $cell_region [lindex $xy 2] $regions]} {
+      continue
+    }
     set distance [expr {hypot([lindex $xy 0] - $x, [lindex $xy 1] - $y)}]
     if {$nearest eq "" || $distance < $nearest} {
       set nearest $distance
     }
   }
-  if {$nearest ne "" && $nearest > $worst} {
+  if {$nearest eq ""} {
+    set nearest 1e9
+  }
+  if {$nearest > $worst} {
     set worst $nearest
     set worst_at [format "%.1f %.1f" $x $y]
   }

@@ -390,3 +390,109 @@ Closure review
        asserts, or a switch that stops CCLK glitch-free before the reset
        reaches its legs.
      - none: no committed test drives a reset while CCLK runs
+
+Spare-cell plan review
+----------------------
+
+The spare-cell plan was reviewed from the requirements and the floorplan
+section of the specification alone, as written at commit acf393c. Most
+findings are open: the first full pass with the spare cells (commit
+2747c01) failed the clock checks, and the metal-only change trial has not
+been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Distance is measured to a group's centre, but the legalizer spreads
+       a group in a dense walker tile: ``spare_g27`` has a cell 111.7 um
+       from its centre, so a fix there can need some 290 um of wire in a
+       line.
+     - high
+     - Open. Proposed: keep room at each site (a blockage the size of a
+       group after global placement, or neighbours free to move), bound
+       a cell's distance from its group centre, and measure the rule per
+       spare kind.
+     - none yet; ``make check-spares`` does not bound the spread
+   * - S2
+     - Nothing shows that a metal-only change leaves the base layers as
+       they were; an antenna repair, a diode or a filler step in the change
+       flow would add base-layer shapes.
+     - high
+     - Open. The change stage is to run no placement, sizing, buffering,
+       tie, filler or diode step, fix antennas by layer only, and compare
+       the trial's GDS with the release's on every layer below Metal1.
+     - none yet: the trial has not been run
+   * - S3
+     - A spare flip-flop's clock arrival is bounded only by the domain skew,
+       so a one-cycle-delay fix from a flop beside it can fail hold at the
+       fast corner, and no group has a delay cell.
+     - high
+     - Open. The first pass showed the related fault: 10 spare clock pins
+       over the 150 ps slew limit and CCLK insertion and phase missed.
+     - ``signoff`` check ``clocks`` and ``make clock-report`` (failing on
+       commit 2747c01)
+   * - S4
+     - No setup slack is kept for a fix in the walkers' one-cycle loop, and
+       the 40 to 80 ps estimate leaves out the spare cells' own delay.
+     - medium
+     - Open. To state either a slack budget per region or that walker-loop
+       fixes need the base layers.
+     - none
+   * - S5
+     - Spare flip-flops off the chains make a used one either cut a chain
+       or add an unscanned register; with the reset tied low a stitched one
+       would not shift.
+     - medium
+     - Open. The plan states the choice and its reason; the coverage loss
+       of a used spare is not stated.
+     - ``make test-scan-shift`` (8 chains unchanged on commit 2747c01)
+   * - S6
+     - A group's two flip-flops may take two domains, so a two-flop
+       synchronizer cannot be built from one group near a domain boundary.
+     - medium
+     - Open. Proposed: give both flops of a boundary group one domain,
+       alternating between neighbouring groups.
+     - none
+   * - S7
+     - The clock switch's groups may sit among hand-placed cells, and the
+       plan does not say which fixes they serve.
+     - medium
+     - Partly fixed: the stage releases every placement fence before
+       legalizing with the other cells locked, so no placed cell moves.
+       The fixes that the region's groups serve are not stated.
+     - ``make check-spares`` (groups fixed in place, region has groups)
+   * - S8
+     - A line distance counts a group behind an SRAM as near, where the
+       route goes round the macro and its halo.
+     - medium
+     - Partly fixed: walker tiles and the clock switch count only their own
+       groups. Other regions still use the line measure.
+     - ``make check-spares`` (own-region distance)
+   * - S9
+     - ``clk_live`` has no spare flip-flop, and the reason (phase margin)
+       is not measured.
+     - medium
+     - Open. A trial with two spare sinks on ``clk_live`` is needed.
+     - none
+   * - S10
+     - The count is not bounded: another placement can take it over 2%.
+     - low
+     - Open. Proposed: a band of groups for this mix, at which the stage
+       stops. The 2.6% figure for 150 um came from an earlier mix of 13
+       cells per group, buffers counted.
+     - stage report ``spare_share_pct`` (1.68% on commit 2747c01)
+   * - S11
+     - Spare flip-flops are not marked dont-touch, and the check runs only
+       on the final database.
+     - low
+     - Open. The check holds the flip-flops' masters and places on the
+       final database; running it after the tree and routing stages is
+       proposed.
+     - ``make check-spares``

@@ -893,9 +893,10 @@ leaving an allowance of 15 um for the cells that the tree and the repairs
 move later. A distance is measured in a line; the route is longer by up to
 the square root of two on Manhattan tracks, and a fix that sends a signal
 to a group and back doubles it, so 200 um of Metal2 to Metal5 can add some
-40 to 80 ps to a changed path at the slow corner. At 150 um the rule of
-release 1.0.1's first trial needed 66 groups, 2.6% of the logic, above the
-share of 1 to 2% that spare cells usually take.
+40 to 80 ps to a changed path at the slow corner. An earlier trial at 150 um,
+with a mix of 13 cells a group and buffers counted, needed 66 groups, 858
+cells or 2.6% of the logic, above the share of 1 to 2% that spare cells
+usually take.
 
 On the placement of release 1.0.1 the rule gives 55 groups: 880 spare
 cells, of which 550 are logic cells, 1.68% of the design's 32,805 logic

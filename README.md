@@ -92,6 +92,24 @@ database, with the additions named in a row. pass-6's record
 
 ## Status
 
+Release 1.1, spare cells in the base layers for metal-only changes, is in
+work and not signed off. The hand-off views and every figure below are
+still release 1.0.1's. Done: the spare-cell plan (specification, Floorplan,
+Spare cells), the stage that inserts 55 groups before the clock tree (550
+spare logic cells, 1.68% of the 32,805 logic cells, 275 tie cells, largest
+distance to a group 180.7 um against 200 um), and its check against the
+plan (`make check-spares`, seen to fail on a plan without the clock switch
+region by `make test-check-spares-bad`). The first full pass with the
+spares (commit 2747c01, `runs/2026-12-22-spare-cells.rst`) met setup and
+hold in every mode and corner but ended SIGNOFF FAIL: the spare
+flip-flops' clock pins exceed the clock slew limit, CCLK insertion at the
+slow corner (3.187 ns) and the CCLK phase at the registers (4.153 ns slow,
+4.196 ns typical) miss their limits, and four data pins exceed the slow
+slew limit by up to 29 ps. Open: the fix of these faults, the metal-only
+change stage and its trial with the base-layer comparison, the review
+findings S1 to S11 (`doc/design_review.rst`), the release run, the renewed
+`runs/signoff.csv` and the area and utilization figures with the spares.
+
 RTL freeze is declared: the RTL is frozen from commit dbdf578 (see "RTL
 freeze" in `doc/plan.rst`). Since then the RTL changed once more, in the
 clock switch (2cbb5e5), for the failing switch test on pass-4's netlist.
@@ -219,6 +237,7 @@ design bug, which it must fail.
 | `make views` | every stage to the clock trees (`cts`), routing (`route`), the timing ECO on the extracted design (`eco`), the useful-skew closure (`closure`), drive (`drive`) and typical-corner phase (`phase`) stages, fill and GDS (`finish`), then the hand-off in `build/ptd/handoff` (below) |
 | `make signoff` | every stage from a clean checkout to GDS and the hand-off, then the whole sign-off run and the project's own checks: reset X, clock switch unit bench, scan shift on the final netlist, clock report on the extracted design at the slow, typical and fast corners, floorplan, scan chains and utilization over the L on the final database, the Liberty and pin order checks, and the switch cases on the final netlist with SDF delays (run it as `make signoff THREADS=8 SIGNOFF_ARGS=--release`: every stage and the sign-off run then use 8 threads, and the layout repeats exactly only at a fixed thread count; about 4 h 20 min from an empty build folder, of which 2 h 48 min are the stages (run `rel101`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` holds the release bars; the command takes the two only in separate runs) |
 | `make test-scan-shift-bad`, `make test-clock-report`, `make test-check-floorplan`, `make test-bad-inputs`, `make test-switch-rtl-bad`, `make test-switch-netlist-bad`, `make test-check-liberty-bad`, `make test-check-pin-order-bad`, `make test-parser-proof-bad`, `make test-bench-bad` | each own check on a planted fault, which it must fail |
+| `make spare`, `make check-spares` | the spare-cell stage between scan and the clock tree (its report is `build/ptd/spare/spare.rpt`), and the check of the final database's spare cells against `flow/spare_plan.txt`; `make test-check-spares-bad` shows the check failing on a plan without the clock switch region |
 | `make test-switch-netlist-typical` | the switch cases on the final netlist with SDF at the typical corner (nominal RC), which `make signoff` leaves out |
 | `make views-twice` | builds the hand-off twice more from the final database, at THREADS 4 and 8 in different environments, and compares every file byte for byte |
 | `make exception-breakdown`, `make test-exception-breakdown-bad` | every timing exception of each mode with the endpoints that it covers, on the final database, and the same on three planted faults, which it must fail |

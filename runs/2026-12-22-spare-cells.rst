@@ -52,8 +52,13 @@ What failed:
   3.110 ns replay, slow, limit 3.000) and the CCLK phase at the registers
   (4.153 ns slow, 4.196 ns typical, limit 4.200). The spare flip-flops'
   clock pins are the likely cause: hung on the domains' root nets, some of
-  them end up on poorly driven leaves. Which sinks set the insertion and
-  phase figures has not been read yet.
+  them end up on poorly driven leaves. A read of the final database
+  shows it: ``spare_g19_dff_0`` hangs on ``clock_leaf_pad_166`` (a
+  ``sg13g2_buf_2`` with 3 sinks), and ``spare_g19_dff_1`` and
+  ``spare_g27_dff_0``, 270 um apart, share a leaf buffer with no other
+  sink. The tree builder clustered the spare flip-flops into leaves of
+  their own. Which sinks set the insertion and phase figures has not been
+  read yet.
 - ``electrical``: four data pins exceed the slow-corner slew limit
   (``u_refill_engine._22841_/B`` 2.536 ns, limit 2.507 ns), in all three
   modes. The cause has not been read.

@@ -97,3 +97,16 @@ test-exception-breakdown-bad:
 	@grep -m 1 '^FAIL ptd_replay.sdc:[0-9]*: cannot parse' $(BUILD)/exception_breakdown_bad/run.log || \
 	  { cat $(BUILD)/exception_breakdown_bad/run.log; echo "FAIL: the exception in a loop was not reported"; exit 1; }
 	@echo "PASS: the breakdown failed on each planted fault"
+
+# Setup room for a metal-only change: the worst setup slack at each unit's
+# registers, from the sign-off run's timing tables of live and replay mode
+# at the slow corner (PTD specification, Floorplan, Spare cells). It reads
+# the output of a sign-off run made by make signoff and fails if a table
+# is missing or unreadable.
+.PHONY: slack-by-unit
+SIGNOFF_TIMING ?= build/signoff/ptd/timing
+slack-by-unit:
+	@for mode in live replay; do \
+	  echo "== setup slack by unit, $$mode, slow corner"; \
+	  python3 scripts/slack_by_unit.py $(SIGNOFF_TIMING)/$$mode/slow_1p08V_125C/sta.tsv 0.1 0.2 0.3 || exit 1; \
+	done

@@ -454,16 +454,28 @@ trial ran on its final database.
      - No setup slack is kept for a fix in the walkers' one-cycle loop, and
        the 40 to 80 ps estimate leaves out the spare cells' own delay.
      - medium
-     - Open. To state either a slack budget per region or that walker-loop
-       fixes need the base layers.
-     - none
+     - Fixed. The specification (Floorplan, Spare cells, "Setup room for a
+       change") gives the worst setup slack at each unit's registers at the
+       slow corner: 56 to 362 ps in live mode in the walkers, caches and
+       waypoint queues, 14 of their endpoints under 0.2 ns, 0.647 ns or
+       more elsewhere and in replay mode. It keeps no budget per region: a
+       change is released only if its layout passes the sign-off command's
+       timing and physical checks, and a walker-loop fix at those
+       endpoints needs the base layers.
+     - ``make slack-by-unit`` (figures of run spare-2,
+       ``runs/spare-2/slack_by_unit.txt``); the command of ``make
+       eco-trial-signoff`` on the trial's layout on spare-2's final
+       database, 9 checks passed (``runs/spare-2/eco_trial_signoff.txt``)
    * - S5
      - Spare flip-flops off the chains make a used one either cut a chain
        or add an unscanned register; with the reset tied low a stitched one
        would not shift.
      - medium
-     - Open. The plan states the choice and its reason; the coverage loss
-       of a used spare is not stated.
+     - Partly fixed. The plan states the choice and its reason, and what a
+       used one costs each way: a stitched one lengthens a chain and needs
+       its reset joined first; an unscanned one loses to scan test its own
+       faults and those of the logic that only it observes, which the
+       change's record counts. No change has measured that loss.
      - ``make test-scan-shift`` (8 chains unchanged on commit 2747c01)
    * - S6
      - A group's two flip-flops may take two domains, so a two-flop

@@ -850,7 +850,13 @@ tied low they hold 0, their outputs are open, and they hide no fault of the
 logic. They are off the chains so that the chains, their lengths and the
 shift test stay as built, and so that no change has to cut a chain. A
 change that uses one can stitch it into a chain in metal through its scan
-pins, or leave it unscanned and say so in its record.
+pins, or leave it unscanned and say so in its record. Stitched, it
+lengthens one chain by one flip-flop, which the scan shift test and the
+test program must follow, and its reset must be joined first, since a flop
+held in reset shifts nothing. Left unscanned, it is a register that scan
+test neither loads nor reads: the faults of its own pins and of the logic
+that only it observes are lost to scan test, and the change's record counts
+those cells.
 
 Count and placement. The groups cover the logic by query, not by typed
 coordinates. A logic cell is any standard cell of a unit but buffers, delay
@@ -913,7 +919,24 @@ leaving an allowance of 15 um for the cells that the tree and the repairs
 move later. A distance is measured in a line; the route is longer by up to
 the square root of two on Manhattan tracks, and a fix that sends a signal
 to a group and back doubles it, so 200 um of Metal2 to Metal5 can add some
-40 to 80 ps to a changed path at the slow corner. An earlier trial at 150 um,
+40 to 80 ps to a changed path at the slow corner, before the spare cells'
+own delay.
+
+Setup room for a change. ``make slack-by-unit`` lists, from the sign-off
+run's timing tables at the slow corner, the worst setup slack at each
+unit's registers (``scripts/slack_by_unit.py``). In live mode the walkers,
+caches and waypoint queues have the least: their worst endpoints have 56 to
+362 ps, and 14 of their 5,048 endpoints have less than 0.2 ns
+(run spare-2). Every other unit has 0.647 ns or more, and in replay mode
+every unit has 0.647 ns or more. The plan keeps no slack budget per
+region. Instead, a change is released only if its layout passes the sign-off
+command's parasitics, corners, slack, electrical, clocks, routing, antenna,
+DRC and LVS checks (``make eco-trial-signoff``), so a change whose cells and
+wire take more than a path's slack fails there; in the walkers' and caches'
+one-cycle loops that is likely at the endpoints listed under 0.2 ns, and a
+fix there needs the base layers.
+
+An earlier trial at 150 um,
 with a mix of 13 cells a group and buffers counted, needed 66 groups, 858
 cells or 2.6% of the logic, above the share of 1 to 2% that spare cells
 usually take.
@@ -972,7 +995,10 @@ one site, and the comparison must fail and name it. The changed netlist is
 held to the changed RTL by the sign-off command's ``equiv`` and ``rtl``
 checks against a synthesis of the changed RTL (``make eco-trial-equiv``);
 ``make test-eco-trial-equiv-bad`` runs ``equiv`` against the unchanged
-design's synthesis, which must fail.
+design's synthesis, which must fail. ``make eco-trial-signoff`` then runs the sign-off
+command's parasitics, corners, slack, electrical, clocks, routing, antenna,
+DRC and LVS checks on the changed database and GDS; a change is released
+only if they pass.
 
 The trial change, ``flow/eco_trial.txt`` (``make eco-trial``), is not
 released: STATUS bit 2 reads the inverse of the synchronized live clock

@@ -15,12 +15,16 @@
 # make test-eco-trial-equiv-bad
 #                            the equiv check of the trial against the
 #                            unchanged design, which must fail
+# make eco-trial-signoff     the sign-off command's layout, timing and
+#                            physical checks on the trial's database and
+#                            GDS (after eco-trial-equiv, whose
+#                            configuration it reads)
 #
 # The trial's change: STATUS bit 2 reads the inverse of the synchronized
 # live clock flag (PTD specification, Registers, STATUS), through a spare
 # inverter. It is a trial of the procedure only and is never released.
 
-.PHONY: eco-trial check-base-layers test-check-base-layers-bad eco-trial-equiv test-eco-trial-equiv-bad
+.PHONY: eco-trial check-base-layers test-check-base-layers-bad eco-trial-equiv test-eco-trial-equiv-bad eco-trial-signoff
 
 ECO_TRIAL := $(BUILD)/eco_trial
 ECO_FILE ?= flow/eco_trial.txt
@@ -107,3 +111,18 @@ test-eco-trial-equiv-bad:
 	@grep -E '^FAIL +equiv' $(ECO_TRIAL)/unchanged/signoff.txt || \
 	  { cat $(ECO_TRIAL)/unchanged/signoff.txt; echo "FAIL: the equiv check did not run and fail"; exit 1; }
 	@echo "PASS: the equiv check failed the trial against the unchanged design"
+
+# A metal-only change is released only if the changed layout signs off: its
+# parasitics, timing in every mode and corner, electrical rules, clock
+# trees, routing, antennas, DRC and LVS. The checks of the RTL, the bench
+# and the figures of the release do not depend on the change's layout and
+# are left out; equiv and rtl ran in eco-trial-equiv.
+ECO_SIGNOFF_CHECKS := parasitics,corners,slack,electrical,clocks,routing,antenna,drc,lvs
+
+eco-trial-signoff:
+	@echo "== sign-off command's layout checks on the ECO trial"
+	@test -f $(ECO_TRIAL)/ptd_trial.toml || { echo "FAIL: no trial configuration, run make eco-trial-equiv"; exit 1; }
+	@grep -q '^odb = "$(ECO_TRIAL)/final/ptd.odb"' $(ECO_TRIAL)/ptd_trial.toml && \
+	  grep -q '^gds = "$(ECO_TRIAL)/final/ptd.gds"' $(ECO_TRIAL)/ptd_trial.toml || \
+	  { echo "FAIL: the trial's configuration does not name the trial's database and GDS"; exit 1; }
+	signoff run $(ECO_TRIAL)/ptd_trial.toml --only $(ECO_SIGNOFF_CHECKS) --out build/signoff/eco_trial_layout -j $(THREADS)

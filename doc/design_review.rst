@@ -503,8 +503,17 @@ trial ran on its final database.
      - ``clk_live`` has no spare flip-flop, and the reason (phase margin)
        is not measured.
      - medium
-     - Open. A trial with two spare sinks on ``clk_live`` is needed.
-     - none
+     - Fixed: measured, and the reason did not hold. A trial moved the two
+       spare flip-flops of the clock switch region's group 7 onto the two
+       ``clk_live`` leaf nets by a metal-only change. The CCLK phase and
+       insertion did not change at any corner (4.201, 4.204 and 4.224 ns at
+       the registers), and the ``clk_live`` sinks came up to 5 ps later.
+       The specification now says that a ``clk_live`` fix takes a group 7
+       flip-flop onto those leaves. The metal-only stage used to refuse a
+       clock net, and now accepts one and names it in its report.
+     - ``make eco-trial eco-trial-clock-report
+       ECO_FILE=flow/eco_trial_live_clock.txt`` on run spare-2's final
+       database (``runs/spare-2/eco_trial_live_clock.txt``)
    * - S10
      - The count is not bounded: another placement can take it over 2%.
      - low

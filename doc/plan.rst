@@ -838,10 +838,15 @@ that neither rule gives any spare flip-flop takes the second one of the
 group with most of its flip-flops within the radius. The stage's report
 names each flip-flop's domain, and the spare check holds every spare
 flip-flop within the radius of a register of that domain.
-``clk_live`` has no spare flip-flop: its eight registers of the live port
-share the net that feeds the CCLK live leg, whose phase margin is 2 to 3 ps,
-and a spare load there, once used, would take from it. A fix in the live port's
-registers needs the base layers. ``sclk`` has no registers of its own: in
+No spare flip-flop is placed for ``clk_live``. Its registers, in the clock
+switch, hang on two leaf nets, with 5 and 4 loads, below a net that also
+feeds the CCLK live leg. A fix there moves a flip-flop of the clock switch
+region's group 7, placed for ``cclk`` and ``clk_mem`` some 30 to 60 um from
+those leaves, onto one of them in metal. A trial moved both of group 7's
+flip-flops onto the two leaves (``flow/eco_trial_live_clock.txt``, on run
+spare-2's final database): the CCLK phase and insertion stayed as they
+were at all three corners, to the clock report's 1 ps, and the ``clk_live``
+sinks came up to 5 ps later; the clock report passed. ``sclk`` has no registers of its own: in
 shift mode it reaches every register through the test muxes.
 
 Spare flip-flops are ``sg13g2_sdfrbpq_1`` scan cells, off the scan chains:
@@ -995,7 +1000,10 @@ one site, and the comparison must fail and name it. The changed netlist is
 held to the changed RTL by the sign-off command's ``equiv`` and ``rtl``
 checks against a synthesis of the changed RTL (``make eco-trial-equiv``);
 ``make test-eco-trial-equiv-bad`` runs ``equiv`` against the unchanged
-design's synthesis, which must fail. ``make eco-trial-signoff`` then runs the sign-off
+design's synthesis, which must fail. A change that moves a pin onto a clock net, as a used spare
+flip-flop does, is named in the stage's report, and ``make
+eco-trial-clock-report`` extracts the changed database and runs the clock
+report on it. ``make eco-trial-signoff`` then runs the sign-off
 command's parasitics, corners, slack, electrical, clocks, routing, antenna,
 DRC and LVS checks on the changed database and GDS; a change is released
 only if they pass.

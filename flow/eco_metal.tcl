@@ -13,7 +13,8 @@
 #
 # Description file, one command a line, # starts a comment:
 #   net NAME               make a new net
-#   connect INST PIN NET   move the pin from its net, if any, onto NET
+#   connect INST PIN NET   move the pin from its net, if any, onto NET, a
+#                          signal or clock net
 #   disconnect INST PIN    leave the pin open
 # A spare cell that a command touches loses its dont-touch mark, since it
 # is now in use; it keeps its fixed place. Tie nets keep theirs.
@@ -134,7 +135,10 @@ foreach command $commands {
       if {$net eq "NULL"} {
         error "$::env(ECO_FILE):$number: no net $net_name"
       }
-      if {[$net getSigType] ne "SIGNAL"} {
+      # A spare flip-flop's clock pin goes onto a leaf net of its domain's
+      # tree (PTD specification, Floorplan, Spare cells), so clock nets are
+      # allowed; supply and other special nets are not.
+      if {[$net getSigType] ni {SIGNAL CLOCK}} {
         error "$::env(ECO_FILE):$number: $net_name is a [$net getSigType] net"
       }
       set old [$iterm getNet]
@@ -179,6 +183,12 @@ foreach name $touched {
   }
 }
 puts "[llength $touched] nets to route again: [join $touched]"
+set clock_nets {}
+foreach name $touched {
+  if {[[$block findNet $name] getSigType] eq "CLOCK"} {
+    lappend clock_nets $name
+  }
+}
 
 # Route the touched nets
 # The global router restores the other nets from their detailed wires, and
@@ -213,6 +223,7 @@ set seconds [expr {[clock seconds] - $start}]
 set handle [open $stage_dir/eco.txt w]
 puts $handle "eco description: $::env(ECO_FILE), [llength $commands] commands"
 puts $handle "nets routed again: [llength $touched] ([join $touched])"
+puts $handle "clock nets among them: [llength $clock_nets][expr {[llength $clock_nets] ? " ([join $clock_nets]); run the clock report on the change" : ""}]"
 puts $handle "router violations: $drc_count"
 puts $handle "antenna nets: $antenna_nets"
 puts $handle "cells added, removed, moved or resized: [llength $changed]"

@@ -15,6 +15,10 @@
 # make test-eco-trial-equiv-bad
 #                            the equiv check of the trial against the
 #                            unchanged design, which must fail
+# make eco-trial-clock-report
+#                            parasitics of the trial's database and the
+#                            clock report on it, for a change that touches
+#                            a clock net
 # make eco-trial-signoff     the sign-off command's layout, timing and
 #                            physical checks on the trial's database and
 #                            GDS (after eco-trial-equiv, whose
@@ -24,7 +28,8 @@
 # live clock flag (PTD specification, Registers, STATUS), through a spare
 # inverter. It is a trial of the procedure only and is never released.
 
-.PHONY: eco-trial check-base-layers test-check-base-layers-bad eco-trial-equiv test-eco-trial-equiv-bad eco-trial-signoff
+.PHONY: eco-trial check-base-layers test-check-base-layers-bad eco-trial-equiv test-eco-trial-equiv-bad eco-trial-signoff \
+  eco-trial-clock-report
 
 ECO_TRIAL := $(BUILD)/eco_trial
 ECO_FILE ?= flow/eco_trial.txt
@@ -126,3 +131,16 @@ eco-trial-signoff:
 	  grep -q '^gds = "$(ECO_TRIAL)/final/ptd.gds"' $(ECO_TRIAL)/ptd_trial.toml || \
 	  { echo "FAIL: the trial's configuration does not name the trial's database and GDS"; exit 1; }
 	signoff run $(ECO_TRIAL)/ptd_trial.toml --only $(ECO_SIGNOFF_CHECKS) --out build/signoff/eco_trial_layout -j $(THREADS)
+
+# A change that moves a pin onto a clock net changes that tree's load: the
+# trial's database is extracted as the views stage extracts the final one,
+# and the clock report runs on it at the slow, typical and fast corners.
+eco-trial-clock-report:
+	@echo "== clock report on the ECO trial"
+	@test -f $(ECO_TRIAL)/final/ptd.odb || { echo "FAIL: no trial database, run make eco-trial"; exit 1; }
+	@rm -rf $(ECO_TRIAL)/views $(ECO_TRIAL)/clock && mkdir -p $(ECO_TRIAL)/views $(ECO_TRIAL)/clock
+	@PART=parasitics STAGE_DIR=$(ECO_TRIAL)/views FINAL_DIR=$(ECO_TRIAL)/final HANDOFF_DIR=$(ECO_TRIAL)/views \
+	  THREADS=$(THREADS) RC_MAX_SCALE=$(RC_MAX_SCALE) RC_MIN_SCALE=$(RC_MIN_SCALE) PYTHON_EXE=$(PYTHON_EXE) \
+	  $(OPENROAD) flow/views.tcl > $(ECO_TRIAL)/views/parasitics.log 2>&1 || \
+	  { tail -20 $(ECO_TRIAL)/views/parasitics.log; echo "FAIL: the trial's parasitics were not extracted"; exit 1; }
+	scripts/clock_report.sh $(ECO_TRIAL)/final/ptd.odb $(ECO_TRIAL)/clock $(ECO_TRIAL)/views

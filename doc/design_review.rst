@@ -481,9 +481,15 @@ trial ran on its final database.
      - A group's two flip-flops may take two domains, so a two-flop
        synchronizer cannot be built from one group near a domain boundary.
      - medium
-     - Open. Proposed: give both flops of a boundary group one domain,
-       alternating between neighbouring groups.
-     - none
+     - Partly fixed by the tied clock pins (commit de0161c): a spare
+       flip-flop takes a domain only when a change moves its clock pin onto
+       a leaf net, so both flip-flops of one group can take the same
+       domain, as the two-flop ``clk_live`` trial of S9 did. The domain
+       that the stage gives each flip-flop only places it. Each still needs
+       a leaf with room near it (S3), and no trial has built a synchronizer
+       and timed it.
+     - the ``clk_live`` trial of S9 (both flip-flops of group 7 on one
+       domain)
    * - S7
      - The clock switch's groups may sit among hand-placed cells, and the
        plan does not say which fixes they serve.

@@ -531,7 +531,11 @@ trial ran on its final database.
      - Spare flip-flops are not marked dont-touch, and the check runs only
        on the final database.
      - low
-     - Open. The check holds the flip-flops' masters and places on the
-       final database; running it after the tree and routing stages is
-       proposed.
-     - ``make check-spares``
+     - Partly fixed. ``make check-spares-stages`` runs the spare check on
+       the database of every stage from the clock tree to the phase stage,
+       so that a stage that moves, sizes or uses a spare cell is found at
+       that stage; on run spare-2 it passed at all six. The flip-flops are
+       still not marked dont-touch, and ``make signoff`` runs the check on
+       the final database only.
+     - ``make check-spares``; ``make check-spares-stages``
+       (``runs/spare-2/check_spares_stages.txt``)

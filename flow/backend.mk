@@ -1,7 +1,7 @@
 # Clock trees, routing, finish, hand-off views and sign-off
 
 .PHONY: spare cts route eco closure drive phase finish views clock-report test-clock-report routed-image signoff \
-  check-floorplan-final check-spares test-check-spares-bad
+  check-floorplan-final check-spares check-spares-stages test-check-spares-bad
 
 CORNERS := slow fast
 
@@ -405,6 +405,18 @@ SPARE_CHECK := openroad -no_init -exit scripts/check_spares.tcl
 check-spares: $(BUILD)/final/ptd.odb
 	@echo "== spare cells of the final database against the plan"
 	@CHECK_DB=$(BUILD)/final/ptd.odb SPARE_DIR=$(BUILD)/spare SPARE_PLAN=flow/spare_plan.txt $(SPARE_CHECK)
+
+# The same check on the database of every stage from the clock tree to the
+# phase stage, so that a stage that sizes, moves or uses a spare cell is
+# found where it does so, not only on the final database. It reads the
+# stage databases where they stand and never rebuilds them.
+SPARE_STAGES := cts route eco closure drive phase
+check-spares-stages:
+	@for stage in $(SPARE_STAGES); do \
+	  echo "== spare cells of the $$stage stage's database against the plan"; \
+	  test -f $(BUILD)/$$stage/ptd.odb || { echo "FAIL: no database of the $$stage stage"; exit 1; }; \
+	  CHECK_DB=$(BUILD)/$$stage/ptd.odb SPARE_DIR=$(BUILD)/spare SPARE_PLAN=flow/spare_plan.txt $(SPARE_CHECK) || exit 1; \
+	done
 
 # Show the spare check failing on a plan that leaves the clock switch's
 # region, and so its units, without a group

@@ -251,7 +251,7 @@ design bug, which it must fail.
 | `make views` | every stage to the clock trees (`cts`), routing (`route`), the timing ECO on the extracted design (`eco`), the useful-skew closure (`closure`), drive (`drive`) and typical-corner phase (`phase`) stages, fill and GDS (`finish`), then the hand-off in `build/ptd/handoff` (below) |
 | `make signoff` | every stage from a clean checkout to GDS and the hand-off, then the whole sign-off run and the project's own checks: reset X, clock switch unit bench, scan shift on the final netlist, clock report on the extracted design at the slow, typical and fast corners, floorplan, scan chains and utilization over the L on the final database, the Liberty and pin order checks, and the switch cases on the final netlist with SDF delays (run it as `make signoff THREADS=8 SIGNOFF_ARGS=--release`: every stage and the sign-off run then use 8 threads, and the layout repeats exactly only at a fixed thread count; about 4 h 20 min from an empty build folder, of which 2 h 48 min are the stages (run `rel101`); on the slower machine of run spare-2 the stages from `spare` to the views took 2 h 40 min and the sign-off run 45 min; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` holds the release bars; the command takes the two only in separate runs) |
 | `make test-scan-shift-bad`, `make test-clock-report`, `make test-check-floorplan`, `make test-bad-inputs`, `make test-switch-rtl-bad`, `make test-switch-netlist-bad`, `make test-check-liberty-bad`, `make test-check-pin-order-bad`, `make test-parser-proof-bad`, `make test-bench-bad` | each own check on a planted fault, which it must fail |
-| `make spare`, `make check-spares` | the spare-cell stage between scan and the clock tree (its report is `build/ptd/spare/spare.rpt`), and the check of the final database's spare cells against `flow/spare_plan.txt`; `make test-check-spares-bad` shows the check failing on a plan without the clock switch region and on a stage report that gives a tile-2 group an `hclk` flip-flop |
+| `make spare`, `make check-spares`, `make check-spares-stages` | the spare-cell stage between scan and the clock tree (its report is `build/ptd/spare/spare.rpt`), and the check of the final database's spare cells against `flow/spare_plan.txt`, or of every stage's database from the clock tree to the phase stage; `make test-check-spares-bad` shows the check failing on a plan without the clock switch region and on a stage report that gives a tile-2 group an `hclk` flip-flop |
 | `make eco-trial`, `make check-base-layers`, `make eco-trial-equiv` | the metal-only change procedure tried on the final database (`flow/eco_metal.tcl` with `flow/eco_trial.txt`, outputs in `build/ptd/eco_trial`, never part of the hand-off), the comparison of its GDS with the final GDS on every layer below Metal1, and the sign-off command's `equiv` and `rtl` checks of its netlist against the changed RTL; `make test-check-base-layers-bad` and `make test-eco-trial-equiv-bad` show the comparison failing on a cell moved by one site and `equiv` failing against the unchanged design; `make eco-trial-clock-report` extracts the trial and runs the clock report on it, for a change on a clock net (`ECO_FILE=flow/eco_trial_live_clock.txt` puts two spare flip-flops on the `clk_live` leaves); `make eco-trial-signoff` runs the sign-off command's parasitics, corners, slack, electrical, clocks, routing, antenna, DRC and LVS checks on the trial's database and GDS |
 | `make slack-by-unit` | the worst setup slack at each unit's registers in live and replay mode at the slow corner, from the timing tables of the sign-off run in `build/signoff/ptd` (`scripts/slack_by_unit.py`): the setup room that a metal-only change has where it ends |
 | `make test-switch-netlist-typical` | the switch cases on the final netlist with SDF at the typical corner (nominal RC), which `make signoff` leaves out |

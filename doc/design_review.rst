@@ -395,11 +395,13 @@ Spare-cell plan review
 ----------------------
 
 The spare-cell plan was reviewed from the requirements and the floorplan
-section of the specification alone, as written at commit acf393c. Most
-findings are open. The first full pass with the spare cells (commit
-2747c01) failed the clock checks; the second (run spare-2, commit
-de0161c, spare clock pins tied) passed them, and the metal-only change
-trial ran on its final database.
+section of the specification alone, as written at commit acf393c. S2, S4
+and S9 are fixed; S3, S5, S6, S7, S8 and S11 are partly fixed; S1 and S10
+are open. The first full pass with the spare cells (commit 2747c01)
+failed the clock checks; the second (run spare-2, commit de0161c, spare
+clock pins tied) passed them, and release 1.1 (run rel11, commit 0130d47)
+repeated its layout to the byte and signed off. The metal-only change
+trial ran on both final databases.
 
 .. list-table::
    :header-rows: 1

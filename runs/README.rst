@@ -226,6 +226,19 @@ of each run that decided something is listed below the table.
      - 0
      - SIGNOFF FAIL on rebuilt and record only (views and figures of 1.0.1 committed then); 30 checks passed
      - 0.802 mm2 of cells, 0.015 mm2 of them spare cells and their ties
+   * - rel11
+     - ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` from an empty
+       build folder in a clean clone of 0130d47, every stage at
+       ``THREADS=8``
+     - GDS, views; release sign-off run, own checks, metal-only ECO trial
+       with its layout checks
+     - met at sign-off
+     - 0.00
+     - replay and shift met
+     - +0.076 (sign-off, every mode and corner)
+     - 0
+     - SIGNOFF PASS with ``--release`` (release 1.1); every database equal to spare-2's byte for byte, the GDS equal in content
+     - 0.802 mm2 of cells, 0.015 mm2 of them spare cells and their ties
 
 ``WAYPOINT_DEPTH`` 4 is used from place-1 on. Figures of place-1 and place-2
 come from ``build/ptd/place/timing_<mode>.rpt`` of those runs; the synthesis
@@ -241,8 +254,9 @@ Records
 - ``2026-12-20-placement.rst``: the first placements of the full design.
 - ``2026-12-20-cts-trial.rst``: a trial of the back-end scripts through
   routing, GDS and extraction, with the clock report's figures.
-- ``signoff.csv``: the main figures of the release 1.1 candidate's final
-  layout (run spare-2's), written by
+- ``signoff.csv``: the main figures of release 1.1's final layout (run
+  spare-2's, which the release run rel11 repeated; its ``record`` check
+  compared 20 of 20), written by
   the sign-off command itself in a run of its own (``signoff run
   signoff/ptd.toml --record --only`` the eight checks that give them); its
   ``record`` check compares later runs with it.
@@ -282,3 +296,9 @@ Records
   spare flip-flops on the clock trees, the pass with their clock pins
   tied (spare-2), and the metal-only ECO trial on its final database.
   Report excerpts are in ``spare-2/``.
+- ``2026-12-23-release-1.1.rst``: the release 1.1 run from an empty build
+  folder (rel11) with each stage's time, its own checks, the metal-only
+  ECO trial on its final database with the trial's layout checks, and the
+  setup room by unit. Report excerpts are in ``release-1.1/``. The
+  clock-load trial of review S9 and the spare check on every stage ran on
+  spare-2's databases, which equal rel11's (``spare-2/``).

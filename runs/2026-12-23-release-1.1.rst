@@ -119,6 +119,22 @@ standard cells, of which 14,570 um2 are the 935 spare cells and their
 ties. ``make final-image`` on it drew a picture identical, byte for byte,
 to ``runs/ptd_final.png``.
 
+Bad inputs and the typical switch cases
+---------------------------------------
+
+``make signoff`` runs only the spare check's bad inputs. After it, from a
+checkout of 2f6379a with ``BUILD`` set to the release build folder, the
+other own checks ran on their planted faults on rel11's databases, and
+each failed as it should (``release-1.1/bad_inputs.txt``): scan shift on a
+chain with two scan inputs swapped (1 of 8 chains failed), the clock
+report at a skew limit of 10 ps, the floorplan check on its broken
+database (every planted fault), the Liberty check on swapped models (841
+and 356 differences), the pin order check on a swapped and a misplaced
+pin, and the switch test on both planted switch faults. The switch cases
+on the final netlist at the typical corner (``make
+test-switch-netlist-typical``) passed all six: slowest switch 7.19
+``clk_mem`` cycles, shortest CCLK phase 4.206 ns.
+
 Setup room by unit
 ------------------
 
@@ -166,12 +182,6 @@ What failed or went unchecked
 - ``faults`` noted that the project folder is over 3 GB, so its copies of
   the project lacked 71 built files of over 1 MB; both planted faults were
   still caught.
-- Of the own checks' bad-input runs, ``make signoff`` runs only the spare
-  check's (``test-check-spares-bad``). The others were not repeated on
-  this build; they ran on spare-2's final database, which is the same to
-  the byte (``spare-2/own_checks.txt``), and ``make ci`` ran the RTL ones.
-- The typical corner of the switch cases on the netlist (``make
-  test-switch-netlist-typical``) was not run on the 1.1 layout.
 - The CCLK phase at the registers at the slow corner is 4.201 ns, 1 ps
   over the specification's 4.2 ns. It passes, with the thinnest margin of
   the design.

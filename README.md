@@ -120,7 +120,7 @@ de0161c, the same design), so spare-2's figures are the same. Release
 | CCLK insertion | 3.0 ns or less from `clk_live` and from `clk_mem` at the latest sink, legs within 0.3 ns | met: 2.831 ns live and 2.759 ns replay at the latest register (slow, maximum RC), 1.796 ns typical, 1.222 ns fast; mean 2.702 ns live (slow); legs 0.072 ns apart (slow) | rel11, 0130d47 (own checks: clock report) |
 | Skew over every sink, SRAM clock pins included | 0.6 ns or less in every domain | met: CCLK 0.354 ns (slow), 0.253 ns (typical) and 0.200 ns (fast), CCLK with `clk_mem` in replay 0.460 ns (slow); `clk_mem` 0.218 ns, `hclk` 0.418 ns, `clk_live` 0.107 ns; `sclk` over every tree in shift 0.418 ns (slow) | rel11, 0130d47 (own checks: clock report) |
 | CCLK phase | 4.2 ns or more | met at every corner: at the registers 4.201 ns (slow), 4.204 ns (typical) and 4.224 ns (fast); at the SRAM clock pins 4.215, 4.209 and 4.227 ns; at the switch output 4.216, 4.211 and 4.227 ns (live) | rel11, 0130d47 (own checks: clock report) |
-| Clock switch | within 8 `clk_mem` cycles, no CCLK phase under 4.2 ns | met on the final netlist with SDF at the slow and fast corners: all six cases pass, the slowest switch 7.23 `clk_mem` cycles (slow), the shortest CCLK phase 4.215 ns (slow) and 4.222 ns (fast); both planted switch faults caught by sign-off's `faults`. The typical corner (`make test-switch-netlist-typical`) was not run on this database; on release 1.0.1's it read 4.204 ns | rel11, 0130d47 (own checks: `make test-switch-netlist`; sign-off `faults`) |
+| Clock switch | within 8 `clk_mem` cycles, no CCLK phase under 4.2 ns | met on the final netlist with SDF at the slow and fast corners: all six cases pass, the slowest switch 7.23 `clk_mem` cycles (slow), the shortest CCLK phase 4.215 ns (slow) and 4.222 ns (fast); both planted switch faults caught by sign-off's `faults`; at the typical corner (nominal RC) all six pass too, slowest 7.19 cycles, shortest CCLK phase 4.206 ns | rel11, 0130d47 (own checks: `make test-switch-netlist`; `make test-switch-netlist-typical` of 2f6379a on rel11's final database; sign-off `faults`) |
 | Sequential IPC | 0.99 or more | 0.996 (32-bit 0.998, 16-bit 0.9987, mixed 0.9986) | rel11, 0130d47 (sign-off `bench`, `goals`) |
 | Input words per cycle | 0.99 or more | 1.0 | rel11, 0130d47 (sign-off `bench`, `goals`) |
 | Size | about 32,000 logic cells | 32,800 logic cells (32,844 cells) at `WAYPOINT_DEPTH` 4 in synthesis; in the final layout 0.802 mm2 of standard cells, of which 0.0146 mm2 are the 935 spare cells (550 spare logic cells, 1.68% of the 32,805 logic cells, 110 of them flip-flops; 330 tie cells; 55 buffers) | rel11, 0130d47 (sign-off `size`, `placement`; `scripts/cell_area.tcl`; spare stage report) |
@@ -209,8 +209,8 @@ clock pins and the switch output); the top-level bench's rule for a
 that drops it while `clk_live` runs (`make test-bench-bad`); scan shift on
 the final netlist; the floorplan and scan targets (63 of 63 on the final
 database); the Liberty models against the flat block and the pin order
-against the LEF; each own check seen to fail on its bad input on the
-final database. `make ci` passed from a clean clone of e180be2 with an
+against the LEF; each own check seen to fail on its bad input on release
+1.1's databases (run rel11, `runs/release-1.1/bad_inputs.txt`). `make ci` passed from a clean clone of e180be2 with an
 empty HOME (`.ci/run`, "ci: 15 passed, 0 failed", 6 threads, beside the
 own checks of run spare-2); the commits after e180be2 change only
 documents, records and a comment in `signoff/ptd.toml`.

@@ -176,9 +176,11 @@ What failed or went unchecked
 
 - The release run does not run the kit's extra DRC rules for a block of
   over 10,000 cells ("the kit's extra rules were not run"), and the
-  density rules were not checked. No whole ``--record`` run was made on
-  the 1.1 layout; the last one that ran the extra rules was on pass-6's
-  layout, without spare cells (``pass-6/signoff_whole.txt``).
+  density rules were not checked. After it, ``signoff run signoff/ptd.toml
+  --only drc -j 6`` without ``--release``, in the same clone on the same
+  build folder with an output folder of its own, ran all 862 rules and
+  passed with 0 violations, 03:37 to 04:13 UTC
+  (``release-1.1/drc_whole.txt``). Density was not checked there either.
 - ``faults`` noted that the project folder is over 3 GB, so its copies of
   the project lacked 71 built files of over 1 MB; both planted faults were
   still caught.

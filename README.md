@@ -45,10 +45,12 @@ In a clean clone of 0130d47 with `build/` a link to an empty folder,
 stage at THREADS=8 and then `signoff run signoff/ptd.toml -j 8
 --release`, which ended SIGNOFF PASS with `signoff/pending` empty: 32
 checks passed, `frozen` and `levels` not applicable, `rebuilt` 14 of 14
-and `record` 20 of 20 (`runs/release-1.1/signoff.txt`). Every stage's
-database, the final netlist and the hand-off views came out identical to
-run spare-2's, from which `views/` and `runs/signoff.csv` were committed.
-The record is `runs/2026-12-23-release-1.1.rst`.
+and `record` 20 of 20 (`runs/release-1.1/signoff.txt`). The whole
+command took 3 h 50 min, and every own check that it runs passed. Every
+stage's database and the final netlist came out identical, byte for byte,
+to run spare-2's, from which `views/` and `runs/signoff.csv` were
+committed, and the GDS equal in content. The record is
+`runs/2026-12-23-release-1.1.rst`.
 
 What changed from release 1.0 (figures of rel11 against release 1.0.1's,
 which has 1.0's layout):
@@ -224,12 +226,11 @@ Open, and not in `signoff/pending` since sign-off passes them:
   typical corner only; nothing evens the slow corner's lowest tap (walker
   3's registers) after the ECO.
 - The release run does not run the kit's extra DRC rules for a block of
-  over 10,000 cells (590 rules, "the kit's extra rules were not run"). A
-  whole `--record` run on pass-6's final database (a clean clone of
-  aa78fe4, `-j 4`) ran them (862 rules), and they passed; that run ended
-  SIGNOFF PASS too (31 checks passed) (`runs/pass-6/signoff_whole.txt`).
-  Release 1.0.1's GDS equals pass-6's by KLayout's `strmcmp`, and no
-  whole run was made on 1.0.1's build itself.
+  over 10,000 cells (590 rules, "the kit's extra rules were not run"). On
+  release 1.1's build folder, `signoff run --only drc` without `--release`
+  ran all 862 rules and passed, 0 violations
+  (`runs/release-1.1/drc_whole.txt`). Density was not checked in either
+  run.
 - In the release run, `faults` noted that the project folder is over
   3 GB, so its copies of the project lacked 71 built files of over 1 MB;
   both planted faults were still caught.

@@ -189,3 +189,6 @@ What failed or went unchecked
   the design.
 - Review findings of the spare-cell plan S1, S3, S5, S6, S7, S8, S10 and S11 are
   open or partly fixed (``doc/design_review.rst``).
+- ``make ci`` passed from a clean clone of 3788dd6 with an empty HOME
+  (``release-1.1/ci.txt``); the commits after 3788dd6 change only
+  documents and records.

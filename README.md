@@ -212,10 +212,10 @@ that drops it while `clk_live` runs (`make test-bench-bad`); scan shift on
 the final netlist; the floorplan and scan targets (63 of 63 on the final
 database); the Liberty models against the flat block and the pin order
 against the LEF; each own check seen to fail on its bad input on release
-1.1's databases (run rel11, `runs/release-1.1/bad_inputs.txt`). `make ci` passed from a clean clone of e180be2 with an
-empty HOME (`.ci/run`, "ci: 15 passed, 0 failed", 6 threads, beside the
-own checks of run spare-2); the commits after e180be2 change only
-documents, records and a comment in `signoff/ptd.toml`.
+1.1's databases (run rel11, `runs/release-1.1/bad_inputs.txt`). `make ci` passed
+from a clean clone of 3788dd6 with an empty HOME (`.ci/run`, "ci: 15
+passed, 0 failed", 6 threads, 17 min, beside a DRC run); the commits
+after 3788dd6 change only documents and records.
 
 Open, and not in `signoff/pending` since sign-off passes them:
 
@@ -297,7 +297,7 @@ design bug, which it must fail.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks above, 18 to 22 minutes on 6 threads ("ci: 15 passed, 0 failed" in 18 min from a clean clone of e180be2 with an empty HOME) |
+| `make ci` | the checks above, 18 to 22 minutes on 6 threads ("ci: 15 passed, 0 failed" in 17 min from a clean clone of 3788dd6 with an empty HOME) |
 | `make place` | synthesis, floorplan, grid and placement, with timing in every mode |
 | `make views` | every stage to the clock trees (`cts`), routing (`route`), the timing ECO on the extracted design (`eco`), the useful-skew closure (`closure`), drive (`drive`) and typical-corner phase (`phase`) stages, fill and GDS (`finish`), then the hand-off in `build/ptd/handoff` (below) |
 | `make signoff` | every stage from a clean checkout to GDS and the hand-off, then the whole sign-off run and the project's own checks: reset X, clock switch unit bench, scan shift on the final netlist, clock report on the extracted design at the slow, typical and fast corners, floorplan, scan chains and utilization over the L on the final database, the Liberty and pin order checks, and the switch cases on the final netlist with SDF delays (run it as `make signoff THREADS=8 SIGNOFF_ARGS=--release`: every stage and the sign-off run then use 8 threads, and the layout repeats exactly only at a fixed thread count; 3 h 50 min from an empty build folder for release 1.1 (run rel11: 2 h 27 min of stages, 46 min of sign-off run, 37 min of own checks); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` holds the release bars; the command takes the two only in separate runs) |

@@ -130,7 +130,7 @@ de0161c, the same design), so spare-2's figures are the same. Release
 | Static IR drop | 3% or less per rail | 0.27% on VDD (3.24 mV), 0.20% on VSS (2.36 mV), at 65.6 mW | rel11, 0130d47 (sign-off `ir`, `power`) |
 | Coverage | 90% of lines and branches | 98.5% lines, 98.3% branches | rel11, 0130d47 (sign-off `coverage`) |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (2 more proved equivalent by the check; survivors below) | rel11, 0130d47 (sign-off `mutants`) |
-| Routing, DRC, LVS, antennas | none allowed | DRC (the kit's main rules), LVS, routing and antenna checks pass; 0 router violations and 0 antenna nets after every ECO, closure, drive and phase session | rel11, 0130d47 (sign-off) |
+| Routing, DRC, LVS, antennas | none allowed | DRC (the kit's main rules in the release run, all 862 rules in a DRC run of its own on the same build, `runs/release-1.1/drc_whole.txt`), LVS, routing and antenna checks pass; 0 router violations and 0 antenna nets after every ECO, closure, drive and phase session | rel11, 0130d47 (sign-off) |
 | Scan | every chain shifts | 8 chains of 742 or 743 flip-flops, 5 lockup latches, all shift on the final netlist; the 110 spare flip-flops are off the chains | rel11, 0130d47 (own checks: `make test-scan-shift`) |
 | Hand-off views | Liberty of each mode at each corner equal to the flat block | every model within 5 ps of the flat block's setup, hold and clock-to-output (9 of 9; largest difference 1.2 ps on setup, hold and late clock-to-output, and the early clock-to-output up to 1.9 ps later in the model, live mode at the slow corner); pin order and LEF agree; the committed views (7cbda23, from run spare-2) equal rel11's build, 14 of 14 | rel11, 0130d47 (own checks: `make check-liberty`, `make check-pin-order`; sign-off `rebuilt`) |
 | Spare cells | a group within 200 um of every logic cell (specification, Floorplan, Spare cells), 1 to 2% of the logic | 55 groups, largest distance 181.1 um (stage and final database); 550 spare logic cells, 1.68%; the spare check passes 15 of 15 items and fails as it should on its two bad inputs | rel11, 0130d47 (spare stage; own checks: `make check-spares`, `make test-check-spares-bad`) |

@@ -8,7 +8,7 @@
 # no flow stage, so that they never start a rebuild of the layout.
 SWITCH_DIR := $(BUILD)/switch_netlist
 SWITCH_TEST := scripts/switch_netlist.sh
-SWITCH_CASES ?= replay_to_live,live_to_replay,stopped_high,stopped_low,restart,back_and_forth
+SWITCH_CASES ?= replay_to_live,live_to_replay,stopped_high,stopped_low,restart,back_and_forth,core_reset,other_resets
 
 # Write the SDF of the final design at both corners, one session each
 # The slow corner takes the maximum RC parasitics and the fast one the

@@ -26,7 +26,7 @@ esac
 build=build/ptd
 out=""
 corners="slow fast"
-cases=replay_to_live,live_to_replay,stopped_high,stopped_low,restart,back_and_forth
+cases=replay_to_live,live_to_replay,stopped_high,stopped_low,restart,back_and_forth,core_reset,other_resets
 while [ $# -gt 0 ]; do
   case "$1" in
     --build) build=$2; shift 2 ;;
@@ -158,8 +158,8 @@ fi
 # Run the RTL test on each deliberate bug of the clock switch unit bench
 # Each patch names the error that the unit bench expects; this test must
 # fail on the patched RTL too, with any error. A patch whose bug none of
-# the six cases can reach says so in a "Switch cases:" line, and is
-# skipped with that reason.
+# the cases can reach says so in a "Switch cases:" line, and is skipped
+# with that reason.
 if [ "$mode" = rtl-bad ]; then
   command -v patch > /dev/null || stop "patch is not on PATH"
   patches=(tests/clock_switch/bad_*.patch)

@@ -413,12 +413,77 @@ module ptd_tb;
     return filler_on_active && filler_left > 0;
   endfunction
 
+  // Keep the replay port shut from rst_core_n until the eighth clk_mem edge after its release
+  // CCLK runs from clk_mem through a core reset, so every clk_mem edge is a CCLK edge. Edges
+  // count from the release, which the bench never makes on a clk_mem edge. After a pulse
+  // that ends before the fourth edge, the CCLK logic leaves reset before the switch
+  // controller takes it, and replay_ready may rise from the third edge (PTD interface
+  // specification, Resets).
+  localparam int READY_EDGE = 8;
+  localparam int SHORT_READY_EDGE = 3;
+  localparam int SHORT_PULSE_EDGES = 4;
+  bit release_window = 1'b0;
+  longint assert_edge = 0;
+  longint release_edge = 0;
+  int early_edge = READY_EDGE;
+  int core_releases = 0;
+  int core_releases_checked = 0;
+
+  always @(posedge rst_core_n) core_releases++;
+
+  // Catch an early rise
+  always @(posedge replay_ready) begin
+    if (checks_on && release_window && rst_core_n && mem_edges < release_edge + early_edge) begin
+      fail($sformatf("replay_ready rose on clk_mem edge %0d after the rst_core_n release, before edge %0d", mem_edges - release_edge, early_edge));
+    end
+  end
+
+  initial begin : core_release_check
+    // Check the resets run only
+    wait (checks_on);
+    if (test_name == "resets") begin
+      forever begin
+        // Open the window at the assertion
+        if (rst_core_n) @(negedge rst_core_n);
+        assert_edge = mem_edges;
+        early_edge = READY_EDGE;
+        release_window = 1'b1;
+        #(SAMPLE_AHEAD);
+        if (checks_on && !rst_core_n && replay_ready) fail("replay_ready is still high after rst_core_n fell");
+
+        // Count edges from the release
+        if (!rst_core_n) @(posedge rst_core_n);
+        release_edge = mem_edges;
+        if (release_edge - assert_edge < SHORT_PULSE_EDGES) early_edge = SHORT_READY_EDGE;
+        if ($realtime - mem_rise_time < TOLERANCE || $realtime - mem_rise_time > MEM_PERIOD - TOLERANCE) begin
+          fail_now("bench: rst_core_n released on a clk_mem edge, so the edge count is ambiguous");
+        end
+        while (rst_core_n && mem_edges < release_edge + READY_EDGE) @(posedge clk_mem);
+        if (!rst_core_n) continue;
+
+        // Check the rise on the eighth edge
+        #(SAMPLE_AHEAD);
+        if (checks_on && rst_core_n && active_port == REPLAY && !switching) begin
+          if (!replay_ready) fail($sformatf("replay_ready is 0 after clk_mem edge %0d after the rst_core_n release, it must rise on it", READY_EDGE));
+          core_releases_checked++;
+        end
+        release_window = 1'b0;
+      end
+    end
+  end
+
   // Account for one word taken by a trace port
   function automatic void port_transfer(input int port, input bit holds_word, input logic [31:0] data, input longint edge_index);
     input_taken++;
     last_take_time = $realtime;
     if (checks_on && !switching && port != active_port) begin
       fail($sformatf("%s port took word %08h while the %s port is active", pick(port == LIVE, "live", "replay"), data, pick(active_port == LIVE, "live", "replay")));
+    end
+
+    // Take no replay word before replay_ready rises after a core reset
+    if (checks_on && port == REPLAY && release_window && rst_core_n && edge_index <= release_edge + early_edge) begin
+      fail($sformatf("replay port took word %08h on clk_mem edge %0d after the rst_core_n release, before replay_ready could rise on edge %0d",
+                     data, edge_index - release_edge, early_edge));
     end
 
     // End a switch at the first word on the new port
@@ -2518,6 +2583,48 @@ module ptd_tb;
     if (!parse_second) fail("no two-word record arrived to cut with a reset");
   endtask
 
+  // Pulse rst_core_n between two rising clk_mem edges while a case word waits on the replay port
+  task automatic core_reset_pulse(input real offset, input real width, input string label);
+    realtime deadline;
+    logic [31:0] value;
+    restart_case(REPLAY);
+    wait_words(word_total / 8, 400000.0, "resets");
+
+    // Find a cycle with a word waiting
+    do begin
+      @(posedge clk_mem);
+      #(offset);
+    end while (!replay_valid || owner != REPLAY);
+    rst_core_n = 1'b0;
+    on_core_reset();
+    note($sformatf("%s: asserted %0.1f ns after a clk_mem edge with word %08h waiting, replay_ready %0b, %0d refills in flight",
+                   label, offset, replay_data, replay_ready, queue_count));
+    #(width);
+    rst_core_n = 1'b1;
+
+    // Offer filler words after the one still waiting
+    filler_on_active = 1'b1;
+    filler_left = 40;
+    reg_read(CTRL, value);
+    if ((value & CTRL_DEFINED) != control_word(REPLAY, 4'h0)) fail($sformatf("%s: CTRL reads %08h after the pulse, not its reset value", label, value));
+    deadline = $realtime + 4000.0;
+    while (filler_left > 0) begin
+      @(posedge hclk);
+      if ($realtime > deadline) fail_now($sformatf("%s: the replay port took no words after the pulse", label));
+    end
+
+    // Let the capture buffer finish the lines accepted before the pulse
+    deadline = $realtime + 20000.0;
+    while (queue_count > 0) begin
+      @(posedge clk_mem);
+      if ($realtime > deadline) fail_now($sformatf("%s: %0d lines accepted before the pulse were not taken within 20 us", label, queue_count));
+    end
+    host_cycles(2);
+    check_counters(1'b1);
+    check_status(label, 1'b1);
+    note($sformatf("%s: replay port running again", label));
+  endtask
+
   task automatic test_resets();
     realtime deadline;
     logic [31:0] value;
@@ -2626,6 +2733,10 @@ module ptd_tb;
     check_counters(1'b1);
     check_status("after rst_core_n", 1'b1);
 
+    // Pulse rst_core_n for the shortest time allowed and for 5 ns across a falling clk_mem edge
+    core_reset_pulse(1.5, 2.0, "2 ns rst_core_n pulse");
+    core_reset_pulse(3.0, 5.0, "5 ns rst_core_n pulse");
+
     // Reset the refill side at many points of line transfers, with several streams waiting
     if (case_list.size() < 2) fail_now("the resets run needs a second case, with many misses, for the rst_mem_n points");
     refill_ready_percent = 70;
@@ -2676,6 +2787,11 @@ module ptd_tb;
     count_pass();
     check_counters(1'b1);
     check_status("after rst_mem_n inside line transfers", 1'b1);
+
+    // Sum up the replay port checks after rst_core_n
+    note($sformatf("%0d of %0d rst_core_n releases checked for replay_ready high from clk_mem edge %0d, and no rise or replay word before (before edge %0d after a pulse of under %0d edges)",
+                   core_releases_checked, core_releases, READY_EDGE, SHORT_READY_EDGE, SHORT_PULSE_EDGES));
+    if (core_releases_checked != core_releases) fail($sformatf("only %0d of %0d rst_core_n releases were checked in replay mode", core_releases_checked, core_releases));
   endtask
 
   task automatic test_registers();

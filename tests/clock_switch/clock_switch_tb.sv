@@ -14,6 +14,8 @@ module clock_switch_tb;
   localparam real SETTLE = 0.001;
   localparam real NEVER = -1.0e9;
   localparam int  ERRORS_SHOWN = 20;
+  localparam int  HANDOVER_EDGE = 5;
+  localparam int  PORT_EDGE = 7;
 
   // Name sources and switch cases
   localparam int SOURCE_NONE = 0;
@@ -26,11 +28,20 @@ module clock_switch_tb;
   localparam int CASE_STOPPED_LOW = 3;
   localparam int CASE_RESTART = 4;
   localparam int CASE_BEFORE_LIVE_CLOCK = 5;
-  localparam int CASES = 6;
+  localparam int CASE_AFTER_CORE_RESET = 6;
+  localparam int CASES = 7;
 
   localparam int STOP_IN_REPLAY = 0;
   localparam int STOP_IN_LIVE = 1;
   localparam int STOP_AFTER_RESET = 2;
+
+  localparam int RESET_REPLAY = 0;
+  localparam int RESET_LIVE_RUNNING = 1;
+  localparam int RESET_STOPPED_HIGH = 2;
+  localparam int RESET_STOPPED_LOW = 3;
+  localparam int RESET_TO_LIVE = 4;
+  localparam int RESET_TO_REPLAY = 5;
+  localparam int RESET_KINDS = 6;
 
   // Drive the switch
   logic clk_live = 1'b0;
@@ -131,12 +142,17 @@ module clock_switch_tb;
   bit      measuring = 1'b0;
 
   int      live_rises = 0;
+  int      memory_rises = 0;
 
   always @(posedge clk_live) begin
     live_edge = $realtime;
     live_rises++;
   end
-  always @(posedge clk_mem) memory_edge = $realtime;
+
+  always @(posedge clk_mem) begin
+    memory_edge = $realtime;
+    memory_rises++;
+  end
 
   always @(posedge dut.live_leg) begin
     live_leg_edge = $realtime;
@@ -376,6 +392,64 @@ module clock_switch_tb;
     end
   end
 
+  // Follow CCLK through a core reset
+  // The clk_mem leg must carry CCLK from the fifth rising clk_mem edge after
+  // rst_core_n falls, or from the first in replay mode, and pass every
+  // clk_mem edge after that until the watch ends.
+  bit      reset_watch = 1'b0;
+  realtime reset_fall = NEVER;
+  realtime reset_rise = NEVER;
+  int      rises_at_fall = 0;
+  int      kept_from = 1;
+  realtime memory_after_fall = NEVER;
+  int      memory_after_fall_index = 0;
+  realtime cclk_after_rise = NEVER;
+  int      reset_edge_checks = 0;
+
+  always @(posedge clk_mem) begin
+    realtime edge_time;
+    int      index;
+    edge_time = $realtime;
+    #(SETTLE);
+    index = memory_rises - rises_at_fall;
+    if (measuring && reset_watch && index >= kept_from) begin
+      reset_edge_checks++;
+      if (memory_leg_edge != edge_time) begin
+        fail($sformatf("rising clk_mem edge %0d after rst_core_n fell did not reach CCLK", index));
+      end
+    end
+  end
+
+  always @(posedge dut.memory_leg) begin
+    realtime edge_time;
+    edge_time = $realtime;
+    #(SETTLE);
+    if (reset_watch && memory_after_fall == NEVER && edge_time > reset_fall) begin
+      memory_after_fall = edge_time;
+      memory_after_fall_index = memory_rises - rises_at_fall;
+    end
+  end
+
+  always @(posedge cclk) begin
+    realtime edge_time;
+    edge_time = $realtime;
+    #(SETTLE);
+    if (reset_watch && reset_rise != NEVER && cclk_after_rise == NEVER && edge_time > reset_rise) begin
+      cclk_after_rise = edge_time;
+    end
+  end
+
+  // Keep a reset change off clk_mem edges
+  // The bench counts clk_mem edges from the change, so the two must not
+  // fall in one time step.
+  task automatic clear_memory_edge();
+    realtime since;
+    since = $realtime - memory_edge;
+    if (since < 2.0 * SETTLE || MEMORY_PERIOD - since < 2.0 * SETTLE) begin
+      #(4.0 * SETTLE);
+    end
+  endtask
+
   // Time switches from the write
   // The register port writes CTRL at the HCLK edge that sees the request,
   // so the mode input changes on an HCLK edge here.
@@ -509,6 +583,38 @@ module clock_switch_tb;
       fail($sformatf("switch to live took %0.3f ns from the later of the write and the clk_live start", elapsed));
     end
   endtask
+
+  // Name the core reset kinds
+  function automatic string reset_kind_name(input int kind);
+    case (kind)
+      RESET_REPLAY: return "replay mode, clk_live running";
+      RESET_LIVE_RUNNING: return "live mode, clk_live running";
+      RESET_STOPPED_HIGH: return "live mode, clk_live stopped high";
+      RESET_STOPPED_LOW: return "live mode, clk_live stopped low";
+      RESET_TO_LIVE: return "during a switch to live";
+      default: return "during a switch to replay";
+    endcase
+  endfunction
+
+  localparam int RESET_TRIALS = 24 * RESET_KINDS;
+  localparam real SHORT_PULSE_MIN = 2.0;
+  localparam real SHORT_PULSE_MAX = 30.0;
+  localparam real LONG_PULSE_MIN = 40.0;
+  localparam real LONG_PULSE_MAX = 200.0;
+
+  int      reset_count [RESET_KINDS];
+  int      short_count [RESET_KINDS];
+  int      first_index_low [RESET_KINDS];
+  int      first_index_high [RESET_KINDS];
+  realtime worst_to_memory [RESET_KINDS];
+  int      falls_live_high = 0;
+  int      falls_live_low = 0;
+  int      release_checks = 0;
+  realtime worst_release = 0.0;
+  int      early_releases = 0;
+  realtime worst_early_release = 0.0;
+  int      port_checks = 0;
+  int      port_misses = 0;
 
   int      trial;
   int      errors_before_case;
@@ -765,7 +871,8 @@ module clock_switch_tb;
         #(draw(0.0, 4.0));
         stop_live(level);
       end
-      #(draw(4.0 * MEMORY_PERIOD, 10.0 * MEMORY_PERIOD));
+      // The controller leaves reset on the sixth clk_mem edge and opens the replay port on the seventh.
+      #(draw(8.0, 14.0) * MEMORY_PERIOD);
       if (cclk_source != SOURCE_MEMORY || replay_port_enable !== 1'b1 || live_port_enable !== 1'b0) begin
         fail("not in replay after rst_core_n");
       end
@@ -789,6 +896,149 @@ module clock_switch_tb;
     $display("  %0d switches, shortest CCLK phase: high %0.3f ns, low %0.3f ns, %0d errors",
              switch_count[CASE_BEFORE_LIVE_CLOCK], case_shortest_high, case_shortest_low, errors - errors_before_case);
 
+    // Assert rst_core_n in both modes and during switches
+    // CTRL returns to replay with rst_core_n. Each kind alternates short
+    // and long pulses and clk_live at 118 MHz and at 105 MHz, and a
+    // stopped clk_live is also reset during the switch to replay that
+    // leaves it.
+    $display("clock_switch: rst_core_n in live and replay mode and during switches");
+    for (int kind = 0; kind < RESET_KINDS; kind++) begin
+      reset_count[kind] = 0;
+      short_count[kind] = 0;
+      first_index_low[kind] = 1000;
+      first_index_high[kind] = 0;
+      worst_to_memory[kind] = 0.0;
+    end
+    errors_before_case = errors;
+    case_shortest_high = 1.0e9;
+    case_shortest_low = 1.0e9;
+    case_watch = 1'b1;
+    for (trial = 0; trial < RESET_TRIALS; trial++) begin
+      int  kind;
+      bit  short_pulse;
+      bit  in_switch;
+      bit  next_edge_kept;
+      real pulse;
+      kind = trial % RESET_KINDS;
+      short_pulse = trial / RESET_KINDS % 2 == 0;
+      live_half = trial / (2 * RESET_KINDS) % 2 == 0 ? LIVE_PERIOD / 2.0 : LIVE_SLOWEST_PERIOD / 2.0;
+      in_switch = kind == RESET_TO_LIVE || kind == RESET_TO_REPLAY
+                  || ((kind == RESET_STOPPED_HIGH || kind == RESET_STOPPED_LOW) && trial / (4 * RESET_KINDS) % 2 == 1);
+
+      // Set the mode
+      if (kind == RESET_REPLAY || kind == RESET_TO_LIVE) begin
+        if (mode_replay !== 1'b1) begin
+          switch_mode(1'b1, CASE_TO_REPLAY);
+        end
+      end else if (mode_replay !== 1'b0) begin
+        switch_mode(1'b0, CASE_TO_LIVE);
+      end
+      #(draw(20.0, 60.0));
+
+      // Stop clk_live in live mode
+      if (kind == RESET_STOPPED_HIGH || kind == RESET_STOPPED_LOW) begin
+        stop_live(kind == RESET_STOPPED_HIGH);
+        #(draw(0.0, 40.0));
+      end
+
+      // Draw the reset time
+      // A reset during a switch falls anywhere in the eight cycles after
+      // the write, at least 0.1 ns after it so that it overrides the write.
+      if (in_switch) begin
+        write_mode(kind == RESET_TO_LIVE ? 1'b0 : 1'b1);
+        #(draw(0.1, SWITCH_LIMIT));
+      end else if (live_run) begin
+        @(posedge clk_live);
+        #(draw(0.0, 2.0 * live_half));
+      end
+      clear_memory_edge();
+      if (live_run && clk_live === 1'b1) falls_live_high++;
+      if (live_run && clk_live === 1'b0) falls_live_low++;
+
+      // Reset the core, which puts CTRL back to replay
+      rst_core_n = 1'b0;
+      mode_replay = 1'b1;
+      reset_fall = $realtime;
+      reset_rise = NEVER;
+      rises_at_fall = memory_rises;
+      kept_from = kind == RESET_REPLAY ? 1 : HANDOVER_EDGE;
+      memory_after_fall = NEVER;
+      cclk_after_rise = NEVER;
+      reset_watch = 1'b1;
+      pulse = short_pulse ? draw(SHORT_PULSE_MIN, SHORT_PULSE_MAX) : draw(LONG_PULSE_MIN, LONG_PULSE_MAX);
+      #(pulse);
+      clear_memory_edge();
+      rst_core_n = 1'b1;
+      reset_rise = $realtime;
+      next_edge_kept = memory_rises - rises_at_fall + 1 >= kept_from;
+      reset_count[kind]++;
+      if (short_pulse) short_count[kind]++;
+
+      // Check the replay port at the seventh clk_mem edge
+      repeat (PORT_EDGE) @(posedge clk_mem);
+      #(SETTLE);
+      port_checks++;
+      if (replay_port_enable !== 1'b1) begin
+        port_misses++;
+        fail($sformatf("replay_port_enable not 1 at rising clk_mem edge %0d after rst_core_n rose", PORT_EDGE));
+      end
+
+      // Measure the handover and the release
+      // During a switch a clk_mem edge before the fifth may be missing, so a
+      // release ahead of that edge is held to the handover limit only.
+      if (memory_after_fall == NEVER) begin
+        fail("no CCLK edge from the clk_mem leg after rst_core_n fell");
+      end else begin
+        if (memory_after_fall - reset_fall > worst_to_memory[kind]) begin
+          worst_to_memory[kind] = memory_after_fall - reset_fall;
+        end
+        if (memory_after_fall_index < first_index_low[kind]) first_index_low[kind] = memory_after_fall_index;
+        if (memory_after_fall_index > first_index_high[kind]) first_index_high[kind] = memory_after_fall_index;
+      end
+      if (cclk_after_rise == NEVER) begin
+        fail("no CCLK edge after rst_core_n rose");
+      end else if (next_edge_kept) begin
+        release_checks++;
+        if (cclk_after_rise - reset_rise > worst_release) worst_release = cclk_after_rise - reset_rise;
+        if (cclk_after_rise - reset_rise > MEMORY_PERIOD + SETTLE) begin
+          fail($sformatf("first CCLK edge %0.3f ns after rst_core_n rose, more than one clk_mem cycle",
+                         cclk_after_rise - reset_rise));
+        end
+      end else begin
+        early_releases++;
+        if (cclk_after_rise - reset_rise > worst_early_release) worst_early_release = cclk_after_rise - reset_rise;
+      end
+      reset_watch = 1'b0;
+
+      // Switch to live in the first cycle after the release
+      start_live();
+      switch_mode(1'b0, CASE_AFTER_CORE_RESET);
+      #(draw(20.0, 60.0));
+    end
+    case_watch = 1'b0;
+    live_half = LIVE_PERIOD / 2.0;
+    for (int kind = 0; kind < RESET_KINDS; kind++) begin
+      $display("  %s: %0d resets (%0d short, %0d long), first CCLK edge from clk_mem", reset_kind_name(kind),
+               reset_count[kind], short_count[kind], reset_count[kind] - short_count[kind]);
+      $display("    at rising clk_mem edge %0d to %0d after rst_core_n fell (limit %0d), worst %0.3f ns (%0.2f cycles)",
+               first_index_low[kind], first_index_high[kind], HANDOVER_EDGE, worst_to_memory[kind],
+               worst_to_memory[kind] / MEMORY_PERIOD);
+    end
+    $display("  pulses %0.0f to %0.0f ns (short) and %0.0f to %0.0f ns (long), %0d falls in the clk_live high phase",
+             SHORT_PULSE_MIN, SHORT_PULSE_MAX, LONG_PULSE_MIN, LONG_PULSE_MAX, falls_live_high);
+    $display("    and %0d in the low phase", falls_live_low);
+    $display("  release on clk_mem: first CCLK edge at most %0.3f ns after rst_core_n rose (%0d releases, limit %0.1f)",
+             worst_release, release_checks, MEMORY_PERIOD);
+    $display("  release before clk_mem edge %0d: first CCLK edge at most %0.3f ns after rst_core_n rose",
+             HANDOVER_EDGE, worst_early_release);
+    $display("    (%0d releases)", early_releases);
+    $display("  replay_port_enable 1 at rising clk_mem edge %0d after %0d of %0d releases, %0d clk_mem edges",
+             PORT_EDGE, port_checks - port_misses, port_checks, reset_edge_checks);
+    $display("    followed through CCLK");
+    report_case("replay to live after rst_core_n", CASE_AFTER_CORE_RESET);
+    $display("  %0d resets, shortest CCLK phase: high %0.3f ns, low %0.3f ns, %0d errors", RESET_TRIALS,
+             case_shortest_high, case_shortest_low, errors - errors_before_case);
+
     // Report
     $display("clock_switch: %0d removed clk_live edges and %0d removed clk_mem edges checked", live_removed,
              memory_removed);
@@ -802,8 +1052,15 @@ module clock_switch_tb;
              handover_checks);
     if (switch_count[CASE_TO_LIVE] == 0 || switch_count[CASE_STOPPED_HIGH] == 0 || switch_count[CASE_STOPPED_LOW] == 0
         || switch_count[CASE_RESTART] == 0 || switch_count[CASE_BEFORE_LIVE_CLOCK] == 0 || live_close_checks == 0
-        || replay_close_checks == 0 || live_open_checks == 0 || replay_open_checks == 0 || handover_checks == 0) begin
+        || replay_close_checks == 0 || live_open_checks == 0 || replay_open_checks == 0 || handover_checks == 0
+        || switch_count[CASE_AFTER_CORE_RESET] == 0 || release_checks == 0 || early_releases == 0 || port_checks == 0
+        || reset_edge_checks == 0 || falls_live_high == 0 || falls_live_low == 0) begin
       fail("a check never ran");
+    end
+    for (int kind = 0; kind < RESET_KINDS; kind++) begin
+      if (short_count[kind] == 0 || reset_count[kind] - short_count[kind] == 0 || first_index_high[kind] == 0) begin
+        fail($sformatf("a check never ran: rst_core_n %s", reset_kind_name(kind)));
+      end
     end
     if (errors == 0) begin
       $display("PASS clock_switch seed %0d", seed_given);

@@ -30,6 +30,7 @@ module switch_tb;
   localparam real SWITCH_LIMIT = 8.0 * MEM_PERIOD;
   localparam real PHASE_MIN = 4.2;
   localparam real SAMPLE_AHEAD = 0.001;
+  localparam real RESET_REACH = 5.0;
   localparam int  WORDS_MAX = 4096;
   localparam int  RECORDS_MAX = 2048;
   localparam int  ERRORS_SHOWN = 40;
@@ -147,6 +148,27 @@ module switch_tb;
     $finish;
   endtask
 
+  // Track the resets
+  // An asserted reset reaches the port registers and the FIFOs through their
+  // reset trees, so the outputs are judged RESET_REACH after each edge of a
+  // reset, as a ready is judged after its clock edge.
+  realtime core_reset_time = -1.0e9;
+  realtime core_settle_time = 0.0;
+  realtime host_reset_time = -1.0e9;
+  realtime memory_reset_time = -1.0e9;
+
+  function automatic bit core_settled();
+    return rst_core_n === 1'b1 && $realtime > core_settle_time;
+  endfunction
+
+  function automatic bit core_held();
+    return rst_core_n === 1'b0 && $realtime - core_reset_time > RESET_REACH;
+  endfunction
+
+  function automatic bit other_held(input logic reset_n, input realtime since);
+    return reset_n === 1'b0 && $realtime - since > RESET_REACH;
+  endfunction
+
   function automatic string port_name(input int port);
     if (port == LIVE) return "live";
     if (port == REPLAY) return "replay";
@@ -155,6 +177,7 @@ module switch_tb;
 
   function automatic string clock_name(input int port);
     if (port == LIVE) return "clk_live";
+    if (port == NONE) return "neither leg";
     return "clk_mem";
   endfunction
 
@@ -209,6 +232,16 @@ module switch_tb;
       hclk = 1'b0;
     end
   end
+
+  // Find the rising clk_mem edges at the port
+  // The edges fall at exact multiples of the period after the first one.
+  function automatic int mem_edge_count(input realtime moment);
+    return int'($floor((moment - mem_offset - MEM_PERIOD / 2.0) / MEM_PERIOD + 1.0e-6)) + 1;
+  endfunction
+
+  function automatic realtime mem_edge_after(input realtime since, input int number);
+    return mem_offset + MEM_PERIOD / 2.0 + (mem_edge_count(since) + number - 1) * MEM_PERIOD;
+  endfunction
 
   initial begin : scan_clock
     forever #(SCAN_PERIOD / 2.0) sclk = !sclk;
@@ -354,9 +387,12 @@ module switch_tb;
     forever begin
       @(live_sample);
       ready = live_ready;
-      fire = live_valid && ready === 1'b1;
+      fire = live_valid && ready === 1'b1 && rst_core_n === 1'b1;
       if (measuring && ready !== 1'b0 && ready !== 1'b1) fail($sformatf("live_ready is %b", ready));
-      if (measuring && !switching && !settling && active != LIVE && ready !== 1'b0) fail("live_ready is high in replay mode");
+      if (measuring && core_settled() && !switching && !settling && active != LIVE && ready !== 1'b0) begin
+        fail("live_ready is high in replay mode");
+      end
+      if (measuring && core_held() && ready !== 1'b0) fail("live_ready is high during rst_core_n");
       @(posedge clk_live);
       send(LIVE, live_valid, live_data, ready, fire, holds_word, valid_next, data_next);
       live_valid = valid_next;
@@ -374,9 +410,12 @@ module switch_tb;
     forever begin
       @(mem_sample);
       ready = replay_ready;
-      fire = replay_valid && ready === 1'b1;
+      fire = replay_valid && ready === 1'b1 && rst_core_n === 1'b1;
       if (measuring && ready !== 1'b0 && ready !== 1'b1) fail($sformatf("replay_ready is %b", ready));
-      if (measuring && !switching && !settling && active != REPLAY && ready !== 1'b0) fail("replay_ready is high in live mode");
+      if (measuring && core_settled() && !switching && !settling && active != REPLAY && ready !== 1'b0) begin
+        fail("replay_ready is high in live mode");
+      end
+      if (measuring && core_held() && ready !== 1'b0) fail("replay_ready is high during rst_core_n");
       @(posedge clk_mem);
       send(REPLAY, replay_valid, replay_data, ready, fire, holds_word, valid_next, data_next);
       replay_valid = valid_next;
@@ -397,14 +436,18 @@ module switch_tb;
   initial void'($value$plusargs("ready_window_ns=%f", ready_window));
 
   always @(live_ready) begin
-    if (measuring && rst_core_n && !(live_forced && live_ready === 1'b0) && $realtime - live_edge_time > ready_window) begin
+    if (measuring && core_settled() && !(live_forced && live_ready === 1'b0) && $realtime - live_edge_time > ready_window) begin
       fail($sformatf("live_ready changed to %b %0.3f ns after a rising clk_live edge", live_ready,
                      $realtime - live_edge_time));
     end
   end
 
+  realtime replay_ready_rise = -1.0e9;
+
+  always @(posedge replay_ready) replay_ready_rise = $realtime;
+
   always @(replay_ready) begin
-    if (measuring && rst_core_n && $realtime - mem_edge_time > ready_window) begin
+    if (measuring && core_settled() && $realtime - mem_edge_time > ready_window) begin
       fail($sformatf("replay_ready changed to %b %0.3f ns after a rising clk_mem edge", replay_ready,
                      $realtime - mem_edge_time));
     end
@@ -421,6 +464,9 @@ module switch_tb;
       @(mem_sample);
       request_fire = refill_req_valid === 1'b1 && refill_req_ready;
       response_fire = refill_rsp_valid && refill_rsp_ready === 1'b1;
+      if (measuring && other_held(rst_mem_n, memory_reset_time) && (refill_req_valid !== 1'b0 || refill_rsp_ready !== 1'b0)) begin
+        fail($sformatf("refill_req_valid %b and refill_rsp_ready %b during rst_mem_n", refill_req_valid, refill_rsp_ready));
+      end
       @(posedge clk_mem);
       if (request_fire) lines_asked++;
       if (response_fire) begin
@@ -449,6 +495,22 @@ module switch_tb;
   bit  stream_wrong [4];
   bit  second_word = 1'b0;
   int  record_stream = 0;
+  bit  record_gap [4];
+  int  records_discarded = 0;
+
+  // Skip the records that a host reset discarded
+  // The stream goes on at a later record of the model's, never an earlier
+  // one, so a lost or repeated record still fails.
+  function automatic bit skip_gap(input int stream, input logic [31:0] word);
+    for (int index = received[stream] + 1; index < expected_total[stream]; index++) begin
+      if (expected[stream * RECORDS_MAX + index] === word) begin
+        records_discarded += index - received[stream];
+        received[stream] = index;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   function automatic void record_word(input logic [31:0] word);
     int stream;
@@ -460,6 +522,8 @@ module switch_tb;
       stream = record_stream;
       second_word = 1'b0;
     end
+    if (record_gap[stream] && word !== expected[stream * RECORDS_MAX + received[stream]]) void'(skip_gap(stream, word));
+    record_gap[stream] = 1'b0;
     if (received[stream] >= expected_total[stream]) begin
       if (!stream_wrong[stream]) fail($sformatf("stream %0d: extra record word %08h", stream, word));
       stream_wrong[stream] = 1'b1;
@@ -481,6 +545,10 @@ module switch_tb;
       fire = rec_valid === 1'b1 && rec_ready;
       data = rec_data;
       if (measuring && rec_valid !== 1'b0 && rec_valid !== 1'b1) fail($sformatf("rec_valid is %b", rec_valid));
+      if (measuring && core_held() && rec_valid !== 1'b0) fail("rec_valid is high during rst_core_n");
+      if (measuring && other_held(rst_host_n, host_reset_time) && (rec_valid !== 1'b0 || reg_ack !== 1'b0)) begin
+        fail($sformatf("rec_valid %b and reg_ack %b during rst_host_n", rec_valid, reg_ack));
+      end
       @(posedge hclk);
       if (fire) record_word(data);
       #(drive_delay);
@@ -534,12 +602,56 @@ module switch_tb;
   realtime last_rise [3];
   int      rises_from [3];
 
+  // Mark the first edges after a reset
+  realtime reset_mark = 1.0e18;
+  realtime first_memory_rise = -1.0;
+  realtime release_mark = 1.0e18;
+  realtime first_rise = -1.0;
+  int      first_source = NONE;
+
+  // Time the clk_mem leg
+  // The delay from the port to the switch output is taken in steady replay
+  // mode after each reset of the bench. It stands for the tree delay
+  // wherever a limit counts clk_mem edges at the port.
+  bit  leg_timing = 1'b0;
+  real memory_leg_delay = 0.0;
+
+  // Watch one source
+  int      watch_source = NONE;
+  realtime watch_from = 1.0e18;
+
   always @(posedge switch_out) begin
     int source;
     source = switch_live === 1'b1 ? LIVE : switch_memory === 1'b1 ? REPLAY : NONE;
     last_rise[source] = $realtime;
     rises_from[source]++;
+    if (source == REPLAY && $realtime > reset_mark && first_memory_rise < 0.0) first_memory_rise = $realtime;
+    if ($realtime > release_mark && first_rise < 0.0) begin
+      first_rise = $realtime;
+      first_source = source;
+    end
     if (measuring && source == NONE) fail("CCLK rose at the switch output with neither leg high");
+    if (measuring && leg_timing && source == REPLAY && $realtime - mem_edge_time > memory_leg_delay) begin
+      memory_leg_delay = $realtime - mem_edge_time;
+    end
+    if (measuring && watch_source != NONE && $realtime > watch_from && source != watch_source) begin
+      fail($sformatf("CCLK rose from %s, but it must run from %s", clock_name(source), clock_name(watch_source)));
+    end
+  end
+
+  // Check every edge of the watched source
+  // Each rising edge at the port must reach the switch output before the
+  // port falls again.
+  always @(negedge clk_mem) begin
+    if (measuring && watch_source == REPLAY && mem_edge_time > watch_from && last_rise[REPLAY] < mem_edge_time) begin
+      fail($sformatf("CCLK left out the clk_mem edge at %0.3f ns", mem_edge_time));
+    end
+  end
+
+  always @(negedge clk_live) begin
+    if (measuring && watch_source == LIVE && live_edge_time > watch_from && last_rise[LIVE] < live_edge_time) begin
+      fail($sformatf("CCLK left out the clk_live edge at %0.3f ns", live_edge_time));
+    end
   end
 
   always @(posedge switch_live or posedge switch_memory) begin
@@ -660,6 +772,15 @@ module switch_tb;
     if (word_next < count) abort($sformatf("words stopped at %0d of %0d", word_next, count));
   endtask
 
+  // Wait for the core to take STREAM_EN
+  task automatic wait_config(output logic [31:0] status);
+    for (int poll = 0; poll < 100; poll++) begin
+      reg_read(STATUS, status);
+      if (!status[3]) break;
+    end
+    if (status[3]) fail("CONFIG_PENDING stayed 1");
+  endtask
+
   // Set up the streams in replay mode
   task automatic start();
     logic [31:0] status;
@@ -671,12 +792,10 @@ module switch_tb;
     rst_live_n = 1'b1;
     repeat (20) @(posedge hclk);
     measuring = 1'b1;
+    leg_timing = 1'b1;
     write_mode(REPLAY);
-    for (int poll = 0; poll < 100; poll++) begin
-      reg_read(STATUS, status);
-      if (!status[3]) break;
-    end
-    if (status[3]) fail("CONFIG_PENDING stayed 1");
+    wait_config(status);
+    leg_timing = 1'b0;
     if (!status[0]) fail("STATUS.MODE_ACTIVE is not replay after rst_core_n");
   endtask
 
@@ -701,6 +820,7 @@ module switch_tb;
       end
     end
     reg_read(INPUT_WORDS, input_words);
+    if (records_discarded > 0) $display("switch: host resets discarded %0d record words", records_discarded);
     if (input_words != taken[LIVE] + taken[REPLAY]) begin
       fail($sformatf("INPUT_WORDS is %0d, but the senders saw %0d words taken (live %0d, replay %0d)", input_words,
                      taken[LIVE] + taken[REPLAY], taken[LIVE], taken[REPLAY]));
@@ -730,6 +850,326 @@ module switch_tb;
     name = "u_stream[3].u_cache.u_data.u_macro A_CLK";
     void'($value$plusargs("east_sram=%s", name));
     $display("switch: east arm SRAM: %s", name);
+  endtask
+
+  // Keep words flowing on a port
+  // Forty words stay offered beyond the count, so a reset that follows
+  // meets the port in mid-traffic.
+  task automatic keep_traffic(input int port, input int count);
+    wait_words(word_next + count);
+    if (active != port) switch_mode(port, $sformatf("%s->%s", port_name(active), port_name(port)));
+    wait_words(word_next + count);
+    word_stop = word_next + 40 < word_total ? word_next + 40 : word_total;
+  endtask
+
+  // Wait for a point in a clk_live or clk_mem phase
+  task automatic at_phase(input int port, input bit level, input real offset);
+    if (port == LIVE && level) @(posedge clk_live);
+    if (port == LIVE && !level) @(negedge clk_live);
+    if (port == REPLAY && level) @(posedge clk_mem);
+    if (port == REPLAY && !level) @(negedge clk_mem);
+    #(offset);
+  endtask
+
+  // List the core reset trials
+  // Each row gives a phase or state of the clock, the time into it and the
+  // width of the pulse.
+  bit  running_level [8] = '{1, 0, 1, 0, 1, 0, 1, 0};
+  real running_offset [8] = '{0.5, 0.5, 3.9, 4.0, 2.0, 2.0, 1.5, 3.0};
+  real running_width [8] = '{2.0, 12.0, 25.0, 2.0, 100.0, 400.0, 7.0, 30.0};
+  bit  stopped_level [6] = '{1, 0, 1, 0, 1, 0};
+  real stopped_width [6] = '{2.0, 2.0, 40.0, 150.0, 20.0, 5.0};
+  real stopped_restart [6] = '{-1.0, -1.0, -1.0, -1.0, 6.0, 12.0};
+  real to_live_delay [5] = '{10.0, 25.0, 40.0, 55.0, 70.0};
+  real to_live_width [5] = '{5.0, 60.0, 5.0, 60.0, 5.0};
+  real to_replay_delay [6] = '{15.0, 30.0, 45.0, 60.0, 35.0, 45.0};
+  real to_replay_width [6] = '{60.0, 5.0, 60.0, 5.0, 5.0, 60.0};
+  bit  replay_level [5] = '{1, 0, 0, 1, 0};
+  real replay_offset [5] = '{1.0, 1.0, 4.8, 0.2, 2.5};
+  real replay_width [5] = '{2.0, 13.0, 2.0, 150.0, 30.0};
+
+  // The clk_mem leg takes over by the fifth rising clk_mem edge after the
+  // fall, and replay_ready rises by the eighth after the release
+  localparam int HANDOVER_EDGE = 5;
+  localparam int READY_EDGE = 8;
+
+  int  core_resets = 0;
+  real worst_handover = 0.0;
+  real worst_release = 0.0;
+  real worst_early_release = 0.0;
+  int  latest_ready_edge = 0;
+  event core_reset_event;
+
+  // Forget the records once the record FIFO has discarded them
+  always @(core_reset_event) begin
+    #(2.0 * RESET_REACH);
+    second_word = 1'b0;
+    for (int stream = 0; stream < 4; stream++) begin
+      received[stream] = 0;
+      stream_wrong[stream] = 1'b0;
+      record_gap[stream] = 1'b0;
+    end
+  end
+
+  // Pulse rst_core_n and check CCLK and the ports through it
+  // From the fifth rising clk_mem edge after the fall, or throughout when
+  // CCLK already runs from clk_mem, CCLK must pass every clk_mem edge and
+  // no other until the next switch. A port edge that comes less than the
+  // clk_mem leg delay after the fall or the rise of rst_core_n counts as
+  // one before it, since the reset and clk_mem reach the switch controller
+  // through different trees.
+  task automatic core_reset_trial(input string label, input real width, input bit from_memory, input int next_port);
+    realtime reset_time;
+    realtime release_time;
+    realtime deadline;
+    realtime limit;
+    real     leg;
+    string   handover_text;
+    string   release_text;
+    string   ready_text;
+    bit      running;
+    int      handover_edge;
+    int      ready_edge;
+    logic [31:0] value;
+
+    // Watch the clk_mem edges
+    leg = memory_leg_delay;
+    reset_time = $realtime;
+    watch_source = REPLAY;
+    watch_from = from_memory ? reset_time - MEM_PERIOD : mem_edge_after(reset_time + leg, HANDOVER_EDGE) - SAMPLE_AHEAD;
+    reset_mark = reset_time;
+    first_memory_rise = -1.0;
+
+    // Assert rst_core_n and restart the senders' sequence
+    rst_core_n = 1'b0;
+    core_reset_time = reset_time;
+    core_settle_time = 1.0e18;
+    -> core_reset_event;
+    core_resets++;
+    owner = REPLAY;
+    active = REPLAY;
+    switching = 1'b0;
+    settling = 1'b0;
+    live_forced = 1'b0;
+    word_next = 0;
+    word_stop = 0;
+    taken[LIVE] = 0;
+    taken[REPLAY] = 0;
+
+    // Release it after the pulse
+    fork
+      begin
+        #(width);
+        release_time = $realtime;
+        release_mark = release_time;
+        first_rise = -1.0;
+        rst_core_n = 1'b1;
+        core_settle_time = release_time + RESET_REACH;
+      end
+      begin
+        deadline = reset_time + 8.0 * MEM_PERIOD;
+        while (first_memory_rise < 0.0 && $realtime < deadline) #(0.5);
+      end
+    join
+
+    // Time the first CCLK edge from clk_mem
+    limit = mem_edge_after(reset_time + leg, HANDOVER_EDGE) + leg;
+    handover_edge = mem_edge_count(first_memory_rise) - mem_edge_count(reset_time);
+    handover_text = $sformatf("first CCLK edge from clk_mem %0.3f ns after the fall (clk_mem edge %0d)",
+                              first_memory_rise - reset_time, handover_edge);
+    if (first_memory_rise < 0.0) begin
+      fail($sformatf("core reset %0d: no CCLK edge from clk_mem within 8 clk_mem cycles of rst_core_n falling", core_resets));
+      handover_text = "no CCLK edge from clk_mem";
+    end else if (first_memory_rise > limit + 0.001) begin
+      fail($sformatf("core reset %0d: the %s, after clk_mem edge %0d", core_resets, handover_text, HANDOVER_EDGE));
+    end
+    if (!from_memory && first_memory_rise - reset_time > worst_handover) worst_handover = first_memory_rise - reset_time;
+
+    // Time the first CCLK edge after the release
+    // After a release before the clk_mem leg has taken over, the live leg
+    // can still pass edges until it closes on its own, and the first edge
+    // from clk_mem is held to the limit above.
+    deadline = release_time + 8.0 * MEM_PERIOD;
+    while (first_rise < 0.0 && $realtime < deadline) #(0.5);
+    running = from_memory || (first_memory_rise >= 0.0 && first_memory_rise <= release_time);
+    limit = running ? mem_edge_after(release_time + leg, 1) + leg : first_memory_rise;
+    release_text = "no CCLK edge within 8 clk_mem cycles of the release";
+    if (first_rise >= 0.0) begin
+      release_text = $sformatf("first CCLK edge %0.3f ns after the release, from %s", first_rise - release_time,
+                               clock_name(first_source));
+    end
+    if (!running) release_text = {release_text, ", before the handover"};
+    if (first_rise < 0.0 || (running && (first_source != REPLAY || first_rise > limit + 0.001))) begin
+      fail($sformatf("core reset %0d: %s, not within one clk_mem cycle", core_resets, release_text));
+    end else if (running && first_rise - release_time > worst_release) begin
+      worst_release = first_rise - release_time;
+    end else if (!running && first_rise - release_time > worst_early_release) begin
+      worst_early_release = first_rise - release_time;
+    end
+    release_mark = 1.0e18;
+
+    // Wait for the replay port to open
+    deadline = release_time + 12.0 * MEM_PERIOD;
+    while (!(replay_ready_rise > release_time) && $realtime < deadline) #(0.5);
+    ready_edge = mem_edge_count(replay_ready_rise) - mem_edge_count(release_time);
+    limit = mem_edge_after(release_time + leg, READY_EDGE) + ready_window;
+    ready_text = "replay_ready stayed low for 12 clk_mem cycles after the release";
+    if (replay_ready_rise > release_time) begin
+      ready_text = $sformatf("replay_ready rose at clk_mem edge %0d after the release", ready_edge);
+      if (ready_edge > latest_ready_edge) latest_ready_edge = ready_edge;
+    end
+    if (!(replay_ready_rise > release_time) || replay_ready_rise > limit + 0.001) begin
+      fail($sformatf("core reset %0d: %s, not by edge %0d", core_resets, ready_text, READY_EDGE));
+    end
+
+    // Read the reset CTRL and the active source
+    reg_read(CTRL, value);
+    if (value !== 32'h1) fail($sformatf("core reset %0d: CTRL reads %08h, not MODE 1 and STREAM_EN 0", core_resets, value));
+    reg_read(STATUS, value);
+    if (value[0] !== 1'b1) fail($sformatf("core reset %0d: STATUS.MODE_ACTIVE is %b, not replay", core_resets, value[0]));
+    $display("switch: %0.3f ns: core reset %0d, %s, %0.1f ns pulse: %s, %s, %s", reset_time, core_resets, label, width,
+             handover_text, release_text, ready_text);
+
+    // Enable the streams and switch for the next trial
+    if (live_stopped) start_live();
+    if (next_port == LIVE) begin
+      watch_source = NONE;
+      switch_mode(LIVE, $sformatf("replay->live after core reset %0d", core_resets));
+    end else begin
+      write_mode(REPLAY);
+    end
+    wait_config(value);
+    watch_source = NONE;
+    watch_from = 1.0e18;
+    reset_mark = 1.0e18;
+  endtask
+
+  // Reset the core while a switch is under way
+  task automatic reset_in_switch(input int port, input real delay, input real width, input int next_port);
+    string label;
+    label = $sformatf("%s->%s switch", port_name(active), port_name(port));
+    if (live_stopped) label = {label, " off clk_live stopped ", level_name(clk_live)};
+    label = {label, $sformatf(", %0.0f ns after the CTRL write", delay)};
+    live_forced = port == REPLAY && live_stopped;
+    switch_target = port;
+    settling = 1'b1;
+    switching = 1'b1;
+    active = port;
+    fork
+      write_mode(port);
+      begin
+        @(posedge reg_req);
+        @(posedge hclk);
+        #(delay);
+        core_reset_trial(label, width, 1'b0, next_port);
+      end
+    join
+  endtask
+
+  // Reset the core at many points of a live CCLK, and a few of a replay one
+  task automatic core_reset_case();
+    // Reset in each clk_live phase
+    for (int trial = 0; trial < 8; trial++) begin
+      keep_traffic(LIVE, 12);
+      at_phase(LIVE, running_level[trial], running_offset[trial]);
+      core_reset_trial($sformatf("live, clk_live running, %0.1f ns into a %s phase", running_offset[trial],
+                                 level_name(running_level[trial])), running_width[trial], 1'b0, LIVE);
+    end
+
+    // Reset with clk_live stopped, also restarting during the reset
+    for (int trial = 0; trial < 6; trial++) begin : stopped
+      string label;
+      label = {"live, clk_live stopped ", level_name(stopped_level[trial])};
+      if (stopped_restart[trial] > 0.0) label = {label, $sformatf(", restarting %0.0f ns after the fall", stopped_restart[trial])};
+      keep_traffic(LIVE, 12);
+      stop_live(stopped_level[trial]);
+      #(30.0);
+      fork
+        core_reset_trial(label, stopped_width[trial], 1'b0, trial == 5 ? REPLAY : LIVE);
+        if (stopped_restart[trial] > 0.0) begin
+          #(stopped_restart[trial]);
+          start_live();
+        end
+      join
+    end
+
+    // Reset during a switch to live
+    for (int trial = 0; trial < 5; trial++) begin
+      keep_traffic(REPLAY, 12);
+      reset_in_switch(LIVE, to_live_delay[trial], to_live_width[trial], trial == 4 ? LIVE : REPLAY);
+    end
+
+    // Reset during a switch to replay, the last two off a stopped clk_live
+    for (int trial = 0; trial < 6; trial++) begin
+      keep_traffic(LIVE, 12);
+      if (trial >= 4) begin
+        stop_live(trial == 4);
+        #(20.0);
+      end
+      reset_in_switch(REPLAY, to_replay_delay[trial], to_replay_width[trial], trial == 5 ? REPLAY : LIVE);
+    end
+
+    // Reset in replay mode, in each clk_mem phase and near its rising edge
+    for (int trial = 0; trial < 5; trial++) begin
+      keep_traffic(REPLAY, 12);
+      at_phase(REPLAY, replay_level[trial], replay_offset[trial]);
+      core_reset_trial($sformatf("replay, %0.1f ns into a %s clk_mem phase", replay_offset[trial],
+                                 level_name(replay_level[trial])), replay_width[trial], 1'b1, REPLAY);
+    end
+
+    // Report the worst figures
+    $display("switch: %0d core resets, clk_mem leg delay %0.3f ns", core_resets, memory_leg_delay);
+    $display("switch: from rst_core_n falling to the first CCLK edge from clk_mem: worst %0.3f ns (%0.2f clk_mem cycles, limit clk_mem edge %0d)",
+             worst_handover, worst_handover / MEM_PERIOD, HANDOVER_EDGE);
+    $display("switch: from the release to the first CCLK edge: worst %0.3f ns after the handover (limit one clk_mem cycle), %0.3f ns before it",
+             worst_release, worst_early_release);
+    $display("switch: replay_ready rose at clk_mem edge %0d after the release at the latest (limit %0d)", latest_ready_edge,
+             READY_EDGE);
+  endtask
+
+  // Assert each other reset alone in mid-traffic
+  // CCLK must keep every edge of its source while the reset is asserted and
+  // for twelve clk_mem cycles after its release.
+  task automatic other_resets_case();
+    realtime reset_time;
+    int      rises_before;
+    string   name;
+    for (int port = LIVE; port <= REPLAY; port++) begin
+      for (int which = 0; which < 3; which++) begin
+        keep_traffic(port, 12);
+
+        // Assert clear of the host's sampling edge
+        @(posedge hclk);
+        #(1.0);
+        reset_time = $realtime;
+        watch_source = port;
+        watch_from = reset_time;
+        rises_before = rises_from[port];
+        if (which == 0) begin
+          name = "rst_live_n";
+          rst_live_n = 1'b0;
+        end else if (which == 1) begin
+          name = "rst_mem_n";
+          memory_reset_time = reset_time;
+          rst_mem_n = 1'b0;
+        end else begin
+          name = "rst_host_n";
+          host_reset_time = reset_time;
+          rst_host_n = 1'b0;
+          second_word = 1'b0;
+          for (int stream = 0; stream < 4; stream++) record_gap[stream] = 1'b1;
+        end
+        #(40.0);
+        rst_live_n = 1'b1;
+        rst_mem_n = 1'b1;
+        rst_host_n = 1'b1;
+        #(12.0 * MEM_PERIOD);
+        watch_source = NONE;
+        watch_from = 1.0e18;
+        $display("switch: %0.3f ns: %s alone for 40 ns in %s mode: %0d CCLK edges from %s until 12 clk_mem cycles after the release",
+                 reset_time, name, port_name(port), rises_from[port] - rises_before, clock_name(port));
+      end
+    end
   endtask
 
   // Run the cases
@@ -822,6 +1262,10 @@ module switch_tb;
           settling = 1'b0;
         end
       end
+    end else if (case_name == "core_reset") begin
+      core_reset_case();
+    end else if (case_name == "other_resets") begin
+      other_resets_case();
     end else begin
       $fatal(1, "switch: unknown case %s", case_name);
     end
@@ -847,7 +1291,16 @@ module switch_tb;
     for (int stream = 0; stream < 4; stream++) begin
       received[stream] = 0;
       stream_wrong[stream] = 1'b0;
+      record_gap[stream] = 1'b0;
     end
+    records_discarded = 0;
+    watch_source = NONE;
+    watch_from = 1.0e18;
+    core_resets = 0;
+    worst_handover = 0.0;
+    worst_release = 0.0;
+    worst_early_release = 0.0;
+    latest_ready_edge = 0;
     worst_switch = 0.0;
     switch_count = 0;
     u_out_monitor.clear();

@@ -382,14 +382,118 @@ Closure review
        opens the ``clk_mem`` leg at the same moment, and CCLK gave high
        phases down to 0.039 ns and low phases down to 0.055 ns.
      - medium
-     - Open, no fix yet. Every CCLK register with a reset is held in reset while
-       the pulses come, but the registers without a reset and the SRAM
-       clock pins see them; whether any of that state must survive a core
-       reset has not been checked. Candidate fixes: a statement in the
-       specification that core state is undefined after ``rst_core_n``
-       asserts, or a switch that stops CCLK glitch-free before the reset
-       reaches its legs.
-     - none: no committed test drives a reset while CCLK runs
+     - Fixed in release 1.2 as a metal-only change: a core reset runs the
+       forced release's steps (PTD specification, Clock switch and Release
+       1.2, and the core reset review below). The core-reset case of the
+       clock switch unit bench fails on release 1.1's RTL (all 8 seeds,
+       phases down to 0.017 ns) and passes on 1.2's.
+     - ``make test-clock-switch``; the switch case ``core_reset`` on the
+       RTL and on the final netlist with SDF
+
+Core reset review
+-----------------
+
+The clock switch's reset architecture for release 1.2 was reviewed from the
+requirements and the changed specification alone (PTD specification, Clock
+switch, Resets and Release 1.2, and the PTD interface specification, Mode
+switch and Resets), as written for a first version of the fix in which the
+reset cleared the live gate enable at once and the controller took the
+reset two ``clk_mem`` edges later. K1, K3, K6 and K7 led to the released
+version, in which the reset drops the live selection at the live leg
+synchronizer and runs step 1 and step 2 after four delay stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - Live mode, ``clk_live`` running at 118 MHz: ``rst_core_n`` falls
+       about 1 ns before a rising ``clk_live`` edge, so the asynchronous
+       clear of the live gate enable reaches the gate's latch within its
+       setup window, and the gate passes a runt pulse into CCLK. The
+       forced release avoids this because its step 1 meets a gate that the
+       live leg synchronizer has already closed.
+     - high
+     - The reset drops the live selection at the synchronizer's input, so
+       a running ``clk_live`` closes the gate on its own falling edges, and
+       step 1 comes on the falling ``clk_mem`` edge after the third delay
+       stage, at least 25 ns later, as in a forced release. A ``clk_live``
+       that restarts within the latch window of step 1 keeps the forced
+       release's own race.
+     - core-reset case of the clock switch unit bench (zero delay, which
+       cannot show a latch race); switch case ``core_reset`` on the final
+       netlist with SDF at the slow, typical and fast corners
+   * - K2
+     - ``rst_core_n`` falls 20 ps before a ``clk_mem`` edge: the first
+       delay register samples the request in its setup window, resolves to
+       1, and every later step comes one edge late, so the stated edge
+       counts are one short.
+     - medium
+     - The first two delay stages are a ``sync_bit``, and the
+       specification states that every edge count of a core reset can be
+       one higher.
+     - PTD interface specification, Resets; not simulated (Icarus runs
+       none of the SDF timing checks)
+   * - K3
+     - A 2 ns pulse: the request releases and the delayed reset asserts on
+       the same ``clk_mem`` edge, so the clear of the live gate enable,
+       their AND, can glitch high for the leaves' skew.
+     - low
+     - The live gate enable's register no longer takes that AND. The live
+       selection is held by the request, the second delay stage and the
+       delayed reset together, and each hands over to the next with at
+       least one ``clk_mem`` cycle of overlap.
+     - core-reset case of the unit bench and switch case ``core_reset``,
+       with pulses of 2 to 30 ns
+   * - K4
+     - A CTRL write that the register port sees while ``rst_core_n`` is
+       asserted, or in the first ``hclk`` cycle after, is acknowledged and
+       lost, since CTRL is held in reset: a port takes a transfer while the
+       logic behind it is in reset.
+     - medium
+     - Open. It lies in the register port, which release 1.2 does not
+       change. Candidate fix: reset the register port's handshake with
+       CTRL's ``hclk`` reset as well.
+     - none
+   * - K5
+     - Step 2 of a core reset now runs from the fourth delay register
+       through the controller's reset tree, a path with no stated budget,
+       and the reset-to-output arcs that carry it are not timed by the
+       static timing checks.
+     - medium
+     - The recovery and removal checks of the reset tree are timed by
+       sign-off's ``slack``. The CCLK low phase after step 2 is measured
+       on the final netlist with SDF.
+     - switch case ``core_reset`` on the final netlist at the slow,
+       typical and fast corners; sign-off ``slack``
+   * - K6
+     - A reset during a switch to live can leave two ``clk_mem`` edges
+       missing, not one as the text said.
+     - low
+     - The specification now says that the ``clk_mem`` edges before the
+       fifth can be missing.
+     - core-reset case of the unit bench, resets during switches
+   * - K7
+     - Whether the reset's logic takes the delay registers' raw outputs in
+       test mode, and whether the spare flip-flops are on a scan chain, is
+       not stated.
+     - low
+     - Every reset input of the controller takes the bypassed reset, and
+       the specification states that the two spare flip-flops are off the
+       chains and which faults scan test loses.
+     - ``make test-scan-shift`` on the final netlist; PTD specification,
+       Release 1.2
+   * - K8
+     - ``refill_rsp_ready`` during ``rst_core_n`` is not given in the PTD
+       interface specification, Resets.
+     - low
+     - Open.
+     - none
 
 Spare-cell plan review
 ----------------------

@@ -358,8 +358,7 @@ Resets.
    * - Reset
      - Released on
    * - ``rst_core_n``
-     - ``clk_mem`` and ``hclk``, and ``clk_live`` for the live leg of the
-       clock switch
+     - ``clk_mem`` and ``hclk``
    * - ``rst_mem_n``
      - ``clk_mem``
    * - ``rst_host_n``
@@ -372,10 +371,12 @@ until the logic behind it is out of reset. At power-up, use this order:
 
 1. Hold all four resets low while the supplies and clocks come up.
 2. Start ``clk_mem`` and ``hclk``.
-3. Release ``rst_core_n``, ``rst_mem_n`` and ``rst_host_n``. CCLK then runs
+3. Release ``rst_core_n``, ``rst_mem_n`` and ``rst_host_n``, at least four
+   ``clk_mem`` cycles after ``clk_mem`` has started, so that the clock
+   switch's reset delay is loaded and CCLK is defined. CCLK then runs
    from ``clk_mem`` in replay mode, with every stream disabled. The live
-   leg of the clock switch leaves reset on the first ``clk_live`` edges,
-   whenever they come.
+   leg of the clock switch stays cleared until the first switch to live
+   mode, and needs no ``clk_live`` edge to leave reset.
 4. Release ``rst_live_n`` whenever the front end is ready. Its release
    completes on ``clk_live`` edges, and LIVE_CLOCK reads 0 until then.
 5. Write STREAM_EN in CTRL, wait until CONFIG_PENDING in STATUS is 0, and

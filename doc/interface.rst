@@ -613,7 +613,9 @@ domain. No port takes a transfer while the logic behind it is in reset.
    * - ``rst_core_n``
      - everything in CCLK, the clock switch, CTRL, the record FIFO and the
        refill FIFOs
-     - CCLK runs from ``clk_mem``; ``live_ready``, ``replay_ready``,
+     - CCLK runs from ``clk_mem`` by the fifth rising ``clk_mem`` edge
+       after the reset asserts, with no phase shorter than 4.2 ns, and keeps
+       running through the release; ``live_ready``, ``replay_ready``,
        ``rec_valid`` and ``refill_req_valid`` are 0. Records in the FIFO are
        discarded.
    * - ``rst_mem_n``
@@ -627,6 +629,25 @@ domain. No port takes a transfer while the logic behind it is in reset.
    * - ``rst_live_n``
      - the live activity detector
      - LIVE_CLOCK reads 0. CCLK keeps running.
+
+``rst_core_n`` must stay low for at least 2 ns. While CCLK runs from
+``clk_live``, ``live_ready`` falls at once, the reset closes the live leg
+as a switch to replay does, on ``clk_live``'s own edges, and the leg is
+forced low on the fourth
+rising ``clk_mem`` edge after the reset asserts. The first CCLK edge from
+``clk_mem`` comes on the fifth. A ``clk_live`` stopped high therefore gives
+a last high phase of at least 30 ns, and a switch that the reset cuts short
+can miss the ``clk_mem`` edges before the fifth. In replay mode CCLK keeps
+every ``clk_mem`` edge. After the release, the replay port opens on the
+seventh rising ``clk_mem`` edge and ``replay_ready`` rises on the eighth.
+A pulse that ends before the fourth edge after it began can let
+``replay_ready`` rise on the third edge after the release, when the CCLK
+logic is out of reset, and fall again two cycles later, when the switch
+controller takes the reset. Words taken then go to logic that is out of
+reset, and the port opens again on the eighth edge.
+Each of these edge counts can be one higher when the reset changes within
+a register's setup window of a ``clk_mem`` edge. ``rst_mem_n``,
+``rst_host_n`` and ``rst_live_n`` never change a CCLK phase.
 
 After ``rst_core_n`` or ``rst_host_n`` the record port starts at a record
 boundary: the remaining word of a record cut by the reset is discarded.

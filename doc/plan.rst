@@ -230,6 +230,48 @@ the slow corner; a phase stage after them evens the taps that still come
 within 2 ps of the minimum at the typical corner, where the switch cells'
 falls lag their rises most (27 ps at the switch output).
 
+A core reset hands CCLK to ``clk_mem`` the way a forced release does, with
+the same steps and times. The reset request from ``rst_core_n``'s reset
+synchronizer drops the live selection at the live leg synchronizer at once,
+so that a running ``clk_live`` closes the live gate on its own falling
+edges, ``live_port_enable`` first. The controller takes the reset four
+rising ``clk_mem`` edges later, through four delay registers without a
+reset of their own. On the falling edge after the third, the live gate
+enable clears (step 1), at least 25 ns after the request, when a
+``clk_live`` of 105 MHz or more has passed its last edge. On the fourth
+rising edge the live leg is forced low (step 2) and the ``clk_mem`` gate
+enable is set, and the first ``clk_mem`` edge passes on the fifth. A
+``clk_live`` stopped high is cut at step 2 after a high phase of at least
+30 ns, and the first ``clk_mem`` edge comes one whole cycle after step 2.
+In replay mode CCLK keeps every ``clk_mem`` edge. During a switch the
+controller runs on until the fourth edge, so CCLK can miss the ``clk_mem``
+edges before the fifth but gets no short phase. In every mode CCLK runs
+from ``clk_mem`` by the fifth rising ``clk_mem`` edge after the request,
+and no phase is shorter than 4.2 ns at the switch output, at the SRAM clock
+pins or at the registers without a reset. The request, the first delay
+stage's output and the delayed reset overlap, and the live selection stays
+dropped while any of them is asserted, so that a pulse shorter than the
+delay cannot reopen the live leg. ``rst_core_n`` must stay low for at least
+2 ns. The first delay register samples the request asynchronously, and a
+request that meets its setup window can take one edge more, so every edge
+count here can be one higher.
+
+CCLK keeps running from ``clk_mem`` through the release. The reset
+synchronizer releases on the second rising ``clk_mem`` edge after
+``rst_core_n`` rises and the delay on the sixth, when the controller leaves
+reset in replay mode. It opens the replay port on the seventh, and
+``replay_ready`` rises at the CCLK edge after that. At power-up the delay
+registers and CCLK are unknown until ``clk_mem`` has run four cycles with
+``rst_core_n`` low, which the power-up order in the PTD integration notes
+allows for. In test mode the delay is bypassed, so that scan controls the
+controller's reset directly.
+
+The live leg synchronizer is cleared by the forced release alone
+(``live_pass``), which a core reset clears at step 2. It has no reset
+synchronizer of its own on ``clk_live`` any more: through one,
+``rst_core_n`` cut the live leg the moment it fell (design review C17). In
+shift mode ``rst_core_n`` clears it directly.
+
 In shift mode ``test_mode`` selects ``sclk`` at the live leg's test mux,
 holds the live gate open and the ``clk_mem`` gate shut. The ``clk_mem`` and
 ``hclk`` trees have a test mux at their roots. Every tree therefore takes
@@ -399,8 +441,13 @@ Resets
 
 Each reset is asserted asynchronously and released through a
 ``reset_sync`` in its own domain. The switch controller and both leg enables
-are reset only by ``rst_core_n``, so ``rst_mem_n`` and ``rst_live_n`` never
-cut CCLK. A dual-clock FIFO is reset as a whole: a reset on either side
+are reset only by ``rst_core_n``, which hands CCLK to ``clk_mem`` as the
+clock switch section describes. ``rst_live_n`` resets only the activity
+toggle, and ``rst_mem_n`` and ``rst_host_n`` have no path into the clock
+switch, so each of them, asserted alone in mid-traffic, leaves every CCLK
+phase as it was. The clock switch unit bench asserts ``rst_live_n`` alone
+in both modes, and the switch case ``other_resets`` asserts each of the
+three alone in live and replay mode on the RTL and on the final netlist. A dual-clock FIFO is reset as a whole: a reset on either side
 reaches the other side through a ``reset_sync``, and neither side accepts
 until both are out of reset. In test mode every ``reset_sync`` passes its
 reset input straight through, so scan controls the resets.
@@ -691,6 +738,10 @@ Changes after the freeze: the clock switch's forced release (2cbb5e5, for
 the switch test's failing release off a stopped-high ``clk_live`` on the
 netlist, review finding C12). Synthesis of the released RTL gives 32,800
 logic cells, of which 5,940 flip-flops (pass-5).
+
+Release 1.2 changes the clock switch's core reset (review finding C17,
+for the CCLK pulses that the core-reset case of the clock switch unit bench
+finds on release 1.1's RTL), as a metal-only change (see Release 1.2).
 
 Floorplan
 ---------
@@ -1013,6 +1064,67 @@ released: STATUS bit 2 reads the inverse of the synchronized live clock
 flag through the spare inverter nearest the flag's register. The flag's
 register keeps its scan load; its one functional load, an ``a221oi`` of the
 read multiplexer, moves onto the inverter's output.
+
+Release 1.2
+^^^^^^^^^^^
+
+Release 1.2 changes only the metal and via masks of release 1.1. Its one
+change is the clock switch's core reset (design review C17), which now runs
+the forced release's steps as the clock switch section describes. Spare
+group 7, in the clock switch region and 25 to 49 um from the switch's
+cells, and the two flip-flops of the live leg's old reset synchronizer make
+it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Use
+   * - ``spare_g07_dff_0``, ``spare_g07_dff_1``
+     - the first two delay registers, on the ``clk_mem`` leaves
+       ``clknet_2_0__leaf_clock_clk_mem_tap_switch_net`` and
+       ``clknet_2_2__leaf_clock_clk_mem_tap_switch_net``
+   * - ``u_clock_switch.u_rst_leg.first``, ``u_clock_switch.u_rst_leg.second``
+     - the last two delay registers, moved from the ``clk_live`` leaf to the
+       ``clk_mem`` leaves ``clknet_2_3__leaf_clock_clk_mem_tap_switch_net``
+       and ``clknet_2_1__leaf_clock_clk_mem_tap_switch_net``. The four
+       leaves had seven sinks each, one below the fanout limit of eight.
+       These two keep their places in their scan chain
+   * - ``spare_g07_mux2_0``
+     - the scan bypass of the delay, which drives the root of the
+       controller's reset tree
+   * - ``spare_g07_nand2_0``, ``spare_g07_aoi21_0``, ``spare_g07_nor2_0``
+     - the AND of ``select_live``, the request, the second delay stage and
+       the delayed reset, at the live leg synchronizer's input
+   * - ``spare_g07_oai21_0``, ``spare_g07_inv_0``
+     - the AND of ``live_allow_request`` and the third delay stage, at the
+       live gate enable's register (step 1)
+
+The tie cell that held the old reset synchronizer's input high ties the
+four delay registers' resets high and the synchronizer's multiplexer input,
+which then gives ``rst_core_n`` in test mode and 1 otherwise. The two
+spare flip-flops are off the scan chains, like every spare flip-flop; scan
+test loses the stuck-at faults of their pins and of the multiplexer's
+``A0`` input.
+
+``eco/clock_switch_reset.txt`` is the change's description file, which the
+``metal`` stage applies with ``flow/eco_metal.tcl`` to the base layers'
+final database; ``finish`` then writes the released database, netlist and
+GDS.
+
+``rtl/`` holds the released RTL, so that the bench, coverage, mutants and
+the ``equiv`` and ``rtl`` checks judge what is released. The base layers
+must still be rebuilt exactly, so the layout stages from ``synth`` to
+``base`` take ``rtl/`` with ``eco/clock_switch_reset.patch`` taken back out:
+``make`` writes that clock switch into the build folder and stops unless
+its SHA-256 is that of release 1.1's. The patch is the whole RTL change,
+and no module is kept in two copies. ``make synth-release`` synthesizes
+``rtl/`` itself for the ``equiv`` check, and the sign-off configuration's
+``frozen`` table holds the released layout to the base layers' database:
+ports, pins and their order, the outline, every cell and its place, the
+fill, the TopMetal1 grid and the clock trees, whose only new sinks are the
+two spare flip-flops. ``make check-base-layers-release`` compares the two
+GDS files below Metal1.
 
 Power grid
 ----------

@@ -40,17 +40,53 @@ define run_stage
 	echo "$(1) done in $$(( $$(date +%s) - start )) s (THREADS=$(THREADS))" | tee $(BUILD)/$(1)/time.txt
 endef
 
-# Synthesis
-$(BUILD)/synth/inputs.sha: FORCE
-	@flow/stamp.sh $@ design.json $(DESIGN_FILES) flow/synth.tcl flow/setup.tcl \
+# Take the base layers' RTL back to release 1.1
+# rtl/ holds the released RTL. Release 1.2 is a metal-only change of 1.1's
+# base layers, and its RTL differs from 1.1's only by
+# eco/clock_switch_reset.patch, so the layout stages build from rtl/ with
+# that patch taken back out. The result must be 1.1's clock switch to the
+# byte, or the base layers would not be rebuilt.
+BASE_RTL := $(BUILD)/base_rtl
+BASE_SWITCH := $(BASE_RTL)/clock_switch.sv
+BASE_SWITCH_SHA256 := 0d16cef21d920485cf8de0400fad452e302dcbccc7c6e6f35c42dcdc522f85ce
+BASE_FILES := $(patsubst rtl/clock_switch.sv,$(BASE_SWITCH),$(DESIGN_FILES))
+ECO_PATCH := eco/clock_switch_reset.patch
+
+.PHONY: base-rtl synth-release
+$(BASE_SWITCH): FORCE
+	@mkdir -p $(BASE_RTL)
+	@patch --batch --silent -R -o $@.new rtl/clock_switch.sv $(ECO_PATCH) || \
+	  { rm -f $@.new; echo "FAIL: $(ECO_PATCH) does not come out of rtl/clock_switch.sv"; exit 1; }
+	@test "$$(sha256sum < $@.new | cut -d ' ' -f 1)" = $(BASE_SWITCH_SHA256) || \
+	  { rm -f $@.new; echo "FAIL: rtl/clock_switch.sv without $(ECO_PATCH) is not release 1.1's clock switch"; exit 1; }
+	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
+
+base-rtl: $(BASE_SWITCH)
+
+# Synthesis of the base layers
+$(BUILD)/synth/inputs.sha: $(BASE_SWITCH) FORCE
+	@flow/stamp.sh $@ design.json $(BASE_FILES) flow/synth.tcl flow/setup.tcl \
 	  WAYPOINT_DEPTH=$(WAYPOINT_DEPTH) $(TOOLS)
 
 $(BUILD)/synth/ptd.v: $(BUILD)/synth/inputs.sha
 	$(call run_stage,synth,STAGE_DIR=$(BUILD)/synth WAYPOINT_DEPTH=$(WAYPOINT_DEPTH) \
-	  DESIGN_FILES="$(DESIGN_FILES)" yosys -q -c flow/synth.tcl)
+	  DESIGN_FILES="$(BASE_FILES)" yosys -q -c flow/synth.tcl)
 	@cat $(BUILD)/synth/synth_cells.txt
 
 synth: $(BUILD)/synth/ptd.v
+
+# Synthesis of the released RTL
+# Its netlist is what the sign-off command's equiv check compares the
+# changed layout with. No layout stage reads it.
+$(BUILD)/synth_release/inputs.sha: FORCE
+	@flow/stamp.sh $@ design.json $(DESIGN_FILES) flow/synth.tcl flow/setup.tcl \
+	  WAYPOINT_DEPTH=$(WAYPOINT_DEPTH) $(TOOLS)
+
+$(BUILD)/synth_release/ptd.v: $(BUILD)/synth_release/inputs.sha
+	$(call run_stage,synth_release,STAGE_DIR=$(BUILD)/synth_release WAYPOINT_DEPTH=$(WAYPOINT_DEPTH) \
+	  DESIGN_FILES="$(DESIGN_FILES)" yosys -q -c flow/synth.tcl)
+
+synth-release: $(BUILD)/synth_release/ptd.v
 
 # Scan replacement, floorplan, macros, fences and pins
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/ptd.v FORCE

@@ -3,6 +3,7 @@
 # Run from the repository root:
 #   CHECK_DB=build/ptd/final/ptd.odb SPARE_DIR=build/ptd/spare SPARE_PLAN=flow/spare_plan.txt \
 #     openroad -no_init -exit scripts/check_spares.tcl
+# SPARE_USED may name the description file of a released metal-only change.
 # It prints one PASS or FAIL line for each item and exits 1 when any fails.
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]/flow
@@ -35,6 +36,32 @@ proc judge {ok item detail} {
     incr failed
     puts "FAIL $item: $detail"
   }
+}
+
+# Read the spare cells that a released change has taken into use
+# A cell that the change's description file connects may drive and read
+# design nets and has lost its dont-touch mark. It must still be whole,
+# unsized and fixed where the stage put it.
+set used {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  if {![file exists $::env(SPARE_USED)]} {
+    puts "FAIL setup: SPARE_USED names no file"
+    exit 1
+  }
+  set handle [open $::env(SPARE_USED)]
+  foreach line [split [read $handle] "\n"] {
+    set words [regexp -all -inline {\S+} [regsub {#.*$} $line ""]]
+    if {[lindex $words 0] in {connect disconnect} && [string match spare_* [lindex $words 1]]} {
+      lappend used [lindex $words 1]
+    }
+  }
+  close $handle
+  set used [lsort -unique $used]
+  if {[llength $used] == 0} {
+    puts "FAIL setup: $::env(SPARE_USED) takes no spare cell into use"
+    exit 1
+  }
+  puts "spare cells in use by $::env(SPARE_USED): [join $used]"
 }
 
 # Read the plan
@@ -259,7 +286,7 @@ dict for {group info} $stage_groups {
     if {[$inst getPlacementStatus] ne "FIRM"} {
       lappend problems "$name is [$inst getPlacementStatus], not fixed"
     }
-    if {![string match *_dff_* $name] && ![$inst isDoNotTouch]} {
+    if {![string match *_dff_* $name] && $name ni $used && ![$inst isDoNotTouch]} {
       lappend problems "$name is not marked dont-touch"
     }
   }
@@ -267,6 +294,9 @@ dict for {group info} $stage_groups {
   # Inputs tied, the flip-flops' clock pins too, outputs open
   foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $members] {
     set name [$inst getName]
+    if {$name in $used} {
+      continue
+    }
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} {
         continue
@@ -321,6 +351,9 @@ dict for {group info} $stage_groups {
       }
       continue
     }
+    if {$name in $used} {
+      continue
+    }
     set tie_nets {}
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
@@ -364,7 +397,7 @@ dict for {group info} $stage_groups {
   }
 }
 judge [expr {$bad_groups == 0}] groups \
-  "[expr {[dict size $stage_groups] - $bad_groups}] of [dict size $stage_groups] groups whole, unsized, fixed in place, tied one tie cell to a cell (clock pins too), open, flip-flops within the radius of their domains' registers"
+  "[expr {[dict size $stage_groups] - $bad_groups}] of [dict size $stage_groups] groups whole, unsized, fixed in place, tied one tie cell to a cell (clock pins too), open, flip-flops within the radius of their domains' registers[expr {[llength $used] ? "; the [llength $used] cells in use by [file tail $::env(SPARE_USED)] held to whole, unsized and fixed only" : ""}]"
 
 # Every planned domain has spare flip-flops, and no other domain has
 set domain_problems {}

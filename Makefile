@@ -45,7 +45,8 @@ endef
 # base layers, and its RTL differs from 1.1's only by
 # eco/clock_switch_reset.patch, so the layout stages build from rtl/ with
 # that patch taken back out. The result must be 1.1's clock switch to the
-# byte, or the base layers would not be rebuilt.
+# byte, or the base layers would not be rebuilt. patch writes to standard
+# output, since it refuses an output path through the build folder's link.
 BASE_RTL := $(BUILD)/base_rtl
 BASE_SWITCH := $(BASE_RTL)/clock_switch.sv
 BASE_SWITCH_SHA256 := 0d16cef21d920485cf8de0400fad452e302dcbccc7c6e6f35c42dcdc522f85ce
@@ -55,7 +56,7 @@ ECO_PATCH := eco/clock_switch_reset.patch
 .PHONY: base-rtl synth-release
 $(BASE_SWITCH): FORCE
 	@mkdir -p $(BASE_RTL)
-	@patch --batch --silent -R -o $@.new rtl/clock_switch.sv $(ECO_PATCH) || \
+	@patch --batch --silent -R -o - rtl/clock_switch.sv $(ECO_PATCH) > $@.new || \
 	  { rm -f $@.new; echo "FAIL: $(ECO_PATCH) does not come out of rtl/clock_switch.sv"; exit 1; }
 	@test "$$(sha256sum < $@.new | cut -d ' ' -f 1)" = $(BASE_SWITCH_SHA256) || \
 	  { rm -f $@.new; echo "FAIL: rtl/clock_switch.sv without $(ECO_PATCH) is not release 1.1's clock switch"; exit 1; }

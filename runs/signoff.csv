@@ -9,11 +9,11 @@ ptd,core_area_um2,3.92805e+06
 ptd,die_area_um2,4.09921e+06
 ptd,excepted_endpoints,11952
 ptd,exceptions,62
-ptd,hold_slack_ns,0.075881
+ptd,hold_slack_ns,0.061568
 ptd,max_delays_ns,8
 ptd,period_ns,8.474
-ptd,power_mw,65.6275
+ptd,power_mw,65.6389
 ptd,setup_slack_ns,0
-ptd,synth_cells,32844
-ptd,timed_endpoints,50719
-ptd,wire_length_um,2.89075e+06
+ptd,synth_cells,32890
+ptd,timed_endpoints,50722
+ptd,wire_length_um,2.89152e+06

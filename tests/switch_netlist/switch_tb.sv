@@ -991,7 +991,11 @@ module switch_tb;
     // from clk_mem is held to the limit above.
     deadline = release_time + 8.0 * MEM_PERIOD;
     while (first_rise < 0.0 && $realtime < deadline) #(0.5);
-    running = from_memory || (first_memory_rise >= 0.0 && first_memory_rise <= release_time);
+    // The clk_mem leg runs at the release in replay mode, or once the
+    // hand-over edge has passed. In a reset during a switch the controller
+    // runs on until the fourth edge, so an edge from clk_mem before the
+    // release does not mean that the next one passes.
+    running = from_memory || release_time > mem_edge_after(reset_time + leg, HANDOVER_EDGE);
     limit = running ? mem_edge_after(release_time + leg, 1) + leg : first_memory_rise;
     release_text = "no CCLK edge within 8 clk_mem cycles of the release";
     if (first_rise >= 0.0) begin

@@ -507,6 +507,23 @@ clock pins tied) passed them, and release 1.1 (run rel11, commit 0130d47)
 repeated its layout to the byte and signed off. The metal-only change
 trial ran on both final databases.
 
+Release 1.2 is the first real use of the spare cells (PTD specification,
+Release 1.2; trial t13 on rel11's build, ``runs/release-1.2/``). It bears
+on the open rows as follows. S1: group 7, which served the fix, is spread
+over 16.2 um, and its cells lie 25 to 49 um from the clock switch's cells;
+no dense tile was involved. S3: each of the four ``clk_mem`` leaves of the
+clock switch had exactly one free sink under the fanout limit, enough for
+the four delay registers, so the group's buffer was not needed; the
+change's worst hold slack is 0.167 ns (fast corner, live mode, from the
+first spare flip-flop to the second), and the block's worst hold fell from
++0.076 to +0.062 ns, in shift mode, where the two re-clocked flip-flops of
+the old reset synchronizer sit in their chain. S5: the two spare
+flip-flops stay off the chains, and the specification lists the faults
+that scan test loses. S6: both flip-flops of group 7 took ``clk_mem``. S7:
+the clock switch region's nearest group served a clock switch fix; its
+other three groups lie 600 um or more away. S11: the spare check on the
+released database reads the change's list of cells in use.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 32 20

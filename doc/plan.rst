@@ -248,7 +248,7 @@ controller runs on until the fourth edge, so CCLK can miss the ``clk_mem``
 edges before the fifth but gets no short phase. In every mode CCLK runs
 from ``clk_mem`` by the fifth rising ``clk_mem`` edge after the request,
 and no phase is shorter than 4.2 ns at the switch output, at the SRAM clock
-pins or at the registers without a reset. The request, the first delay
+pins or at the registers without a reset. The request, the second delay
 stage's output and the delayed reset overlap, and the live selection stays
 dropped while any of them is asserted, so that a pulse shorter than the
 delay cannot reopen the live leg. ``rst_core_n`` must stay low for at least

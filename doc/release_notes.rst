@@ -10,9 +10,86 @@ the runs table, and every figure names its run and commit.
 Release 1.2
 -----------
 
-Release 1.2 is a metal-only change of release 1.1 that fixes CCLK's hand-over at a core reset (design review C17).
+Release 1.2 is commit edded4c, a metal-only change of release 1.1 that
+fixes CCLK's hand-over at a core reset (design review C17). In release 1.1
+a core reset in live mode cut the live leg at once and opened the
+``clk_mem`` leg at the same moment, and CCLK gave pulses far under 4.2 ns.
+In release 1.2 a core reset runs the steps of a forced release: the live
+selection drops at the live leg synchronizer, step 1 follows after three
+delay stages and step 2 after four, and CCLK runs from ``clk_mem`` by the
+fifth rising ``clk_mem`` edge (PTD specification, Clock switch).
 
-.. release 1.2 figures follow the release run
+The change is made of spare group 7 and the two flip-flops of the live
+leg's old reset synchronizer, and changes only the metal and via masks
+(PTD specification, Release 1.2). ``rtl/`` holds the released RTL, and the
+layout stages rebuild release 1.1's base layers from it less
+``eco/clock_switch_reset.patch``. The ``metal`` stage applies
+``eco/clock_switch_reset.txt`` to the base's final database.
+
+Sign-off
+^^^^^^^^
+
+The release run rel14 was ``make signoff THREADS=8 SIGNOFF_ARGS=--release``
+in a clean clone with ``build/`` linked to an empty folder. It rebuilt
+release 1.1's base layers to the byte, applied the change, and passed every
+sign-off check but ``gatesim``, which fails the top-level bench's resets
+run from one start state after the new 2 ns ``rst_core_n`` pulse, on the
+synthesized and the final netlist (MISSES1 reads 0 while the refill port
+saw one request). The RTL bench passes it, and the cause was not found.
+Release 1.2 is therefore not signed off, and the item stands in
+``signoff/pending``. Every own check passed on the release run's
+databases. The record is ``runs/2026-12-23-release-1.2.rst``.
+
+Changes from release 1.1
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.1 (rel11, 0130d47)
+     - 1.2 (rel14, edded4c)
+   * - CCLK at a core reset in live mode
+     - phases down to 0.019 ns (unit bench), 0.440 ns (netlist, fast)
+     - no phase under 4.2 ns; ``clk_mem`` by the fifth edge
+   * - Worst hold slack
+     - +0.076 ns (replay, fast)
+     - +0.062 ns (shift, fast)
+   * - CCLK phase at the registers (slow, typical, fast)
+     - 4.201, 4.204, 4.224 ns
+     - 4.201, 4.204, 4.224 ns
+   * - CCLK insertion, live, slow
+     - 2.831 ns
+     - 2.832 ns
+   * - Spare cells in use
+     - none
+     - 8 of group 7
+   * - Synthesized cells of the released RTL
+     - 32,844
+     - 32,890
+   * - Power
+     - 65.63 mW
+     - 65.64 mW
+   * - Wire length
+     - 2.891 m
+     - 2.892 m
+   * - Mutants
+     - 28 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+
+Open items
+^^^^^^^^^^
+
+The core reset review's K4 (a CTRL write during or right after
+``rst_core_n`` is acknowledged and lost, in the register port) and K8
+(``refill_rsp_ready`` during ``rst_core_n`` is not stated) are open. A
+``clk_live`` that restarts within the live gate latch's setup window at
+step 1 of a forced release or a core reset can still give a runt pulse
+(K1). After a reset pulse shorter than four ``clk_mem`` cycles in replay
+mode the replay port can open on the third edge after the release and
+close again until the eighth, as the PTD interface specification, Resets,
+states. The items of release 1.1 below stand, except the CCLK pulses at a
+core reset and mutant survivor 13, whose synchronizer release 1.2 removed.
 
 Release 1.1
 -----------

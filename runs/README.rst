@@ -239,6 +239,47 @@ of each run that decided something is listed below the table.
      - 0
      - SIGNOFF PASS with ``--release`` (release 1.1); every database equal to spare-2's byte for byte, the GDS equal in content
      - 0.802 mm2 of cells, 0.015 mm2 of them spare cells and their ties
+   * - t12
+     - first version of the release 1.2 change, applied by the metal stage
+       to a copy of rel11's final database (``THREADS=4``)
+     - GDS, views; sign-off run without ``--release``
+     - met at sign-off
+     - 0.00
+     - replay and shift met
+     - +0.076 (views' timing)
+     - 0
+     - not released: the core reset review (K1) and the unit bench found
+       faults in the design
+     - as rel11, no cell added
+   * - t13
+     - the released change (edded4c's inputs) applied to a copy of rel11's
+       final database (``THREADS=6``; at ``THREADS=8`` in t14 the same
+       database to the byte)
+     - GDS, views; sign-off checks without ``--release``, own checks,
+       ``--record``
+     - met at sign-off
+     - 0.00
+     - replay and shift met
+     - +0.062 (sign-off, shift, fast)
+     - 0
+     - the checks that ran passed after two configuration entries; DRC
+       stopped before it ended
+     - as rel11, no cell added
+   * - rel14
+     - ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` from an empty
+       build folder in a clean clone, started at 46c69a8 and fast-forwarded
+       to edded4c during routing (the two commits differ in no file that a
+       stage reads)
+     - GDS, views; release sign-off run, own checks (side by side on a
+       copy of its databases)
+     - met at sign-off
+     - 0.00
+     - replay and shift met
+     - +0.062 (sign-off, shift, fast)
+     - 0
+     - SIGNOFF FAIL with ``--release`` on ``gatesim`` alone (release 1.2
+       not signed off); base layers equal to rel11's byte for byte
+     - as rel11, no cell added
 
 ``WAYPOINT_DEPTH`` 4 is used from place-1 on. Figures of place-1 and place-2
 come from ``build/ptd/place/timing_<mode>.rpt`` of those runs; the synthesis
@@ -254,10 +295,9 @@ Records
 - ``2026-12-20-placement.rst``: the first placements of the full design.
 - ``2026-12-20-cts-trial.rst``: a trial of the back-end scripts through
   routing, GDS and extraction, with the clock report's figures.
-- ``signoff.csv``: the main figures of release 1.1's final layout (run
-  spare-2's, which the release run rel11 repeated; its ``record`` check
-  compared 20 of 20), written by
-  the sign-off command itself in a run of its own (``signoff run
+- ``signoff.csv``: the main figures of release 1.2's final layout (trial
+  t14, the same database as the metal stage gives at ``THREADS=8``),
+  written by the sign-off command itself in a run of its own (``signoff run
   signoff/ptd.toml --record --only`` the eight checks that give them); its
   ``record`` check compares later runs with it.
 - ``2026-12-20-first-pass.rst``: the first full pass of the frozen RTL
@@ -302,3 +342,8 @@ Records
   setup room by unit. Report excerpts are in ``release-1.1/``. The
   clock-load trial of review S9 and the spare check on every stage ran on
   spare-2's databases, which equal rel11's (``spare-2/``).
+- ``2026-12-23-release-1.2.rst``: the core-reset cases that fail on release
+  1.1, the two versions of the fix and the review between them, the
+  metal-only change on spare group 7, its trial on rel11's build (t12,
+  t13), and the release 1.2 run (rel14). Report excerpts are in
+  ``release-1.2/``.

@@ -9,7 +9,7 @@ the host drains on `hclk` (125 MHz). It is one flat block in IHP SG13G2, an L
 around the front end with ten SRAM macros and about 33,000 logic cells. One
 layout serves the live, replay and scan shift modes.
 
-![Final layout of release 1.1 (run rel11, commit 0130d47)](runs/ptd_final.png)
+![Final layout of release 1.2 (run rel14, commit edded4c)](runs/ptd_final.png)
 
 The picture's colours (`flow/snapshot.py`, which `make final-image` runs):
 
@@ -34,68 +34,90 @@ The picture's colours (`flow/snapshot.py`, which `make final-image` runs):
 
 ## Targets and results
 
-The figures are release 1.1's, from the sign-off command and the own checks
-of its release run rel11 (`runs/2026-12-23-release-1.1.rst`).
+The figures are release 1.2's, from the sign-off command and the own checks
+of its release run rel14 at edded4c (`runs/2026-12-23-release-1.2.rst`),
+which ended SIGNOFF FAIL on `gatesim` alone (see Status), and from trial t13
+of the same change on release 1.1's build, whose final database the release
+run rebuilt to the byte.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup, every mode and corner | 0 or better, with 5% OCV | met, 60 of 60 items | rel11, 0130d47 |
-| Hold, every mode and corner | 0 or better, 0.05 ns uncertainty | +0.076 ns (fast corner) | rel11, 0130d47 |
-| Design rules (slew, load, fanout) | Liberty's and the SDC's limits | met, 28 of 28 items, clock slew 107.7 ps (150 ps) | rel11, 0130d47 |
-| CCLK insertion | 3.0 ns or less from either source, legs within 0.3 ns | 2.831 ns live, 2.759 ns replay (slow); legs 0.072 ns apart | rel11, 0130d47 |
-| Skew over every sink | 0.6 ns or less in every domain | 0.460 ns at worst (CCLK with `clk_mem`, replay, slow) | rel11, 0130d47 |
-| CCLK phase | 4.2 ns or more | 4.201, 4.204, 4.224 ns at the registers (slow, typical, fast) | rel11, 0130d47 |
-| Clock switch | within 8 `clk_mem` cycles, no CCLK phase under 4.2 ns | all 6 cases pass on the netlist with SDF (slow, fast), at most 7.23 cycles, phase 4.215 ns or more | rel11, 0130d47 |
-| Sequential IPC | 0.99 or more | 0.996 | rel11, 0130d47 |
-| Input words per cycle | 0.99 or more | 1.0 | rel11, 0130d47 |
-| Size | about 32,000 logic cells | 32,800 logic cells in synthesis; 0.802 mm2 of cells in the layout | rel11, 0130d47 |
-| Outline | 3:2 L less a notch of about a sixth, 53% starting utilization | 2479.68 x 1653.12 um less 886.56 x 769.44 um (16.6%), 53.0% at the floorplan, 58.7% final | rel11, 0130d47 |
-| Static IR drop | 3% or less per rail | 0.27% VDD, 0.20% VSS | rel11, 0130d47 |
-| Coverage | 90% of lines and branches | 98.5% lines, 98.3% branches | rel11, 0130d47 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | rel11, 0130d47 |
-| Routing, DRC, LVS, antennas | none allowed | pass; 0 router violations, 0 antenna nets | rel11, 0130d47 |
-| Scan | every chain shifts | 8 of 8 chains (742 or 743 flip-flops) | rel11, 0130d47 |
-| Hand-off views | Liberty equal to the flat block | 9 of 9 within 5 ps; views rebuilt 14 of 14 | rel11, 0130d47 |
-| Spare cells | a group within 200 um of each logic cell, 1 to 2% | 181.1 um at most; 1.68% | rel11, 0130d47 |
-| Metal-only change | base layers unchanged, netlist equal to the changed RTL | trial: both hold; 9 of 9 layout checks pass | rel11 database, e05b765 |
+| Setup, every mode and corner | 0 or better, with 5% OCV | met, 60 of 60 items | rel14, edded4c |
+| Hold, every mode and corner | 0 or better, 0.05 ns uncertainty | +0.062 ns (shift mode, fast corner) | rel14, edded4c |
+| Design rules (slew, load, fanout) | Liberty's and the SDC's limits | met, 28 of 28 items; clocks 27 of 27 | rel14, edded4c |
+| CCLK insertion | 3.0 ns or less from either source, legs within 0.3 ns | 2.832 ns live, 2.760 ns replay (slow); legs 0.071 ns apart | rel14, edded4c |
+| Skew over every sink | 0.6 ns or less in every domain | 0.465 ns at worst (CCLK with `clk_mem`, replay, slow) | rel14, edded4c |
+| CCLK phase | 4.2 ns or more | 4.201, 4.204, 4.224 ns at the registers (slow, typical, fast) | rel14, edded4c |
+| Clock switch | within 8 `clk_mem` cycles, no CCLK phase under 4.2 ns | all 8 cases pass on the netlist with SDF (slow, fast; typical in t13), at most 7.28 cycles | rel14, edded4c |
+| Core reset | CCLK from `clk_mem` by the fifth `clk_mem` edge, no phase under 4.2 ns (specification, Clock switch) | unit bench 8 of 8 seeds; `core_reset` on the netlist: hand-over at 5.01 cycles at worst, shortest phase 4.214 ns (slow) | rel14, edded4c |
+| Sequential IPC | 0.99 or more | 0.996 | rel14, edded4c |
+| Input words per cycle | 0.99 or more | 1.0 | rel14, edded4c |
+| Size | about 32,000 logic cells | 32,800 logic cells in the base's synthesis (32,890 cells in the released RTL's); 0.802 mm2 of cells in the layout | rel14, edded4c |
+| Outline | 3:2 L less a notch of about a sixth, 53% starting utilization | 2479.68 x 1653.12 um less 886.56 x 769.44 um (16.6%), 53.0% at the floorplan, 58.7% final | rel14, edded4c |
+| Static IR drop | 3% or less per rail | pass (`ir`, 2 of 2) | rel14, edded4c |
+| Coverage | 90% of lines and branches | pass (3 of 3) | rel14, edded4c |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | rel14, edded4c |
+| Routing, DRC, LVS, antennas | none allowed | pass; 0 router violations, 0 antenna nets in the metal stage | rel14, edded4c |
+| Scan | every chain shifts | 8 of 8 chains (742 or 743 flip-flops) | rel14, edded4c |
+| Hand-off views | Liberty equal to the flat block | views rebuilt 14 of 14 | rel14, edded4c |
+| Spare cells | a group within 200 um of each logic cell, 1 to 2% | 181.1 um at most; 1.68%; 8 cells of group 7 in use | rel14, edded4c |
+| Metal-only change | base layers unchanged, netlist equal to the changed RTL | equal to release 1.1 below Metal1; `frozen` 10 of 10, `equiv` 6 of 6, `rtl` 6 of 6 | rel14, edded4c |
 
 ## Status
 
-Release 1.1 is signed off at commit 0130d47. Its run rel11, `make signoff
-THREADS=8 SIGNOFF_ARGS=--release` from an empty build folder, ended SIGNOFF
-PASS with nothing pending, and every own check passed. Releases 1.0.1 (0064aa1)
-and 1.0 (aa78fe4) came before it. The history is in `doc/release_notes.rst`
-and `runs/`.
+Release 1.2 is commit edded4c: release 1.1's base layers with a metal-only
+change that makes a core reset hand CCLK to `clk_mem` as a forced release
+does (review C17). It is not signed off. Its release run rel14, `make
+signoff THREADS=8 SIGNOFF_ARGS=--release` from an empty build folder,
+rebuilt release 1.1's base layers to the byte and applied the change, and
+every sign-off check passed but `gatesim`: the top-level bench's new 2 ns
+core-reset pulse fails in gate simulation from one start state (the pending
+row in `signoff/pending`, cause not found). Every own check passed on the
+same databases (`runs/2026-12-23-release-1.2.rst`). Release 1.1 (0130d47)
+remains the signed-off release; 1.0.1 (0064aa1) and 1.0 (aa78fe4) came
+before it. The history is in `doc/release_notes.rst` and `runs/`.
+
+What release 1.2 changed from 1.1:
+
+| Item | Release 1.2 |
+|---|---|
+| Spare cells used | group 7: both flip-flops, `mux2`, `nand2`, `a21oi`, `nor2`, `o21ai` and one inverter; the two flip-flops of the live leg's old `clk_live` reset synchronizer move to the `clk_mem` tree |
+| Nets | 26 routed again, 5 of them clock leaves (`eco/clock_switch_reset.txt`, 43 commands) |
+| Masks | Metal1 to Metal5 and Via1 to Via4; every layer below Metal1 as in release 1.1 |
+| RTL | `rtl/clock_switch.sv` only, the whole change in `eco/clock_switch_reset.patch` |
 
 Closed:
 
+- Review C17: the core-reset cases fail on release 1.1's RTL and final
+  netlist and pass on release 1.2's RTL and final netlist.
 - The documents in `doc/`, the RTL (frozen from dbdf578, changed since only
-  in the clock switch, 2cbb5e5), the reference model and the bench.
-- The flow to GDS, and hand-off views that rebuild to the byte (1.0.1).
-- Every own check, each seen to fail on its planted fault on rel11's
-  databases.
-- The spare cells and the metal-only change stage with its trial (1.1,
-  0130d47), and after it the fixes of review S4 and S9.
-- `make ci` passed on a clean clone of 3788dd6 ("ci: 15 passed, 0 failed").
-  Later commits change only documents and records.
+  in the clock switch, 2cbb5e5 and release 1.2), the reference model and the
+  benches.
+- The flow to GDS, hand-off views that rebuild to the byte, and the base
+  layers rebuilt from `rtl/` less the patch.
+- Every own check, each seen to fail on its planted fault.
+- The spare cells, the metal-only change stage, and its first real use.
 
-Open (none is in `signoff/pending`; see Open items in `doc/release_notes.rst`):
+Open (see Open items in `doc/release_notes.rst`):
 
-- Release 1.2 (the CCLK hand-over at a core reset, review C17) is in progress.
-- CCLK gives pulses down to 0.039 ns during a core reset in an uncommitted
-  RTL probe, unspecified and untested (review C17).
+- Release 1.2's sign-off: `gatesim` fails the resets run from start-state
+  seed 2 on both netlists after a 2 ns `rst_core_n` pulse (MISSES1 reads 0,
+  the refill port saw one request); the RTL bench passes. It stands in
+  `signoff/pending`.
+- Core reset review K4 (a CTRL write during or right after `rst_core_n` is
+  acknowledged and lost) and K8 (`refill_rsp_ready` during `rst_core_n`
+  unstated).
+- A `clk_live` that restarts within the live gate latch's window at step 1
+  of a forced release or a core reset can still give a runt pulse (K1).
 - The CCLK phase at the registers is 4.201 ns (slow) and 4.204 ns (typical),
   1 and 4 ps over 4.2 ns.
 - In live mode CCLK keeps 4.2 ns only if `clk_live` has 49.976% to 50.024%
   duty cycle.
 - Spare-cell plan review S1 and S10 are open, and S3, S5, S6, S7, S8 and S11
   partly fixed.
-- Mutant survivors 31 (proved equivalent by `make test-parser-proof`) and 13
-  (no stated rule that a test could hold it to).
-- The release run leaves out the kit's extra DRC rules (all 862 passed in a
-  run of their own), and density was not checked.
-- The `faults` check's copies lacked 71 built files over 1 MB, but caught
-  both planted faults.
+- Mutant survivor 31 (proved equivalent by `make test-parser-proof`).
+- The release run leaves out the kit's extra DRC rules, and density was not
+  checked.
 - The netlist switch test runs in Icarus, without SDF timing checks or data
   net wire delays.
 
@@ -110,8 +132,9 @@ sign-off and floorplan checks.
 |---|---|
 | `make ci` | the checks above (18 to 22 min on 6 threads) |
 | `make place` | synthesis, floorplan, grid and placement, timed in every mode |
-| `make views` | every stage (`cts`, `route`, `eco`, `closure`, `drive`, `phase`, `finish`) to GDS, then the hand-off |
-| `make signoff` | every stage, the whole sign-off run and the own checks (3 h 50 min for rel11) |
+| `make views` | every stage (`cts`, `route`, `eco`, `closure`, `drive`, `phase`, `base`, `metal`, `finish`) to GDS, then the hand-off |
+| `make base-rtl`, `make synth-release`, `make check-base-layers-release` | release 1.1's clock switch from `rtl/` less `eco/clock_switch_reset.patch`, the synthesis of `rtl/` for `equiv`, and the released GDS against the base layers' below Metal1 |
+| `make signoff` | every stage, the base layers' finish, the metal-only change (`metal`), the whole sign-off run and the own checks |
 | `make test-scan-shift-bad`, `make test-clock-report`, `make test-check-floorplan`, `make test-bad-inputs`, `make test-switch-rtl-bad`, `make test-switch-netlist-bad`, `make test-check-liberty-bad`, `make test-check-pin-order-bad`, `make test-parser-proof-bad`, `make test-bench-bad` | each own check on a planted fault, which it must fail |
 | `make spare`, `make check-spares`, `make check-spares-stages`, `make test-check-spares-bad` | the spare-cell stage, and the spare check on the final or every stage's database and on two bad inputs |
 | `make eco-trial`, `make check-base-layers`, `make eco-trial-equiv`, `make test-check-base-layers-bad`, `make test-eco-trial-equiv-bad`, `make eco-trial-clock-report`, `make eco-trial-signoff` | the metal-only change trial (`ECO_FILE` names the change) and its checks, with bad inputs |
@@ -138,7 +161,7 @@ The hand-off is in `build/ptd/handoff`, with checksums in `manifest.txt`:
 | `ptd_{live,replay,shift}.sdc`, `ptd_*_source.sdc` | each mode's SDC as timed, and the source SDCs |
 | `ptd_live_pins.txt` | the live pin order agreed with the front end |
 
-`views/` holds release 1.1's text views, which sign-off's `rebuilt` check
+`views/` holds release 1.2's text views, which sign-off's `rebuilt` check
 compares with each build, and `doc/integration.rst` is the integrator's guide.
 `build/` may be a link to a cache folder.
 

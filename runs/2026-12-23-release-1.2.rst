@@ -195,7 +195,7 @@ The sign-off run (``signoff run signoff/ptd.toml -j 8 --release``, from
 of 6 against the released RTL, ``frozen`` 10 of 10 against the base
 layers' database, ``crossings`` 11 of 11, ``slack`` 60 of 60, ``clocks``
 27 of 27, ``electrical`` 28 of 28, ``bench`` 17 of 17, coverage, mutants
-(29 of 30, 20 of 20), DRC, LVS, routing, antennas, power, IR and goals.
+(29 of 30, 20 of 20), DRC, LVS, routing, antennas, power, IR, goals, faults (2 of 2) and record (20 of 20). The verdict: "SIGNOFF FAIL ptd (not signed off): 32 passed; failed: gatesim; not applicable: levels", after 2,639 s. make signoff was stopped after the sign-off run, at 10:31 UTC, since its own checks had already run side by side (below).
 ``gatesim`` failed 2 of 22 items::
 
   fail synth/test=resets,cases=multiword,refill: fails from seed2: BENCH FAIL: 1 errors,

@@ -596,6 +596,12 @@ module ptd_tb;
   realtime cclk_output_time = -100.0;
   realtime core_reset_fall = -100.0;
   int core_reset_events = 0;
+
+  // Set by rst_core_n and cleared by the first CTRL write that enables a
+  // stream: in between no stream is enabled, so the refill port sees no
+  // request (the PTD specification's interface Resets: rst_core_n resets
+  // the refill FIFOs).
+  bit streams_off_since_core = 1'b0;
   int mem_reset_events = 0;
   int host_reset_events = 0;
 
@@ -740,6 +746,7 @@ module ptd_tb;
     bit again;
     again = 1'b0;
     if (outstanding[stream]) fail($sformatf("stream %0d made a refill request for line %07h while its request for another line is outstanding", stream, line));
+    if (streams_off_since_core) fail($sformatf("stream %0d asked for line %07h after rst_core_n, with no stream enabled since", stream, line));
     if (queue_count >= 4) fail($sformatf("more than four refill requests outstanding (stream %0d line %07h)", stream, line));
     if (reask_pending[stream]) begin
       if (line != reask_line[stream]) begin
@@ -1346,6 +1353,7 @@ module ptd_tb;
     bit changed;
     changed = (enables != stream_enables);
     stream_enables = enables;
+    if (enables != 4'h0) streams_off_since_core = 1'b0;
     reg_access(1'b1, CTRL, control_word(active_port, enables), ignored, 1'b1, 0, 1'b0);
     reg_access(1'b0, STATUS, 32'h0, status, 1'b0, 0, 1'b0);
     if (changed && !status[3]) fail($sformatf("CONFIG_PENDING is 0 in the access right after a CTRL write that changed STREAM_EN to %b", enables));
@@ -1377,6 +1385,7 @@ module ptd_tb;
     passes_since_reset = 0;
     mem_reset_since_core = 1'b0;
     disable_since_core = 1'b0;
+    streams_off_since_core = 1'b1;
     for (int stream = 0; stream < 4; stream++) begin
       refill_requests[stream] = 0;
       retired_floor[stream] = 0;
@@ -2156,6 +2165,7 @@ module ptd_tb;
     logic [31:0] ignored;
     stream_enables = enables;
     disable_since_core = 1'b1;
+    if (enables != 4'h0) streams_off_since_core = 1'b0;
     reg_access(1'b1, CTRL, control_word(active_port, enables), ignored, 1'b0, 0, 1'b0);
   endtask
 
@@ -2584,11 +2594,33 @@ module ptd_tb;
   endtask
 
   // Pulse rst_core_n between two rising clk_mem edges while a case word waits on the replay port
-  task automatic core_reset_pulse(input real offset, input real width, input string label);
+  task automatic core_reset_pulse(input real offset, input real width, input bit queue_requests, input string label);
     realtime deadline;
     logic [31:0] value;
-    restart_case(REPLAY);
+    int held_cycles;
+    // The queued variant runs the second case, which has many misses, so
+    // that several streams miss while the port is held
+    if (queue_requests) begin
+      if (case_list.size() < 2) fail_now($sformatf("%s: the resets run needs a second case, with many misses", label));
+      start_case(case_list[1], REPLAY);
+    end else begin
+      restart_case(REPLAY);
+    end
     wait_words(word_total / 8, 400000.0, "resets");
+
+    // Hold refill_req_ready low until a request waits at the port and 40
+    // more clk_mem cycles have passed, so that other streams' misses queue
+    // behind it in the request FIFO
+    held_cycles = -1;
+    if (queue_requests) begin
+      refill_ready_percent = 0;
+      deadline = $realtime + 20000.0;
+      while (held_cycles < 40) begin
+        @(posedge clk_mem);
+        if (held_cycles >= 0 || refill_req_valid) held_cycles++;
+        if ($realtime > deadline) fail_now($sformatf("%s: no refill request came within 20 us", label));
+      end
+    end
 
     // Find a cycle with a word waiting
     do begin
@@ -2601,6 +2633,10 @@ module ptd_tb;
                    label, offset, replay_data, replay_ready, queue_count));
     #(width);
     rst_core_n = 1'b1;
+    if (queue_requests) begin
+      note($sformatf("%s: refill_req_ready held low for %0d clk_mem cycles with a request waiting before the pulse", label, held_cycles));
+      refill_ready_percent = 100;
+    end
 
     // Offer filler words after the one still waiting
     filler_on_active = 1'b1;
@@ -2734,8 +2770,11 @@ module ptd_tb;
     check_status("after rst_core_n", 1'b1);
 
     // Pulse rst_core_n for the shortest time allowed and for 5 ns across a falling clk_mem edge
-    core_reset_pulse(1.5, 2.0, "2 ns rst_core_n pulse");
-    core_reset_pulse(3.0, 5.0, "5 ns rst_core_n pulse");
+    core_reset_pulse(1.5, 2.0, 1'b0, "2 ns rst_core_n pulse");
+    core_reset_pulse(3.0, 5.0, 1'b0, "5 ns rst_core_n pulse");
+
+    // A 2 ns pulse between two clk_mem edges, with requests queued behind one that waits at the port
+    core_reset_pulse(1.5, 2.0, 1'b1, "2 ns rst_core_n pulse with requests queued");
 
     // Reset the refill side at many points of line transfers, with several streams waiting
     if (case_list.size() < 2) fail_now("the resets run needs a second case, with many misses, for the rst_mem_n points");

@@ -10,10 +10,16 @@ test-reset-xcheck:
 test-clock-switch:
 	scripts/clock_switch.sh
 
+# Run the refill engine's core-reset unit bench
+.PHONY: test-refill-reset
+test-refill-reset:
+	scripts/refill_reset.sh
+
 # Run every deliberate-bug variant, each of which must fail its check
 test-bad-inputs:
 	scripts/reset_xcheck.sh --bad
 	scripts/clock_switch.sh --bad
+	scripts/refill_reset.sh --bad
 
 # Prove mutant survivor 31 of the mutants check equivalent, and fail the
 # proof on a planted mutation that a port shows
@@ -60,10 +66,10 @@ check-floorplan-ci: $(BUILD)/scan/ptd.odb
 	@echo "== floorplan and scan check"
 	@CHECK_DB=$(BUILD)/scan/ptd.odb $(CHECK_FLOORPLAN)
 
-ci: ci-cases ci-function test-reset-xcheck test-clock-switch test-bad-inputs test-switch-rtl \
+ci: ci-cases ci-function test-reset-xcheck test-clock-switch test-refill-reset test-bad-inputs test-switch-rtl \
   test-switch-rtl-bad test-parser-proof test-parser-proof-bad ci-flow ci-early check-floorplan-ci \
   test-check-floorplan test-bench-bad
-	@echo "ci: 15 passed, 0 failed"
+	@echo "ci: 16 passed, 0 failed"
 
 # Timing exceptions of every mode with the endpoints that each covers
 # The final database is read where it stands and never rebuilt from here.

@@ -229,14 +229,14 @@ base: $(BUILD)/base/ptd.odb
 # Metal-only change of release 1.2
 # flow/eco_metal.tcl moves the pins that the description file names and
 # routes the touched nets again, on the base layers' final database.
-METAL_ECO := eco/clock_switch_reset.txt
+METAL_ECO := eco/clock_switch_reset.txt eco/refill_request_reset.txt
 
 $(BUILD)/metal/inputs.sha: $(BUILD)/base/ptd.odb FORCE
 	@flow/stamp.sh $@ $(BUILD)/base/ptd.odb $(METAL_ECO) flow/setup.tcl flow/eco_metal.tcl \
 	  flow/route_layers.tcl $(TOOLS)
 
 $(BUILD)/metal/ptd.odb: $(BUILD)/metal/inputs.sha
-	$(call run_stage,metal,STAGE_DIR=$(BUILD)/metal IN_ODB=$(BUILD)/base/ptd.odb ECO_FILE=$(METAL_ECO) \
+	$(call run_stage,metal,STAGE_DIR=$(BUILD)/metal IN_ODB=$(BUILD)/base/ptd.odb ECO_FILE="$(METAL_ECO)" \
 	  OUT_ODB=$(BUILD)/metal/ptd.odb $(OPENROAD) flow/eco_metal.tcl)
 	@cat $(BUILD)/metal/eco.txt
 
@@ -443,7 +443,7 @@ SPARE_CHECK := openroad -no_init -exit scripts/check_spares.tcl
 
 check-spares: $(BUILD)/final/ptd.odb
 	@echo "== spare cells of the final database against the plan"
-	@CHECK_DB=$(BUILD)/final/ptd.odb SPARE_DIR=$(BUILD)/spare SPARE_PLAN=flow/spare_plan.txt SPARE_USED=$(METAL_ECO) \
+	@CHECK_DB=$(BUILD)/final/ptd.odb SPARE_DIR=$(BUILD)/spare SPARE_PLAN=flow/spare_plan.txt SPARE_USED="$(METAL_ECO)" \
 	  $(SPARE_CHECK)
 
 # The same check on the database of every stage from the clock tree to the
@@ -468,7 +468,7 @@ test-check-spares-bad: $(BUILD)/final/ptd.odb
 	@grep -v '^region clock_switch ' flow/spare_plan.txt > $(BUILD)/check_spares_bad/plan.txt
 	@! cmp -s flow/spare_plan.txt $(BUILD)/check_spares_bad/plan.txt || { echo "FAIL: the plan has no clock_switch region to leave out"; exit 1; }
 	@if CHECK_DB=$(BUILD)/final/ptd.odb SPARE_DIR=$(BUILD)/spare SPARE_PLAN=$(BUILD)/check_spares_bad/plan.txt \
-	  SPARE_USED=$(METAL_ECO) $(SPARE_CHECK) > $(BUILD)/check_spares_bad/check.log 2>&1; then \
+	  SPARE_USED="$(METAL_ECO)" $(SPARE_CHECK) > $(BUILD)/check_spares_bad/check.log 2>&1; then \
 	  cat $(BUILD)/check_spares_bad/check.log; echo "FAIL: the spare check passed a plan without the clock switch region"; exit 1; \
 	fi
 	@grep '^FAIL regions: [0-9]* logic cells of u_clock_switch lie in no region' $(BUILD)/check_spares_bad/check.log || \
@@ -482,7 +482,7 @@ test-check-spares-bad: $(BUILD)/final/ptd.odb
 	@! cmp -s $(BUILD)/spare/spare.rpt $(BUILD)/check_spares_bad/stage/spare.rpt || \
 	  { echo "FAIL: group spare_g27 of tile 2 is not in the stage report to change"; exit 1; }
 	@if CHECK_DB=$(BUILD)/final/ptd.odb SPARE_DIR=$(BUILD)/check_spares_bad/stage SPARE_PLAN=flow/spare_plan.txt \
-	  SPARE_USED=$(METAL_ECO) $(SPARE_CHECK) > $(BUILD)/check_spares_bad/domain.log 2>&1; then \
+	  SPARE_USED="$(METAL_ECO)" $(SPARE_CHECK) > $(BUILD)/check_spares_bad/domain.log 2>&1; then \
 	  cat $(BUILD)/check_spares_bad/domain.log; echo "FAIL: the spare check passed an hclk spare flip-flop in tile 2"; exit 1; \
 	fi
 	@grep 'spare_g27.*a spare flip-flop for hclk lies' $(BUILD)/check_spares_bad/domain.log || \

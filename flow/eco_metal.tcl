@@ -19,7 +19,8 @@
 # A spare cell that a command touches loses its dont-touch mark, since it
 # is now in use; it keeps its fixed place. Tie nets keep theirs.
 #
-# Environment: IN_ODB, ECO_FILE, STAGE_DIR, OUT_ODB.
+# Environment: IN_ODB, ECO_FILE (one description file or several, applied
+# in order), STAGE_DIR, OUT_ODB.
 
 source [file dirname [info script]]/setup.tcl
 set stage_dir $::env(STAGE_DIR)
@@ -43,32 +44,37 @@ proc cell_snapshot {} {
 }
 set cells_before [cell_snapshot]
 
-# Read the description
-set handle [open $::env(ECO_FILE)]
-set lines [split [read $handle] "\n"]
-close $handle
+# Read the descriptions
+# ECO_FILE names one description file or several, applied in order.
 set commands {}
-set number 0
-foreach line $lines {
-  incr number
-  set line [string trim [regsub {#.*$} $line ""]]
-  if {$line eq ""} {
-    continue
+foreach eco_file $::env(ECO_FILE) {
+  set handle [open $eco_file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set number 0
+  set file_commands 0
+  foreach line $lines {
+    incr number
+    set line [string trim [regsub {#.*$} $line ""]]
+    if {$line eq ""} {
+      continue
+    }
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      net { set count 2 }
+      connect { set count 4 }
+      disconnect { set count 3 }
+      default { error "$eco_file:$number: unknown command [lindex $words 0]" }
+    }
+    if {[llength $words] != $count} {
+      error "$eco_file:$number: [lindex $words 0] takes [expr {$count - 1}] names"
+    }
+    lappend commands [list "$eco_file:$number" {*}$words]
+    incr file_commands
   }
-  set words [regexp -all -inline {\S+} $line]
-  switch -- [lindex $words 0] {
-    net { set count 2 }
-    connect { set count 4 }
-    disconnect { set count 3 }
-    default { error "$::env(ECO_FILE):$number: unknown command [lindex $words 0]" }
+  if {$file_commands == 0} {
+    error "$eco_file holds no command"
   }
-  if {[llength $words] != $count} {
-    error "$::env(ECO_FILE):$number: [lindex $words 0] takes [expr {$count - 1}] names"
-  }
-  lappend commands [list $number {*}$words]
-}
-if {[llength $commands] == 0} {
-  error "$::env(ECO_FILE) holds no command"
 }
 
 # Apply it
@@ -77,14 +83,14 @@ if {[llength $commands] == 0} {
 proc find_pin {number inst_name pin_name} {
   set inst [$::block findInst $inst_name]
   if {$inst eq "NULL"} {
-    error "$::env(ECO_FILE):$number: no cell $inst_name"
+    error "$number: no cell $inst_name"
   }
   set iterm [$inst findITerm $pin_name]
   if {$iterm eq "NULL"} {
-    error "$::env(ECO_FILE):$number: $inst_name has no pin $pin_name"
+    error "$number: $inst_name has no pin $pin_name"
   }
   if {[$iterm getSigType] in {POWER GROUND}} {
-    error "$::env(ECO_FILE):$number: $inst_name/$pin_name is a supply pin"
+    error "$number: $inst_name/$pin_name is a supply pin"
   }
   if {[string match spare_* $inst_name] && [$inst isDoNotTouch]} {
     $inst setDoNotTouch 0
@@ -123,7 +129,7 @@ foreach command $commands {
     net {
       set name [lindex $command 2]
       if {[$block findNet $name] ne "NULL"} {
-        error "$::env(ECO_FILE):$number: net $name exists"
+        error "$number: net $name exists"
       }
       odb::dbNet_create $block $name
       puts "net $name made"
@@ -133,13 +139,13 @@ foreach command $commands {
       set iterm [find_pin $number $inst_name $pin_name]
       set net [$block findNet $net_name]
       if {$net eq "NULL"} {
-        error "$::env(ECO_FILE):$number: no net $net_name"
+        error "$number: no net $net_name"
       }
       # A spare flip-flop's clock pin goes onto a leaf net of its domain's
       # tree (PTD specification, Floorplan, Spare cells), so clock nets are
       # allowed; supply and other special nets are not.
       if {[$net getSigType] ni {SIGNAL CLOCK}} {
-        error "$::env(ECO_FILE):$number: $net_name is a [$net getSigType] net"
+        error "$number: $net_name is a [$net getSigType] net"
       }
       set old [$iterm getNet]
       if {$old ne "NULL"} {
@@ -154,7 +160,7 @@ foreach command $commands {
       set iterm [find_pin $number $inst_name $pin_name]
       set old [$iterm getNet]
       if {$old eq "NULL"} {
-        error "$::env(ECO_FILE):$number: $inst_name/$pin_name is open already"
+        error "$number: $inst_name/$pin_name is open already"
       }
       lappend touched [$old getName]
       move_pin $iterm NULL
@@ -221,7 +227,7 @@ dict for {name figures} $cells_before {
 
 set seconds [expr {[clock seconds] - $start}]
 set handle [open $stage_dir/eco.txt w]
-puts $handle "eco description: $::env(ECO_FILE), [llength $commands] commands"
+puts $handle "eco description: [join $::env(ECO_FILE) {, }], [llength $commands] commands"
 puts $handle "nets routed again: [llength $touched] ([join $touched])"
 puts $handle "clock nets among them: [llength $clock_nets][expr {[llength $clock_nets] ? " ([join $clock_nets]); run the clock report on the change" : ""}]"
 puts $handle "router violations: $drc_count"

@@ -3,7 +3,7 @@
 # Run from the repository root:
 #   CHECK_DB=build/ptd/final/ptd.odb SPARE_DIR=build/ptd/spare SPARE_PLAN=flow/spare_plan.txt \
 #     openroad -no_init -exit scripts/check_spares.tcl
-# SPARE_USED may name the description file of a released metal-only change.
+# SPARE_USED may name the description files of a released metal-only change.
 # It prints one PASS or FAIL line for each item and exits 1 when any fails.
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]/flow
@@ -44,24 +44,28 @@ proc judge {ok item detail} {
 # unsized and fixed where the stage put it.
 set used {}
 if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
-  if {![file exists $::env(SPARE_USED)]} {
-    puts "FAIL setup: SPARE_USED names no file"
-    exit 1
-  }
-  set handle [open $::env(SPARE_USED)]
-  foreach line [split [read $handle] "\n"] {
-    set words [regexp -all -inline {\S+} [regsub {#.*$} $line ""]]
-    if {[lindex $words 0] in {connect disconnect} && [string match spare_* [lindex $words 1]]} {
-      lappend used [lindex $words 1]
+  foreach used_file $::env(SPARE_USED) {
+    if {![file exists $used_file]} {
+      puts "FAIL setup: SPARE_USED names no file $used_file"
+      exit 1
     }
+    set handle [open $used_file]
+    set file_used {}
+    foreach line [split [read $handle] "\n"] {
+      set words [regexp -all -inline {\S+} [regsub {#.*$} $line ""]]
+      if {[lindex $words 0] in {connect disconnect} && [string match spare_* [lindex $words 1]]} {
+        lappend file_used [lindex $words 1]
+      }
+    }
+    close $handle
+    if {[llength $file_used] == 0} {
+      puts "FAIL setup: $used_file takes no spare cell into use"
+      exit 1
+    }
+    lappend used {*}$file_used
   }
-  close $handle
   set used [lsort -unique $used]
-  if {[llength $used] == 0} {
-    puts "FAIL setup: $::env(SPARE_USED) takes no spare cell into use"
-    exit 1
-  }
-  puts "spare cells in use by $::env(SPARE_USED): [join $used]"
+  puts "spare cells in use by [join $::env(SPARE_USED) {, }]: [join $used]"
 }
 
 # Read the plan

@@ -401,7 +401,7 @@ dict for {group info} $stage_groups {
   }
 }
 judge [expr {$bad_groups == 0}] groups \
-  "[expr {[dict size $stage_groups] - $bad_groups}] of [dict size $stage_groups] groups whole, unsized, fixed in place, tied one tie cell to a cell (clock pins too), open, flip-flops within the radius of their domains' registers[expr {[llength $used] ? "; the [llength $used] cells in use by [file tail $::env(SPARE_USED)] held to whole, unsized and fixed only" : ""}]"
+  "[expr {[dict size $stage_groups] - $bad_groups}] of [dict size $stage_groups] groups whole, unsized, fixed in place, tied one tie cell to a cell (clock pins too), open, flip-flops within the radius of their domains' registers[expr {[llength $used] ? "; the [llength $used] cells in use by [join [lmap used_file $::env(SPARE_USED) {file tail $used_file}] { and }] held to whole, unsized and fixed only" : ""}]"
 
 # Every planned domain has spare flip-flops, and no other domain has
 set domain_problems {}

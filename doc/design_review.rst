@@ -389,6 +389,29 @@ Closure review
        phases down to 0.017 ns) and passes on 1.2's.
      - ``make test-clock-switch``; the switch case ``core_reset`` on the
        RTL and on the final netlist with SDF
+   * - C18
+     - Found by the sign-off command's ``gatesim`` check in the release run
+       rel14 (commit edded4c), not by a reviewer: in the top-level bench's
+       resets run from start state 2, a refill request of stream 1 reached
+       the port after the 2 ns ``rst_core_n`` pulse, for a miss taken on
+       the last CCLK edge before it, and MISSES1 read 0. A pulse with no
+       ``clk_mem`` edge inside releases the request register's reset on
+       the second edge after it, while the run state leaves its running
+       state only on the third, so a request that reached the ``clk_mem``
+       side of the request FIFO on the second edge was loaded on the third.
+       The fault is in release 1.1 as well; the RTL bench's one start state
+       never met the timing.
+     - medium
+     - Fixed in release 1.2 as a metal-only change: the request load also
+       needs the synchronized acknowledge (PTD specification, Refill
+       engine and Release 1.2). The refill engine's unit bench fails 6 of
+       48 trials on release 1.1's RTL (each 2 ns pulse on the ``clk_mem``
+       edge after the miss was taken) and passes 48 of 48 on 1.2's. The
+       top-level bench now fails any request between a core reset and the
+       next write that enables a stream, and has a third short pulse with
+       requests queued behind one held at the port.
+     - ``make test-refill-reset``, ``make test-bad-inputs`` (both in
+       ``make ci``); the sign-off command's ``bench`` and ``gatesim``
 
 Core reset review
 -----------------

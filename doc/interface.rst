@@ -481,7 +481,9 @@ The capture buffer must obey these rules:
   ``rst_mem_n`` is released.
 
 ``refill_req_valid`` stays low while ``rst_mem_n`` or ``rst_core_n`` is
-asserted. The response of a request whose stream was disabled or reset
+asserted. No miss from before ``rst_core_n`` reaches the port after it: the
+first request after a core reset is for a miss of a stream enabled after
+the release. The response of a request whose stream was disabled or reset
 before it completed is taken and discarded.
 
 Record port and register port

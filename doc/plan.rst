@@ -650,9 +650,17 @@ bits with stream and last). The ``clk_mem`` side keeps the stream of every
 outstanding request in order, with a stale mark set by ``rst_core_n`` or a
 stream disable, and drops the beats of stale requests. The two FIFOs are
 cleared as a whole by a handshake between the two sides, so neither side
-moves a pointer until both are out of reset. After ``rst_mem_n`` the core
-side reissues every request whose line was not complete and skips the beats
-already delivered, so each cache sees one continuous line.
+moves a pointer until both are out of reset. The ``clk_mem`` side loads a
+request into the port's register only while it is running and its
+synchronized acknowledge is high. A core reset with no ``clk_mem`` edge
+inside it releases the port's reset (``rst_core_n`` through two ``clk_mem``
+stages) on the second edge after it, on which the acknowledge synchronizer
+also falls, and the run state leaves its running state only on the third;
+in release 1.1, which tested the running state alone, a request queued
+just before such a reset reached the port on that third edge (design
+review C18). After ``rst_mem_n`` the core side reissues every request
+whose line was not complete and skips the beats already delivered, so each
+cache sees one continuous line.
 
 Record builder and record FIFO
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -741,7 +749,11 @@ logic cells, of which 5,940 flip-flops (pass-5).
 
 Release 1.2 changes the clock switch's core reset (review finding C17,
 for the CCLK pulses that the core-reset case of the clock switch unit bench
-finds on release 1.1's RTL), as a metal-only change (see Release 1.2).
+finds on release 1.1's RTL) and the refill engine's request load (review
+finding C18, for the refill request after a 2 ns core reset that the
+release run's netlist simulation found, and that the refill engine's unit
+bench finds on release 1.1's RTL), as a metal-only change (see Release
+1.2).
 
 Floorplan
 ---------
@@ -1068,12 +1080,12 @@ read multiplexer, moves onto the inverter's output.
 Release 1.2
 ^^^^^^^^^^^
 
-Release 1.2 changes only the metal and via masks of release 1.1. Its one
-change is the clock switch's core reset (design review C17), which now runs
-the forced release's steps as the clock switch section describes. Spare
-group 7, in the clock switch region and 25 to 49 um from the switch's
-cells, and the two flip-flops of the live leg's old reset synchronizer make
-it:
+Release 1.2 changes only the metal and via masks of release 1.1. It makes
+two changes. The first is the clock switch's core reset (design review
+C17), which now runs the forced release's steps as the clock switch section
+describes. Spare group 7, in the clock switch region and 25 to 49 um from
+the switch's cells, and the two flip-flops of the live leg's old reset
+synchronizer make it:
 
 .. list-table::
    :header-rows: 1
@@ -1107,18 +1119,47 @@ spare flip-flops are off the scan chains, like every spare flip-flop; scan
 test loses the stuck-at faults of their pins and of the multiplexer's
 ``A0`` input.
 
-``eco/clock_switch_reset.txt`` is the change's description file, which the
-``metal`` stage applies with ``flow/eco_metal.tcl`` to the base layers'
-final database; ``finish`` then writes the released database, netlist and
-GDS.
+The second is the refill engine's request load (design review C18), which
+now also needs the synchronized acknowledge (see Refill engine). Synthesis
+built the load as an AND of several terms, one of which,
+``_31813_`` from ``u_refill_engine._23107_``, enters every use of the load
+and nothing else: the inverted load that drives the request register and
+the request FIFO's read side, and the 28 gates that select the FIFO's head
+into ``refill_req_line`` and ``refill_req_stream``. Two cells of spare
+group 45, in the ``refill_host`` region, put the acknowledge into that
+term, ahead of its three buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Use
+   * - ``spare_g45_nand2_0``
+     - 60 um from ``u_refill_engine._23107_``: the NAND of ``_31813_`` and
+       ``u_refill_engine.core_acknowledge_sync``
+   * - ``spare_g45_inv_1``
+     - 58 um from it: the NAND inverted, which now drives the buffers
+       ``fanout24030``, ``fanout24031`` and ``fanout24032``
+
+A first description that gated only the inverted load left the 28 select
+gates on the old term; the sign-off command's ``equiv`` and ``rtl`` checks
+found those 28 registers' next states different from the RTL's (trial
+t15), though no port showed it, since they only load while
+``refill_req_valid`` is low.
+
+``eco/clock_switch_reset.txt`` and ``eco/refill_request_reset.txt`` are
+the changes' description files, which the ``metal`` stage applies in that
+order with ``flow/eco_metal.tcl`` to the base layers' final database;
+``finish`` then writes the released database, netlist and GDS.
 
 ``rtl/`` holds the released RTL, so that the bench, coverage, mutants and
 the ``equiv`` and ``rtl`` checks judge what is released. The base layers
 must still be rebuilt exactly, so the layout stages from ``synth`` to
-``base`` take ``rtl/`` with ``eco/clock_switch_reset.patch`` taken back out:
-``make`` writes that clock switch into the build folder and stops unless
-its SHA-256 is that of release 1.1's. The patch is the whole RTL change,
-and no module is kept in two copies. ``make synth-release`` synthesizes
+``base`` take ``rtl/`` with ``eco/clock_switch_reset.patch`` and
+``eco/refill_request_reset.patch`` taken back out: ``make`` writes that
+clock switch and refill engine into the build folder and stops unless
+each SHA-256 is that of release 1.1's file. The two patches are the whole
+RTL change, and no module is kept in two copies. ``make synth-release`` synthesizes
 ``rtl/`` itself for the ``equiv`` check, and the sign-off configuration's
 ``frozen`` table holds the released layout to the base layers' database:
 ports, pins and their order, the outline, every cell and its place, the

@@ -10,35 +10,49 @@ the runs table, and every figure names its run and commit.
 Release 1.2
 -----------
 
-Release 1.2 is commit edded4c, a metal-only change of release 1.1 that
-fixes CCLK's hand-over at a core reset (design review C17). In release 1.1
-a core reset in live mode cut the live leg at once and opened the
-``clk_mem`` leg at the same moment, and CCLK gave pulses far under 4.2 ns.
-In release 1.2 a core reset runs the steps of a forced release: the live
-selection drops at the live leg synchronizer, step 1 follows after three
-delay stages and step 2 after four, and CCLK runs from ``clk_mem`` by the
-fifth rising ``clk_mem`` edge (PTD specification, Clock switch).
+Release 1.2 is a metal-only change of release 1.1 with two fixes.
 
-The change is made of spare group 7 and the two flip-flops of the live
-leg's old reset synchronizer, and changes only the metal and via masks
-(PTD specification, Release 1.2). ``rtl/`` holds the released RTL, and the
-layout stages rebuild release 1.1's base layers from it less
-``eco/clock_switch_reset.patch``. The ``metal`` stage applies
-``eco/clock_switch_reset.txt`` to the base's final database.
+- CCLK's hand-over at a core reset (design review C17). In release 1.1 a
+  core reset in live mode cut the live leg at once and opened the
+  ``clk_mem`` leg at the same moment, and CCLK gave pulses far under
+  4.2 ns. In release 1.2 a core reset runs the steps of a forced release:
+  the live selection drops at the live leg synchronizer, step 1 follows
+  after three delay stages and step 2 after four, and CCLK runs from
+  ``clk_mem`` by the fifth rising ``clk_mem`` edge (PTD specification,
+  Clock switch).
+- No refill request after a short core reset (design review C18). In
+  release 1.1 a core reset with no ``clk_mem`` edge inside it could let a
+  request that the core had queued just before it reach the refill port
+  on the third edge after it, for a stream that the reset had disabled. In
+  release 1.2 the refill engine loads a request only while its
+  synchronized acknowledge is high (PTD specification, Refill engine).
+  The sign-off command's ``gatesim`` check found the fault in the first
+  release run of 1.2 (rel14).
+
+The change is made of spare group 7, the two flip-flops of the live leg's
+old reset synchronizer and two cells of spare group 45, and changes only
+the metal and via masks (PTD specification, Release 1.2). ``rtl/`` holds
+the released RTL, and the layout stages rebuild release 1.1's base layers
+from it less ``eco/clock_switch_reset.patch`` and
+``eco/refill_request_reset.patch``. The ``metal`` stage applies
+``eco/clock_switch_reset.txt`` and ``eco/refill_request_reset.txt`` to the
+base's final database.
 
 Sign-off
 ^^^^^^^^
 
-The release run rel14 was ``make signoff THREADS=8 SIGNOFF_ARGS=--release``
-in a clean clone with ``build/`` linked to an empty folder. It rebuilt
-release 1.1's base layers to the byte, applied the change, and passed every
-sign-off check but ``gatesim``, which fails the top-level bench's resets
-run from one start state after the new 2 ns ``rst_core_n`` pulse, on the
-synthesized and the final netlist (MISSES1 reads 0 while the refill port
-saw one request). The RTL bench passes it, and the cause was not found.
-Release 1.2 is therefore not signed off, and the item stands in
-``signoff/pending``. Every own check passed on the release run's
-databases. The record is ``runs/2026-12-23-release-1.2.rst``.
+The first release run, rel14 (edded4c, C17 only), rebuilt release 1.1's
+base layers to the byte and passed every sign-off check but ``gatesim``,
+which failed the top-level bench's resets run from start state 2 on both
+netlists after the new 2 ns ``rst_core_n`` pulse (MISSES1 read 0 while the
+refill port saw one request). A register monitor on that netlist showed
+the cause (``runs/release-1.2/gatesim_refill_request.txt``), which became
+C18. Trial t15 applied both changes to rel14's base database; the record is
+``runs/2026-12-23-release-1.2-refill.rst``, with rel14's in
+``runs/2026-12-23-release-1.2.rst``.
+
+The second release run, rel15, started at fcb5160 and was fast-forwarded
+to d621801 during routing; it had not ended when this was written.
 
 Changes from release 1.1
 ^^^^^^^^^^^^^^^^^^^^^^^^

@@ -280,6 +280,31 @@ of each run that decided something is listed below the table.
      - SIGNOFF FAIL with ``--release`` on ``gatesim`` alone (release 1.2
        not signed off); base layers equal to rel11's byte for byte
      - as rel11, no cell added
+   * - t15
+     - both release 1.2 changes (d718542's description files) applied to a
+       copy of rel14's base database (``THREADS=6``); views built
+     - GDS, views; sign-off checks without ``--release``
+     - met at sign-off
+     - 0.00
+     - replay and shift met
+     - +0.061 (sign-off, shift, fast)
+     - 0
+     - the checks that ran passed (``equiv``, ``rtl``, ``gatesim``,
+       ``frozen``, timing, routing, antennas, LVS); a first description
+       had failed ``equiv`` and ``rtl``
+     - as rel11, no cell added
+   * - rel15
+     - ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` from an empty
+       build folder in a clean clone, started at fcb5160 and fast-forwarded
+       to d621801 during routing
+     - had not ended when this was written
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - as rel11, no cell added
 
 ``WAYPOINT_DEPTH`` 4 is used from place-1 on. Figures of place-1 and place-2
 come from ``build/ptd/place/timing_<mode>.rpt`` of those runs; the synthesis
@@ -347,3 +372,7 @@ Records
   metal-only change on spare group 7, its trial on rel11's build (t12,
   t13), and the release 1.2 run (rel14). Report excerpts are in
   ``release-1.2/``.
+- ``2026-12-23-release-1.2-refill.rst``: the refill request after a short
+  core reset that rel14's ``gatesim`` found (review C18), its unit bench,
+  the fix on spare group 45, trial t15 on rel14's base database, and the
+  second release 1.2 run (rel15). Report excerpts are in ``release-1.2/``.

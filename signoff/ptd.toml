@@ -9,16 +9,17 @@ gds = "build/ptd/final/ptd.gds"
 
 # Release 1.2 changes only the metal and via masks of release 1.1, whose
 # base layers the flow rebuilds from rtl/ less eco/clock_switch_reset.patch
-# (PTD specification, Release 1.2). The clock trees change in four sinks
-# only: the two spare flip-flops of group 7 join clk_mem leaves of the
-# clock switch, and the two flip-flops of the live leg's old reset
-# synchronizer move from a clk_live leaf to two others.
+# and eco/refill_request_reset.patch (PTD specification, Release 1.2). The
+# clock trees change in four sinks only: the two spare flip-flops of group
+# 7 join clk_mem leaves of the clock switch, and the two flip-flops of the
+# live leg's old reset synchronizer move from a clk_live leaf to two
+# others. The refill engine's change, on spare group 45, is combinational.
 [frozen]
 start = "build/ptd/base/ptd.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
 except = ["spare_g07_dff_0", "spare_g07_dff_1", "u_clock_switch.u_rst_leg.first$_DFF_PN0_", "u_clock_switch.u_rst_leg.second$_DFF_PN0_"]
-reason = "release 1.2 is a metal-only change of release 1.1: spare group 7 and the live leg's old reset synchronizer take the clock switch's delayed core reset, and only Metal1 to Metal5 and their vias change"
+reason = "release 1.2 is a metal-only change of release 1.1: spare group 7 and the live leg's old reset synchronizer take the clock switch's delayed core reset, two cells of spare group 45 gate the refill engine's request load, and only Metal1 to Metal5 and their vias change"
 
 [[mode]]
 name = "live"

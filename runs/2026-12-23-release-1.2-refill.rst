@@ -1,0 +1,136 @@
+Release 1.2: no refill request after a short core reset (trial t15, run rel15)
+=============================================================================
+
+The first release run of 1.2, rel14 (edded4c), ended SIGNOFF FAIL on
+``gatesim`` alone (``2026-12-23-release-1.2.rst``). This record gives the
+cause, the fix (design review C18), its trial on rel14's base database
+(t15) and the second release run (rel15). Excerpts are in
+``runs/release-1.2/``.
+
+The fault
+---------
+
+``gatesim`` failed the top-level bench's resets run from start state 2 on
+both netlists, right after the 2 ns ``rst_core_n`` pulse that release 1.2
+added: MISSES1 read 0 while the refill port had seen one request of stream
+1 since the pulse. The RTL bench runs one start state and passed.
+
+The same synthesized netlist was compiled again with the sign-off
+command's options and a monitor of the refill engine's registers, and run
+with the failing arguments (``gatesim_refill_request.txt``). A CCLK edge
+1.5 ns before the pulse wrote a request of stream 1 into the request FIFO.
+The pulse holds no ``clk_mem`` edge. On the second edge after it, three
+things change together: the request register's reset
+(``u_rst_core_memory``, ``rst_core_n`` through two ``clk_mem`` stages) is
+released, the acknowledge synchronizer falls, and the FIFO's write pointer
+reaches the ``clk_mem`` side. The run state leaves its running state only
+on the third edge, and on that edge the request load still saw it
+running, so the request of a stream that the reset had disabled reached
+the port. Its response was taken and dropped as stale, so no cache saw
+wrong data, but the request broke the PTD interface specification, Resets
+(``rst_core_n`` resets the refill FIFOs). Release 1.1's refill engine is
+the same, so 1.1 has the fault too; its benches never pulsed
+``rst_core_n`` for less than a ``clk_mem`` cycle.
+
+The failing test first
+----------------------
+
+37956c4 added, before any RTL change:
+
+- ``tests/refill_reset/refill_reset_tb.sv``, a unit bench of the refill
+  engine: 48 trials of a 2 ns or 12 ns pulse 0 to 3 ``clk_mem`` edges after
+  the edge that took a miss of stream 1, at 1.5, 5 and 8 ns into the cycle,
+  half of them with ``refill_req_ready`` held low and a request of stream 0
+  waiting at the port. After each release it fails any request for 40
+  cycles, and it then checks that a new miss still reaches the port.
+- A check in the top-level bench that no request reaches the port between
+  a core reset and the next CTRL write that enables a stream, and a third
+  short pulse with requests queued behind one held at the port.
+
+On the RTL of 37956c4 the unit bench fails 6 of 48 trials, every 2 ns
+pulse on the edge after the miss was taken (``refill_reset_unit.txt``)::
+
+  ERROR refill request of stream 1 line 0000011 after rst_core_n, with no stream enabled since (trial 1: ...)
+  FAIL refill_reset: 6 errors
+
+The top-level bench's new pulse passes on that RTL: in its one start state
+the queued request was taken from the FIFO while the request register was
+still in reset, so the stale request was lost rather than sent, which the
+check allows. Only the unit bench, with the pulse placed against the
+miss, shows the fault on the RTL.
+
+The fix
+-------
+
+``rtl/refill_engine.sv`` loads a request only while the synchronized
+acknowledge is high as well as the run state (fcb5160; the whole change is
+``eco/refill_request_reset.patch``). In the running state the acknowledge
+is low only in the cycle after a core reset made it fall, so nothing else
+changes. On the changed RTL the unit bench passes 48 of 48 trials, the
+top-level bench's 11 runs pass (17 of 17 items in the sign-off command's
+``bench``), and ``scripts/refill_reset.sh --bad`` fails release 1.1's
+refill engine with the expected error. ``make test-refill-reset`` and the
+bad input run in ``make ci``.
+
+The change on the spare cells
+-----------------------------
+
+The first description file gated the inverted load ``_31847_``, the
+output of the load's last gate, with spare group 45's NOR and an
+inverter. On trial t15 (fcb5160's description files applied to a copy of
+rel14's base database) ``gatesim`` passed 22 of 22 and the pending row was
+removed, but ``equiv`` and ``rtl`` found 28 registers whose next state
+differs from the RTL's: ``refill_req_line`` and ``refill_req_stream``.
+Synthesis selects the FIFO's head into them through a second, positive
+copy of the load that the first description left alone. No port showed
+it, since those registers load only while ``refill_req_valid`` is low, but
+the netlist was not the RTL.
+
+The second description (d718542, ``eco/refill_request_reset.txt``, 8
+commands) gates ``_31813_`` instead, the term from
+``u_refill_engine._23107_`` that enters every use of the load and nothing
+else (29 gates: the inverted load and the 28 select gates). Spare group
+45's NAND (``spare_g45_nand2_0``, 60 um from ``_23107_``) and one inverter
+(``spare_g45_inv_1``, 58 um) drive its three buffers. The metal stage with
+both description files, on the copy of rel14's base database::
+
+  eco description: eco/clock_switch_reset.txt, eco/refill_request_reset.txt, 53 commands
+  nets routed again: 31
+  clock nets among them: 5
+  router violations: 0
+  antenna nets: 0
+  cells added, removed, moved or resized: 0
+  run time: 596 s (THREADS=6)
+
+Trial t15
+---------
+
+The sign-off command's checks on t15 with the second description
+(``signoff_t15.txt``, ``--only`` the checks that the change can move):
+``equiv`` 6 of 6, ``rtl`` 6 of 6, ``gatesim`` 22 of 22, ``frozen`` 10 of
+10, ``slack`` 60 of 60, ``electrical`` 28 of 28, ``clocks`` 27 of 27,
+``routing`` 6 of 6, ``antenna`` 1 of 1 and LVS 12 of 12 passed.
+
+The worst hold slack of the block is +0.061 ns (shift mode, fast corner),
+against +0.062 ns in rel14 and 0.061568 ns in ``runs/signoff.csv``, inside
+the record check's 2%. At the registers that the request load feeds, the
+worst setup slack is 0.839 ns (slow corner, from ``refill_req_ready`` to
+the request FIFO's read Gray pointer), against 0.844 ns in rel14; the
+first description had cost 0.34 ns there (0.501 ns). Their hold slack is
+unchanged (``refill_paths_t15.txt``).
+
+The spare check passes 15 of 15 with both files' 10 cells in use. The
+hand-off views were built on t15 and committed (d621801): the refill
+change moves the Liberty arcs of the refill port and the SDC's reference
+pins.
+
+The release run
+---------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--release`` started at 12:51 UTC in a
+clean clone of fcb5160 whose ``build/`` was a link to an empty folder
+(``/var/cache/rel15``). At 13:30 UTC, while the routing stage ran, the
+clone was fast-forwarded to d621801, which changes the refill description
+file (read by the metal stage), the spare check's message, the pending
+list, ``views/`` and report excerpts; no stage before the metal stage reads
+any of them. It had not ended when this was written.

@@ -65,45 +65,40 @@ run rebuilt to the byte.
 
 ## Status
 
-Release 1.2 is commit edded4c: release 1.1's base layers with a metal-only
-change that makes a core reset hand CCLK to `clk_mem` as a forced release
-does (review C17). It is not signed off. Its release run rel14, `make
-signoff THREADS=8 SIGNOFF_ARGS=--release` from an empty build folder,
-rebuilt release 1.1's base layers to the byte and applied the change, and
-every sign-off check passed but `gatesim`: the top-level bench's new 2 ns
-core-reset pulse fails in gate simulation from one start state (the pending
-row in `signoff/pending`, cause not found). Every own check passed on the
-same databases (`runs/2026-12-23-release-1.2.rst`). Release 1.1 (0130d47)
-remains the signed-off release; 1.0.1 (0064aa1) and 1.0 (aa78fe4) came
-before it. The history is in `doc/release_notes.rst` and `runs/`.
+Release 1.2 is release 1.1's base layers with a metal-only change of two
+fixes: a core reset hands CCLK to `clk_mem` as a forced release does
+(review C17), and the refill engine sends no request after a core reset
+shorter than a `clk_mem` cycle (review C18). It is not signed off yet: its first release run, rel14 (edded4c, C17 alone), failed `gatesim`, which found C18, and the second, rel15 (d621801), had not ended when this was written. Trial t15 (both changes on rel14's base database) passed `equiv`, `rtl`, `gatesim`, `frozen`, timing, routing, antennas and LVS (`runs/2026-12-23-release-1.2-refill.rst`). Release 1.1
+(0130d47) remains the last signed-off release; 1.0.1 (0064aa1) and 1.0
+(aa78fe4) came before it. The history is in `doc/release_notes.rst` and
+`runs/`.
 
 What release 1.2 changed from 1.1:
 
 | Item | Release 1.2 |
 |---|---|
-| Spare cells used | group 7: both flip-flops, `mux2`, `nand2`, `a21oi`, `nor2`, `o21ai` and one inverter; the two flip-flops of the live leg's old `clk_live` reset synchronizer move to the `clk_mem` tree |
-| Nets | 26 routed again, 5 of them clock leaves (`eco/clock_switch_reset.txt`, 43 commands) |
+| Spare cells used | group 7: both flip-flops, `mux2`, `nand2`, `a21oi`, `nor2`, `o21ai` and one inverter; group 45: `nand2` and one inverter; the two flip-flops of the live leg's old `clk_live` reset synchronizer move to the `clk_mem` tree |
+| Nets | 31 routed again, 5 of them clock leaves (`eco/clock_switch_reset.txt` and `eco/refill_request_reset.txt`, 53 commands) |
 | Masks | Metal1 to Metal5 and Via1 to Via4; every layer below Metal1 as in release 1.1 |
-| RTL | `rtl/clock_switch.sv` only, the whole change in `eco/clock_switch_reset.patch` |
+| RTL | `rtl/clock_switch.sv` and `rtl/refill_engine.sv` only, the whole change in `eco/clock_switch_reset.patch` and `eco/refill_request_reset.patch` |
 
 Closed:
 
 - Review C17: the core-reset cases fail on release 1.1's RTL and final
   netlist and pass on release 1.2's RTL and final netlist.
+- Review C18: the refill engine's unit bench fails on release 1.1's RTL
+  and passes on 1.2's; `gatesim` passes 22 of 22 on 1.2's netlists.
 - The documents in `doc/`, the RTL (frozen from dbdf578, changed since only
-  in the clock switch, 2cbb5e5 and release 1.2), the reference model and the
-  benches.
+  in the clock switch, 2cbb5e5 and release 1.2, and in the refill engine,
+  release 1.2), the reference model and the benches.
 - The flow to GDS, hand-off views that rebuild to the byte, and the base
-  layers rebuilt from `rtl/` less the patch.
+  layers rebuilt from `rtl/` less the two patches.
 - Every own check, each seen to fail on its planted fault.
 - The spare cells, the metal-only change stage, and its first real use.
 
 Open (see Open items in `doc/release_notes.rst`):
 
-- Release 1.2's sign-off: `gatesim` fails the resets run from start-state
-  seed 2 on both netlists after a 2 ns `rst_core_n` pulse (MISSES1 reads 0,
-  the refill port saw one request); the RTL bench passes. It stands in
-  `signoff/pending`.
+- Release 1.2's sign-off: release run rel15.
 - Core reset review K4 (a CTRL write during or right after `rst_core_n` is
   acknowledged and lost) and K8 (`refill_rsp_ready` during `rst_core_n`
   unstated).
@@ -113,6 +108,12 @@ Open (see Open items in `doc/release_notes.rst`):
   1 and 4 ps over 4.2 ns.
 - In live mode CCLK keeps 4.2 ns only if `clk_live` has 49.976% to 50.024%
   duty cycle.
+- The top-level bench on the RTL with Verilator's random start state
+  (`+verilator+rand+reset+2`) fails the multiword run within 1 us, on
+  release 1.1's RTL as well (a RANGE record's address 00200de0 for
+  002002fc); the netlists pass `gatesim` from three random start states.
+  The cause was not found; the sign-off bench runs the RTL from one start
+  state.
 - Spare-cell plan review S1 and S10 are open, and S3, S5, S6, S7, S8 and S11
   partly fixed.
 - Mutant survivor 31 (proved equivalent by `make test-parser-proof`).
@@ -133,8 +134,9 @@ sign-off and floorplan checks.
 | `make ci` | the checks above (18 to 22 min on 6 threads) |
 | `make place` | synthesis, floorplan, grid and placement, timed in every mode |
 | `make views` | every stage (`cts`, `route`, `eco`, `closure`, `drive`, `phase`, `base`, `metal`, `finish`) to GDS, then the hand-off |
-| `make base-rtl`, `make synth-release`, `make check-base-layers-release` | release 1.1's clock switch from `rtl/` less `eco/clock_switch_reset.patch`, the synthesis of `rtl/` for `equiv`, and the released GDS against the base layers' below Metal1 |
+| `make base-rtl`, `make synth-release`, `make check-base-layers-release` | release 1.1's clock switch and refill engine from `rtl/` less the two patches in `eco/`, the synthesis of `rtl/` for `equiv`, and the released GDS against the base layers' below Metal1 |
 | `make signoff` | every stage, the base layers' finish, the metal-only change (`metal`), the whole sign-off run and the own checks |
+| `make test-refill-reset` | the refill engine's core-reset unit bench (48 trials); its bad input, release 1.1's refill engine, runs in `make test-bad-inputs` |
 | `make test-scan-shift-bad`, `make test-clock-report`, `make test-check-floorplan`, `make test-bad-inputs`, `make test-switch-rtl-bad`, `make test-switch-netlist-bad`, `make test-check-liberty-bad`, `make test-check-pin-order-bad`, `make test-parser-proof-bad`, `make test-bench-bad` | each own check on a planted fault, which it must fail |
 | `make spare`, `make check-spares`, `make check-spares-stages`, `make test-check-spares-bad` | the spare-cell stage, and the spare check on the final or every stage's database and on two bad inputs |
 | `make eco-trial`, `make check-base-layers`, `make eco-trial-equiv`, `make test-check-base-layers-bad`, `make test-eco-trial-equiv-bad`, `make eco-trial-clock-report`, `make eco-trial-signoff` | the metal-only change trial (`ECO_FILE` names the change) and its checks, with bad inputs |

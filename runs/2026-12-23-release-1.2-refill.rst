@@ -109,7 +109,10 @@ The sign-off command's checks on t15 with the second description
 (``signoff_t15.txt``, ``--only`` the checks that the change can move):
 ``equiv`` 6 of 6, ``rtl`` 6 of 6, ``gatesim`` 22 of 22, ``frozen`` 10 of
 10, ``slack`` 60 of 60, ``electrical`` 28 of 28, ``clocks`` 27 of 27,
-``routing`` 6 of 6, ``antenna`` 1 of 1 and LVS 12 of 12 passed.
+``routing`` 6 of 6, ``antenna`` 1 of 1, LVS 12 of 12 and DRC 3 of 3
+passed (SIGNOFF PARTIAL, 16 passed, 2,829 s). ``make ci`` passed in a
+clean clone of d621801 with an empty HOME ("ci: 16 passed, 0 failed", 22
+min at ``CI_THREADS=4`` beside the release run, ``ci_d621801.txt``).
 
 The worst hold slack of the block is +0.061 ns (shift mode, fast corner),
 against +0.062 ns in rel14 and 0.061568 ns in ``runs/signoff.csv``, inside

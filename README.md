@@ -98,7 +98,7 @@ Closed:
 
 Open (see Open items in `doc/release_notes.rst`):
 
-- Release 1.2's sign-off: release run rel15.
+- Release 1.2's sign-off: release run rel15 (trial t15 passed the 16 checks it ran, DRC and LVS among them; `make ci` passed at d621801).
 - Core reset review K4 (a CTRL write during or right after `rst_core_n` is
   acknowledged and lost) and K8 (`refill_rsp_ready` during `rst_core_n`
   unstated).

@@ -10,7 +10,8 @@ the runs table, and every figure names its run and commit.
 Release 1.2
 -----------
 
-Release 1.2 is a metal-only change of release 1.1 with two fixes.
+Release 1.2 is commit baee1de, a metal-only change of release 1.1 with two
+fixes, signed off by the release run rel15.
 
 - CCLK's hand-over at a core reset (design review C17). In release 1.1 a
   core reset in live mode cut the live leg at once and opened the
@@ -51,8 +52,21 @@ C18. Trial t15 applied both changes to rel14's base database; the record is
 ``runs/2026-12-23-release-1.2-refill.rst``, with rel14's in
 ``runs/2026-12-23-release-1.2.rst``.
 
-The second release run, rel15, started at fcb5160 and was fast-forwarded
-to d621801 during routing; it had not ended when this was written.
+The second release run, rel15, was ``make signoff THREADS=8
+SIGNOFF_ARGS=--release`` in a clean clone with ``build/`` linked to an
+empty folder. It started at fcb5160 and was fast-forwarded to d621801
+during routing and to baee1de during the closure stage; no file that a
+stage before the metal stage reads changed. Every base stage's database,
+netlist and the base's final database equal rel14's (and so rel11's) by
+SHA-256, and the final database and netlist equal trial t15's. The
+sign-off run at baee1de ended "SIGNOFF PASS ptd: 33 passed; not
+applicable: levels" after 2,947 s, with ``signoff/pending`` empty:
+``rebuilt`` 14 of 14, ``equiv`` and ``rtl`` 6 of 6, ``gatesim`` 22 of 22,
+``frozen`` 10 of 10, ``slack`` 60 of 60, DRC, LVS, ``faults`` 2 of 2 and
+``record`` 20 of 20 among them (``runs/release-1.2/signoff_rel15.txt``).
+The mutant draw follows the RTL and has a new survivor, 5
+(``u_refill_engine.memory_state`` never reset), for which no better test
+was written (Open items).
 
 Changes from release 1.1
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -62,13 +76,17 @@ Changes from release 1.1
 
    * - Item
      - 1.1 (rel11, 0130d47)
-     - 1.2 (rel14, edded4c)
+     - 1.2 (rel15, baee1de; clock figures from rel14, edded4c)
    * - CCLK at a core reset in live mode
      - phases down to 0.019 ns (unit bench), 0.440 ns (netlist, fast)
      - no phase under 4.2 ns; ``clk_mem`` by the fifth edge
+   * - Refill request after a core reset
+     - possible after a pulse with no ``clk_mem`` edge (unit bench: 6 of
+       48 trials)
+     - none (48 of 48)
    * - Worst hold slack
      - +0.076 ns (replay, fast)
-     - +0.062 ns (shift, fast)
+     - +0.061 ns (shift, fast)
    * - CCLK phase at the registers (slow, typical, fast)
      - 4.201, 4.204, 4.224 ns
      - 4.201, 4.204, 4.224 ns
@@ -77,10 +95,10 @@ Changes from release 1.1
      - 2.832 ns
    * - Spare cells in use
      - none
-     - 8 of group 7
+     - 8 of group 7, 2 of group 45
    * - Synthesized cells of the released RTL
      - 32,844
-     - 32,890
+     - 32,857
    * - Power
      - 65.63 mW
      - 65.64 mW
@@ -89,10 +107,18 @@ Changes from release 1.1
      - 2.892 m
    * - Mutants
      - 28 of 30, 20 of 20
-     - 29 of 30, 20 of 20
+     - 28 of 30, 20 of 20 (survivors 5 and 30)
 
 Open items
 ^^^^^^^^^^
+
+Mutant survivor 5 of rel15's draw (``u_refill_engine.memory_state``
+never reset) has no better test yet: made in the RTL, it passes the
+top-level bench's resets run, with 47 ``rst_mem_n`` pulses, and the refill
+engine's unit bench. The top-level bench on the RTL with Verilator's
+random start state (``+verilator+rand+reset+2``) fails the multiword run
+within 1 us, on release 1.1's RTL as well, while the netlists pass
+``gatesim`` from three random start states; the cause was not found.
 
 The core reset review's K4 (a CTRL write during or right after
 ``rst_core_n`` is acknowledged and lost, in the register port) and K8

@@ -132,8 +132,86 @@ The release run
 
 ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` started at 12:51 UTC in a
 clean clone of fcb5160 whose ``build/`` was a link to an empty folder
-(``/var/cache/rel15``). At 13:30 UTC, while the routing stage ran, the
-clone was fast-forwarded to d621801, which changes the refill description
-file (read by the metal stage), the spare check's message, the pending
-list, ``views/`` and report excerpts; no stage before the metal stage reads
-any of them. It had not ended when this was written.
+(``/var/cache/rel15``). It was fast-forwarded twice: to d621801 while the
+routing stage ran (the refill description file, read by the metal stage;
+the spare check's message; the pending list; ``views/``; excerpts), and to
+baee1de while the closure stage ran (documents, excerpts and the frozen
+table's reason text in ``signoff/ptd.toml``). No stage before the metal
+stage reads any of these files. Trials, a ``make ci`` run and the trial's
+sign-off run shared the machine during the early stages.
+
+.. list-table:: Stage times, THREADS=8 (rel14's in brackets)
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+   * - synthesis of the base layers' RTL
+     - 44 (49)
+   * - global placement, placement
+     - 284, 224 (375, 236)
+   * - scan, spare cells
+     - 83 (117)
+   * - clock trees
+     - 450 (531)
+   * - routing
+     - 1,871 (1,870)
+   * - timing ECO
+     - 3,955 (4,458)
+   * - closure, drive, phase
+     - 2,773 (2,917)
+   * - fill and GDS of the base layers
+     - 19 (18)
+   * - metal-only change (both description files)
+     - 542 (491)
+   * - fill and GDS of the released layout
+     - 21 (21)
+   * - synthesis of the released RTL
+     - 43 (46)
+   * - views
+     - 208 (199)
+
+The base layers came out as release 1.1's: the synthesized netlist, the
+phase stage's database and the base's final database and netlist equal
+rel14's by SHA-256 (``bc28b099...``, ``b43f972b...``), which equal
+rel11's. The metal stage's database, the final database (``2b09382a...``)
+and netlist (``1a28601d...``) and the synthesis of the released RTL equal
+trial t15's, and ``rebuilt`` found the committed views equal to the
+rebuilt ones.
+
+Sign-off
+^^^^^^^^
+
+The sign-off run (``signoff run signoff/ptd.toml -j 8 --release`` at
+baee1de, from 15:47 UTC) ended::
+
+  SIGNOFF PASS ptd: 33 passed; not applicable: levels
+  signoff run done in 2947 s (-j 8)
+
+with ``signoff/pending`` empty (``release-1.2/signoff_rel15.txt``). Its
+figures: setup slack 0 at every mode and corner (the 5% OCV and
+uncertainty already taken), worst hold +0.061 ns (shift, fast), 32,857
+cells in the synthesis of the released RTL, 0.802 mm2 of cells, wire
+length 2.892 m, 65.64 mW, IR drop 0.27%, coverage 98.5% of lines and
+97.9% of branches. ``record`` compared 20 of 20 figures with
+``runs/signoff.csv`` within 2%.
+
+The mutant draw follows the RTL, and the refill change moved it: 28 of 30
+are caught or equivalent, 20 of 20 in control. The survivors are 30 (the
+packet parser's state bit, survivor 31 of earlier draws, proved
+equivalent by ``make test-parser-proof``) and the new 5,
+``u_refill_engine.memory_state`` never reset. The same mutant made in the
+RTL passes the top-level bench's resets run (47 ``rst_mem_n`` pulses) and
+the refill engine's unit bench, which has no ``rst_mem_n`` trial. A test
+that catches it was not written in this session.
+
+Own checks
+^^^^^^^^^^
+
+``make signoff`` then runs the own checks in order. When this record was
+written the reset X check, the clock switch unit bench (8 seeds) and scan
+shift (8 of 8 chains, 742 or 743 flip-flops) had passed, and the clock
+report was running; the remaining ones (floorplan, base layers below
+Metal1, spare check and its bad inputs, Liberty against the flat block,
+pin order, switch cases on the netlist) had not ended. The clock nets,
+the clock switch and the scan chains are as in rel14, whose own checks
+passed (``2026-12-23-release-1.2.rst``).

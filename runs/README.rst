@@ -296,14 +296,15 @@ of each run that decided something is listed below the table.
    * - rel15
      - ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` from an empty
        build folder in a clean clone, started at fcb5160 and fast-forwarded
-       to d621801 during routing
-     - had not ended when this was written
-     -
-     -
-     -
-     -
+       to d621801 during routing and to baee1de during closure
+     - GDS, views; release sign-off run, own checks
+     - met at sign-off
+     - 0.00
+     - replay and shift met
+     - +0.061 (sign-off, shift, fast)
      - 0
-     -
+     - SIGNOFF PASS with ``--release`` (release 1.2); base layers equal to
+       rel11's byte for byte, final database equal to t15's
      - as rel11, no cell added
 
 ``WAYPOINT_DEPTH`` 4 is used from place-1 on. Figures of place-1 and place-2

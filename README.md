@@ -9,7 +9,7 @@ the host drains on `hclk` (125 MHz). It is one flat block in IHP SG13G2, an L
 around the front end with ten SRAM macros and about 33,000 logic cells. One
 layout serves the live, replay and scan shift modes.
 
-![Final layout of release 1.2 (run rel14, commit edded4c)](runs/ptd_final.png)
+![Final layout of release 1.2 (run rel15, commit baee1de)](runs/ptd_final.png)
 
 The picture's colours (`flow/snapshot.py`, which `make final-image` runs):
 
@@ -34,42 +34,50 @@ The picture's colours (`flow/snapshot.py`, which `make final-image` runs):
 
 ## Targets and results
 
-The figures are release 1.2's, from the sign-off command and the own checks
-of its release run rel14 at edded4c (`runs/2026-12-23-release-1.2.rst`),
-which ended SIGNOFF FAIL on `gatesim` alone (see Status), and from trial t13
-of the same change on release 1.1's build, whose final database the release
-run rebuilt to the byte.
+The figures are release 1.2's. Those of the sign-off command come from its
+release run rel15 at baee1de (`runs/2026-12-23-release-1.2-refill.rst`),
+which ended SIGNOFF PASS. The clock report, switch cases, scan and spare
+figures come from the own checks of rel14 (edded4c) and trial t13, whose
+clock nets, clock switch and scan chains the refill change left as they
+were; rel15's own checks had not all ended when this was written.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup, every mode and corner | 0 or better, with 5% OCV | met, 60 of 60 items | rel14, edded4c |
-| Hold, every mode and corner | 0 or better, 0.05 ns uncertainty | +0.062 ns (shift mode, fast corner) | rel14, edded4c |
-| Design rules (slew, load, fanout) | Liberty's and the SDC's limits | met, 28 of 28 items; clocks 27 of 27 | rel14, edded4c |
+| Setup, every mode and corner | 0 or better, with 5% OCV | met, 60 of 60 items | rel15, baee1de |
+| Hold, every mode and corner | 0 or better, 0.05 ns uncertainty | +0.061 ns (shift mode, fast corner) | rel15, baee1de |
+| Design rules (slew, load, fanout) | Liberty's and the SDC's limits | met, 28 of 28 items; clocks 27 of 27 | rel15, baee1de |
 | CCLK insertion | 3.0 ns or less from either source, legs within 0.3 ns | 2.832 ns live, 2.760 ns replay (slow); legs 0.071 ns apart | rel14, edded4c |
 | Skew over every sink | 0.6 ns or less in every domain | 0.465 ns at worst (CCLK with `clk_mem`, replay, slow) | rel14, edded4c |
 | CCLK phase | 4.2 ns or more | 4.201, 4.204, 4.224 ns at the registers (slow, typical, fast) | rel14, edded4c |
 | Clock switch | within 8 `clk_mem` cycles, no CCLK phase under 4.2 ns | all 8 cases pass on the netlist with SDF (slow, fast; typical in t13), at most 7.28 cycles | rel14, edded4c |
 | Core reset | CCLK from `clk_mem` by the fifth `clk_mem` edge, no phase under 4.2 ns (specification, Clock switch) | unit bench 8 of 8 seeds; `core_reset` on the netlist: hand-over at 5.01 cycles at worst, shortest phase 4.214 ns (slow) | rel14, edded4c |
-| Sequential IPC | 0.99 or more | 0.996 | rel14, edded4c |
-| Input words per cycle | 0.99 or more | 1.0 | rel14, edded4c |
-| Size | about 32,000 logic cells | 32,800 logic cells in the base's synthesis (32,890 cells in the released RTL's); 0.802 mm2 of cells in the layout | rel14, edded4c |
-| Outline | 3:2 L less a notch of about a sixth, 53% starting utilization | 2479.68 x 1653.12 um less 886.56 x 769.44 um (16.6%), 53.0% at the floorplan, 58.7% final | rel14, edded4c |
-| Static IR drop | 3% or less per rail | pass (`ir`, 2 of 2) | rel14, edded4c |
-| Coverage | 90% of lines and branches | pass (3 of 3) | rel14, edded4c |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | rel14, edded4c |
-| Routing, DRC, LVS, antennas | none allowed | pass; 0 router violations, 0 antenna nets in the metal stage | rel14, edded4c |
-| Scan | every chain shifts | 8 of 8 chains (742 or 743 flip-flops) | rel14, edded4c |
-| Hand-off views | Liberty equal to the flat block | views rebuilt 14 of 14 | rel14, edded4c |
-| Spare cells | a group within 200 um of each logic cell, 1 to 2% | 181.1 um at most; 1.68%; 8 cells of group 7 in use | rel14, edded4c |
-| Metal-only change | base layers unchanged, netlist equal to the changed RTL | equal to release 1.1 below Metal1; `frozen` 10 of 10, `equiv` 6 of 6, `rtl` 6 of 6 | rel14, edded4c |
+| Sequential IPC | 0.99 or more | 0.996 | rel15, baee1de |
+| Input words per cycle | 0.99 or more | 1.0 | rel15, baee1de |
+| Size | about 32,000 logic cells | 32,800 logic cells in the base's synthesis (32,857 cells in the released RTL's); 0.802 mm2 of cells in the layout | rel15, baee1de |
+| Outline | 3:2 L less a notch of about a sixth, 53% starting utilization | 2479.68 x 1653.12 um less 886.56 x 769.44 um (16.6%), 53.0% at the floorplan, 58.7% final | rel14, edded4c (base layers equal in rel15) |
+| Static IR drop | 3% or less per rail | pass (`ir`, 2 of 2), 0.27% | rel15, baee1de |
+| Coverage | 90% of lines and branches | 98.5% of lines, 97.9% of branches | rel15, baee1de |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (survivors 5 and 30, see Open) | rel15, baee1de |
+| Routing, DRC, LVS, antennas | none allowed | pass; 0 router violations, 0 antenna nets in the metal stage | rel15, baee1de |
+| Scan | every chain shifts | 8 of 8 chains (742 or 743 flip-flops) | rel15, baee1de |
+| Refill port after a core reset | no request from before `rst_core_n` after it (interface specification, Refill port) | refill unit bench 48 of 48 trials (6 fail on release 1.1's RTL); `gatesim` 22 of 22 | fcb5160; rel15, baee1de |
+| Hand-off views | Liberty equal to the flat block | views rebuilt 14 of 14 | rel15, baee1de |
+| Spare cells | a group within 200 um of each logic cell, 1 to 2% | 181.1 um at most; 1.68%; 10 cells in use (8 of group 7, 2 of group 45) | t15, d718542 |
+| Metal-only change | base layers unchanged, netlist equal to the changed RTL | base databases equal to rel11's by SHA-256; `frozen` 10 of 10, `equiv` 6 of 6, `rtl` 6 of 6, `gatesim` 22 of 22 | rel15, baee1de |
 
 ## Status
 
 Release 1.2 is release 1.1's base layers with a metal-only change of two
 fixes: a core reset hands CCLK to `clk_mem` as a forced release does
 (review C17), and the refill engine sends no request after a core reset
-shorter than a `clk_mem` cycle (review C18). It is not signed off yet: its first release run, rel14 (edded4c, C17 alone), failed `gatesim`, which found C18, and the second, rel15 (d621801), had not ended when this was written. Trial t15 (both changes on rel14's base database) passed `equiv`, `rtl`, `gatesim`, `frozen`, timing, routing, antennas and LVS (`runs/2026-12-23-release-1.2-refill.rst`). Release 1.1
-(0130d47) remains the last signed-off release; 1.0.1 (0064aa1) and 1.0
+shorter than a `clk_mem` cycle (review C18). It is commit baee1de, signed
+off by its release run rel15: `make signoff THREADS=8
+SIGNOFF_ARGS=--release` from an empty build folder rebuilt release 1.1's
+base layers to the byte, applied both changes, and ended "SIGNOFF PASS ptd:
+33 passed; not applicable: levels" with `signoff/pending` empty
+(`runs/2026-12-23-release-1.2-refill.rst`). The first release run, rel14
+(C17 alone), had failed `gatesim`, which found C18. Release 1.1
+(0130d47) came before it; 1.0.1 (0064aa1) and 1.0
 (aa78fe4) came before it. The history is in `doc/release_notes.rst` and
 `runs/`.
 
@@ -98,7 +106,12 @@ Closed:
 
 Open (see Open items in `doc/release_notes.rst`):
 
-- Release 1.2's sign-off: release run rel15 (trial t15 passed the 16 checks it ran, DRC and LVS among them; `make ci` passed at d621801).
+- Mutant survivor 5 (`u_refill_engine.memory_state` never reset), new in
+  rel15's draw, which follows the changed RTL: the mutant made in the RTL
+  passes the resets run (47 `rst_mem_n` pulses) and the refill unit
+  bench; the better test it needs is not written.
+- Rel15's own checks had not all ended when this was written; the reset X
+  check, the clock switch unit bench and scan shift had passed.
 - Core reset review K4 (a CTRL write during or right after `rst_core_n` is
   acknowledged and lost) and K8 (`refill_rsp_ready` during `rst_core_n`
   unstated).
@@ -116,7 +129,7 @@ Open (see Open items in `doc/release_notes.rst`):
   state.
 - Spare-cell plan review S1 and S10 are open, and S3, S5, S6, S7, S8 and S11
   partly fixed.
-- Mutant survivor 31 (proved equivalent by `make test-parser-proof`).
+- Mutant survivor 30 in rel15's draw, 31 before (proved equivalent by `make test-parser-proof`).
 - The release run leaves out the kit's extra DRC rules, and density was not
   checked.
 - The netlist switch test runs in Icarus, without SDF timing checks or data

@@ -65,8 +65,8 @@ applicable: levels" after 2,947 s, with ``signoff/pending`` empty:
 ``frozen`` 10 of 10, ``slack`` 60 of 60, DRC, LVS, ``faults`` 2 of 2 and
 ``record`` 20 of 20 among them (``runs/release-1.2/signoff_rel15.txt``).
 The mutant draw follows the RTL and has a new survivor, 5
-(``u_refill_engine.memory_state`` never reset), for which no better test
-was written (Open items).
+(``u_refill_engine.memory_state`` never reset), which the top-level bench
+lets through (Open items).
 
 Changes from release 1.1
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -113,9 +113,11 @@ Open items
 ^^^^^^^^^^
 
 Mutant survivor 5 of rel15's draw (``u_refill_engine.memory_state``
-never reset) has no better test yet: made in the RTL, it passes the
-top-level bench's resets run, with 47 ``rst_mem_n`` pulses, and the refill
-engine's unit bench. The top-level bench on the RTL with Verilator's
+never reset) passes the top-level bench, which the sign-off command's
+``mutants`` check runs. Made in the RTL, it passes the resets run, with 47
+``rst_mem_n`` pulses, and fails the refill engine's unit bench, whose 24
+``rst_mem_n`` trials (added after rel15's sign-off run) see a stale
+request reach the port; it is that bench's second bad input. The top-level bench on the RTL with Verilator's
 random start state (``+verilator+rand+reset+2``) fails the multiword run
 within 1 us, on release 1.1's RTL as well, while the netlists pass
 ``gatesim`` from three random start states; the cause was not found.

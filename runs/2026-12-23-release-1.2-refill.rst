@@ -199,10 +199,20 @@ The mutant draw follows the RTL, and the refill change moved it: 28 of 30
 are caught or equivalent, 20 of 20 in control. The survivors are 30 (the
 packet parser's state bit, survivor 31 of earlier draws, proved
 equivalent by ``make test-parser-proof``) and the new 5,
-``u_refill_engine.memory_state`` never reset. The same mutant made in the
-RTL passes the top-level bench's resets run (47 ``rst_mem_n`` pulses) and
-the refill engine's unit bench, which has no ``rst_mem_n`` trial. A test
-that catches it was not written in this session.
+``u_refill_engine.memory_state`` never reset. The same mutation made in
+the RTL passes the top-level bench's resets run (47 ``rst_mem_n``
+pulses). A register monitor showed why: during ``rst_mem_n`` the mutant's
+run state stays running, so the request load empties the FIFO's
+``clk_mem`` side towards the reset write pointer; a reset too short to
+empty it leaves entries that the load sends to the port after the
+release. The top-level bench accepts such a request from a stream that
+waits for no line. The refill engine's unit bench got 24 ``rst_mem_n``
+trials (1 to 8 lines completed, the reset held 1 to 3 cycles, no request
+allowed for 40 cycles after it): the mutation fails trial 10 (4 lines,
+1 cycle), release 1.2's RTL passes all 24, and the mutation is the
+bench's second bad input (``refill_reset_unit.txt``). The sign-off
+command's ``mutants`` check runs the top-level bench only, so 5 stays a
+survivor there.
 
 Own checks
 ^^^^^^^^^^

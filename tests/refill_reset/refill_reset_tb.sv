@@ -16,6 +16,13 @@
 // Each trial then enables the streams again and fails if a new miss does
 // not reach the port within 40 cycles, so that a dead engine cannot pass.
 // The capture buffer model completes every accepted request in order.
+//
+// Then 24 rst_mem_n trials: 1 to 8 lines requested and completed, so that
+// the request FIFO's pointers stand at many values, then rst_mem_n for 1 to
+// 3 clk_mem cycles. The interface specification, Resets: after rst_mem_n
+// each walker waiting for a line asks for it again; with no line
+// outstanding the bench fails any request in the 40 cycles after the
+// release.
 
 `timescale 1ns / 1ps
 
@@ -128,6 +135,7 @@ module refill_reset_tb;
   int requests = 0;
   int queue_count = 0;
   bit expect_quiet = 1'b0;
+  string quiet_reason = "after rst_core_n, with no stream enabled since";
 
   always @(posedge clk_mem) begin
     if (!rst_core_n && refill_req_valid) error("refill_req_valid is high during rst_core_n");
@@ -135,8 +143,8 @@ module refill_reset_tb;
       requests++;
       queue_count++;
       if (expect_quiet) begin
-        error($sformatf("refill request of stream %0d line %07h after rst_core_n, with no stream enabled since",
-                        refill_req_stream, refill_req_line));
+        error($sformatf("refill request of stream %0d line %07h %s",
+                        refill_req_stream, refill_req_line, quiet_reason));
       end
     end
   end
@@ -258,6 +266,41 @@ module refill_reset_tb;
     mem_cycles(4);
   endtask
 
+  // rst_mem_n with every line complete
+  int mem_trials = 0;
+
+  task automatic mem_reset_trial(input int misses, input int cycles);
+    int seen;
+    mem_trials++;
+    trial_name = $sformatf("rst_mem_n trial %0d: %0d lines complete, rst_mem_n held %0d clk_mem cycles", mem_trials, misses, cycles);
+    @(posedge cclk);
+    #(DRIVE_DELAY);
+    stream_enable = 4'hF;
+    refill_req_ready = 1'b1;
+    for (int index = 0; index < misses; index++) begin
+      seen = requests;
+      miss(index % 4, 26'h100000 + 26'(mem_trials * 8 + index));
+      wait_request(seen, "a miss before rst_mem_n");
+      while (queue_count > 0) mem_cycles(1);
+    end
+    mem_cycles(10);
+    @(posedge clk_mem);
+    #(3.0);
+    rst_mem_n = 1'b0;
+    mem_cycles(cycles);
+    rst_mem_n = 1'b1;
+    quiet_reason = "after rst_mem_n, with no line outstanding";
+    expect_quiet = 1'b1;
+    mem_cycles(40);
+    expect_quiet = 1'b0;
+    quiet_reason = "after rst_core_n, with no stream enabled since";
+    while (queue_count > 0) mem_cycles(1);
+    @(posedge cclk);
+    #(DRIVE_DELAY);
+    stream_enable = 4'h0;
+    mem_cycles(4);
+  endtask
+
   real offsets [3];
   real widths [2];
 
@@ -276,9 +319,10 @@ module refill_reset_tb;
         end
       end
     end
-    $display("refill_reset: %0d trials (%0d with a request held at the port), %0d requests accepted in all",
-             trials, queued_trials, requests);
-    if (errors == 0) $display("PASS refill_reset: no refill request after rst_core_n in %0d trials", trials);
+    for (int misses = 1; misses <= 8; misses++) for (int cycles = 1; cycles <= 3; cycles++) mem_reset_trial(misses, cycles);
+    $display("refill_reset: %0d trials (%0d with a request held at the port) and %0d rst_mem_n trials, %0d requests accepted in all",
+             trials, queued_trials, mem_trials, requests);
+    if (errors == 0) $display("PASS refill_reset: no refill request after rst_core_n in %0d trials, none after rst_mem_n in %0d", trials, mem_trials);
     else $display("FAIL refill_reset: %0d errors", errors);
     $finish;
   end

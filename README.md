@@ -107,9 +107,11 @@ Closed:
 Open (see Open items in `doc/release_notes.rst`):
 
 - Mutant survivor 5 (`u_refill_engine.memory_state` never reset), new in
-  rel15's draw, which follows the changed RTL: the mutant made in the RTL
-  passes the resets run (47 `rst_mem_n` pulses) and the refill unit
-  bench; the better test it needs is not written.
+  rel15's draw, which follows the changed RTL: the top-level bench, which
+  the `mutants` check runs, still lets it through. The same mutation made
+  in the RTL passes the resets run (47 `rst_mem_n` pulses) but fails the
+  refill unit bench's new `rst_mem_n` trials, where a stale request
+  reaches the port (`make test-bad-inputs`).
 - Rel15's own checks had not all ended when this was written; the reset X
   check, the clock switch unit bench and scan shift had passed.
 - Core reset review K4 (a CTRL write during or right after `rst_core_n` is
@@ -149,7 +151,7 @@ sign-off and floorplan checks.
 | `make views` | every stage (`cts`, `route`, `eco`, `closure`, `drive`, `phase`, `base`, `metal`, `finish`) to GDS, then the hand-off |
 | `make base-rtl`, `make synth-release`, `make check-base-layers-release` | release 1.1's clock switch and refill engine from `rtl/` less the two patches in `eco/`, the synthesis of `rtl/` for `equiv`, and the released GDS against the base layers' below Metal1 |
 | `make signoff` | every stage, the base layers' finish, the metal-only change (`metal`), the whole sign-off run and the own checks |
-| `make test-refill-reset` | the refill engine's core-reset unit bench (48 trials); its bad input, release 1.1's refill engine, runs in `make test-bad-inputs` |
+| `make test-refill-reset` | the refill engine's reset unit bench (48 `rst_core_n` and 24 `rst_mem_n` trials); its bad inputs, release 1.1's refill engine and a run state kept through `rst_mem_n`, run in `make test-bad-inputs` |
 | `make test-scan-shift-bad`, `make test-clock-report`, `make test-check-floorplan`, `make test-bad-inputs`, `make test-switch-rtl-bad`, `make test-switch-netlist-bad`, `make test-check-liberty-bad`, `make test-check-pin-order-bad`, `make test-parser-proof-bad`, `make test-bench-bad` | each own check on a planted fault, which it must fail |
 | `make spare`, `make check-spares`, `make check-spares-stages`, `make test-check-spares-bad` | the spare-cell stage, and the spare check on the final or every stage's database and on two bad inputs |
 | `make eco-trial`, `make check-base-layers`, `make eco-trial-equiv`, `make test-check-base-layers-bad`, `make test-eco-trial-equiv-bad`, `make eco-trial-clock-report`, `make eco-trial-signoff` | the metal-only change trial (`ECO_FILE` names the change) and its checks, with bad inputs |

@@ -64,6 +64,8 @@ applicable: levels" after 2,947 s, with ``signoff/pending`` empty:
 ``rebuilt`` 14 of 14, ``equiv`` and ``rtl`` 6 of 6, ``gatesim`` 22 of 22,
 ``frozen`` 10 of 10, ``slack`` 60 of 60, DRC, LVS, ``faults`` 2 of 2 and
 ``record`` 20 of 20 among them (``runs/release-1.2/signoff_rel15.txt``).
+Every own check that ``make signoff`` runs then passed on the same
+databases (``runs/release-1.2/own_checks_rel15.txt``).
 The mutant draw follows the RTL and has a new survivor, 5
 (``u_refill_engine.memory_state`` never reset), which the top-level bench
 lets through (Open items).

@@ -217,11 +217,22 @@ survivor there.
 Own checks
 ^^^^^^^^^^
 
-``make signoff`` then runs the own checks in order. When this record was
-written the reset X check, the clock switch unit bench (8 seeds) and scan
-shift (8 of 8 chains, 742 or 743 flip-flops) had passed, and the clock
-report was running; the remaining ones (floorplan, base layers below
-Metal1, spare check and its bad inputs, Liberty against the flat block,
-pin order, switch cases on the netlist) had not ended. The clock nets,
-the clock switch and the scan chains are as in rel14, whose own checks
-passed (``2026-12-23-release-1.2.rst``).
+``make signoff`` then ran every own check on the same databases, and each
+passed (``release-1.2/own_checks_rel15.txt``); it ended at 17:14:29 UTC,
+4 h 23 min after it started:
+
+- the reset X check, the clock switch unit bench (8 seeds) and scan shift
+  (8 of 8 chains, 742 or 743 flip-flops);
+- the clock report at three corners: CCLK phase at the registers 4.201,
+  4.204 and 4.224 ns, insertion 2.832 ns (live, slow), the legs 0.071 ns
+  apart, worst skew 0.464 ns (CCLK with ``clk_mem``, replay, slow);
+- the floorplan check, the base layers equal to release 1.1's GDS on every
+  layer below Metal1, the spare check 15 of 15 with the 10 cells in use
+  and its three bad inputs failing as they must;
+- the Liberty models against the flat block and the live pin order;
+- the switch cases on the final netlist with SDF at the slow and fast
+  corners, all 8 with ``core_reset`` and ``other_resets``, the slowest
+  switch 7.28 ``clk_mem`` cycles.
+
+The typical corner of the switch cases was not run on rel15; it passed on
+t13, whose clock switch and clock nets rel15 keeps.

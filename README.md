@@ -34,27 +34,24 @@ The picture's colours (`flow/snapshot.py`, which `make final-image` runs):
 
 ## Targets and results
 
-The figures are release 1.2's. Those of the sign-off command come from its
-release run rel15 at baee1de (`runs/2026-12-23-release-1.2-refill.rst`),
-which ended SIGNOFF PASS. The clock report, switch cases, scan and spare
-figures come from the own checks of rel14 (edded4c) and trial t13, whose
-clock nets, clock switch and scan chains the refill change left as they
-were; rel15's own checks had not all ended when this was written.
+The figures are release 1.2's, from the sign-off command and the own checks
+of its release run rel15 at baee1de (`runs/2026-12-23-release-1.2-refill.rst`),
+which ended SIGNOFF PASS with every own check passing.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Setup, every mode and corner | 0 or better, with 5% OCV | met, 60 of 60 items | rel15, baee1de |
 | Hold, every mode and corner | 0 or better, 0.05 ns uncertainty | +0.061 ns (shift mode, fast corner) | rel15, baee1de |
 | Design rules (slew, load, fanout) | Liberty's and the SDC's limits | met, 28 of 28 items; clocks 27 of 27 | rel15, baee1de |
-| CCLK insertion | 3.0 ns or less from either source, legs within 0.3 ns | 2.832 ns live, 2.760 ns replay (slow); legs 0.071 ns apart | rel14, edded4c |
-| Skew over every sink | 0.6 ns or less in every domain | 0.465 ns at worst (CCLK with `clk_mem`, replay, slow) | rel14, edded4c |
-| CCLK phase | 4.2 ns or more | 4.201, 4.204, 4.224 ns at the registers (slow, typical, fast) | rel14, edded4c |
-| Clock switch | within 8 `clk_mem` cycles, no CCLK phase under 4.2 ns | all 8 cases pass on the netlist with SDF (slow, fast; typical in t13), at most 7.28 cycles | rel14, edded4c |
-| Core reset | CCLK from `clk_mem` by the fifth `clk_mem` edge, no phase under 4.2 ns (specification, Clock switch) | unit bench 8 of 8 seeds; `core_reset` on the netlist: hand-over at 5.01 cycles at worst, shortest phase 4.214 ns (slow) | rel14, edded4c |
+| CCLK insertion | 3.0 ns or less from either source, legs within 0.3 ns | 2.832 ns live, 2.760 ns replay (slow); legs 0.071 ns apart | rel15, baee1de |
+| Skew over every sink | 0.6 ns or less in every domain | 0.464 ns at worst (CCLK with `clk_mem`, replay, slow) | rel15, baee1de |
+| CCLK phase | 4.2 ns or more | 4.201, 4.204, 4.224 ns at the registers (slow, typical, fast) | rel15, baee1de |
+| Clock switch | within 8 `clk_mem` cycles, no CCLK phase under 4.2 ns | all 8 cases pass on the netlist with SDF (slow, fast; typical in t13), at most 7.28 cycles | rel15, baee1de |
+| Core reset | CCLK from `clk_mem` by the fifth `clk_mem` edge, no phase under 4.2 ns (specification, Clock switch) | unit bench 8 of 8 seeds; `core_reset` on the netlist: hand-over at 5.01 cycles at worst, shortest phase 4.214 ns (slow) | rel14, edded4c; `core_reset` passes in rel15 (slow, fast) |
 | Sequential IPC | 0.99 or more | 0.996 | rel15, baee1de |
 | Input words per cycle | 0.99 or more | 1.0 | rel15, baee1de |
 | Size | about 32,000 logic cells | 32,800 logic cells in the base's synthesis (32,857 cells in the released RTL's); 0.802 mm2 of cells in the layout | rel15, baee1de |
-| Outline | 3:2 L less a notch of about a sixth, 53% starting utilization | 2479.68 x 1653.12 um less 886.56 x 769.44 um (16.6%), 53.0% at the floorplan, 58.7% final | rel14, edded4c (base layers equal in rel15) |
+| Outline | 3:2 L less a notch of about a sixth, 53% starting utilization | 2479.68 x 1653.12 um less 886.56 x 769.44 um (16.6%), 53.0% at the floorplan, 58.7% final | rel15, baee1de (base layers equal to rel14's and rel11's) |
 | Static IR drop | 3% or less per rail | pass (`ir`, 2 of 2), 0.27% | rel15, baee1de |
 | Coverage | 90% of lines and branches | 98.5% of lines, 97.9% of branches | rel15, baee1de |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (survivors 5 and 30, see Open) | rel15, baee1de |
@@ -62,7 +59,7 @@ were; rel15's own checks had not all ended when this was written.
 | Scan | every chain shifts | 8 of 8 chains (742 or 743 flip-flops) | rel15, baee1de |
 | Refill port after a core reset | no request from before `rst_core_n` after it (interface specification, Refill port) | refill unit bench 48 of 48 trials (6 fail on release 1.1's RTL); `gatesim` 22 of 22 | fcb5160; rel15, baee1de |
 | Hand-off views | Liberty equal to the flat block | views rebuilt 14 of 14 | rel15, baee1de |
-| Spare cells | a group within 200 um of each logic cell, 1 to 2% | 181.1 um at most; 1.68%; 10 cells in use (8 of group 7, 2 of group 45) | t15, d718542 |
+| Spare cells | a group within 200 um of each logic cell, 1 to 2% | 181.1 um at most; 1.68%; 10 cells in use (8 of group 7, 2 of group 45) | rel15, baee1de |
 | Metal-only change | base layers unchanged, netlist equal to the changed RTL | base databases equal to rel11's by SHA-256; `frozen` 10 of 10, `equiv` 6 of 6, `rtl` 6 of 6, `gatesim` 22 of 22 | rel15, baee1de |
 
 ## Status
@@ -112,8 +109,6 @@ Open (see Open items in `doc/release_notes.rst`):
   in the RTL passes the resets run (47 `rst_mem_n` pulses) but fails the
   refill unit bench's new `rst_mem_n` trials, where a stale request
   reaches the port (`make test-bad-inputs`).
-- Rel15's own checks had not all ended when this was written; the reset X
-  check, the clock switch unit bench and scan shift had passed.
 - Core reset review K4 (a CTRL write during or right after `rst_core_n` is
   acknowledged and lost) and K8 (`refill_rsp_ready` during `rst_core_n`
   unstated).

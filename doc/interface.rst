@@ -277,10 +277,12 @@ The bytes of each stream form packets. A packet starts with a header byte.
      - none, malformed
 
 A stream starts unsynchronized after ``rst_core_n`` and whenever its enable
-bit is set. An unsynchronized parser discards bytes until it sees ``0x08``,
-which it takes as the header of a sync packet. Bit 0 of a sync address is
-ignored and taken as 0. A synchronized parser that reads a malformed packet
-reports it (error code 1, see Records) and becomes unsynchronized.
+bit in the core goes from 0 to 1. A write that leaves the bit at 1 does not
+disturb the stream. An unsynchronized parser discards bytes until it sees
+``0x08``, which it takes as the header of a sync packet. Bit 0 of a sync
+address is ignored and taken as 0. A synchronized parser that reads a
+malformed packet reports it (error code 1, see Records) and becomes
+unsynchronized.
 
 Atoms
 ^^^^^
@@ -379,9 +381,10 @@ Each range that holds at least one instruction gives one RANGE record.
        instruction it removes the entry and continues at its address.
    * - exception
      - Walks until the address of the next instruction equals the return
-       address. Then it closes the range, writes an EXCEPTION record, and
-       removes the entry. The entry after it must be a branch address, which
-       is removed at once and gives the handler address where walking
+       address. If it already stands at the return address, it walks no
+       instruction. Then it closes the range, writes an EXCEPTION record,
+       and removes the entry. The entry after it must be a branch address,
+       which is removed at once and gives the handler address where walking
        continues. Any other entry there is an error (code 4). A conditional
        instruction while walking is an error (code 2), and an indirect one
        is an error (code 3).
@@ -460,6 +463,8 @@ in any order, but a two-word record is never split by another record.
      - an exception not followed by a branch address
 
 The record port drains a 512-word FIFO. When it is full, the walkers stall.
+Up to 516 words can be written and not yet read: 512 in the FIFO and 4 in
+its output registers, ``rec_data`` included.
 
 Refill port
 -----------
@@ -539,28 +544,45 @@ mode, even when CCLK has stopped with ``clk_live``.
    * - 0x0C to 0x0F
      - MISSES0 to MISSES3
      - read
-     - line requests of each walker's cache, modulo 2^32
+     - line requests of each walker's cache, modulo 2^32. A request is
+       counted when the cache raises it, also when a disable cancels it
+       before the refill port takes it. A line asked for again after
+       ``rst_mem_n`` is not counted again.
 
 Other addresses read as 0, and writes to them or to read-only registers are
 ignored. CTRL resets to MODE 1 (replay, because ``clk_mem`` always runs) and
-STREAM_EN 0. CTRL and SCRATCH are reset by ``rst_core_n`` only.
+STREAM_EN 0, and SCRATCH to 0. CTRL and SCRATCH are reset by
+``rst_core_n`` only.
 
 STREAM_SYNCED, STREAM_ERROR and the counters are snapshots that the PTD
 refreshes from CCLK in the background, at least once every 64 HCLK cycles
 while CCLK runs. MODE_ACTIVE, SWITCH_BUSY and LIVE_CLOCK come from the
 clock switch through two-register synchronizers on HCLK, so they stay
 current while CCLK is stopped. A write to CTRL takes effect in the core in
-the background as well. CONFIG_PENDING is 1 from the write until the core
-has taken the new STREAM_EN. MODE_ACTIVE is the source driving CCLK (0 for
-``clk_live``), SWITCH_BUSY is 1 while a switch is in progress or MODE
-differs from MODE_ACTIVE, and LIVE_CLOCK is 1 while ``clk_live`` toggles.
+the background as well. CONFIG_PENDING is 1 while a STREAM_EN is on its way
+to the core or CTRL's STREAM_EN differs from the core's, so a write that
+leaves STREAM_EN as the core has it does not set it. Writes made while
+CONFIG_PENDING is 1 can merge, and the core then takes only the last, so
+wait for CONFIG_PENDING 0 after a disable before you enable the stream
+again.
+
+MODE_ACTIVE is the source driving CCLK (0 for ``clk_live``), and
+SWITCH_BUSY is 1 while a switch is in progress or MODE differs from
+MODE_ACTIVE. LIVE_CLOCK is 1 while ``clk_live`` toggles. It reads 1 within
+4 ``clk_mem`` cycles and 3 ``hclk`` cycles of the first rising ``clk_live``
+edge (the third after ``rst_live_n`` is released), and 0 within 10
+``clk_mem`` cycles and 3 ``hclk`` cycles of the last one or of
+``rst_live_n`` asserting.
+
 STREAM_SYNCED bit i is 1 while walker i is synchronized. STREAM_ERROR bit i
 is set when stream i writes an ERROR record, and cleared when the stream is
 disabled.
 
 A stream enable or disable takes effect between records. Disabling a stream
 empties its queues, discards its walker's state without a closing record,
-and clears its error bit.
+and clears its error bit. A disable leaves the stream's counters as they
+are. Only ``rst_core_n`` clears the counters, and after ``rst_host_n``
+they read 0 until the next snapshot.
 
 Mode switch
 -----------
@@ -572,11 +594,16 @@ direction and also when ``clk_live`` has stopped high or low. No CCLK phase
 is shorter than 4.2 ns.
 
 The old port's ready falls at a CCLK edge from the old source, at least one
-cycle before the first edge that the switch removes, and the new port's
-ready rises only on the new clock. Every word that the sender saw taken is
-therefore captured. A write to MODE during a switch takes effect once that
-switch has completed. In
-live mode ``replay_ready`` is 0, and in replay mode ``live_ready`` is 0.
+cycle before the first edge that the switch removes, so every word that the
+sender saw taken is captured. The new port's ready rises on the second
+rising CCLK edge from the new source, unless a full byte queue holds it
+low, and STATUS reads SWITCH_BUSY 0 within 4 ``clk_mem`` cycles and 3
+``hclk`` cycles after the switch completes. In live mode ``replay_ready``
+is 0, and in replay mode ``live_ready`` is 0.
+
+A write to MODE during a switch takes effect once that switch has
+completed. The one exception, described below, is a write back to replay
+mode while a switch to live mode waits for ``clk_live``.
 
 The handshake with the live leg assumes that ``clk_live`` runs at 105 MHz
 or more, or has stopped. A live leg that has not answered within 2.5
@@ -598,7 +625,9 @@ shuts the ``clk_mem`` leg as usual, and CCLK then stays low, with
 edge of ``clk_live`` without a short pulse, whether ``clk_live`` was
 stopped high or low, and no phase is shorter than 4.2 ns. The switch
 completes within 8 ``clk_mem`` cycles, counted from the write or from the
-first edge of ``clk_live``, whichever comes later.
+first edge of ``clk_live``, whichever comes later. A write back to replay
+mode ends that wait, and CCLK then runs from ``clk_mem`` within 8
+``clk_mem`` cycles of the write.
 
 Resets
 ------
@@ -642,11 +671,12 @@ a last high phase of at least 30 ns, and a switch that the reset cuts short
 can miss the ``clk_mem`` edges before the fifth. In replay mode CCLK keeps
 every ``clk_mem`` edge. After the release, the replay port opens on the
 seventh rising ``clk_mem`` edge and ``replay_ready`` rises on the eighth.
-A pulse that ends before the fourth edge after it began can let
+A pulse with at most one rising ``clk_mem`` edge inside it can let
 ``replay_ready`` rise on the third edge after the release, when the CCLK
-logic is out of reset, and fall again two cycles later, when the switch
-controller takes the reset. Words taken then go to logic that is out of
-reset, and the port opens again on the eighth edge.
+logic is out of reset, and fall again on the fifth edge after the reset
+asserted, one edge after the switch controller takes the reset. Words
+taken then go to logic that is out of reset, and the port opens again on
+the eighth edge.
 Each of these edge counts can be one higher when the reset changes within
 a register's setup window of a ``clk_mem`` edge. ``rst_mem_n``,
 ``rst_host_n`` and ``rst_live_n`` never change a CCLK phase.

@@ -678,11 +678,14 @@ Register port
 ^^^^^^^^^^^^^
 
 Every access is answered from ``hclk`` registers one cycle after the
-request. CTRL moves to CCLK through a request and acknowledge handshake
-with held data, and CONFIG_PENDING is 1 until the core has taken it. The
-counters run in CCLK as 16-bit halves with a registered carry, and a
-snapshot of all counters and status bits crosses to ``hclk`` through a
-handshake that repeats continuously. CTRL and SCRATCH are reset by
+request. STREAM_EN moves to CCLK through a request and acknowledge
+handshake with held data. A new value is loaded into the held register only
+while the handshake is idle, so writes made while one is on its way merge
+and the core takes only the last. CONFIG_PENDING is 1 while the handshake
+is busy or the held value differs from CTRL. The counters run in CCLK as
+16-bit halves with a registered carry, and a snapshot of all counters and
+status bits crosses to ``hclk`` through a handshake that repeats
+continuously. CTRL and SCRATCH are reset by
 ``rst_core_n`` through a ``reset_sync`` on ``hclk``, and ``rst_host_n``
 resets only the handshake and the snapshot.
 

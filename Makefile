@@ -40,66 +40,17 @@ define run_stage
 	echo "$(1) done in $$(( $$(date +%s) - start )) s (THREADS=$(THREADS))" | tee $(BUILD)/$(1)/time.txt
 endef
 
-# Take the base layers' RTL back to release 1.1
-# rtl/ holds the released RTL. Release 1.2 is a metal-only change of 1.1's
-# base layers, and its RTL differs from 1.1's only by the two patches in
-# eco/, one for the clock switch and one for the refill engine, so the
-# layout stages build from rtl/ with those patches taken back out. Each
-# result must be 1.1's file to the byte, or the base layers would not be
-# rebuilt. patch writes to standard output, since it refuses an output path
-# through the build folder's link.
-BASE_RTL := $(BUILD)/base_rtl
-BASE_SWITCH := $(BASE_RTL)/clock_switch.sv
-BASE_SWITCH_SHA256 := 0d16cef21d920485cf8de0400fad452e302dcbccc7c6e6f35c42dcdc522f85ce
-BASE_REFILL := $(BASE_RTL)/refill_engine.sv
-BASE_REFILL_SHA256 := 859146344d4a1eaa222bf71d6d7b4d48a370cb78e1e6024485172aaee8f6420e
-BASE_FILES := $(patsubst rtl/refill_engine.sv,$(BASE_REFILL),$(patsubst rtl/clock_switch.sv,$(BASE_SWITCH),$(DESIGN_FILES)))
-ECO_PATCH := eco/clock_switch_reset.patch
-ECO_REFILL_PATCH := eco/refill_request_reset.patch
-
-# $(1) the RTL file, $(2) the patch, $(3) the base file, $(4) its SHA-256
-define base_file
-	@mkdir -p $(BASE_RTL)
-	@patch --batch --silent -R -o - $(1) $(2) > $(3).new || \
-	  { rm -f $(3).new; echo "FAIL: $(2) does not come out of $(1)"; exit 1; }
-	@test "$$(sha256sum < $(3).new | cut -d ' ' -f 1)" = $(4) || \
-	  { rm -f $(3).new; echo "FAIL: $(1) without $(2) is not release 1.1's file"; exit 1; }
-	@cmp -s $(3).new $(3) && rm -f $(3).new || mv -f $(3).new $(3)
-endef
-
-.PHONY: base-rtl synth-release
-$(BASE_SWITCH): FORCE
-	$(call base_file,rtl/clock_switch.sv,$(ECO_PATCH),$@,$(BASE_SWITCH_SHA256))
-
-$(BASE_REFILL): FORCE
-	$(call base_file,rtl/refill_engine.sv,$(ECO_REFILL_PATCH),$@,$(BASE_REFILL_SHA256))
-
-base-rtl: $(BASE_SWITCH) $(BASE_REFILL)
-
-# Synthesis of the base layers
-$(BUILD)/synth/inputs.sha: $(BASE_SWITCH) $(BASE_REFILL) FORCE
-	@flow/stamp.sh $@ design.json $(BASE_FILES) flow/synth.tcl flow/setup.tcl \
+# Synthesis
+$(BUILD)/synth/inputs.sha: FORCE
+	@flow/stamp.sh $@ design.json $(DESIGN_FILES) flow/synth.tcl flow/setup.tcl \
 	  WAYPOINT_DEPTH=$(WAYPOINT_DEPTH) $(TOOLS)
 
 $(BUILD)/synth/ptd.v: $(BUILD)/synth/inputs.sha
 	$(call run_stage,synth,STAGE_DIR=$(BUILD)/synth WAYPOINT_DEPTH=$(WAYPOINT_DEPTH) \
-	  DESIGN_FILES="$(BASE_FILES)" yosys -q -c flow/synth.tcl)
+	  DESIGN_FILES="$(DESIGN_FILES)" yosys -q -c flow/synth.tcl)
 	@cat $(BUILD)/synth/synth_cells.txt
 
 synth: $(BUILD)/synth/ptd.v
-
-# Synthesis of the released RTL
-# Its netlist is what the sign-off command's equiv check compares the
-# changed layout with. No layout stage reads it.
-$(BUILD)/synth_release/inputs.sha: FORCE
-	@flow/stamp.sh $@ design.json $(DESIGN_FILES) flow/synth.tcl flow/setup.tcl \
-	  WAYPOINT_DEPTH=$(WAYPOINT_DEPTH) $(TOOLS)
-
-$(BUILD)/synth_release/ptd.v: $(BUILD)/synth_release/inputs.sha
-	$(call run_stage,synth_release,STAGE_DIR=$(BUILD)/synth_release WAYPOINT_DEPTH=$(WAYPOINT_DEPTH) \
-	  DESIGN_FILES="$(DESIGN_FILES)" yosys -q -c flow/synth.tcl)
-
-synth-release: $(BUILD)/synth_release/ptd.v
 
 # Scan replacement, floorplan, macros, fences and pins
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/ptd.v FORCE
@@ -283,5 +234,3 @@ include flow/backend.mk
 # Include the clock switch test on the RTL and the final netlist
 include flow/switch.mk
 
-# Include the metal-only ECO trial
-include flow/eco_trial.mk

@@ -1,6 +1,6 @@
 # Clock trees, routing, finish, hand-off views and sign-off
 
-.PHONY: spare cts route eco closure drive phase base metal finish views clock-report test-clock-report routed-image signoff \
+.PHONY: spare cts route eco closure drive phase finish views clock-report test-clock-report routed-image signoff \
   check-floorplan-final check-spares check-spares-stages test-check-spares-bad
 
 CORNERS := slow fast
@@ -216,53 +216,14 @@ $(BUILD)/phase/ptd.odb: $(BUILD)/phase/inputs.sha
 phase: $(BUILD)/phase/ptd.odb
 
 # Fill, final database, netlist and GDS
-# Fill, netlist and GDS of the base layers (release 1.1)
-$(BUILD)/base/inputs.sha: $(BUILD)/phase/ptd.odb FORCE
+$(BUILD)/final/inputs.sha: $(BUILD)/phase/ptd.odb FORCE
 	@flow/stamp.sh $@ $(BUILD)/phase/ptd.odb flow/setup.tcl flow/finish.tcl $(TOOLS)
 
-$(BUILD)/base/ptd.odb: $(BUILD)/base/inputs.sha
-	$(call run_stage,base,STAGE_DIR=$(BUILD)/base ROUTE_DIR=$(BUILD)/phase \
-	  PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) flow/finish.tcl)
-
-base: $(BUILD)/base/ptd.odb
-
-# Metal-only change of release 1.2
-# flow/eco_metal.tcl moves the pins that the description file names and
-# routes the touched nets again, on the base layers' final database.
-METAL_ECO := eco/clock_switch_reset.txt eco/refill_request_reset.txt
-
-$(BUILD)/metal/inputs.sha: $(BUILD)/base/ptd.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/base/ptd.odb $(METAL_ECO) flow/setup.tcl flow/eco_metal.tcl \
-	  flow/route_layers.tcl $(TOOLS)
-
-$(BUILD)/metal/ptd.odb: $(BUILD)/metal/inputs.sha
-	$(call run_stage,metal,STAGE_DIR=$(BUILD)/metal IN_ODB=$(BUILD)/base/ptd.odb ECO_FILE="$(METAL_ECO)" \
-	  OUT_ODB=$(BUILD)/metal/ptd.odb $(OPENROAD) flow/eco_metal.tcl)
-	@cat $(BUILD)/metal/eco.txt
-
-metal: $(BUILD)/metal/ptd.odb
-
-# Netlist and GDS of the released layout
-$(BUILD)/final/inputs.sha: $(BUILD)/metal/ptd.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/metal/ptd.odb flow/setup.tcl flow/finish.tcl $(TOOLS)
-
 $(BUILD)/final/ptd.odb: $(BUILD)/final/inputs.sha
-	$(call run_stage,final,STAGE_DIR=$(BUILD)/final ROUTE_DIR=$(BUILD)/metal \
+	$(call run_stage,final,STAGE_DIR=$(BUILD)/final ROUTE_DIR=$(BUILD)/phase \
 	  PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) flow/finish.tcl)
 
 finish: $(BUILD)/final/ptd.odb
-
-# Hold the base layers
-# The released GDS must equal the base layers' GDS on every layer below
-# Metal1, and the sign-off command's frozen check holds the cells, their
-# places and the fill to the base's database.
-.PHONY: check-base-layers-release
-check-base-layers-release:
-	@echo "== base layers of the released GDS against release 1.1's"
-	@test -f $(BUILD)/base/ptd.gds || { echo "FAIL: no GDS of the base layers"; exit 1; }
-	@test -f $(BUILD)/final/ptd.gds || { echo "FAIL: no final GDS"; exit 1; }
-	@$(PYTHON_EXE) scripts/compare_base_layers.py $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
-	  $(BUILD)/base/ptd.gds $(BUILD)/final/ptd.gds
 
 # Hand-off views and the timing of the extracted design
 # Each Liberty view and each timing run comes from an OpenROAD session of
@@ -427,7 +388,7 @@ routed-image: runs/ptd_routed.png
 # fails if any did.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
-SIGNOFF_CHECKS := test-reset-xcheck test-clock-switch test-scan-shift clock-report check-floorplan-final check-base-layers-release \
+SIGNOFF_CHECKS := test-reset-xcheck test-clock-switch test-scan-shift clock-report check-floorplan-final \
   check-spares test-check-spares-bad check-liberty check-pin-order test-switch-netlist
 
 # Hold the final database to the floorplan and scan targets
@@ -443,7 +404,7 @@ SPARE_CHECK := openroad -no_init -exit scripts/check_spares.tcl
 
 check-spares: $(BUILD)/final/ptd.odb
 	@echo "== spare cells of the final database against the plan"
-	@CHECK_DB=$(BUILD)/final/ptd.odb SPARE_DIR=$(BUILD)/spare SPARE_PLAN=flow/spare_plan.txt SPARE_USED="$(METAL_ECO)" \
+	@CHECK_DB=$(BUILD)/final/ptd.odb SPARE_DIR=$(BUILD)/spare SPARE_PLAN=flow/spare_plan.txt \
 	  $(SPARE_CHECK)
 
 # The same check on the database of every stage from the clock tree to the
@@ -460,15 +421,14 @@ check-spares-stages:
 
 # Show the spare check failing on a plan that leaves the clock switch's
 # region, and so its units, without a group, on a stage report that puts a
-# spare flip-flop far from its domain, and on the released database read
-# without the list of spare cells that its change uses
+# spare flip-flop far from its domain
 test-check-spares-bad: $(BUILD)/final/ptd.odb
 	@echo "== spare check on a plan without the clock switch region"
 	@mkdir -p $(BUILD)/check_spares_bad
 	@grep -v '^region clock_switch ' flow/spare_plan.txt > $(BUILD)/check_spares_bad/plan.txt
 	@! cmp -s flow/spare_plan.txt $(BUILD)/check_spares_bad/plan.txt || { echo "FAIL: the plan has no clock_switch region to leave out"; exit 1; }
 	@if CHECK_DB=$(BUILD)/final/ptd.odb SPARE_DIR=$(BUILD)/spare SPARE_PLAN=$(BUILD)/check_spares_bad/plan.txt \
-	  SPARE_USED="$(METAL_ECO)" $(SPARE_CHECK) > $(BUILD)/check_spares_bad/check.log 2>&1; then \
+	  $(SPARE_CHECK) > $(BUILD)/check_spares_bad/check.log 2>&1; then \
 	  cat $(BUILD)/check_spares_bad/check.log; echo "FAIL: the spare check passed a plan without the clock switch region"; exit 1; \
 	fi
 	@grep '^FAIL regions: [0-9]* logic cells of u_clock_switch lie in no region' $(BUILD)/check_spares_bad/check.log || \
@@ -482,25 +442,16 @@ test-check-spares-bad: $(BUILD)/final/ptd.odb
 	@! cmp -s $(BUILD)/spare/spare.rpt $(BUILD)/check_spares_bad/stage/spare.rpt || \
 	  { echo "FAIL: group spare_g27 of tile 2 is not in the stage report to change"; exit 1; }
 	@if CHECK_DB=$(BUILD)/final/ptd.odb SPARE_DIR=$(BUILD)/check_spares_bad/stage SPARE_PLAN=flow/spare_plan.txt \
-	  SPARE_USED="$(METAL_ECO)" $(SPARE_CHECK) > $(BUILD)/check_spares_bad/domain.log 2>&1; then \
+	  $(SPARE_CHECK) > $(BUILD)/check_spares_bad/domain.log 2>&1; then \
 	  cat $(BUILD)/check_spares_bad/domain.log; echo "FAIL: the spare check passed an hclk spare flip-flop in tile 2"; exit 1; \
 	fi
 	@grep 'spare_g27.*a spare flip-flop for hclk lies' $(BUILD)/check_spares_bad/domain.log || \
 	  { cat $(BUILD)/check_spares_bad/domain.log; echo "FAIL: the hclk spare flip-flop far from hclk registers was not found"; exit 1; }
 	@echo "PASS: the spare check failed the hclk spare flip-flop in tile 2"
-	@echo "== spare check on the final database without the change's list of spare cells in use"
-	@if CHECK_DB=$(BUILD)/final/ptd.odb SPARE_DIR=$(BUILD)/spare SPARE_PLAN=flow/spare_plan.txt \
-	  $(SPARE_CHECK) > $(BUILD)/check_spares_bad/used.log 2>&1; then \
-	  cat $(BUILD)/check_spares_bad/used.log; echo "FAIL: the spare check passed group 7 in use without the change's list"; exit 1; \
-	fi
-	@grep '^FAIL group_spare_g07: .*spare_g07_dff_0 D is not on a tie cell of its group' $(BUILD)/check_spares_bad/used.log || \
-	  { cat $(BUILD)/check_spares_bad/used.log; echo "FAIL: the spare flip-flop in use was not found"; exit 1; }
-	@echo "PASS: the spare check failed group 7 in use without the change's list"
 
 signoff:
 	@echo "== make signoff with THREADS=$(THREADS), started $$(date -u '+%F %T') UTC"
-	$(MAKE) synth floorplan pdn global_place place scan spare cts route eco closure drive phase base metal finish \
-	  synth-release views
+	$(MAKE) synth floorplan pdn global_place place scan spare cts route eco closure drive phase finish views
 	@status=0; \
 	echo "== signoff run"; \
 	start=$$(date +%s); \

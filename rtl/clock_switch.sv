@@ -39,6 +39,7 @@ module clock_switch (
   // The controller and both leg enables see rst_core_n only. rst_mem_n and
   // rst_live_n never reach them, so neither can cut CCLK under a running core.
   logic       rst_request_n;
+  logic       rst_hold_first;
   logic       rst_held_n;
   logic [1:0] rst_delay;
   logic       rst_switch_n;
@@ -65,14 +66,10 @@ module clock_switch (
   // and the controller, step 2 and the clk_mem gate enable take the reset
   // from the fourth. The delay registers have no reset: clk_mem runs during
   // a core reset and loads them within four cycles.
-  sync_bit #(
-    .RESET_VALUE(1'b1)
-  ) u_rst_hold (
-    .clk  (clk_mem),
-    .rst_n(1'b1),
-    .d    (rst_request_n),
-    .q    (rst_held_n)
-  );
+  always_ff @(posedge clk_mem) begin
+    rst_hold_first <= rst_request_n;
+    rst_held_n <= rst_hold_first;
+  end
 
   always_ff @(posedge clk_mem) begin
     rst_delay <= {rst_delay[0], rst_held_n};
@@ -224,12 +221,15 @@ module clock_switch (
   assign leg_clear_n = test_mode ? rst_core_n : live_pass;
 
   // Drop the live selection at a core reset
-  // The request, the synchronized request and the delayed reset overlap,
-  // so the selection stays dropped from the reset's assertion until the
-  // controller is out of reset, however short the reset.
+  // The request and every stage of its delay are ANDed. A pulse with no
+  // clk_mem edge inside it releases the request on the edge at which the
+  // second stage falls, and each stage rises on the edge at which the one
+  // after it falls. Each term that rises therefore meets a term that has
+  // been low for a whole cycle, and the AND stays low, free of hazards,
+  // from the assertion until the controller is out of reset.
   logic live_request;
 
-  assign live_request = select_live & rst_request_n & rst_held_n & rst_switch_n;
+  assign live_request = select_live & rst_request_n & rst_hold_first & rst_held_n & rst_delay[0] & rst_switch_n;
 
   sync_bit #(
     .FALLING_EDGE(1'b1)

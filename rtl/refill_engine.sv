@@ -7,8 +7,6 @@ module refill_engine #(
   input  logic                     rst_cclk_n,
   input  logic                     clk_mem,
   input  logic                     rst_mem_side_n,
-  input  logic                     rst_core_n,
-  input  logic                     test_mode,
   input  logic [STREAMS-1:0]       stream_enable,
   input  logic [STREAMS-1:0]       miss_valid,
   input  logic [STREAMS-1:0][25:0] miss_line,
@@ -39,16 +37,6 @@ module refill_engine #(
     MEMORY_START,
     MEMORY_RUN
   } memory_state_t;
-
-  // Release rst_core_n into clk_mem for the request output
-  logic rst_core_memory_n;
-
-  reset_sync u_rst_core_memory (
-    .clk      (clk_mem),
-    .rst_in_n (rst_core_n),
-    .test_mode(test_mode),
-    .rst_out_n(rst_core_memory_n)
-  );
 
   // Hand the FIFO run state between the sides
   // The clk_mem side sets the pace. It stops on its own reset or when the
@@ -366,6 +354,7 @@ module refill_engine #(
   logic [2:0]                  order_count;
   logic [STREAMS-1:0]          order_holds;
   logic                        request_accept;
+  logic                        request_stale;
   logic                        response_done;
 
   assign request_accept = refill_req_valid & refill_req_ready;
@@ -390,7 +379,7 @@ module refill_engine #(
     end else begin
       if (request_accept) begin
         order_tail <= order_tail + 2'd1;
-        order_stale[order_tail] <= 1'b0;
+        order_stale[order_tail] <= request_stale;
       end
       if (response_done) begin
         order_head <= order_head + 2'd1;
@@ -409,32 +398,39 @@ module refill_engine #(
   end
 
   // Present one request at a time
-  // refill_req_valid is cleared at once by either reset, as the port
-  // requires. A stream with any entry in flight, stale or not, waits, so the
-  // port never has two requests of one stream outstanding.
+  // A request stays at the port until the capture buffer takes it, through
+  // rst_core_n too, since the buffer is not reset with the core and may
+  // sample refill_req_valid late in the cycle. Only rst_mem_n clears it. A
+  // request that the run stop finds at the port turns stale, so its response
+  // is taken and dropped. A stream with any entry in flight, stale or not,
+  // waits, so the port never has two requests of one stream outstanding.
   // A request is only loaded while the synchronized acknowledge is high. A
-  // core reset with no clk_mem edge inside it releases rst_core_memory_n on
-  // the second edge, when the acknowledge synchronizer has just fallen but
-  // the run state leaves MEMORY_RUN only on the third; without the
-  // acknowledge term, a request queued before the reset would reach the
-  // port on that third edge.
-  logic rst_request_n;
+  // core reset with no clk_mem edge inside it lets the acknowledge
+  // synchronizer fall on the second edge, while the run state leaves
+  // MEMORY_RUN only on the third.
   logic request_load;
 
-  assign rst_request_n = rst_mem_side_n & rst_core_memory_n;
   assign request_load = memory_running && core_acknowledge_sync && request_available && (!refill_req_valid || request_accept)
                         && order_count + 3'(request_accept) < 3'(OUTSTANDING)
                         && !order_holds[request_head[REQUEST_WIDTH-1 -: 2]]
                         && !(refill_req_valid && refill_req_stream == request_head[REQUEST_WIDTH-1 -: 2]);
   assign request_pop = request_load;
 
-  always_ff @(posedge clk_mem or negedge rst_request_n) begin
-    if (!rst_request_n) begin
+  always_ff @(posedge clk_mem or negedge rst_mem_side_n) begin
+    if (!rst_mem_side_n) begin
       refill_req_valid <= 1'b0;
-    end else if (request_load) begin
-      refill_req_valid <= 1'b1;
-    end else if (request_accept) begin
-      refill_req_valid <= 1'b0;
+      request_stale <= 1'b0;
+    end else begin
+      if (request_load) begin
+        refill_req_valid <= 1'b1;
+      end else if (request_accept) begin
+        refill_req_valid <= 1'b0;
+      end
+      if (request_load) begin
+        request_stale <= 1'b0;
+      end else if (!memory_running) begin
+        request_stale <= 1'b1;
+      end
     end
   end
 

@@ -46,11 +46,12 @@ module register_port #(
 
   // Release the HCLK resets
   // CTRL and SCRATCH follow rst_core_n only, so rst_host_n never changes the
-  // mode. rst_host_n resets the access handshake and the snapshot transfer.
+  // mode. The access handshake and the snapshot transfer follow both resets.
+  // rst_port_n is released on the same hclk edge as rst_config_n or later,
+  // so the port takes no access while CTRL and SCRATCH are in reset.
   logic rst_config_n;
-  logic rst_access_n;
-  logic rst_snapshot_n;
-  logic snapshot_reset_n;
+  logic rst_port_n;
+  logic port_reset_n;
 
   reset_sync u_rst_config (
     .clk      (hclk),
@@ -59,32 +60,26 @@ module register_port #(
     .rst_out_n(rst_config_n)
   );
 
-  reset_sync u_rst_access (
-    .clk      (hclk),
-    .rst_in_n (rst_host_n),
-    .test_mode(test_mode),
-    .rst_out_n(rst_access_n)
-  );
+  assign port_reset_n = rst_core_n & rst_host_n;
 
-  assign snapshot_reset_n = rst_core_n & rst_host_n;
-
-  reset_sync u_rst_snapshot (
+  reset_sync u_rst_port (
     .clk      (hclk),
-    .rst_in_n (snapshot_reset_n),
+    .rst_in_n (port_reset_n),
     .test_mode(test_mode),
-    .rst_out_n(rst_snapshot_n)
+    .rst_out_n(rst_port_n)
   );
 
   // Accept one access every other cycle
   // reg_ack is high for the cycle after the request is seen. The request is
   // not taken again in that cycle, since the host changes it only after it
-  // has seen the acknowledge.
+  // has seen the acknowledge. rst_port_n also qualifies the access itself,
+  // because CTRL loads on this edge and keeps its value through rst_host_n.
   logic accept;
 
-  assign accept = reg_req & !reg_ack;
+  assign accept = reg_req & !reg_ack & rst_port_n;
 
-  always_ff @(posedge hclk or negedge rst_access_n) begin
-    if (!rst_access_n) begin
+  always_ff @(posedge hclk or negedge rst_port_n) begin
+    if (!rst_port_n) begin
       reg_ack <= 1'b0;
     end else begin
       reg_ack <= accept;
@@ -118,8 +113,8 @@ module register_port #(
   logic [31:0] write_value;
   logic [31:0] scratch;
 
-  always_ff @(posedge hclk or negedge rst_access_n) begin
-    if (!rst_access_n) begin
+  always_ff @(posedge hclk or negedge rst_port_n) begin
+    if (!rst_port_n) begin
       write_pending <= 1'b0;
     end else begin
       write_pending <= accept & reg_write;
@@ -262,7 +257,7 @@ module register_port #(
 
   reset_sync u_rst_capture (
     .clk      (cclk),
-    .rst_in_n (snapshot_reset_n),
+    .rst_in_n (port_reset_n),
     .test_mode(test_mode),
     .rst_out_n(rst_capture_n)
   );
@@ -296,7 +291,7 @@ module register_port #(
 
   sync_bit u_snapshot_acknowledge_sync (
     .clk  (hclk),
-    .rst_n(rst_snapshot_n),
+    .rst_n(rst_port_n),
     .d    (snapshot_acknowledge),
     .q    (snapshot_acknowledge_sync)
   );
@@ -310,8 +305,8 @@ module register_port #(
 
   assign snapshot_arrived = snapshot_acknowledge_sync == snapshot_request;
 
-  always_ff @(posedge hclk or negedge rst_snapshot_n) begin
-    if (!rst_snapshot_n) begin
+  always_ff @(posedge hclk or negedge rst_port_n) begin
+    if (!rst_port_n) begin
       snapshot_request <= 1'b0;
       snapshot_asked <= 1'b0;
       snapshot_counter <= '0;
@@ -403,8 +398,8 @@ module register_port #(
   // Register the read data
   // The register loads in every cycle, so reg_rdata holds the addressed
   // value through the acknowledge cycle without an enable on the request.
-  always_ff @(posedge hclk or negedge rst_access_n) begin
-    if (!rst_access_n) begin
+  always_ff @(posedge hclk or negedge rst_port_n) begin
+    if (!rst_port_n) begin
       reg_rdata <= '0;
     end else begin
       reg_rdata <= read_value;

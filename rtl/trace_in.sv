@@ -7,6 +7,7 @@ module trace_in (
   input  logic        live_port_enable,
   input  logic        live_port_open,
   input  logic        replay_port_enable,
+  input  logic [3:0]  stream_enable,
   input  logic [31:0] live_data,
   input  logic        live_valid,
   output logic        live_ready,
@@ -26,11 +27,30 @@ module trace_in (
   logic [31:0] spare_data;
   logic        spare_valid;
   logic        spare_valid_next;
+  logic [31:0] incoming_kept;
+  logic [31:0] head_kept;
+  logic [31:0] spare_kept;
+
+  // Clear the byte count of a disabled stream's word
+  // A word follows the STREAM_EN in force when the port takes it, and a
+  // word still waiting here when its stream is disabled is dropped too.
+  // With count 0 the deformatter passes the word on without a byte, so a
+  // disable or an enable that overtakes a waiting word cannot move its
+  // bytes into the stream's next enable.
+  function automatic logic [31:0] keep_enabled(logic [31:0] word, logic [3:0] enable);
+    keep_enabled = word;
+    if (!enable[word[31:30]]) begin
+      keep_enabled[25:24] = 2'd0;
+    end
+  endfunction
 
   // Mask the idle port
   // The idle port's inputs are asynchronous to CCLK. Its ready register is 0 and gates them off.
   assign incoming = (live_data & {32{live_ready}}) | (replay_data & {32{replay_ready}});
   assign take = (live_valid & live_ready) | (replay_valid & replay_ready);
+  assign incoming_kept = keep_enabled(incoming, stream_enable);
+  assign head_kept = keep_enabled(word_data, stream_enable);
+  assign spare_kept = keep_enabled(spare_data, stream_enable);
 
   // Hand the head word on
   assign pop = word_valid & word_accept;
@@ -51,12 +71,17 @@ module trace_in (
       if (head_free) begin
         word_valid <= spare_valid | take;
         if (spare_valid) begin
-          word_data <= spare_data;
+          word_data <= spare_kept;
         end else if (take) begin
-          word_data <= incoming;
+          word_data <= incoming_kept;
         end
-      end else if (take) begin
-        spare_data <= incoming;
+      end else begin
+        word_data <= head_kept;
+      end
+      if (!head_free && take) begin
+        spare_data <= incoming_kept;
+      end else begin
+        spare_data <= spare_kept;
       end
       spare_valid <= spare_valid_next;
     end

@@ -3,23 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/ptd/synth_release/ptd.v"
+synth = "build/ptd/synth/ptd.v"
 odb = "build/ptd/final/ptd.odb"
 gds = "build/ptd/final/ptd.gds"
-
-# Release 1.2 changes only the metal and via masks of release 1.1, whose
-# base layers the flow rebuilds from rtl/ less eco/clock_switch_reset.patch
-# and eco/refill_request_reset.patch (PTD specification, Release 1.2). The
-# clock trees change in four sinks only: the two spare flip-flops of group
-# 7 join clk_mem leaves of the clock switch, and the two flip-flops of the
-# live leg's old reset synchronizer move from a clk_live leaf to two
-# others. The refill engine's change, on spare group 45, is combinational.
-[frozen]
-start = "build/ptd/base/ptd.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["TopMetal1", "TopVia1"]
-except = ["spare_g07_dff_0", "spare_g07_dff_1", "u_clock_switch.u_rst_leg.first$_DFF_PN0_", "u_clock_switch.u_rst_leg.second$_DFF_PN0_"]
-reason = "release 1.2 is a metal-only change of release 1.1: spare group 7 and the live leg's old reset synchronizer take the clock switch's delayed core reset, two cells of spare group 45 gate the refill engine's request load, and only Metal1 to Metal5 and their vias change"
 
 [[mode]]
 name = "live"
@@ -84,13 +70,10 @@ scheme = "reset"
 from = ["rst_core_n", "rst_host_n", "rst_mem_n", "rst_live_n", "u_clock_switch.live_pass"]
 reason = "each reset port is released through a reset_sync in its own domain; live_pass, the forced release of the clock switch, clears the live leg synchronizer and is released through it (PTD specification, Resets and Clock switch)"
 
-# The names are the final netlist's: spare_g07_dff_1 is the second stage
-# of u_clock_switch.u_rst_hold, and u_clock_switch.u_rst_leg.second the
-# last delay register (PTD specification, Release 1.2).
 [[crossing]]
 scheme = "reset"
-from = ["u_clock_switch.u_rst_switch.second", "spare_g07_dff_1", "u_clock_switch.u_rst_leg.second"]
-reason = "a core reset drops the live selection at the live leg synchronizer's input: the reset request, its two-register synchronized copy and the delayed reset are ANDed with select_live there, and overlap so that the selection stays dropped for the whole reset (PTD specification, Clock switch)"
+from = ["u_clock_switch.u_rst_switch.second", "u_clock_switch.rst_hold_first", "u_clock_switch.rst_held_n", "u_clock_switch.rst_delay[0]", "u_clock_switch.rst_delay[1]"]
+reason = "a core reset drops the live selection at the live leg synchronizer's input: the reset request and the four stages of its delay are ANDed with select_live there, and each stage rises only on the clk_mem edge after the next one has fallen, so every hand-over overlaps by a whole cycle and the selection stays dropped, free of hazards, for the whole reset (PTD specification, Clock switch)"
 
 [[crossing]]
 scheme = "qualified"

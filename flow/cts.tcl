@@ -803,13 +803,36 @@ foreach round {1 2} {
 step pad_taps
 
 # Pad the leaves and the SRAM clock pins, twice around legalization
-# An SRAM pin's pads stand at its leaf buffer, so that the wire into the
-# macro stays as the tree built it. The first round pads each leaf only as
-# far as it stays short of the target, since a pad cannot be taken off
-# again, and the second to within half a pad of it.
+# The first round pads each leaf only as far as it stays short of the
+# target, since a pad cannot be taken off again, and the second to within
+# half a pad of it.
 proc pads_needed {pads round} {
   return [expr {$round == 1 ? int(floor($pads)) : int(round($pads))}]
 }
+
+# Pad one SRAM clock pin
+# The pads stand at the pin's leaf buffer, unless that buffer lies more
+# than 100 um from the pin. They then stand at the pin, so that the long
+# wire stays on the tree's strong buffer: a pad at the far end of a 350 um
+# wire into cache 0's tag SRAM read 0.5 ns later on the global routes than
+# on the placement estimate, and that SRAM then missed hold by 0.9 ns.
+proc pad_sram_pin {pin count} {
+  global dbu leaf_pad_count leaf_pad_prefix
+  set driver [net_driver [$pin getNet]]
+  lassign [inst_xy $driver] driver_x driver_y
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) <= 100.0} {
+    pad_pin $pin $count $driver
+    return
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    set pad [split_net [$pin getNet] [list $pin] sg13g2_buf_2 ${leaf_pad_prefix}_[incr leaf_pad_count] $pin_x $pin_y]
+    set pin [$pad findITerm A]
+  }
+}
+
 foreach round {1 2} {
   lassign [cclk_leaves [$block findNet cclk]] leaves macros
   set leaf_pads 0
@@ -823,7 +846,7 @@ foreach round {1 2} {
   dict for {input arrival} $macros {
     set count [pads_needed [expr {($target - $sram_lead - $arrival) / $pad_delay}] $round]
     if {$count > 0} {
-      pad_pin $input $count [net_driver [$input getNet]]
+      pad_sram_pin $input $count
       incr sram_pads $count
     }
   }

@@ -55,7 +55,8 @@
       "+test=backpressure +cases=backpressure,multiword",
       "+test=malformed +cases=malformed",
       "+test=registers",
-      "+test=stopped_live"
+      "+test=stopped_live",
+      "+test=enable_epoch"
     ]
   },
   "spec": "doc/plan.rst",

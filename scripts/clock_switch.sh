@@ -40,6 +40,32 @@ for file in "$bench" "${rtl[@]}" "${models[@]}"; do
   [ -f "$file" ] || stop "missing file $file"
 done
 
+# Add the reset stages' clock-to-output delays to a copy of the RTL
+# The bench sets the delays at run time: request_delay for the registers of
+# reset_sync, hold_delay for the hold stages and every rising-edge sync_bit
+# (the hold stages were a sync_bit in release 1.2), and stage_delay for the
+# delay stages. The falling-edge sync_bit of the live leg keeps no delay, so
+# that its first stage samples live_request at the clk_live edge itself.
+add_delays() {
+  local dir=$1
+  local count
+  sed -i -E 's/^( +)(first|second) <= /\1\2 <= #(clock_switch_tb.request_delay) /' "$dir/reset_sync.sv"
+  count=$(grep -c 'clock_switch_tb\.request_delay' "$dir/reset_sync.sv")
+  [ "$count" -eq 4 ] || stop "$count of the 4 registers of reset_sync.sv took a delay"
+  sed -i -E '/: g_rising/,/^  end$/ s/^( +)(first|q) <= /\1\2 <= #(clock_switch_tb.hold_delay) /' "$dir/sync_bit.sv"
+  count=$(grep -c 'clock_switch_tb\.hold_delay' "$dir/sync_bit.sv")
+  [ "$count" -eq 4 ] || stop "$count of the 4 rising-edge registers of sync_bit.sv took a delay"
+  sed -i -E 's/^( +)(rst_hold_first|rst_held_n) <= /\1\2 <= #(clock_switch_tb.hold_delay) /' "$dir/clock_switch.sv"
+  sed -i -E 's/^( +)rst_delay <= /\1rst_delay <= #(clock_switch_tb.stage_delay) /' "$dir/clock_switch.sv"
+  count=$(grep -c 'clock_switch_tb\.stage_delay' "$dir/clock_switch.sv")
+  [ "$count" -eq 1 ] || stop "$count delay stage registers of clock_switch.sv took a delay, 1 expected"
+  count=$(grep -c 'clock_switch_tb\.hold_delay' "$dir/clock_switch.sv")
+  if [ "$count" -ne 2 ] && ! grep -q '^  ) u_rst_hold ($' "$dir/clock_switch.sv"; then
+    stop "$count hold stage registers of clock_switch.sv took a delay, and there is no sync_bit u_rst_hold"
+  fi
+  echo "clock_switch: reset stage delays added to the copy in $dir"
+}
+
 # Compile one variant and run every seed
 # Prints the verdict of each seed and sets failed_seeds, and caught_seeds
 # for the seeds whose errors include the expected one.
@@ -80,7 +106,9 @@ if [ "$mode" = real ]; then
   build=build/clock_switch/real
   rm -rf "$build"
   mkdir -p "$build"
-  run_variant "$build" "${rtl[@]}"
+  cp -r rtl "$build/rtl"
+  add_delays "$build/rtl"
+  run_variant "$build" "${rtl[@]/#/$build/}"
   echo "clock_switch: ${#seeds[@]} seeds, $failed_seeds failed, $((SECONDS - start)) s"
   if [ "$failed_seeds" -eq 0 ]; then
     echo "PASS clock_switch: all seeds"
@@ -105,6 +133,7 @@ for bad_patch in "${patches[@]}"; do
   echo "clock_switch: applying $bad_patch to a copy in $build"
   patch -p1 --batch --forward -d "$build" < "$bad_patch" > "$build/patch.log" 2>&1 \
     || { cat "$build/patch.log"; stop "$bad_patch did not apply"; }
+  add_delays "$build/rtl"
   run_variant "$build" "${rtl[@]/#/$build/}"
   if [ "$caught_seeds" -gt 0 ]; then
     echo "clock_switch: $name caught with \"$expected\" by $caught_seeds of ${#seeds[@]} seeds, as it must be"

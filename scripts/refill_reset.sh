@@ -1,12 +1,5 @@
 #!/usr/bin/env bash
-# Refill engine unit bench: no refill request after a core reset
-#
-# scripts/refill_reset.sh        runs tests/refill_reset/refill_reset_tb.sv on rtl/
-# scripts/refill_reset.sh --bad  runs it on two bad inputs and passes only if
-#                                the bench fails each with its expected error:
-#                                release 1.1's refill engine (rtl/refill_engine.sv
-#                                less eco/refill_request_reset.patch), and
-#                                tests/refill_reset/bad_memory_state_reset.patch
+# Refill engine reset test
 
 set -u -o pipefail
 
@@ -26,8 +19,11 @@ esac
 
 time_limit=60
 bench=tests/refill_reset/refill_reset_tb.sv
-fix_patch=eco/refill_request_reset.patch
-expected="after rst_core_n, with no stream enabled since"
+bad_patches=(
+  tests/refill_reset/bad_core_reset_request.patch
+  tests/refill_reset/bad_request_load.patch
+  tests/refill_reset/bad_memory_state_reset.patch
+)
 build=build/refill_reset/$mode
 
 stop() {
@@ -40,7 +36,7 @@ for tool in iverilog vvp timeout patch; do
   command -v "$tool" > /dev/null || stop "$tool is not on PATH"
 done
 rtl=(rtl/refill_engine.sv rtl/reset_sync.sv rtl/sync_bit.sv rtl/dual_clock_fifo.sv)
-for file in "$bench" "${rtl[@]}" "$fix_patch"; do
+for file in "$bench" "${rtl[@]}"; do
   [ -f "$file" ] || stop "missing file $file"
 done
 
@@ -73,33 +69,34 @@ if [ "$mode" = real ]; then
   esac
 fi
 
-# Bad input 1: release 1.1's refill engine
-mkdir -p "$build/release_1_1"
-echo "refill_reset: taking $fix_patch back out of a copy in $build/release_1_1"
-patch --batch --silent -R -o - rtl/refill_engine.sv "$fix_patch" > "$build/release_1_1/refill_engine.sv" 2> "$build/release_1_1/patch.log" \
-  || { cat "$build/release_1_1/patch.log"; stop "the patch did not come out"; }
-run_bench "$build/release_1_1" "$build/release_1_1/refill_engine.sv"
-if [[ "$verdict" == FAIL* ]] && grep '^ERROR ' "$build/release_1_1/sim.log" | grep -qF "$expected"; then
-  echo "refill_reset: release 1.1's refill engine fails with \"$expected\", as it must"
-else
-  echo "FAIL refill_reset (bad): release 1.1's refill engine was not caught with \"$expected\""
+# Run each bad input, which must fail with the error its patch names
+missed=0
+for bad_patch in "${bad_patches[@]}"; do
+  [ -f "$bad_patch" ] || stop "missing file $bad_patch"
+  name=$(basename "$bad_patch" .patch)
+  expected=$(sed -n 's/^Expected error: //p' "$bad_patch" | head -n 1)
+  [ -n "$expected" ] || stop "$bad_patch names no expected error"
+
+  # Apply the patch to a copy of the refill engine
+  dir=$build/$name
+  mkdir -p "$dir/rtl"
+  cp rtl/refill_engine.sv "$dir/rtl/"
+  echo "refill_reset: applying $bad_patch to a copy in $dir"
+  patch -p1 --batch --forward -d "$dir" < "$bad_patch" > "$dir/patch.log" 2>&1 \
+    || { cat "$dir/patch.log"; stop "$bad_patch did not apply"; }
+
+  run_bench "$dir" "$dir/rtl/refill_engine.sv"
+  if [[ "$verdict" == FAIL* ]] && grep '^ERROR ' "$dir/sim.log" | grep -qF "$expected"; then
+    echo "refill_reset: $name fails with \"$expected\", as it must"
+  else
+    echo "refill_reset: $name was not caught with \"$expected\""
+    missed=$((missed + 1))
+  fi
+done
+
+if [ "$missed" -ne 0 ]; then
+  echo "FAIL refill_reset (bad): $missed of ${#bad_patches[@]} bad inputs not caught"
   exit 1
 fi
-
-# Bad input 2: the run state kept through rst_mem_n
-bad_patch=tests/refill_reset/bad_memory_state_reset.patch
-[ -f "$bad_patch" ] || stop "missing file $bad_patch"
-bad_expected=$(sed -n 's/^Expected error: //p' "$bad_patch" | head -n 1)
-[ -n "$bad_expected" ] || stop "$bad_patch names no expected error"
-mkdir -p "$build/memory_state/rtl"
-cp rtl/refill_engine.sv "$build/memory_state/rtl/"
-echo "refill_reset: applying $bad_patch to a copy in $build/memory_state"
-patch -p1 --batch --forward -d "$build/memory_state" < "$bad_patch" > "$build/memory_state/patch.log" 2>&1 \
-  || { cat "$build/memory_state/patch.log"; stop "the patch did not apply"; }
-run_bench "$build/memory_state" "$build/memory_state/rtl/refill_engine.sv"
-if [[ "$verdict" == FAIL* ]] && grep '^ERROR ' "$build/memory_state/sim.log" | grep -qF "$bad_expected"; then
-  echo "refill_reset: the run state kept through rst_mem_n fails with \"$bad_expected\", as it must"
-  exit 0
-fi
-echo "FAIL refill_reset (bad): the run state kept through rst_mem_n was not caught with \"$bad_expected\""
-exit 1
+echo "PASS refill_reset (bad): all ${#bad_patches[@]} bad inputs caught"
+exit 0

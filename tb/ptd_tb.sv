@@ -605,8 +605,18 @@ module ptd_tb;
   int mem_reset_events = 0;
   int host_reset_events = 0;
 
+  // Note the clk_mem edge before rst_core_n asserts
+  // A request at the refill port when rst_core_n asserts, or loaded on one of
+  // the first two clk_mem edges of the reset, stays until the capture buffer
+  // takes it. Any other request needs a stream enabled since the reset.
+  longint core_assert_mem_edge = -100;
+  longint request_load_edge = 0;
+  bit request_carried = 1'b0;
+  int carried_requests = 0;
+
   always @(negedge rst_core_n) begin
     core_reset_fall = $realtime;
+    core_assert_mem_edge = mem_edges;
     core_reset_events++;
   end
 
@@ -740,13 +750,25 @@ module ptd_tb;
     if (checks_on) refill_abandon();
   end
 
+  // Name the lines that the walkers of a directed case need
+  bit line_check_on = 1'b0;
+  logic [25:0] needed_line [4][2];
+  bit needed_valid [4][2];
+
+  function automatic bit line_needed(input int stream, input logic [25:0] line);
+    for (int i = 0; i < 2; i++) begin
+      if (needed_valid[stream][i] && (line == needed_line[stream][i] || line == needed_line[stream][i] + 26'd1)) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // Accept one refill request
   function automatic void refill_accept(input int stream, input logic [25:0] line);
     int slot;
     bit again;
     again = 1'b0;
     if (outstanding[stream]) fail($sformatf("stream %0d made a refill request for line %07h while its request for another line is outstanding", stream, line));
-    if (streams_off_since_core) fail($sformatf("stream %0d asked for line %07h after rst_core_n, with no stream enabled since", stream, line));
+    if (line_check_on && !request_carried && !line_needed(stream, line)) fail($sformatf("stream %0d asked for line %07h, which no walker needs", stream, line));
     if (queue_count >= 4) fail($sformatf("more than four refill requests outstanding (stream %0d line %07h)", stream, line));
     if (reask_pending[stream]) begin
       if (line != reask_line[stream]) begin
@@ -763,7 +785,14 @@ module ptd_tb;
     queue_asked_again[slot] = again;
     queue_count++;
     outstanding[stream] = 1'b1;
-    refill_requests[stream]++;
+
+    // Count no request from before rst_core_n, which cleared the counters
+    if (request_carried) begin
+      carried_requests++;
+      note($sformatf("refill request of stream %0d for line %07h from before rst_core_n taken", stream, line));
+    end else begin
+      refill_requests[stream]++;
+    end
     if ($realtime > probe_time + 100.0) probe_requests++;
   endfunction
 
@@ -777,10 +806,13 @@ module ptd_tb;
     int waiting_stream;
     logic [25:0] waiting_line;
     int waiting_events;
+    int waiting_core_events;
+    bit request_new;
     waiting = 1'b0;
     waiting_stream = 0;
     waiting_line = 26'h0;
     waiting_events = 0;
+    waiting_core_events = 0;
     forever begin
       @(mem_sample);
       request_fire = refill_req_valid && refill_req_ready;
@@ -788,20 +820,34 @@ module ptd_tb;
       stream = int'(refill_req_stream);
       line = refill_req_line;
 
+      // Note the clk_mem edge that raised the request
+      request_new = refill_req_valid && !waiting;
+      if (request_new) request_load_edge = mem_edges;
+      request_carried = refill_req_valid && request_load_edge <= core_assert_mem_edge + 2;
+
       // Check the request side of the port
+      // A valid stays high with its data stable until the transfer, also through rst_core_n.
       if (checks_on) begin
         if (!rst_mem_n && refill_req_valid) fail("refill_req_valid is high during rst_mem_n");
-        if (!rst_core_n && refill_req_valid) fail("refill_req_valid is high during rst_core_n");
         if (!rst_mem_n && refill_rsp_ready) fail("refill_rsp_ready is high during rst_mem_n");
-        if (waiting && waiting_events == mem_reset_events + core_reset_events) begin
-          if (!refill_req_valid) fail($sformatf("refill_req_valid fell before its transfer (stream %0d line %07h)", waiting_stream, waiting_line));
-          else if (stream != waiting_stream || line != waiting_line) fail("refill request changed while it waited for refill_req_ready");
+        if (request_new && streams_off_since_core && !request_carried) begin
+          fail($sformatf("stream %0d asked for line %07h on clk_mem edge %0d after rst_core_n asserted, with no stream enabled since",
+                         stream, line, mem_edges - core_assert_mem_edge));
+        end
+        if (waiting && waiting_events == mem_reset_events) begin
+          if (!refill_req_valid) begin
+            fail($sformatf("refill_req_valid fell before its transfer (stream %0d line %07h)%s", waiting_stream, waiting_line,
+                           pick(waiting_core_events != core_reset_events, ", across rst_core_n", "")));
+          end else if (stream != waiting_stream || line != waiting_line) begin
+            fail("refill request changed while it waited for refill_req_ready");
+          end
         end
       end
-      waiting = refill_req_valid && !refill_req_ready && rst_mem_n && rst_core_n;
+      waiting = refill_req_valid && !refill_req_ready && rst_mem_n;
       waiting_stream = stream;
       waiting_line = line;
-      waiting_events = mem_reset_events + core_reset_events;
+      waiting_events = mem_reset_events;
+      waiting_core_events = core_reset_events;
 
       // Note a miss that waits while the replay port is held back
       if (queue_count > 0 && active_port == REPLAY && replay_valid && !replay_ready && rst_core_n) begin
@@ -1102,6 +1148,7 @@ module ptd_tb;
       @(host_sample);
       if (checks_on) begin
         if (!rst_host_n && reg_ack) fail("reg_ack is high during rst_host_n");
+        if (!rst_core_n && reg_ack) fail("reg_ack is high during rst_core_n");
         if (reg_ack && previous_ack) fail("reg_ack stayed high for two cycles");
         if (reg_ack && !reg_pending && rst_host_n) fail("reg_ack rose without a request");
       end
@@ -1188,6 +1235,13 @@ module ptd_tb;
 
   task automatic reg_read(input logic [5:0] address, output logic [31:0] value);
     reg_access(1'b0, address, 32'h0, value, 1'b0, 0, 1'b0);
+  endtask
+
+  // Read a register from the release of rst_core_n
+  // The register port takes no access before the third hclk edge after the
+  // release, so the read may take two cycles more than others.
+  task automatic read_at_core_release(input logic [5:0] address, output logic [31:0] value);
+    reg_access(1'b0, address, 32'h0, value, 1'b0, 2, 1'b1);
   endtask
 
   task automatic reg_write_word(input logic [5:0] address, input logic [31:0] value);
@@ -2550,7 +2604,7 @@ module ptd_tb;
     rst_core_n = 1'b1;
     replay_data = filler_word();
     replay_valid = 1'b1;
-    reg_read(CTRL, value);
+    read_at_core_release(CTRL, value);
     if ((value & CTRL_DEFINED) != control_word(REPLAY, 4'h0)) fail($sformatf("%s: CTRL reads %08h after the release, not its reset value", label, value));
     deadline = $realtime + 4000.0;
     while (filler_left > 0 && $realtime < deadline) @(posedge hclk);
@@ -2641,7 +2695,7 @@ module ptd_tb;
     // Offer filler words after the one still waiting
     filler_on_active = 1'b1;
     filler_left = 40;
-    reg_read(CTRL, value);
+    read_at_core_release(CTRL, value);
     if ((value & CTRL_DEFINED) != control_word(REPLAY, 4'h0)) fail($sformatf("%s: CTRL reads %08h after the pulse, not its reset value", label, value));
     deadline = $realtime + 4000.0;
     while (filler_left > 0) begin
@@ -2739,7 +2793,7 @@ module ptd_tb;
     rst_core_n = 1'b1;
     replay_data = filler_word();
     replay_valid = 1'b1;
-    reg_read(CTRL, value);
+    read_at_core_release(CTRL, value);
     if ((value & CTRL_DEFINED) != control_word(REPLAY, 4'h0)) fail($sformatf("CTRL reads %08h after rst_core_n, not its reset value", value));
     deadline = $realtime + 4000.0;
     while (filler_left > 0) begin
@@ -2935,6 +2989,357 @@ module ptd_tb;
     start_live_clock();
     host_cycles(300);
     check_status("clk_live running", 1'b1);
+
+    // Access the registers at the ends of the core and host resets
+    test_register_resets();
+  endtask
+
+  // Access CTRL or SCRATCH around the release of a 200 ns rst_core_n
+  //
+  // reg_req rises lead hclk cycles before the release (0 at the release, -1 one cycle after it) and stays high
+  // until reg_ack. CTRL and SCRATCH leave reset on the second hclk edge after the release, and the port takes a
+  // waiting access on the third edge, so reg_ack must rise exactly there.
+  localparam int CORE_RESET_CYCLES = 25;
+  localparam int CORE_ACCESS_EDGE = 3;
+
+  task automatic core_release_access(input bit write, input logic [5:0] address, input logic [31:0] data, input int lead);
+    string label;
+    int cycle;
+    int ack_cycle;
+    bit raised;
+    logic [31:0] sampled;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    label = $sformatf("%s of %s raised %s", pick(write, $sformatf("write of %08h", data), "read"), pick(address == CTRL, "CTRL", "SCRATCH"),
+                      pick(lead > 0, $sformatf("%0d hclk cycle%s before the rst_core_n release", lead, pick(lead == 1, "", "s")), pick(lead == 0, "at the rst_core_n release", "one cycle after the rst_core_n release")));
+
+    // Assert rst_core_n for 200 ns and raise the request on its cycle
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    rst_core_n = 1'b0;
+    on_core_reset();
+    cycle = 0;
+    ack_cycle = -1;
+    raised = 1'b0;
+    sampled = 32'h0;
+    while (ack_cycle < 0) begin
+      @(host_sample);
+      if (raised && reg_ack) begin
+        ack_cycle = cycle;
+        sampled = reg_rdata;
+      end
+      @(posedge hclk);
+      #(DRIVE_DELAY);
+      cycle++;
+      if (ack_cycle >= 0) break;
+      if (cycle == CORE_RESET_CYCLES) rst_core_n = 1'b1;
+      if (!raised && cycle == CORE_RESET_CYCLES - lead) begin
+        reg_req = 1'b1;
+        reg_write = write;
+        reg_addr = address;
+        reg_wdata = write ? data : $urandom();
+        reg_pending = 1'b1;
+        raised = 1'b1;
+      end
+      if (cycle > CORE_RESET_CYCLES + 12) fail_now($sformatf("%s: no reg_ack within 12 cycles of the release", label));
+    end
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_pending = 1'b0;
+
+    // Check the acknowledge edge, counted from the release
+    if (ack_cycle - CORE_RESET_CYCLES < CORE_ACCESS_EDGE) begin
+      fail($sformatf("%s: reg_ack rose on hclk edge %0d after the release, before CTRL and SCRATCH leave reset (it must rise on edge %0d)",
+                     label, ack_cycle - CORE_RESET_CYCLES, CORE_ACCESS_EDGE));
+    end else if (ack_cycle - CORE_RESET_CYCLES > CORE_ACCESS_EDGE) begin
+      fail($sformatf("%s: reg_ack rose on hclk edge %0d after the release, not on edge %0d", label, ack_cycle - CORE_RESET_CYCLES, CORE_ACCESS_EDGE));
+    end
+
+    // Read the register back, or check the read data against the reset value
+    mask = (address == CTRL) ? CTRL_DEFINED : 32'hFFFF_FFFF;
+    if (write) begin
+      if (address == CTRL) begin
+        stream_enables = data[7:4];
+        if (data[7:4] != 4'h0) streams_off_since_core = 1'b0;
+      end
+      reg_read(address, value);
+      if ((value & mask) != (data & mask)) fail($sformatf("%s: %s reads %08h after the acknowledged write", label, pick(address == CTRL, "CTRL", "SCRATCH"), value));
+    end else begin
+      expected = (address == CTRL) ? control_word(REPLAY, 4'h0) : 32'h0;
+      if ((sampled & mask) != expected) fail($sformatf("%s: the read gave %08h, the reset value is %08h", label, sampled, expected));
+    end
+    note($sformatf("%s: reg_ack rose on hclk edge %0d after the release", label, ack_cycle - CORE_RESET_CYCLES));
+  endtask
+
+  // Drive a write for some cycles during rst_host_n and drop it before the release
+  //
+  // lead is the hclk cycles from the assertion to the request, length the cycles it is driven, and tail the
+  // cycles from dropping it to the release. The write must not take effect, and reg_ack must stay low.
+  task automatic host_reset_write(input logic [5:0] address, input logic [31:0] data, input int lead, input int length, input int tail);
+    string label;
+    string name;
+    int acks;
+    logic [31:0] value;
+    logic [31:0] kept;
+    logic [31:0] mask;
+    name = pick(address == CTRL, "CTRL", "SCRATCH");
+    label = $sformatf("%s write of %08h driven from hclk cycle %0d to %0d of rst_host_n, released %0d cycle%s later", name, data, lead, lead + length, tail,
+                      pick(tail == 1, "", "s"));
+    kept = (address == CTRL) ? control_word(REPLAY, 4'h0) : 32'h0000_0001;
+    mask = (address == CTRL) ? CTRL_DEFINED : 32'hFFFF_FFFF;
+
+    // Assert rst_host_n and drive the write for length cycles
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    rst_host_n = 1'b0;
+    rec_ready = 1'b0;
+    acks = 0;
+    for (int cycle = 0; cycle < lead + length + tail; cycle++) begin
+      if (cycle == lead) begin
+        reg_req = 1'b1;
+        reg_write = 1'b1;
+        reg_addr = address;
+        reg_wdata = data;
+      end
+      if (cycle == lead + length) begin
+        reg_req = 1'b0;
+        reg_write = 1'b0;
+      end
+      @(host_sample);
+      if (reg_ack) acks++;
+      @(posedge hclk);
+      #(DRIVE_DELAY);
+    end
+
+    // Release, read from the first cycle after it, and check both registers
+    rst_host_n = 1'b1;
+    rec_ready = 1'b1;
+    reg_access(1'b0, address, 32'h0, value, 1'b0, 2, 1'b1);
+    if (acks != 0) fail($sformatf("%s: reg_ack was high in %0d cycles during rst_host_n", label, acks));
+    if ((value & mask) != (kept & mask)) begin
+      fail($sformatf("%s: %s reads %08h after the release, it held %08h", label, name, value, kept));
+      reg_write_word(address, kept);
+    end
+    reg_read(address == CTRL ? SCRATCH : CTRL, value);
+    if (address == CTRL && value != 32'h0000_0001) fail($sformatf("%s: SCRATCH reads %08h after the release, it held 00000001", label, value));
+    if (address == SCRATCH && (value & CTRL_DEFINED) != control_word(REPLAY, 4'h0)) fail($sformatf("%s: CTRL reads %08h after the release, it held %08h", label, value, control_word(REPLAY, 4'h0)));
+  endtask
+
+  // Access CTRL and SCRATCH at the ends of rst_core_n and during rst_host_n
+  task automatic test_register_resets();
+    logic [31:0] value;
+    int errors_before;
+
+    // Write CTRL or SCRATCH from 4 cycles before the rst_core_n release to the release
+    errors_before = error_count;
+    for (int lead = 4; lead >= 0; lead--) core_release_access(1'b1, CTRL, CTRL_DEFINED, lead);
+    for (int lead = 4; lead >= 0; lead--) core_release_access(1'b1, SCRATCH, 32'hC3A5_0F1E + 32'(lead), lead);
+
+    // Read at the release and in the first cycle after it
+    for (int lead = 0; lead >= -1; lead--) begin
+      core_release_access(1'b0, CTRL, 32'h0, lead);
+      core_release_access(1'b0, SCRATCH, 32'h0, lead);
+    end
+    note($sformatf("accesses at the rst_core_n release: %0d errors", error_count - errors_before));
+
+    // Drop a write during rst_host_n at every lead, length and tail
+    errors_before = error_count;
+    reg_write_word(SCRATCH, 32'h0000_0001);
+    reg_read(CTRL, value);
+    if ((value & CTRL_DEFINED) != control_word(REPLAY, 4'h0)) fail($sformatf("CTRL reads %08h before the rst_host_n writes", value));
+    for (int lead = 1; lead <= 3; lead++) begin
+      for (int length = 1; length <= 6; length++) begin
+        for (int tail = 1; tail <= 3; tail++) begin
+          host_reset_write(CTRL, CTRL_DEFINED, lead, length, tail);
+          host_reset_write(SCRATCH, CTRL_DEFINED, lead, length, tail);
+        end
+      end
+    end
+    note($sformatf("writes dropped during rst_host_n: %0d errors", error_count - errors_before));
+  endtask
+
+  // Carry words across stream disables and enables with the replay port stalled
+  //
+  // One stream (full) syncs to a line that the capture buffer holds back, so its walker waits and its byte
+  // queue fills with cycle counts, while the other stream (other) sends words of count 0 in between. The input
+  // stage then holds the full stream's word, which waits for queue space, and behind it the other stream's
+  // word, taken as the port stalled. A calibration pass finds that last word, and the trial puts the bytes
+  // under test into it, or into the waiting word ahead of it. After the enable writes the stream sends a sync
+  // to 0x00050000 and a cycle count of 0x55, which must be its first records.
+  localparam logic [31:0] EPOCH_SYNC = 32'h0005_0000;
+  localparam logic [7:0] EPOCH_CYCLES = 8'h55;
+  localparam int EPOCH_FILL_WORDS = 400;
+  int epoch_last = -1;
+
+  function automatic logic [31:0] trace_word(input int stream, input int count, input logic [23:0] bytes);
+    return {stream[1:0], 4'b0000, count[1:0], bytes};
+  endfunction
+
+  function automatic void expect_word(input int stream, input logic [31:0] word, input bit first);
+    int index;
+    index = stream * EXPECT_MAX + expect_count[stream];
+    case_expect[index] = {1'b0, word};
+    expect_start[index] = first;
+    expect_count[stream]++;
+    expect_start[index + 1] = 1'b1;
+  endfunction
+
+  function automatic void expect_sync(input int stream, input logic [31:0] address);
+    expect_word(stream, {stream[1:0], 30'h3000_0000}, 1'b1);
+    expect_word(stream, address, 1'b0);
+    expect_synced[stream] = 1'b1;
+  endfunction
+
+  // Build the words of one pass
+  // The full stream's words sit at even indices, the other stream's at odd ones. With after >= 0, the words
+  // from there on are the new sync and cycle count of stream 0, and the word before them carries no byte.
+  function automatic void build_epoch_words(input int full, input logic [31:0] address, input int after, input int poison,
+                                            input logic [23:0] poison_bytes);
+    int other;
+    int total;
+    other = 3 - full;
+    total = (after >= 0) ? after + 3 : 4 + 2 * EPOCH_FILL_WORDS;
+    if (total > WORDS_MAX) fail_now("bench: the epoch case is too long");
+    case_words[0] = {1'b0, trace_word(full, 3, {address[15:8], address[7:0], 8'h08})};
+    case_words[2] = {1'b0, trace_word(full, 2, {8'h00, address[31:24], address[23:16]})};
+    for (int i = 1; i < total; i += 2) case_words[i] = {1'b0, trace_word(other, 0, 24'h0)};
+    for (int i = 4; i < total; i += 2) case_words[i] = {1'b0, trace_word(full, 3, {8'h00, 8'((i / 2 - 2) % 127 + 1), 8'h03})};
+    if (poison >= 0) case_words[poison] = {1'b0, trace_word(int'(case_words[poison][31:30]), 3, poison_bytes)};
+    if (after >= 0) begin
+      case_words[after - 1] = {1'b0, trace_word(int'(case_words[after - 1][31:30]), 0, 24'h0)};
+      case_words[after] = {1'b0, trace_word(0, 3, {8'h00, 8'h00, 8'h08})};
+      case_words[after + 1] = {1'b0, trace_word(0, 3, {8'h03, 8'h00, EPOCH_SYNC[23:16]})};
+      case_words[after + 2] = {1'b0, trace_word(0, 1, {16'h0, EPOCH_CYCLES})};
+    end
+    for (int i = 0; i < total; i++) word_order[i] = i;
+    word_total = total;
+    case_name = "enable_epoch";
+    for (int stream = 0; stream < 4; stream++) begin
+      image_base[stream] = 32'hC000_0000;
+      expect_count[stream] = 0;
+      expect_retired[stream] = 0;
+      expect_error[stream] = 1'b0;
+      expect_synced[stream] = 1'b0;
+      expect_start[stream * EXPECT_MAX] = 1'b1;
+      needed_valid[stream][0] = 1'b0;
+      needed_valid[stream][1] = 1'b0;
+    end
+    needed_line[full][0] = address[31:6];
+    needed_valid[full][0] = 1'b1;
+  endfunction
+
+  // Expect the full stream's sync and the cycle count of every fill word up to last
+  function automatic void expect_fill(input int full, input logic [31:0] address, input int last);
+    expect_sync(full, address);
+    for (int i = 4; i <= last; i += 2) expect_word(full, {full[1:0], 2'b10, 20'h0, case_words[i][15:8]}, 1'b1);
+  endfunction
+
+  // Start a pass with refill_req_ready held low and wait until the replay port stalls
+  task automatic run_to_stall(input logic [3:0] enables, input int stop, input string label);
+    realtime deadline;
+    int held;
+    refill_ready_percent = 0;
+    case_enables = enables;
+    arm_checker();
+    line_check_on = 1'b1;
+    set_enables(enables);
+    word_next = 0;
+    word_stop = stop;
+    owner = REPLAY;
+    case_start_time = $realtime;
+    held = 0;
+    deadline = $realtime + 40000.0;
+    while (held < 40) begin
+      @(mem_sample);
+      held = (replay_valid && !replay_ready && owner == REPLAY) ? held + 1 : 0;
+      if (word_next >= word_total) fail_now($sformatf("%s: the replay port took all %0d words and never stalled", label, word_total));
+      if ($realtime > deadline) fail_now($sformatf("%s: the replay port did not stall within 40 us", label));
+    end
+    #(DRIVE_DELAY);
+    note($sformatf("%s: the replay port stalled after word %0d (%08h), word %0d (%08h) waits ahead of it, refill request at the port %0b",
+                   label, word_next - 1, case_words[word_next - 1][31:0], word_next - 2, case_words[word_next - 2][31:0], refill_req_valid));
+  endtask
+
+  // Let the capture buffer answer, finish the pass and disable every stream
+  task automatic finish_epoch_pass(input bit check, input string label);
+    realtime deadline;
+    refill_ready_percent = 100;
+    if (check) begin
+      wait_case_done(200000.0, label);
+      check_records();
+      check_status(label, 1'b1);
+    end
+    owner = NONE;
+    set_enables(4'h0);
+    deadline = $realtime + 20000.0;
+    while ((queue_count > 0 || refill_req_valid || replay_valid) && $realtime < deadline) @(posedge clk_mem);
+    if (queue_count > 0 || refill_req_valid || replay_valid) fail_now($sformatf("%s: the refill port or the replay port did not drain", label));
+    host_cycles(200);
+    line_check_on = 1'b0;
+  endtask
+
+  // Find the last word that the port takes before it stalls
+  task automatic calibrate_epoch(input int full, input logic [31:0] address, input logic [3:0] enables, input string label);
+    build_epoch_words(full, address, -1, -1, 24'h0);
+    expect_fill(full, address, word_total - 1);
+    run_to_stall(enables, word_total, label);
+    for (int stream = 0; stream < 4; stream++) prefix_only[stream] = 1'b1;
+    epoch_last = word_next - 1;
+    if (int'(case_words[epoch_last][31:30]) == full) fail_now($sformatf("%s: the last word taken before the stall is the full stream's", label));
+    finish_epoch_pass(1'b0, label);
+    check_records();
+  endtask
+
+  // Run one trial: the bytes under test go into the word at poison
+  task automatic epoch_trial(input int full, input logic [31:0] address, input int poison, input logic [23:0] poison_bytes,
+                             input logic [3:0] enables, input logic [3:0] middle, input logic [3:0] final_enables, input string label);
+    build_epoch_words(full, address, epoch_last + 2, poison, poison_bytes);
+    if (full == 3) expect_fill(full, address, epoch_last - 1);
+    else expect_sync(full, address);
+    if (final_enables[0]) begin
+      expect_sync(0, EPOCH_SYNC);
+      expect_word(0, {2'b00, 2'b10, 20'h0, EPOCH_CYCLES}, 1'b1);
+      needed_line[0][1] = EPOCH_SYNC[31:6];
+      needed_valid[0][1] = 1'b1;
+    end
+    note($sformatf("%s: word %0d carries %06h", label, poison, poison_bytes));
+
+    // Offer one word beyond the stall, and the new sync only after the STREAM_EN writes
+    // A disable of the full stream empties its queue, so the port moves again at once.
+    run_to_stall(enables, epoch_last + 2, label);
+    if (word_next - 1 != epoch_last) fail_now($sformatf("%s: the port stalled after word %0d, the calibration after word %0d", label, word_next - 1, epoch_last));
+
+    // Write STREAM_EN while the port is stalled
+    if (middle != enables) begin
+      set_enables(middle);
+      note($sformatf("%s: STREAM_EN %b taken", label, middle));
+    end
+    if (final_enables != middle) begin
+      set_enables(final_enables);
+      note($sformatf("%s: STREAM_EN %b taken", label, final_enables));
+    end
+    case_enables = final_enables;
+    word_stop = word_total;
+    finish_epoch_pass(1'b1, label);
+  endtask
+
+  task automatic test_enable_epoch();
+    host_mode = HOST_STEADY;
+    refill_delay_min = 2;
+    refill_delay_max = 6;
+    refill_gap_percent = 0;
+    for (int i = 0; i <= 4 * IMAGE_LINES; i++) case_image[i] = {1'b0, 64'h0};
+
+    // Stall on stream 3 with a stream 0 word in the spare slot
+    calibrate_epoch(3, 32'h0061_0000, 4'h9, "calibration, stream 3 full");
+    epoch_trial(3, 32'h0060_0000, epoch_last, 24'h24_75_08, 4'h9, 4'h8, 4'h9, "stream 0 word taken enabled, disabled and enabled again");
+    epoch_trial(3, 32'h0062_0000, epoch_last, 24'h00_00_08, 4'h8, 4'h8, 4'h9, "stream 0 word taken disabled, enabled");
+    epoch_trial(3, 32'h0063_0000, epoch_last, 24'h24_75_08, 4'h9, 4'h8, 4'h8, "stream 0 word taken enabled, disabled");
+
+    // Stall on stream 0 with its own word in the head slot
+    calibrate_epoch(0, 32'h0064_0000, 4'h9, "calibration, stream 0 full");
+    epoch_trial(0, 32'h0065_0000, epoch_last - 1, 24'h24_75_08, 4'h9, 4'h8, 4'h9, "stream 0 word in the head slot, disabled and enabled again");
   endtask
 
   // Check one register against its value after reset
@@ -3032,6 +3437,12 @@ module ptd_tb;
     test_done = 1'b1;
   end
 
+  initial begin : run_enable_epoch
+    wait (test_go && test_number == 12);
+    test_enable_epoch();
+    test_done = 1'b1;
+  end
+
   // Stop a run that hangs
   real watchdog_us = 0.0;
 
@@ -3050,6 +3461,7 @@ module ptd_tb;
       "backpressure": watchdog_us = 1500.0;
       "malformed": watchdog_us = 1500.0;
       "stopped_live": watchdog_us = 200.0;
+      "enable_epoch": watchdog_us = 400.0;
       default: watchdog_us = 100.0;
     endcase
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
@@ -3083,7 +3495,7 @@ module ptd_tb;
       end
     end
     note($sformatf("run %s, clk_live period %0.3f ns", test_name, live_period));
-    if (test_name != "registers" && test_name != "stopped_live" && case_list.size() == 0) fail_now("no case named with +cases=");
+    if (test_name != "registers" && test_name != "stopped_live" && test_name != "enable_epoch" && case_list.size() == 0) fail_now("no case named with +cases=");
     power_on();
     case (test_name)
       "workload": test_number = 1;
@@ -3097,6 +3509,7 @@ module ptd_tb;
       "resets": test_number = 9;
       "registers": test_number = 10;
       "stopped_live": test_number = 11;
+      "enable_epoch": test_number = 12;
       default: fail_now({"unknown test ", test_name});
     endcase
     test_go = 1'b1;

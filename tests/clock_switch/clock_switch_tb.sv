@@ -98,6 +98,20 @@ module clock_switch_tb;
     return $dist_uniform(seed, int'(low * 1000.0), int'(high * 1000.0)) / 1000.0;
   endfunction
 
+  // Set the reset stages' clock-to-output delays
+  // The build adds them to its copy of the RTL: request_delay to the reset
+  // synchronizers, hold_delay to the hold stages and the clk_mem
+  // synchronizers, and stage_delay to the delay stages. Each is a
+  // flip-flop's own 0.15 ns plus the lateness of its clk_mem leaf, up to the
+  // 0.6 ns skew limit, so terms of the live request that change on one
+  // clk_mem edge change up to 0.6 ns apart.
+  localparam real OUTPUT_DELAY_MIN = 0.15;
+  localparam real OUTPUT_DELAY_MAX = 0.75;
+
+  real request_delay = OUTPUT_DELAY_MIN;
+  real hold_delay = OUTPUT_DELAY_MIN;
+  real stage_delay = OUTPUT_DELAY_MIN;
+
   // Run clk_live with stop and restart
   // A restart toggles clk_live at once, so the restart edge falls at the
   // moment that the test draws.
@@ -166,12 +180,62 @@ module clock_switch_tb;
     end
   end
 
+  // Keep the live selection dropped through a core reset
+  // From the fall of the reset request until the controller leaves reset,
+  // live_request and the first stage of the live leg synchronizer must not
+  // rise, not even for the difference of two delays. The live gate passes
+  // its last clk_live edge at most two and a half clk_live cycles after the
+  // request falls.
+  bit      request_watch = 1'b0;
+  realtime request_fall = NEVER;
+  realtime request_live_period = LIVE_PERIOD;
+  int      request_watches = 0;
+  int      live_request_rises = 0;
+  int      live_sync_rises = 0;
+  int      late_live_edges = 0;
+
+  always @(negedge dut.rst_request_n) begin
+    if (rst_core_n === 1'b0) begin
+      request_watch = 1'b1;
+      request_fall = $realtime;
+      request_live_period = 2.0 * live_half;
+      request_watches++;
+    end
+  end
+
+  always @(posedge dut.rst_switch_n) request_watch = 1'b0;
+
+  always @(posedge dut.live_request) begin
+    if (measuring && request_watch) begin
+      live_request_rises++;
+      fail($sformatf("live_request rose %0.3f ns after the reset request fell, before the controller left reset",
+                     $realtime - request_fall));
+    end
+  end
+
+  always @(posedge dut.u_live_sync.first) begin
+    if (measuring && request_watch) begin
+      live_sync_rises++;
+      fail("first stage of the live leg synchronizer took a live request during a core reset");
+    end
+  end
+
+  always @(posedge dut.live_leg) begin
+    if (measuring && request_watch && $realtime - request_fall > 2.5 * request_live_period + SETTLE) begin
+      late_live_edges++;
+      fail($sformatf("clk_live edge reached CCLK %0.3f ns after the reset request fell, in the hand-over",
+                     $realtime - request_fall));
+    end
+  end
+
   // Hand CCLK from the live leg to the clk_mem leg a whole cycle apart
   // The forced release runs on clk_mem registers, which sit on the clk_mem
   // tree of the layout. The clk_mem leg's first edge therefore comes at
   // least one clk_mem cycle after the live leg fell, so that the delay of
   // step 2 through the leg clear fits in the CCLK low phase (PTD
-  // specification, Clock switch).
+  // specification, Clock switch). In a core reset step 2 comes from the
+  // second delay stage, so the live leg falls up to that stage's delay after
+  // the edge.
   realtime live_leg_fall = NEVER;
   int      handover_checks = 0;
 
@@ -180,7 +244,7 @@ module clock_switch_tb;
   always @(posedge dut.memory_leg) begin
     if (measuring && cclk_source == SOURCE_LIVE) begin
       handover_checks++;
-      if ($realtime - live_leg_fall < MEMORY_PERIOD - SETTLE) begin
+      if ($realtime - live_leg_fall < MEMORY_PERIOD - (request_watch ? stage_delay : 0.0) - SETTLE) begin
         fail($sformatf("clk_mem leg rose %0.3f ns after the live leg fell, less than one clk_mem cycle",
                        $realtime - live_leg_fall));
       end
@@ -440,13 +504,16 @@ module clock_switch_tb;
   end
 
   // Keep a reset change off clk_mem edges
-  // The bench counts clk_mem edges from the change, so the two must not
-  // fall in one time step.
+  // The bench counts clk_mem edges from the change, so the reset request,
+  // which follows rst_core_n after the reset synchronizer's delay, must not
+  // meet an edge.
   task automatic clear_memory_edge();
     realtime since;
     since = $realtime - memory_edge;
-    if (since < 2.0 * SETTLE || MEMORY_PERIOD - since < 2.0 * SETTLE) begin
+    if (since < 2.0 * SETTLE) begin
       #(4.0 * SETTLE);
+    end else if (MEMORY_PERIOD - since < OUTPUT_DELAY_MAX + 2.0 * SETTLE) begin
+      #(MEMORY_PERIOD - since + 4.0 * SETTLE);
     end
   endtask
 
@@ -616,6 +683,119 @@ module clock_switch_tb;
   int      port_checks = 0;
   int      port_misses = 0;
 
+  // Choose the reset stages' delays
+  // The first six sets take every order of three delays 0.3 ns apart, the
+  // seventh gives the three one delay, and the last draws each.
+  localparam int  DELAY_SETS = 8;
+  localparam int  DELAY_DRAWN = DELAY_SETS - 1;
+  localparam real DELAY_STEP = 0.3;
+
+  task automatic set_delays(input int index);
+    real low;
+    real middle;
+    real high;
+    low = OUTPUT_DELAY_MIN;
+    middle = OUTPUT_DELAY_MIN + DELAY_STEP;
+    high = OUTPUT_DELAY_MIN + 2.0 * DELAY_STEP;
+    case (index)
+      0: begin
+        request_delay = low;
+        hold_delay = middle;
+        stage_delay = high;
+      end
+      1: begin
+        request_delay = low;
+        hold_delay = high;
+        stage_delay = middle;
+      end
+      2: begin
+        request_delay = middle;
+        hold_delay = low;
+        stage_delay = high;
+      end
+      3: begin
+        request_delay = middle;
+        hold_delay = high;
+        stage_delay = low;
+      end
+      4: begin
+        request_delay = high;
+        hold_delay = low;
+        stage_delay = middle;
+      end
+      5: begin
+        request_delay = high;
+        hold_delay = middle;
+        stage_delay = low;
+      end
+      6: begin
+        request_delay = middle;
+        hold_delay = middle;
+        stage_delay = middle;
+      end
+      default: begin
+        request_delay = draw(OUTPUT_DELAY_MIN, OUTPUT_DELAY_MAX);
+        hold_delay = draw(OUTPUT_DELAY_MIN, OUTPUT_DELAY_MAX);
+        stage_delay = draw(OUTPUT_DELAY_MIN, OUTPUT_DELAY_MAX);
+      end
+    endcase
+  endtask
+
+  // Follow a short core reset with the delays
+  // Each term change must come its register's delay after the clk_mem edge,
+  // which shows that the build added the delays.
+  localparam int  PULSE_TRIALS = 2 * 3 * 3 * DELAY_SETS;
+  localparam int  INSIDE_NONE = 0;
+  localparam int  INSIDE_ONE = 1;
+  localparam int  INSIDE_MORE = 2;
+  localparam real TIME_MATCH = 0.002;
+
+  bit      pulse_trial = 1'b0;
+  realtime live_target = NEVER;
+  int      aligned_falls = 0;
+  int      delay_checks = 0;
+  int      pulse_count [3];
+  realtime request_rise_time;
+  realtime held_fall_time;
+  realtime held_rise_time;
+  realtime switch_fall_time;
+
+  task automatic check_delay(input string term, input real modelled);
+    delay_checks++;
+    if ($realtime - memory_edge - modelled > TIME_MATCH || modelled - ($realtime - memory_edge) > TIME_MATCH) begin
+      fail($sformatf("%s changed %0.3f ns after its clk_mem edge, not the modelled %0.3f ns", term,
+                     $realtime - memory_edge, modelled));
+    end
+  endtask
+
+  always @(posedge dut.rst_request_n) begin
+    if (pulse_trial) begin
+      request_rise_time = $realtime;
+      check_delay("reset request", request_delay);
+    end
+  end
+
+  always @(dut.rst_held_n) begin
+    if (pulse_trial) begin
+      if (dut.rst_held_n === 1'b0) held_fall_time = $realtime;
+      if (dut.rst_held_n === 1'b1) held_rise_time = $realtime;
+      check_delay("second hold stage", hold_delay);
+    end
+  end
+
+  always @(negedge dut.rst_switch_n) begin
+    if (pulse_trial) begin
+      switch_fall_time = $realtime;
+      check_delay("second delay stage", stage_delay);
+    end
+  end
+
+  always @(negedge clk_live) begin
+    if (pulse_trial && $realtime > live_target - TIME_MATCH && $realtime < live_target + TIME_MATCH) begin
+      aligned_falls++;
+    end
+  end
+
   int      trial;
   int      errors_before_case;
   realtime memory_offset;
@@ -638,6 +818,9 @@ module clock_switch_tb;
     live_offset = draw(0.0, LIVE_PERIOD);
     $display("clock_switch: seed %0d, clk_mem phase %0.3f ns, hclk phase %0.3f ns, clk_live phase %0.3f ns",
              seed_given, memory_offset, host_offset, live_offset);
+    set_delays(DELAY_DRAWN);
+    $display("clock_switch: clock-to-output delays: reset request %0.3f ns, hold stages %0.3f ns, delay stages %0.3f ns",
+             request_delay, hold_delay, stage_delay);
     fork
       begin
         #(memory_offset);
@@ -1039,7 +1222,150 @@ module clock_switch_tb;
     $display("  %0d resets, shortest CCLK phase: high %0.3f ns, low %0.3f ns, %0d errors", RESET_TRIALS,
              case_shortest_high, case_shortest_low, errors - errors_before_case);
 
+    // Pulse rst_core_n in live mode with the delays
+    // Each trial takes a set of delays, a place in the clk_mem cycle and no,
+    // one or several clk_mem edges inside the pulse. Before the pulse it
+    // moves clk_live so that a falling edge comes between the delays of two
+    // terms of live_request that a pulse with no edge inside changes on one
+    // clk_mem edge: the request and the second hold stage on the second
+    // rising edge after the release, or, where the request is the later of
+    // the two, the second hold stage and the second delay stage two edges
+    // later. clk_live runs at 118 MHz and at 105 MHz. The first trial holds
+    // rst_core_n low for 2 ns from 3 ns after a clk_mem edge (from 408 to
+    // 410 ns with clk_mem rising at 405 ns).
+    $display("clock_switch: short rst_core_n in live mode with clock-to-output delays");
+    for (int kind = 0; kind < 3; kind++) begin
+      pulse_count[kind] = 0;
+    end
+    errors_before_case = errors;
+    case_shortest_high = 1.0e9;
+    case_shortest_low = 1.0e9;
+    case_watch = 1'b1;
+    for (trial = 0; trial < PULSE_TRIALS; trial++) begin
+      int      pulse_kind;
+      int      place;
+      int      edges_inside;
+      real     offset;
+      real     width;
+      realtime first_edge;
+      realtime pulse_start;
+      realtime release_edge;
+      realtime request_edge;
+      realtime restart;
+      bit      released;
+      pulse_kind = trial / DELAY_SETS % 3;
+      place = trial / (3 * DELAY_SETS) % 3;
+      live_half = trial / (9 * DELAY_SETS) == 0 ? LIVE_PERIOD / 2.0 : LIVE_SLOWEST_PERIOD / 2.0;
+
+      // Go to live
+      if (mode_replay !== 1'b0) begin
+        switch_mode(1'b0, CASE_TO_LIVE);
+      end
+      #(draw(20.0, 60.0));
+
+      // Place the pulse in the clk_mem cycle
+      // The fall stays the longest delay clear of the next edge, so that the
+      // reset request meets no edge either.
+      set_delays(trial % DELAY_SETS);
+      if (pulse_kind == INSIDE_NONE) begin
+        offset = draw(0.2 + place * 2.5, 0.2 + (place + 1) * 2.5);
+        width = draw(2.0, MEMORY_PERIOD - 0.2 - offset);
+        edges_inside = 0;
+      end else begin
+        offset = draw(0.2 + place * 2.9, 0.2 + (place + 1) * 2.9);
+        edges_inside = pulse_kind == INSIDE_ONE ? 1 : $dist_uniform(seed, 2, 4);
+        width = MEMORY_PERIOD - offset + (edges_inside - 1) * MEMORY_PERIOD + draw(0.2, MEMORY_PERIOD - 0.2);
+      end
+      if (trial == 0) begin
+        offset = 3.0;
+        width = 2.0;
+      end
+      first_edge = memory_edge + MEMORY_PERIOD * $ceil(($realtime - memory_edge + 6.0 * live_half) / MEMORY_PERIOD);
+      pulse_start = first_edge + offset;
+      release_edge = first_edge + MEMORY_PERIOD * $ceil((offset + width) / MEMORY_PERIOD);
+      request_edge = release_edge + MEMORY_PERIOD;
+
+      // Choose the falling clk_live edge
+      if (request_delay >= hold_delay && hold_delay < stage_delay) begin
+        live_target = request_edge + 2.0 * MEMORY_PERIOD + (hold_delay + stage_delay) / 2.0;
+      end else begin
+        live_target = request_edge + (request_delay + hold_delay) / 2.0;
+      end
+
+      // Move clk_live onto it
+      // clk_live stays high from a rising edge until the restart, for less
+      // than two cycles, which only lengthens a CCLK high phase.
+      @(posedge clk_live);
+      live_run = 1'b0;
+      restart = live_target - 2.0 * live_half * $floor((live_target - $realtime - live_half) / (2.0 * live_half));
+      if (restart >= pulse_start) begin
+        fail("clk_live restart placed after the pulse start");
+      end
+      #(restart - $realtime);
+      start_live();
+
+      // Pulse rst_core_n, which puts CTRL back to replay
+      #(pulse_start - $realtime);
+      request_rise_time = NEVER;
+      held_fall_time = NEVER;
+      held_rise_time = NEVER;
+      switch_fall_time = NEVER;
+      pulse_trial = 1'b1;
+      rst_core_n = 1'b0;
+      mode_replay = 1'b1;
+      #(width);
+      rst_core_n = 1'b1;
+
+      // Wait for the controller to leave reset
+      released = 1'b0;
+      fork
+        begin
+          @(posedge dut.rst_switch_n);
+          released = 1'b1;
+        end
+        #(12.0 * MEMORY_PERIOD);
+      join_any
+      disable fork;
+      repeat (2) @(posedge clk_mem);
+      #(SETTLE);
+      pulse_trial = 1'b0;
+      pulse_count[pulse_kind]++;
+      if (!released) begin
+        fail("switch controller still in reset 12 clk_mem cycles after a short rst_core_n");
+      end
+      if (cclk_source != SOURCE_MEMORY || replay_port_enable !== 1'b1 || live_port_enable !== 1'b0) begin
+        fail("not in replay after a short rst_core_n");
+      end
+      if (trial == 0) begin
+        $display("  2 ns pulse: clk_mem rising at %0.3f ns and every 10 ns, rst_core_n low from %0.3f to %0.3f ns,",
+                 first_edge, pulse_start, pulse_start + width);
+        $display("    delays %0.2f, %0.2f and %0.2f ns, reset request rose at %0.3f ns, second hold stage fell at %0.3f",
+                 request_delay, hold_delay, stage_delay, request_rise_time, held_fall_time);
+        $display("    and rose at %0.3f ns, second delay stage fell at %0.3f ns, clk_live fell at %0.3f ns, %0d errors",
+                 held_rise_time, switch_fall_time, live_target, errors - errors_before_case);
+      end
+      #(draw(20.0, 60.0));
+    end
+    case_watch = 1'b0;
+    live_half = LIVE_PERIOD / 2.0;
+    $display("  %0d pulses with no clk_mem edge inside, %0d with one and %0d with two to four, %0d term delays",
+             pulse_count[INSIDE_NONE], pulse_count[INSIDE_ONE], pulse_count[INSIDE_MORE], delay_checks);
+    $display("    measured, clk_live falling at the chosen point in %0d of %0d pulses", aligned_falls, PULSE_TRIALS);
+    $display("  %0d pulses, shortest CCLK phase: high %0.3f ns, low %0.3f ns, %0d errors", PULSE_TRIALS,
+             case_shortest_high, case_shortest_low, errors - errors_before_case);
+    if (aligned_falls != PULSE_TRIALS) begin
+      fail($sformatf("clk_live fell at the chosen point in %0d of %0d pulses", aligned_falls, PULSE_TRIALS));
+    end
+    if (delay_checks < 4 * PULSE_TRIALS) begin
+      fail($sformatf("%0d term delays measured in %0d pulses, at least 4 each expected", delay_checks,
+                     PULSE_TRIALS));
+    end
+
     // Report
+    $display("clock_switch: %0d core resets watched from the reset request until the controller left reset:",
+             request_watches);
+    $display("  live_request rose %0d times, the live leg synchronizer took it %0d times, %0d late clk_live edges",
+             live_request_rises, live_sync_rises, late_live_edges);
     $display("clock_switch: %0d removed clk_live edges and %0d removed clk_mem edges checked", live_removed,
              memory_removed);
     $display("clock_switch: new port enable checked at %0d live and %0d replay openings", live_open_checks,
@@ -1054,7 +1380,8 @@ module clock_switch_tb;
         || switch_count[CASE_RESTART] == 0 || switch_count[CASE_BEFORE_LIVE_CLOCK] == 0 || live_close_checks == 0
         || replay_close_checks == 0 || live_open_checks == 0 || replay_open_checks == 0 || handover_checks == 0
         || switch_count[CASE_AFTER_CORE_RESET] == 0 || release_checks == 0 || early_releases == 0 || port_checks == 0
-        || reset_edge_checks == 0 || falls_live_high == 0 || falls_live_low == 0) begin
+        || reset_edge_checks == 0 || falls_live_high == 0 || falls_live_low == 0 || request_watches == 0
+        || pulse_count[INSIDE_NONE] == 0 || pulse_count[INSIDE_ONE] == 0 || pulse_count[INSIDE_MORE] == 0) begin
       fail("a check never ran");
     end
     for (int kind = 0; kind < RESET_KINDS; kind++) begin

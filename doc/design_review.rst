@@ -382,11 +382,11 @@ Closure review
        opens the ``clk_mem`` leg at the same moment, and CCLK gave high
        phases down to 0.039 ns and low phases down to 0.055 ns.
      - medium
-     - Fixed in release 1.2 as a metal-only change: a core reset runs the
-       forced release's steps (PTD specification, Clock switch and Release
-       1.2, and the core reset review below). The core-reset case of the
-       clock switch unit bench fails on release 1.1's RTL (all 8 seeds,
-       phases down to 0.017 ns) and passes on 1.2's.
+     - Fixed in release 1.2: a core reset runs the forced release's steps
+       (PTD specification, Clock switch, and the core reset review below).
+       The core-reset case of the clock switch unit bench fails on release
+       1.1's RTL (all 8 seeds, phases down to 0.017 ns) and passes on
+       1.2's.
      - ``make test-clock-switch``; the switch case ``core_reset`` on the
        RTL and on the final netlist with SDF
    * - C18
@@ -402,28 +402,89 @@ Closure review
        The fault is in release 1.1 as well; the RTL bench's one start state
        never met the timing.
      - medium
-     - Fixed in release 1.2 as a metal-only change: the request load also
-       needs the synchronized acknowledge (PTD specification, Refill
-       engine and Release 1.2). The refill engine's unit bench fails 6 of
-       48 trials on release 1.1's RTL (each 2 ns pulse on the ``clk_mem``
-       edge after the miss was taken) and passes 48 of 48 on 1.2's. The
-       top-level bench now fails any request between a core reset and the
-       next write that enables a stream, and has a third short pulse with
-       requests queued behind one held at the port.
+     - Fixed in release 1.2: the request load also needs the synchronized
+       acknowledge (PTD specification, Refill engine). The refill engine's
+       unit bench fails 6 of 48 trials on release 1.1's RTL (each 2 ns
+       pulse on the ``clk_mem`` edge after the miss was taken) and passes
+       48 of 48 on 1.2's. The top-level bench fails any request between a
+       core reset and the next write that enables a stream, except one
+       that the reset finds at the port or that is loaded on its first two
+       ``clk_mem`` edges (C21), and has a third short pulse with requests
+       queued behind one held at the port.
      - ``make test-refill-reset``, ``make test-bad-inputs`` (both in
        ``make ci``); the sign-off command's ``bench`` and ``gatesim``
+   * - C19
+     - Found on release 1.2's RTL, not by a reviewer. A taken word that
+       waits in the input stage (head or spare slot) was judged by the
+       STREAM_EN in force when it left the head, not when the port took it.
+       In replay mode with streams 0 and 3 enabled, stream 3 stalled on a
+       miss stops the port with a stream 0 word of bytes 08 75 24 waiting.
+       The host disables stream 0 and enables it again, and stream 0 then
+       sends a sync to 0x00050000: the first record is SYNC 0x00082474,
+       made of the old bytes and the new, and wrong records and refill
+       requests follow. Bytes taken while the stream was disabled reach it
+       after its enable in the same way.
+     - medium
+     - Fixed in release 1.3: ``trace_in`` clears the byte count of a word
+       taken for a disabled stream and of a waiting word in every cycle in
+       which its stream is disabled, so every word follows the STREAM_EN
+       that the core holds when the port takes it (PTD interface
+       specification, Formatter words; PTD specification, Trace input and
+       deformatter).
+     - top-level bench: a stream disabled and enabled again, and a stream
+       enabled, while a word of it waits in the stalled input stage
+   * - C20
+     - Found on release 1.2's RTL, not by a reviewer. A CTRL write of
+       0x000000F1 driven for 1 to 6 ``hclk`` cycles during ``rst_host_n``,
+       and dropped before the release, gets no ``reg_ack`` but takes
+       effect: CTRL reads 0x000000F1 instead of 0x00000001, so every stream
+       is enabled, and a write of MODE 0 would switch the clock. The CTRL
+       write followed the access, which the host reset did not qualify,
+       while a SCRATCH write in the same case was ignored.
+     - medium
+     - Fixed in release 1.3 with K4: the register port's reset
+       ``rst_port_n`` (``rst_core_n`` and ``rst_host_n``) also qualifies
+       the access, so no write reaches CTRL or SCRATCH during either reset
+       (PTD specification, Register port).
+     - ``port_resets`` (CTRL and SCRATCH writes of 1 to 6 cycles, raised 1
+       to 3 cycles after ``rst_host_n`` asserts and dropped 1 to 3 cycles
+       before its release)
+   * - C21
+     - Found on release 1.2's RTL, not by a reviewer; a simulation without
+       delays cannot show it. ``rst_core_n`` cleared ``refill_req_valid``
+       at once while the capture buffer and the count of accepted requests
+       ran on. When the reset falls in the last nanoseconds before the
+       ``clk_mem`` edge at which the buffer takes the request, the buffer,
+       which has up to 5.0 ns of the cycle for its input path, can still
+       take a request that the PTD does not count, or the opposite. Taken
+       and not counted, its response can fill the line of the next epoch's
+       first request with the other line's code, and the walker writes
+       wrong records with no error. Counted and not taken, the count stays
+       one too high until ``rst_mem_n`` and blocks that stream.
+     - medium
+     - Fixed in release 1.3: ``refill_req_valid`` is cleared by
+       ``rst_mem_n`` only: a request at the port stays there, valid and
+       with its data stable, through ``rst_core_n`` until the buffer takes
+       it, and a request that the run stop finds at the port is marked
+       stale, so its response is taken and dropped (PTD interface
+       specification, Refill port and Resets; PTD specification, Refill
+       engine).
+     - refill engine unit bench with the buffer's input path delay
+       modelled (``make test-refill-reset``), which must fail on release
+       1.2's refill engine, a bad input of ``make test-bad-inputs`` (both
+       in ``make ci``)
 
 Core reset review
 -----------------
 
 The clock switch's reset architecture for release 1.2 was reviewed from the
 requirements and the changed specification alone (PTD specification, Clock
-switch, Resets and Release 1.2, and the PTD interface specification, Mode
-switch and Resets), as written for a first version of the fix in which the
-reset cleared the live gate enable at once and the controller took the
-reset two ``clk_mem`` edges later. K1, K3, K6 and K7 led to the released
-version, in which the reset drops the live selection at the live leg
-synchronizer and runs step 1 and step 2 after four delay stages.
+switch and Resets, and the PTD interface specification, Mode switch and
+Resets), as written for a first version of the fix in which the reset
+cleared the live gate enable at once and the controller took the reset two
+``clk_mem`` edges later. K1, K3, K6 and K7 led to release 1.2's version, in
+which the reset drops the live selection at the live leg synchronizer and
+runs step 1 and step 2 after four delay stages.
 
 .. list-table::
    :header-rows: 1
@@ -457,32 +518,51 @@ synchronizer and runs step 1 and step 2 after four delay stages.
        1, and every later step comes one edge late, so the stated edge
        counts are one short.
      - medium
-     - The first two delay stages are a ``sync_bit``, and the
-       specification states that every edge count of a core reset can be
-       one higher.
+     - The first two delay stages are two registers in series, which
+       resolve the sampled request as a two-register synchronizer does,
+       and the specification states that every edge count of a core reset
+       can be one higher.
      - PTD interface specification, Resets; not simulated (Icarus runs
        none of the SDF timing checks)
    * - K3
      - A 2 ns pulse: the request releases and the delayed reset asserts on
        the same ``clk_mem`` edge, so the clear of the live gate enable,
-       their AND, can glitch high for the leaves' skew.
+       their AND, can glitch high for the leaves' skew. Release 1.2 took
+       the AND away from the live gate enable's register, but its live
+       request ANDed only the request, the second delay stage and the
+       delayed reset. For a pulse with no ``clk_mem`` edge inside it, one
+       of them rose on the edge at which another fell, so the AND at the
+       live leg synchronizer's input could pulse high for the difference of
+       two clock-to-output delays, reopen the live gate while step 1 was
+       still to come, and let step 1 close it under a running ``clk_live``.
      - low
-     - The live gate enable's register no longer takes that AND. The live
-       selection is held by the request, the second delay stage and the
-       delayed reset together, and each hands over to the next with at
-       least one ``clk_mem`` cycle of overlap.
-     - core-reset case of the unit bench and switch case ``core_reset``,
-       with pulses of 2 to 30 ns
+     - Fixed in release 1.3: the live request ANDs the request and all four
+       delay stages. Each stage rises only on the edge at which the next
+       one falls, so every hand-over overlaps by a whole ``clk_mem`` cycle
+       and the live selection stays dropped, free of hazards, until the
+       controller is out of reset (PTD specification, Clock switch).
+     - short core-reset trials of the clock switch unit bench with
+       modelled clock-to-output delays (``make test-clock-switch``), which
+       must fail on release 1.2's live request, a bad input of ``make
+       test-bad-inputs`` (both in ``make ci``); core-reset case of the unit
+       bench and switch case ``core_reset``, with pulses of 2 to 30 ns
    * - K4
      - A CTRL write that the register port sees while ``rst_core_n`` is
        asserted, or in the first ``hclk`` cycle after, is acknowledged and
        lost, since CTRL is held in reset: a port takes a transfer while the
        logic behind it is in reset.
      - medium
-     - Open. It lies in the register port, which release 1.2 does not
-       change. Candidate fix: reset the register port's handshake with
-       CTRL's ``hclk`` reset as well.
-     - none
+     - Fixed in release 1.3: the access handshake, the SCRATCH write and
+       the read data are reset by ``rst_port_n``, the ``hclk`` release of
+       ``rst_core_n`` and ``rst_host_n`` together, which also qualifies the
+       access. The port takes no access until CTRL and SCRATCH are out of
+       reset, and a request raised before then waits for ``reg_ack`` (PTD
+       interface specification, Record port and register port; PTD
+       specification, Register port).
+     - ``port_resets`` (writes and reads of CTRL and SCRATCH raised from 4
+       ``hclk`` cycles before the release of a 200 ns ``rst_core_n`` to the
+       cycle after it, with ``reg_ack`` on the third edge after the
+       release)
    * - K5
      - Step 2 of a core reset now runs from the fourth delay register
        through the controller's reset tree, a path with no stated budget,
@@ -506,11 +586,13 @@ synchronizer and runs step 1 and step 2 after four delay stages.
        test mode, and whether the spare flip-flops are on a scan chain, is
        not stated.
      - low
-     - Every reset input of the controller takes the bypassed reset, and
-       the specification states that the two spare flip-flops are off the
-       chains and which faults scan test loses.
+     - Every reset input of the controller takes the bypassed reset. In
+       release 1.2 two of the delay registers were spare flip-flops off
+       the scan chains (release notes, Release 1.2). Release 1.3 builds all
+       four from the RTL with the rest of the logic and uses no spare
+       cell.
      - ``make test-scan-shift`` on the final netlist; PTD specification,
-       Release 1.2
+       Clock switch
    * - K8
      - ``refill_rsp_ready`` during ``rst_core_n`` is not given in the PTD
        interface specification, Resets.
@@ -528,24 +610,27 @@ are open. The first full pass with the spare cells (commit 2747c01)
 failed the clock checks; the second (run spare-2, commit de0161c, spare
 clock pins tied) passed them, and release 1.1 (run rel11, commit 0130d47)
 repeated its layout to the byte and signed off. The metal-only change
-trial ran on both final databases.
+trial ran on both final databases. The metal-only stage and its trial
+targets (``make eco-trial`` and the targets named with it below) are
+outside the build and run at commit 9c0fe7a.
 
-Release 1.2 is the first real use of the spare cells (PTD specification,
-Release 1.2; trial t13 on rel11's build, ``runs/release-1.2/``). It bears
-on the open rows as follows. S1: group 7, which served the fix, is spread
-over 16.2 um, and its cells lie 25 to 49 um from the clock switch's cells;
+Release 1.2 was the first real use of the spare cells (release notes,
+Release 1.2; trial t13 on rel11's build, ``runs/release-1.2/``). Release
+1.3 is laid out on every layer and uses none. Release 1.2 bore on the open
+rows as follows. S1: group 7, which served the fix, was spread
+over 16.2 um, and its cells lay 25 to 49 um from the clock switch's cells;
 no dense tile was involved. S3: each of the four ``clk_mem`` leaves of the
 clock switch had exactly one free sink under the fanout limit, enough for
 the four delay registers, so the group's buffer was not needed; the
-change's worst hold slack is 0.167 ns (fast corner, live mode, from the
+change's worst hold slack was 0.167 ns (fast corner, live mode, from the
 first spare flip-flop to the second), and the block's worst hold fell from
 +0.076 to +0.062 ns, in shift mode, where the two re-clocked flip-flops of
-the old reset synchronizer sit in their chain. S5: the two spare
-flip-flops stay off the chains, and the specification lists the faults
-that scan test loses. S6: both flip-flops of group 7 took ``clk_mem``. S7:
+the old reset synchronizer sat in their chain. S5: the two spare
+flip-flops stayed off the chains, and the release notes list the faults
+that scan test lost. S6: both flip-flops of group 7 took ``clk_mem``. S7:
 the clock switch region's nearest group served a clock switch fix; its
-other three groups lie 600 um or more away. S11: the spare check on the
-released database reads the change's list of cells in use.
+other three groups lay 600 um or more away. S11: the spare check on
+release 1.2's database read the change's list of cells in use.
 
 .. list-table::
    :header-rows: 1

@@ -15,8 +15,10 @@ pass-6's final database (record in ``runs/2026-12-21-sixth-pass.rst``),
 except where a table names an earlier pass: the abstract, supply and pin
 tables were read on pass-3's views, and pass-6's LEF abstract is the same
 file (the ``rebuilt`` check of
-sign-off compares it with the committed one). The README says what is
-signed off and what is open.
+sign-off compares it with the committed one). Release 1.3 is laid out
+anew on every layer, so its outline, pins and clock figures can differ
+from the ones here, and its hand-off views and the README's table give its
+own. The README says what is signed off and what is open.
 
 Placing the block
 -----------------
@@ -382,10 +384,18 @@ until the logic behind it is out of reset. At power-up, use this order:
 5. Write STREAM_EN in CTRL, wait until CONFIG_PENDING in STATUS is 0, and
    switch to live mode if you need it.
 
+The register port takes no access while ``rst_core_n`` or ``rst_host_n``
+is asserted, nor in the first ``hclk`` cycles after the later release. A
+request made then waits for ``reg_ack``, so the host needs no delay of its
+own after the release (PTD interface specification, Record port and
+register port).
+
 The capture buffer must also reset its refill interface with ``rst_mem_n``
-(PTD interface specification, Refill port). In test mode every reset
-synchronizer passes its port straight through, so hold all four resets
-high during scan shift.
+(PTD interface specification, Refill port). ``rst_core_n`` does not
+withdraw a request from the refill port: the request stays there until the
+capture buffer takes it, and the PTD discards its response. In test mode
+every reset synchronizer passes its port straight through, so hold all
+four resets high during scan shift.
 
 Port timing
 -----------

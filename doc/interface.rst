@@ -231,8 +231,12 @@ Both trace ports carry the same 32-bit formatter word.
      - trace bytes, the first in bits 7:0, then 15:8, then 23:16
 
 A word with a count of 0 carries no byte and is taken like any other. Bytes
-of a disabled stream are taken and discarded. The bytes of each stream form
-one byte stream, in the order of the words.
+of a disabled stream are taken and discarded. A word follows the STREAM_EN
+that the core holds at the CCLK edge where the port takes it, and a taken
+word that still waits inside the PTD when its stream is disabled is
+discarded as well. So the bytes taken before a disable never join those
+taken after the next enable. The bytes of each stream form one byte stream,
+in the order of the words.
 
 Throughput
 ^^^^^^^^^^
@@ -485,11 +489,14 @@ The capture buffer must obey these rules:
   accepted before the reset, and lines partly sent, are abandoned before
   ``rst_mem_n`` is released.
 
-``refill_req_valid`` stays low while ``rst_mem_n`` or ``rst_core_n`` is
-asserted. No miss from before ``rst_core_n`` reaches the port after it: the
-first request after a core reset is for a miss of a stream enabled after
-the release. The response of a request whose stream was disabled or reset
-before it completed is taken and discarded.
+``refill_req_valid`` stays low while ``rst_mem_n`` is asserted.
+``rst_core_n`` does not withdraw a request: one that is at the port when the
+reset asserts, or that is raised in the first two ``clk_mem`` cycles of the
+reset, stays there with its data stable until the capture buffer takes it.
+No other miss from before ``rst_core_n`` reaches the port: the next request
+after a core reset is for a miss of a stream enabled after the release. The
+response of a request whose stream was disabled or reset before it
+completed is taken and discarded.
 
 Record port and register port
 -----------------------------
@@ -504,6 +511,13 @@ the access takes place in that cycle. Keep ``reg_write``, ``reg_addr`` and
 ``reg_ack``, or keep it high for the next access. No access waits for CCLK:
 the register port answers from HCLK registers, so you can always change the
 mode, even when CCLK has stopped with ``clk_live``.
+
+The port takes no access while ``rst_core_n`` or ``rst_host_n`` is
+asserted, nor before the second rising ``hclk`` edge after the later of the
+two is released. A request raised in that time waits, with ``reg_ack`` at
+0, and is taken at the next rising edge, so ``reg_ack`` rises on the third
+rising edge after the release at the earliest. A request that meets the
+assertion of either reset at an ``hclk`` edge may or may not take place.
 
 .. list-table::
    :header-rows: 1
@@ -642,13 +656,13 @@ domain. No port takes a transfer while the logic behind it is in reset.
      - What it resets
      - What you see
    * - ``rst_core_n``
-     - everything in CCLK, the clock switch, CTRL, the record FIFO and the
-       refill FIFOs
+     - everything in CCLK, the clock switch, CTRL, SCRATCH, the register
+       port's handshake, the record FIFO and the refill FIFOs
      - CCLK runs from ``clk_mem`` by the fifth rising ``clk_mem`` edge
        after the reset asserts, with no phase shorter than 4.2 ns, and keeps
        running through the release; ``live_ready``, ``replay_ready``,
-       ``rec_valid`` and ``refill_req_valid`` are 0. Records in the FIFO are
-       discarded.
+       ``rec_valid`` and ``reg_ack`` are 0, and a request at the refill port
+       stays until it is taken. Records in the FIFO are discarded.
    * - ``rst_mem_n``
      - the refill port side and both refill FIFOs
      - ``refill_req_valid`` and ``refill_rsp_ready`` are 0. CCLK keeps

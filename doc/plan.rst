@@ -248,13 +248,18 @@ controller runs on until the fourth edge, so CCLK can miss the ``clk_mem``
 edges before the fifth but gets no short phase. In every mode CCLK runs
 from ``clk_mem`` by the fifth rising ``clk_mem`` edge after the request,
 and no phase is shorter than 4.2 ns at the switch output, at the SRAM clock
-pins or at the registers without a reset. The request, the second delay
-stage's output and the delayed reset overlap, and the live selection stays
-dropped while any of them is asserted, so that a pulse shorter than the
-delay cannot reopen the live leg. ``rst_core_n`` must stay low for at least
-2 ns. The first delay register samples the request asynchronously, and a
-request that meets its setup window can take one edge more, so every edge
-count here can be one higher.
+pins or at the registers without a reset. The live leg synchronizer's
+input is the AND of the live selection, the request and all four delay
+stages. For a pulse with no ``clk_mem`` edge inside it, the request is
+released on the edge at which the second stage falls, and each stage rises
+on the edge at which the one after it falls. Every term that rises is
+therefore ANDed with one that has been low for a whole ``clk_mem`` cycle,
+and the AND stays low, free of hazards, from the assertion until the
+controller is out of reset, so a pulse shorter than the delay cannot reopen
+the live leg. ``rst_core_n`` must stay low for at least 2 ns. The first
+delay register samples the request asynchronously, and a request that
+meets its setup window can take one edge more, so every edge count here
+can be one higher.
 
 CCLK keeps running from ``clk_mem`` through the release. The reset
 synchronizer releases on the second rising ``clk_mem`` edge after
@@ -268,9 +273,9 @@ controller's reset directly.
 
 The live leg synchronizer is cleared by the forced release alone
 (``live_pass``), which a core reset clears at step 2. It has no reset
-synchronizer of its own on ``clk_live`` any more: through one,
-``rst_core_n`` cut the live leg the moment it fell (design review C17). In
-shift mode ``rst_core_n`` clears it directly.
+synchronizer of its own on ``clk_live``, because ``rst_core_n`` would then
+cut the live leg the moment it fell. In shift mode ``rst_core_n`` clears it
+directly.
 
 In shift mode ``test_mode`` selects ``sclk`` at the live leg's test mux,
 holds the live gate open and the ``clk_mem`` gate shut. The ``clk_mem`` and
@@ -424,9 +429,10 @@ Resets
      - Domain
      - Effect of asserting it alone
    * - ``rst_core_n``
-     - CCLK, clock switch, CTRL
+     - CCLK, clock switch, CTRL, SCRATCH, register port handshake
      - empties the queues, the caches' valid bits, the walkers and the
-       record FIFO, and moves CCLK to ``clk_mem``
+       record FIFO, moves CCLK to ``clk_mem`` and holds off register
+       accesses. A refill request at the port stays until it is taken
    * - ``rst_mem_n``
      - ``clk_mem`` refill side
      - resets the refill port side and both refill FIFOs. The core side
@@ -434,7 +440,8 @@ Resets
    * - ``rst_host_n``
      - ``hclk``
      - resets the register port's handshake, the status snapshot and the
-       record FIFO. CTRL keeps its value
+       record FIFO, and holds off register accesses. CTRL and SCRATCH keep
+       their values
    * - ``rst_live_n``
      - ``clk_live``
      - resets the activity detector only
@@ -580,6 +587,14 @@ asynchronously, which covers the first ``clk_mem`` edge after a stopped
 it. Both ready outputs are plain register outputs, so they get the whole
 cycle less the 3.0 ns or 5.0 ns output budget.
 
+A word follows the STREAM_EN that the core holds at the CCLK edge where the
+port takes it. ``trace_in`` clears the byte count (bits 25:24) of a word
+taken for a disabled stream, and of a word waiting in the head or the spare
+slot in every cycle in which its stream is disabled. The deformatter passes
+a word of count 0 on without a byte, so a disable or an enable that
+overtakes a waiting word cannot carry its bytes into the stream's next
+enable.
+
 The deformatter adds the bytes of each word to its stream's pack register
 and writes a 32-bit word into the byte queue SRAM when four bytes are
 packed. A word adds at most three bytes to one stream, so at most one SRAM
@@ -646,21 +661,33 @@ Refill engine
 The refill engine grants the four caches' requests round-robin. Requests
 cross from CCLK to ``clk_mem`` and beats from ``clk_mem`` to CCLK through
 dual-clock register FIFOs with Gray pointers (4 requests and 8 beats of 64
-bits with stream and last). The ``clk_mem`` side keeps the stream of every
-outstanding request in order, with a stale mark set by ``rst_core_n`` or a
-stream disable, and drops the beats of stale requests. The two FIFOs are
-cleared as a whole by a handshake between the two sides, so neither side
-moves a pointer until both are out of reset. The ``clk_mem`` side loads a
-request into the port's register only while it is running and its
-synchronized acknowledge is high. A core reset with no ``clk_mem`` edge
-inside it releases the port's reset (``rst_core_n`` through two ``clk_mem``
-stages) on the second edge after it, on which the acknowledge synchronizer
-also falls, and the run state leaves its running state only on the third;
-in release 1.1, which tested the running state alone, a request queued
-just before such a reset reached the port on that third edge (design
-review C18). After ``rst_mem_n`` the core side reissues every request
-whose line was not complete and skips the beats already delivered, so each
-cache sees one continuous line.
+bits with stream and last). The two FIFOs are cleared as a whole by a run
+handshake between the two sides, so neither side moves a pointer until both
+are out of reset. ``rst_core_n`` stops the run through the CCLK side's
+acknowledge.
+
+The ``clk_mem`` side loads a request into the port's register only while
+the run is on and its synchronized acknowledge is high. A core reset with
+no ``clk_mem`` edge inside it lets the acknowledge synchronizer fall on the
+second edge after it, while the run state leaves its running state only on
+the third, so the acknowledge term keeps a request that was queued just
+before the reset off the port. A request can still be loaded on the first
+two ``clk_mem`` edges of a core reset, before the synchronized acknowledge
+falls.
+
+A request stays at the port, valid and with its data stable, until the
+capture buffer takes it. Only ``rst_mem_n`` clears ``refill_req_valid``.
+The capture buffer is not reset with the core and may sample the request
+late in the cycle, while the ``clk_mem`` side counts accepted requests over
+a short internal path, so the port and that count must see the same
+transfer at a core reset too. The ``clk_mem`` side keeps the stream of
+every accepted request in order. When the run stops, every entry and a
+request still waiting at the port are marked stale, and the beats of a
+stale request are taken and dropped. No request is loaded after that until
+the run restarts. The CCLK side drops the beats of a stream that was
+disabled after its request. After ``rst_mem_n`` the core side reissues
+every request whose line was not complete and skips the beats already
+delivered, so each cache sees one continuous line.
 
 Record builder and record FIFO
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -685,9 +712,19 @@ and the core takes only the last. CONFIG_PENDING is 1 while the handshake
 is busy or the held value differs from CTRL. The counters run in CCLK as
 16-bit halves with a registered carry, and a snapshot of all counters and
 status bits crosses to ``hclk`` through a handshake that repeats
-continuously. CTRL and SCRATCH are reset by
-``rst_core_n`` through a ``reset_sync`` on ``hclk``, and ``rst_host_n``
-resets only the handshake and the snapshot.
+continuously.
+
+CTRL and SCRATCH are reset by ``rst_core_n`` alone, through a
+``reset_sync`` on ``hclk``, so ``rst_host_n`` never changes the mode. The
+access handshake, the SCRATCH write, the read data register and the
+snapshot transfer are reset by ``rst_port_n``, a ``reset_sync`` on ``hclk``
+of ``rst_core_n`` and ``rst_host_n`` together, which also qualifies the
+access itself. ``rst_port_n`` is released on the same ``hclk`` edge as
+CTRL's reset or later. The port therefore takes no access while either
+reset is asserted or CTRL and SCRATCH are in reset, and no write reaches
+CTRL or SCRATCH during ``rst_host_n``. A request raised in that time waits
+for ``reg_ack``, and the PTD interface specification, Record port and
+register port, gives the edge at which it is taken.
 
 Size
 ----
@@ -745,18 +782,39 @@ frozen RTL at ``WAYPOINT_DEPTH`` 4 (``make synth``) gives:
 After the freeze an RTL change needs a reason from a report, a review
 finding or a failing test, and its commit message names that reason.
 
-Changes after the freeze: the clock switch's forced release (2cbb5e5, for
-the switch test's failing release off a stopped-high ``clk_live`` on the
-netlist, review finding C12). Synthesis of the released RTL gives 32,800
-logic cells, of which 5,940 flip-flops (pass-5).
+The RTL of release 1.3 differs from the frozen RTL in these changes. Each
+is described in its unit's section, and its failing case is in the design
+review.
 
-Release 1.2 changes the clock switch's core reset (review finding C17,
-for the CCLK pulses that the core-reset case of the clock switch unit bench
-finds on release 1.1's RTL) and the refill engine's request load (review
-finding C18, for the refill request after a 2 ns core reset that the
-release run's netlist simulation found, and that the refill engine's unit
-bench finds on release 1.1's RTL), as a metal-only change (see Release
-1.2).
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Design review
+   * - ``clock_switch``
+     - the forced release's step 1 on a falling and step 2 on the next
+       rising ``clk_mem`` edge (2cbb5e5)
+     - C12
+   * - ``clock_switch``
+     - a core reset runs the forced release's steps after four delay
+       stages, and the live leg synchronizer's input ANDs the request with
+       every delay stage
+     - C17, K3
+   * - ``refill_engine``
+     - a request is loaded only while the synchronized acknowledge is
+       high, and stays at the port through ``rst_core_n`` until it is
+       taken
+     - C18, C21
+   * - ``register_port``
+     - the access follows ``rst_core_n`` and ``rst_host_n`` together
+     - K4, C20
+   * - ``trace_in``
+     - a word follows the STREAM_EN at the edge where the port takes it
+     - C19
+
+Release 1.3 is laid out on every layer from this RTL, and the README's
+table gives its synthesis and layout figures.
 
 Floorplan
 ---------
@@ -772,8 +830,11 @@ that
 ``(2460 s - 40) (1640 s - 40) - (880 s) (764 s) = (cells + macros) / 0.53``
 
 and rounds the box height to 6.72 um, so that both sides stay on the routing
-track pitches at exactly 3:2. With the cell area after scan replacement
-(0.618 mm2 at ``WAYPOINT_DEPTH`` 4) and the 1.104 mm2 of macros this gives:
+track pitches at exactly 3:2. With the frozen RTL's cell area after scan
+replacement (0.618 mm2 at ``WAYPOINT_DEPTH`` 4) and the 1.104 mm2 of macros
+this gave the outline below. The stage computes the outline afresh from
+each synthesis, so the current layout's outline, which the README's table
+gives, can differ from it.
 
 .. list-table::
    :header-rows: 1
@@ -905,15 +966,17 @@ group with most of its flip-flops within the radius. The stage's report
 names each flip-flop's domain, and the spare check holds every spare
 flip-flop within the radius of a register of that domain.
 No spare flip-flop is placed for ``clk_live``. Its registers, in the clock
-switch, hang on two leaf nets, with 5 and 4 loads, below a net that also
-feeds the CCLK live leg. A fix there moves a flip-flop of the clock switch
-region's group 7, placed for ``cclk`` and ``clk_mem`` some 30 to 60 um from
-those leaves, onto one of them in metal. A trial moved both of group 7's
-flip-flops onto the two leaves (``flow/eco_trial_live_clock.txt``, on run
-spare-2's final database): the CCLK phase and insertion stayed as they
-were at all three corners, to the clock report's 1 ps, and the ``clk_live``
-sinks came up to 5 ps later; the clock report passed. ``sclk`` has no registers of its own: in
-shift mode it reaches every register through the test muxes.
+switch, hang on a few leaf nets below a net that also feeds the CCLK live
+leg. A fix there moves a flip-flop of the clock switch region's nearest
+group onto one of them in metal. On run spare-2's final database, whose
+``clk_live`` registers hung on two leaf nets with 5 and 4 loads, a trial
+moved both flip-flops of that region's group 7, placed for ``cclk`` and
+``clk_mem`` some 30 to 60 um from those leaves, onto the two leaves
+(``flow/eco_trial_live_clock.txt``): the CCLK phase and insertion stayed as
+they were at all three corners, to the clock report's 1 ps, and the
+``clk_live`` sinks came up to 5 ps later; the clock report passed.
+``sclk`` has no registers of its own: in shift mode it reaches every
+register through the test muxes.
 
 Spare flip-flops are ``sg13g2_sdfrbpq_1`` scan cells, off the scan chains:
 scan enable and scan data are tied low with the data input. With the reset
@@ -1002,26 +1065,28 @@ caches and waypoint queues have the least: their worst endpoints have 56 to
 every unit has 0.647 ns or more. The plan keeps no slack budget per
 region. Instead, a change is released only if its layout passes the sign-off
 command's parasitics, corners, slack, electrical, clocks, routing, antenna,
-DRC and LVS checks (``make eco-trial-signoff``), so a change whose cells and
-wire take more than a path's slack fails there; in the walkers' and caches'
-one-cycle loops that is likely at the endpoints listed under 0.2 ns, and a
-fix there needs the base layers.
+DRC and LVS checks (``make eco-trial-signoff``, see Metal-only changes), so
+a change whose cells and wire take more than a path's slack fails there; in
+the walkers' and caches' one-cycle loops that is likely at the endpoints
+listed under 0.2 ns, and a fix there needs the base layers.
 
 An earlier trial at 150 um,
 with a mix of 13 cells a group and buffers counted, needed 66 groups, 858
 cells or 2.6% of the logic, above the share of 1 to 2% that spare cells
 usually take.
 
-On the placement of release 1.0.1's flow the rule gives 55 groups: 935
+On the placement of release 1.0.1's flow the rule gave 55 groups: 935
 spare cells, of which 550 are logic cells, 1.68% of the design's 32,805
 logic cells counted alike, and 330 tie cells, the 55 spare ``sg13g2_tiehi``
-among them. The flip-flops are placed for 86 on ``cclk``, 14 on ``clk_mem``
-and 10 on ``hclk``. The regions have 5, 6, 7 and 5 (tiles 0 to 3), 14, 2, 12
-and 4 groups in the order above, and the largest distance from a logic cell
-to its nearest group centre is 181.1 um, in ``refill_host`` (stage
-``spare`` at commit de0161c). A group in the dense walker tiles is spread
-by the legalizer: group ``spare_g27`` in tile 2 has a cell 111.3 um from
-its centre, where most groups keep theirs within 20 to 60 um.
+among them. The flip-flops were placed for 86 on ``cclk``, 14 on
+``clk_mem`` and 10 on ``hclk``. The regions had 5, 6, 7 and 5 (tiles 0 to
+3), 14, 2, 12 and 4 groups in the order above, and the largest distance
+from a logic cell to its nearest group centre was 181.1 um, in
+``refill_host`` (stage ``spare`` at commit de0161c). A group in the dense
+walker tiles is spread by the legalizer: on that placement group
+``spare_g27`` in tile 2 had a cell 111.3 um from its centre, where most
+groups kept theirs within 20 to 60 um. The README's table gives the share
+and the largest distance of the current layout.
 
 The stage prints the largest distance and stops if it exceeds the radius
 less the allowance. ``scripts/check_spares.tcl`` (``make check-spares``)
@@ -1080,95 +1145,16 @@ flag through the spare inverter nearest the flag's register. The flag's
 register keeps its scan load; its one functional load, an ``a221oi`` of the
 read multiplexer, moves onto the inverter's output.
 
-Release 1.2
-^^^^^^^^^^^
-
-Release 1.2 changes only the metal and via masks of release 1.1. It makes
-two changes. The first is the clock switch's core reset (design review
-C17), which now runs the forced release's steps as the clock switch section
-describes. Spare group 7, in the clock switch region and 25 to 49 um from
-the switch's cells, and the two flip-flops of the live leg's old reset
-synchronizer make it:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cells
-     - Use
-   * - ``spare_g07_dff_0``, ``spare_g07_dff_1``
-     - the first two delay registers, on the ``clk_mem`` leaves
-       ``clknet_2_0__leaf_clock_clk_mem_tap_switch_net`` and
-       ``clknet_2_2__leaf_clock_clk_mem_tap_switch_net``
-   * - ``u_clock_switch.u_rst_leg.first``, ``u_clock_switch.u_rst_leg.second``
-     - the last two delay registers, moved from the ``clk_live`` leaf to the
-       ``clk_mem`` leaves ``clknet_2_3__leaf_clock_clk_mem_tap_switch_net``
-       and ``clknet_2_1__leaf_clock_clk_mem_tap_switch_net``. The four
-       leaves had seven sinks each, one below the fanout limit of eight.
-       These two keep their places in their scan chain
-   * - ``spare_g07_mux2_0``
-     - the scan bypass of the delay, which drives the root of the
-       controller's reset tree
-   * - ``spare_g07_nand2_0``, ``spare_g07_aoi21_0``, ``spare_g07_nor2_0``
-     - the AND of ``select_live``, the request, the second delay stage and
-       the delayed reset, at the live leg synchronizer's input
-   * - ``spare_g07_oai21_0``, ``spare_g07_inv_0``
-     - the AND of ``live_allow_request`` and the third delay stage, at the
-       live gate enable's register (step 1)
-
-The tie cell that held the old reset synchronizer's input high ties the
-four delay registers' resets high and the synchronizer's multiplexer input,
-which then gives ``rst_core_n`` in test mode and 1 otherwise. The two
-spare flip-flops are off the scan chains, like every spare flip-flop; scan
-test loses the stuck-at faults of their pins and of the multiplexer's
-``A0`` input.
-
-The second is the refill engine's request load (design review C18), which
-now also needs the synchronized acknowledge (see Refill engine). Synthesis
-built the load as an AND of several terms, one of which,
-``_31813_`` from ``u_refill_engine._23107_``, enters every use of the load
-and nothing else: the inverted load that drives the request register and
-the request FIFO's read side, and the 28 gates that select the FIFO's head
-into ``refill_req_line`` and ``refill_req_stream``. Two cells of spare
-group 45, in the ``refill_host`` region, put the acknowledge into that
-term, ahead of its three buffers:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cells
-     - Use
-   * - ``spare_g45_nand2_0``
-     - 60 um from ``u_refill_engine._23107_``: the NAND of ``_31813_`` and
-       ``u_refill_engine.core_acknowledge_sync``
-   * - ``spare_g45_inv_1``
-     - 58 um from it: the NAND inverted, which now drives the buffers
-       ``fanout24030``, ``fanout24031`` and ``fanout24032``
-
-A first description that gated only the inverted load left the 28 select
-gates on the old term; the sign-off command's ``equiv`` and ``rtl`` checks
-found those 28 registers' next states different from the RTL's (trial
-t15), though no port showed it, since they only load while
-``refill_req_valid`` is low.
-
-``eco/clock_switch_reset.txt`` and ``eco/refill_request_reset.txt`` are
-the changes' description files, which the ``metal`` stage applies in that
-order with ``flow/eco_metal.tcl`` to the base layers' final database;
-``finish`` then writes the released database, netlist and GDS.
-
-``rtl/`` holds the released RTL, so that the bench, coverage, mutants and
-the ``equiv`` and ``rtl`` checks judge what is released. The base layers
-must still be rebuilt exactly, so the layout stages from ``synth`` to
-``base`` take ``rtl/`` with ``eco/clock_switch_reset.patch`` and
-``eco/refill_request_reset.patch`` taken back out: ``make`` writes that
-clock switch and refill engine into the build folder and stops unless
-each SHA-256 is that of release 1.1's file. The two patches are the whole
-RTL change, and no module is kept in two copies. ``make synth-release`` synthesizes
-``rtl/`` itself for the ``equiv`` check, and the sign-off configuration's
-``frozen`` table holds the released layout to the base layers' database:
-ports, pins and their order, the outline, every cell and its place, the
-fill, the TopMetal1 grid and the clock trees, whose only new sinks are the
-two spare flip-flops. ``make check-base-layers-release`` compares the two
-GDS files below Metal1.
+No metal-only change is applied to the current layout. Release 1.3 is
+laid out on every layer from ``rtl/``, which synthesis reads directly, and
+its spare cells are placed and left unused, tied as the spare stage put
+them. The metal-only stage and its checks are outside the build and CI:
+``flow/eco_metal.tcl``, ``flow/eco_trial.mk``,
+``scripts/compare_base_layers.py``, ``scripts/eco_paths.tcl`` and release
+1.2's change files in ``eco/`` stay in the tree and run at commit 9c0fe7a,
+whose Makefile includes ``flow/eco_trial.mk`` and so has the ``make``
+targets named in this section. The release notes describe release 1.2's
+change.
 
 Power grid
 ----------

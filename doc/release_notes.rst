@@ -7,6 +7,102 @@ netlist, parasitics and the SDC of each mode. Each release below gives its
 commit, the run that signed it off and what changed. Runs are named as in
 the runs table, and every figure names its run and commit.
 
+Release 1.3
+-----------
+
+Release 1.3 mends five faults at the trace, register and refill ports of
+release 1.2, each of which broke a rule of the PTD interface specification
+or the requirements, and lays the block out again on every layer. Its RTL
+is that of commit 12ee549. Release commit and run: (figures: see the
+README).
+
+- Words across a stream disable and enable (design review C19). In release
+  1.2 the deformatter judged a word by the STREAM_EN in force when the word
+  left the input stage's head, so a word that waited there across a
+  disable and an enable joined its bytes to those of the next enable, and
+  bytes taken while the stream was disabled could reach it after its
+  enable. In release 1.3 every word follows the STREAM_EN that the core
+  holds when the port takes it (PTD interface specification, Formatter
+  words).
+- Register accesses at the end of ``rst_core_n`` (K4). In release 1.2 the
+  register port acknowledged a write of CTRL or SCRATCH in the last
+  ``hclk`` cycles of a core reset, while both registers were still held in
+  reset, and the write was lost. In release 1.3 the port takes no access
+  until they are out of reset, and a request made before then waits for
+  ``reg_ack`` (PTD interface specification, Record port and register port).
+- CTRL writes during ``rst_host_n`` (C20). In release 1.2 a CTRL write
+  driven during a host reset got no acknowledge but took effect. In
+  release 1.3 no write reaches CTRL or SCRATCH during either reset.
+- The live request at a short core reset (K3). In release 1.2, after a
+  ``rst_core_n`` pulse with no ``clk_mem`` edge inside it, the terms at the
+  live leg synchronizer's input handed over on single ``clk_mem`` edges, so
+  their AND could pulse high and reopen the live gate during the hand-over.
+  In release 1.3 the request and all four delay stages are ANDed, and each
+  hand-over overlaps by a whole ``clk_mem`` cycle (PTD specification, Clock
+  switch).
+- ``refill_req_valid`` at ``rst_core_n`` (C21). In release 1.2
+  ``rst_core_n`` cleared the refill request at once, while the capture
+  buffer, which is not reset with the core, could still take it late in
+  the cycle, so the PTD and the buffer could disagree about one request.
+  In release 1.3 a request stays at the port until the buffer takes it,
+  and its response is dropped (PTD interface specification, Refill port
+  and Resets).
+
+Synthesis reads ``rtl/`` directly, and the build has no base or metal
+stage, no base-layer comparison and no ``frozen`` table in the sign-off
+configuration. The spare stage places its groups as before, and no spare
+cell is in use. Release 1.2's change files in ``eco/``,
+``flow/eco_metal.tcl``, ``flow/eco_trial.mk``,
+``scripts/compare_base_layers.py`` and ``scripts/eco_paths.tcl`` stay in
+the tree, outside the build and CI, and run at commit 9c0fe7a.
+
+Sign-off
+^^^^^^^^
+
+The release run is ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` from
+an empty build folder, and the design review names the test of each fault
+in rows C19 to C21, K3 and K4 (figures: see the README).
+
+Changes from release 1.2
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.2
+     - 1.3
+   * - A word waiting in the input stage across a disable and enable
+     - joins the stream's next enable
+     - follows the STREAM_EN at its take
+   * - A register access raised near the end of ``rst_core_n``
+     - acknowledged, a write of CTRL or SCRATCH lost
+     - waits for ``reg_ack`` until CTRL and SCRATCH are out of reset
+   * - A CTRL write during ``rst_host_n``
+     - takes effect without ``reg_ack``
+     - ignored
+   * - Live request after a core reset with no ``clk_mem`` edge inside
+     - terms hand over on one edge
+     - each hand-over overlaps a whole ``clk_mem`` cycle
+   * - ``refill_req_valid`` at ``rst_core_n``
+     - cleared at once
+     - held until taken, the response dropped
+   * - Layers changed
+     - Metal1 to Metal5 and Via1 to Via4
+     - every layer
+   * - Spare cells in use
+     - 10 (8 of group 7, 2 of group 45)
+     - none
+   * - Timing, clocks, size, power and physical checks
+     - see release 1.2's table below
+     - (figures: see the README)
+
+Open items
+^^^^^^^^^^
+
+K1 and K8 of the core reset review stay open, and the README lists what
+else is open in release 1.3.
+
 Release 1.2
 -----------
 
@@ -32,12 +128,75 @@ fixes, signed off by the release run rel15.
 
 The change is made of spare group 7, the two flip-flops of the live leg's
 old reset synchronizer and two cells of spare group 45, and changes only
-the metal and via masks (PTD specification, Release 1.2). ``rtl/`` holds
-the released RTL, and the layout stages rebuild release 1.1's base layers
-from it less ``eco/clock_switch_reset.patch`` and
-``eco/refill_request_reset.patch``. The ``metal`` stage applies
-``eco/clock_switch_reset.txt`` and ``eco/refill_request_reset.txt`` to the
-base's final database.
+the metal and via masks (see the change on the spare cells below). At commit
+9c0fe7a ``rtl/`` holds release 1.2's RTL, and the layout stages from
+``synth`` to ``base`` rebuild release 1.1's base layers from it less
+``eco/clock_switch_reset.patch`` and ``eco/refill_request_reset.patch``,
+stopping unless each file so written has the SHA-256 of release 1.1's. The
+``metal`` stage applies ``eco/clock_switch_reset.txt`` and
+``eco/refill_request_reset.txt`` in that order with ``flow/eco_metal.tcl``
+to the base's final database, ``make synth-release`` synthesizes ``rtl/``
+for the ``equiv`` check, and the sign-off configuration's ``frozen`` table
+holds the released layout to the base layers' database.
+
+The change on the spare cells
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The clock switch's change uses spare group 7, in the clock switch region
+and 25 to 49 um from the switch's cells, and the two flip-flops of the live
+leg's old reset synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Use
+   * - ``spare_g07_dff_0``, ``spare_g07_dff_1``
+     - the first two delay registers, on the ``clk_mem`` leaves
+       ``clknet_2_0__leaf_clock_clk_mem_tap_switch_net`` and
+       ``clknet_2_2__leaf_clock_clk_mem_tap_switch_net``
+   * - ``u_clock_switch.u_rst_leg.first``, ``u_clock_switch.u_rst_leg.second``
+     - the last two delay registers, moved from the ``clk_live`` leaf to the
+       ``clk_mem`` leaves ``clknet_2_3__leaf_clock_clk_mem_tap_switch_net``
+       and ``clknet_2_1__leaf_clock_clk_mem_tap_switch_net``, which had
+       seven sinks each, one below the fanout limit of eight. These two
+       keep their places in their scan chain
+   * - ``spare_g07_mux2_0``
+     - the scan bypass of the delay, which drives the root of the
+       controller's reset tree
+   * - ``spare_g07_nand2_0``, ``spare_g07_aoi21_0``, ``spare_g07_nor2_0``
+     - the AND of ``select_live``, the request, the second delay stage and
+       the delayed reset, at the live leg synchronizer's input
+   * - ``spare_g07_oai21_0``, ``spare_g07_inv_0``
+     - the AND of ``live_allow_request`` and the third delay stage, at the
+       live gate enable's register (step 1)
+
+The tie cell that held the old reset synchronizer's input high ties the
+four delay registers' resets high and the synchronizer's multiplexer input,
+which then gives ``rst_core_n`` in test mode and 1 otherwise. The two
+spare flip-flops are off the scan chains, like every spare flip-flop, so
+scan test loses the stuck-at faults of their pins and of the multiplexer's
+``A0`` input.
+
+The refill engine's change puts the synchronized acknowledge into
+``_31813_`` (from ``u_refill_engine._23107_``), the one term of the
+synthesized request load that enters every use of the load and nothing
+else: the inverted load that drives the request register and the request
+FIFO's read side, and the 28 gates that select the FIFO's head into
+``refill_req_line`` and ``refill_req_stream``. Two cells of spare group 45,
+in the ``refill_host`` region, make it ahead of the term's three buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Use
+   * - ``spare_g45_nand2_0``
+     - 60 um from ``u_refill_engine._23107_``: the NAND of ``_31813_`` and
+       ``u_refill_engine.core_acknowledge_sync``
+   * - ``spare_g45_inv_1``
+     - 58 um from it: the NAND inverted, which drives the buffers
+       ``fanout24030``, ``fanout24031`` and ``fanout24032``
 
 Sign-off
 ^^^^^^^^

@@ -76,8 +76,9 @@ shared ``fill_valid``, ``fill_stream``, ``fill_data`` and ``fill_last``, beat
 0 first. A cache takes every beat with its stream number and never holds one
 back. The refill engine keeps each accepted line request until its last beat
 has been delivered. It reissues every such request after ``rst_mem_n``, and
-drops the beats of a request whose stream was disabled, or that was accepted
-before ``rst_core_n``.
+drops the beats of a request whose stream was disabled, or that was
+accepted or waiting at the refill port when ``rst_core_n`` stopped the
+refill run.
 
 Records
 -------

@@ -143,13 +143,11 @@ sign-off and floorplan checks.
 |---|---|
 | `make ci` | the checks above (18 to 22 min on 6 threads) |
 | `make place` | synthesis, floorplan, grid and placement, timed in every mode |
-| `make views` | every stage (`cts`, `route`, `eco`, `closure`, `drive`, `phase`, `base`, `metal`, `finish`) to GDS, then the hand-off |
-| `make base-rtl`, `make synth-release`, `make check-base-layers-release` | release 1.1's clock switch and refill engine from `rtl/` less the two patches in `eco/`, the synthesis of `rtl/` for `equiv`, and the released GDS against the base layers' below Metal1 |
-| `make signoff` | every stage, the base layers' finish, the metal-only change (`metal`), the whole sign-off run and the own checks |
+| `make views` | every stage (`cts`, `route`, `eco`, `closure`, `drive`, `phase`, `finish`) to GDS, then the hand-off |
+| `make signoff` | every stage, the whole sign-off run and the own checks |
 | `make test-refill-reset` | the refill engine's reset unit bench (48 `rst_core_n` and 24 `rst_mem_n` trials); its bad inputs, release 1.1's refill engine and a run state kept through `rst_mem_n`, run in `make test-bad-inputs` |
 | `make test-scan-shift-bad`, `make test-clock-report`, `make test-check-floorplan`, `make test-bad-inputs`, `make test-switch-rtl-bad`, `make test-switch-netlist-bad`, `make test-check-liberty-bad`, `make test-check-pin-order-bad`, `make test-parser-proof-bad`, `make test-bench-bad` | each own check on a planted fault, which it must fail |
 | `make spare`, `make check-spares`, `make check-spares-stages`, `make test-check-spares-bad` | the spare-cell stage, and the spare check on the final or every stage's database and on two bad inputs |
-| `make eco-trial`, `make check-base-layers`, `make eco-trial-equiv`, `make test-check-base-layers-bad`, `make test-eco-trial-equiv-bad`, `make eco-trial-clock-report`, `make eco-trial-signoff` | the metal-only change trial (`ECO_FILE` names the change) and its checks, with bad inputs |
 | `make slack-by-unit` | the worst setup slack at each unit's registers |
 | `make test-switch-netlist-typical` | the netlist switch cases at the typical corner |
 | `make views-twice` | two more hand-off builds, compared byte for byte |

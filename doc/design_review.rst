@@ -431,7 +431,7 @@ Closure review
        that the core holds when the port takes it (PTD interface
        specification, Formatter words; PTD specification, Trace input and
        deformatter).
-     - top-level bench: a stream disabled and enabled again, and a stream
+     - top-level bench run ``enable_epoch``: a stream disabled and enabled again, and a stream
        enabled, while a word of it waits in the stalled input stage
    * - C20
      - Found on release 1.2's RTL, not by a reviewer. A CTRL write of
@@ -446,7 +446,7 @@ Closure review
        ``rst_port_n`` (``rst_core_n`` and ``rst_host_n``) also qualifies
        the access, so no write reaches CTRL or SCRATCH during either reset
        (PTD specification, Register port).
-     - ``port_resets`` (CTRL and SCRATCH writes of 1 to 6 cycles, raised 1
+     - top-level bench run ``registers`` (CTRL and SCRATCH writes of 1 to 6 cycles, raised 1
        to 3 cycles after ``rst_host_n`` asserts and dropped 1 to 3 cycles
        before its release)
    * - C21
@@ -559,7 +559,7 @@ runs step 1 and step 2 after four delay stages.
        reset, and a request raised before then waits for ``reg_ack`` (PTD
        interface specification, Record port and register port; PTD
        specification, Register port).
-     - ``port_resets`` (writes and reads of CTRL and SCRATCH raised from 4
+     - top-level bench run ``registers`` (writes and reads of CTRL and SCRATCH raised from 4
        ``hclk`` cycles before the release of a 200 ns ``rst_core_n`` to the
        cycle after it, with ``reg_ack`` on the third edge after the
        release)

@@ -811,11 +811,12 @@ proc pads_needed {pads round} {
 }
 
 # Pad one SRAM clock pin
-# The pads stand at the pin's leaf buffer, unless that buffer lies more
-# than 100 um from the pin. They then stand at the pin, so that the long
-# wire stays on the tree's strong buffer: a pad at the far end of a 350 um
-# wire into cache 0's tag SRAM read 0.5 ns later on the global routes than
-# on the placement estimate, and that SRAM then missed hold by 0.9 ns.
+# The pads stand at the pin's leaf buffer, so that the wire into the macro
+# stays as the tree built it. Where that buffer lies more than 100 um from
+# the pin, the pad that drives the wire is an sg13g2_buf_8: an
+# sg13g2_buf_2 there drove 525 um into cache 0's tag SRAM and read 0.5 ns
+# later on the global routes than on the placement estimate, and that SRAM
+# then missed hold by 0.9 ns.
 proc pad_sram_pin {pin count} {
   global dbu leaf_pad_count leaf_pad_prefix
   set driver [net_driver [$pin getNet]]
@@ -823,14 +824,12 @@ proc pad_sram_pin {pin count} {
   set box [$pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) <= 100.0} {
-    pad_pin $pin $count $driver
-    return
-  }
-  for {set index 0} {$index < $count} {incr index} {
-    set pad [split_net [$pin getNet] [list $pin] sg13g2_buf_2 ${leaf_pad_prefix}_[incr leaf_pad_count] $pin_x $pin_y]
+  if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) > 100.0} {
+    set pad [split_net [$pin getNet] [list $pin] sg13g2_buf_8 ${leaf_pad_prefix}_[incr leaf_pad_count] $driver_x $driver_y]
     set pin [$pad findITerm A]
+    incr count -1
   }
+  pad_pin $pin $count $driver
 }
 
 foreach round {1 2} {

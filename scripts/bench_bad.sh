@@ -1,11 +1,13 @@
 #!/usr/bin/env bash
 # Top-level bench on deliberate design bugs
 #
-# The top-level bench (tb/ptd_tb.sv) lets live_ready fall on a falling
-# clk_mem edge at step 1 of a forced release, but only while clk_live is
-# stopped (PTD interface specification, Mode switch). This script shows that
-# the bench still fails a design whose live_ready falls on a falling clk_mem
-# edge while clk_live runs. For each tests/bench_bad/bad_*.patch it builds
+# Each patch in tests/bench_bad/ puts back one design bug that the top-level
+# bench (tb/ptd_tb.sv) must find: a live_ready that falls on a falling
+# clk_mem edge while clk_live runs, which the bench allows only at step 1 of
+# a forced release off a stopped clk_live (PTD interface specification, Mode
+# switch), and release 1.2's input stage and register port, whose faults at
+# a stream enable and at the end of a reset the bench's enable_epoch and
+# registers runs test. For each tests/bench_bad/bad_*.patch it builds
 # the bench with Verilator (--binary --timing, the build that sign-off's
 # bench check describes) on a patched copy of the RTL, runs the run that the
 # patch names, and requires BENCH FAIL with the patch's expected error. The

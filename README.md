@@ -145,7 +145,7 @@ sign-off and floorplan checks.
 | `make place` | synthesis, floorplan, grid and placement, timed in every mode |
 | `make views` | every stage (`cts`, `route`, `eco`, `closure`, `drive`, `phase`, `finish`) to GDS, then the hand-off |
 | `make signoff` | every stage, the whole sign-off run and the own checks |
-| `make test-refill-reset` | the refill engine's reset unit bench (48 `rst_core_n` and 24 `rst_mem_n` trials); its bad inputs, release 1.1's refill engine and a run state kept through `rst_mem_n`, run in `make test-bad-inputs` |
+| `make test-refill-reset` | the refill engine's reset unit bench (48 `rst_core_n` trials, 8 trials with the capture buffer's input path delay, 24 `rst_mem_n` trials); its bad inputs, release 1.2's and release 1.1's request logic and a run state kept through `rst_mem_n`, run in `make test-bad-inputs` |
 | `make test-scan-shift-bad`, `make test-clock-report`, `make test-check-floorplan`, `make test-bad-inputs`, `make test-switch-rtl-bad`, `make test-switch-netlist-bad`, `make test-check-liberty-bad`, `make test-check-pin-order-bad`, `make test-parser-proof-bad`, `make test-bench-bad` | each own check on a planted fault, which it must fail |
 | `make spare`, `make check-spares`, `make check-spares-stages`, `make test-check-spares-bad` | the spare-cell stage, and the spare check on the final or every stage's database and on two bad inputs |
 | `make slack-by-unit` | the worst setup slack at each unit's registers |
@@ -160,6 +160,12 @@ sign-off and floorplan checks.
 Run a release as `make signoff THREADS=8 SIGNOFF_ARGS=--release`, since the
 layout repeats only at a fixed thread count. `SIGNOFF_ARGS=--record`, in a run
 of its own, renews `runs/signoff.csv`.
+
+Release 1.2's metal-only change is not part of the build: `eco/` (its
+patches and change descriptions), `flow/eco_metal.tcl`, `flow/eco_trial.mk`,
+`scripts/compare_base_layers.py` and `scripts/eco_paths.tcl` stay in the
+tree for a later metal-only change, and run as they stand at commit
+9c0fe7a, where the Makefile still includes them.
 
 The hand-off is in `build/ptd/handoff`, with checksums in `manifest.txt`:
 

@@ -72,6 +72,7 @@ proc slack_line {label} {
   return $line
 }
 set before [slack_line before]
+set before_setup [sta::worst_slack_cmd max]
 tee -file $stage_dir/eco_${name}_before.rpt -quiet \
   [list report_checks -path_delay max -group_path_count 20 -format end]
 tee -file $stage_dir/eco_${name}_before.rpt -append -quiet \
@@ -866,6 +867,17 @@ write_db $::env(OUT_ODB)
 # Time the result on fresh parasitics
 read_spef [extract $::env(OUT_ODB) after]
 set after [slack_line after]
+
+# Drop a session that makes setup worse
+# The reroute can detour the changed nets through a crowded channel: on
+# trial t16 the last live slow session took setup from -0.181 to -2.054 ns
+# on walker 0's paths between cache 0's SRAMs. Such a session's database is
+# replaced by its input, which the next session or stage takes instead.
+if {[sta::worst_slack_cmd max] < min($before_setup, 0.0) - 0.05e-9} {
+  file copy -force $::env(IN_ODB) $::env(OUT_ODB)
+  append after "\neco $name: setup is worse than before the session, which is dropped; its input database is passed on"
+  puts "eco $name: setup is worse than before the session, which is dropped"
+}
 set drc_count 0
 if {[file exists $stage_dir/eco_${name}_drc.rpt]} {
   set handle [open $stage_dir/eco_${name}_drc.rpt]

@@ -204,7 +204,17 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+# Legalize again with every cell free where the locked cells leave no room
+# On trial t16 four new cells found no site among the locked cells of the
+# channel between cache 0's SRAMs. The cells that this moves have their
+# nets routed again below, as the new cells do.
+if {[catch {detailed_placement} message]} {
+  puts "$name: legalization with the old cells locked failed ($message); again with every cell free"
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

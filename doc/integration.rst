@@ -17,8 +17,7 @@ tables were read on pass-3's views, and pass-6's LEF abstract is the same
 file (the ``rebuilt`` check of
 sign-off compares it with the committed one). Release 1.3 is laid out
 anew on every layer, so its outline, pins and clock figures can differ
-from the ones here, and its hand-off views and the README's table give its
-own. The README says what is signed off and what is open.
+from the ones here, and its hand-off views will give its own. The README says what is signed off and what is open.
 
 Placing the block
 -----------------

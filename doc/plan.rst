@@ -813,8 +813,8 @@ review.
      - a word follows the STREAM_EN at the edge where the port takes it
      - C19
 
-Release 1.3 is laid out on every layer from this RTL, and the README's
-table gives its synthesis and layout figures.
+Release 1.3 is laid out on every layer from this RTL, and the README says
+how far that layout has come and gives its figures once measured.
 
 Floorplan
 ---------

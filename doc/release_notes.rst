@@ -13,8 +13,8 @@ Release 1.3
 Release 1.3 mends five faults at the trace, register and refill ports of
 release 1.2, each of which broke a rule of the PTD interface specification
 or the requirements, and lays the block out again on every layer. Its RTL
-is that of commit 12ee549. Release commit and run: (figures: see the
-README).
+is that of commit 12ee549. It is not released yet: its layout is not
+closed, and no release run has been made (see Open items below).
 
 - Words across a stream disable and enable (design review C19). In release
   1.2 the deformatter judged a word by the STREAM_EN in force when the word
@@ -59,9 +59,9 @@ the tree, outside the build and CI, and run at commit 9c0fe7a.
 Sign-off
 ^^^^^^^^
 
-The release run is ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` from
-an empty build folder, and the design review names the test of each fault
-in rows C19 to C21, K3 and K4 (figures: see the README).
+The release run is to be ``make signoff THREADS=8 SIGNOFF_ARGS=--release``
+from an empty build folder. The design review names the test of each fault
+in rows C19 to C21, K3 and K4, and ``make ci`` passes on the RTL.
 
 Changes from release 1.2
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -95,13 +95,17 @@ Changes from release 1.2
      - none
    * - Timing, clocks, size, power and physical checks
      - see release 1.2's table below
-     - (figures: see the README)
+     - not yet measured; trial t16 did not close timing
 
 Open items
 ^^^^^^^^^^
 
-K1 and K8 of the core reset review stay open, and the README lists what
-else is open in release 1.3.
+The layout of release 1.3 is open. Trial t16 routed it with no violation,
+but the timing ECO and the closure stage could not hold setup on walker
+0's paths in the channel between cache 0's SRAMs, where the reroutes of
+their changes detoured nets by up to 2 mm (run record of 2026-12-24). K1
+and K8 of the core reset review stay open, and the README lists what else
+is open in release 1.3.
 
 Release 1.2
 -----------

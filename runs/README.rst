@@ -306,6 +306,18 @@ of each run that decided something is listed below the table.
      - SIGNOFF PASS with ``--release`` (release 1.2); base layers equal to
        rel11's byte for byte, final database equal to t15's
      - as rel11, no cell added
+   * - t16
+     - release 1.3's RTL, every layer (``THREADS=8``); flow at 12ee549,
+       b332255, 0d7cf2a and, from the timing ECO, e794792 and 5ddf793
+     - closure stage, stopped (``DRT-0352``)
+     - 0.000 at global route after repair; -0.181 after the timing ECO;
+       -3.112 at maximum RC after the closure's first skew session
+     - -697 (closure, maximum RC)
+     - not measured
+     - -0.066 after the route stage's repair; met after the ECO
+     - 0
+     - 0 router violations and 0 antenna nets after routing
+     - 32,629 logic cells in synthesis
 
 ``WAYPOINT_DEPTH`` 4 is used from place-1 on. Figures of place-1 and place-2
 come from ``build/ptd/place/timing_<mode>.rpt`` of those runs; the synthesis
@@ -377,3 +389,7 @@ Records
   core reset that rel14's ``gatesim`` found (review C18), its unit bench,
   the fix on spare group 45, trial t15 on rel14's base database, and the
   second release 1.2 run (rel15). Report excerpts are in ``release-1.2/``.
+- ``2026-12-24-release-1.3.rst``: the five port faults of release 1.2,
+  their tests and bad inputs, and trial t16 of release 1.3's layout on
+  every layer, which routed clean but did not close timing in tile 0's
+  channel. Report excerpts are in ``release-1.3/``.

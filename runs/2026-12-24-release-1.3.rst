@@ -1,0 +1,143 @@
+Release 1.3: five port faults mended, every layer laid out again (trial t16)
+============================================================================
+
+Release 1.2 (9c0fe7a) had five faults at the trace, register and refill
+ports, each against a rule of the PTD interface specification or the
+requirements. The mends change four units (the input stage, the register
+port, the clock switch and the refill engine), so release 1.3 is a new
+layout on every layer from ``rtl/``. No metal-only version on the spare
+cells was tried. Excerpts are in ``runs/release-1.3/``.
+
+The faults and their tests
+--------------------------
+
+Each test came from the fault's case and fails on release 1.2's RTL. The
+bad inputs below are patches that put release 1.2's logic back into the
+mended RTL, and each check must fail on its patch and pass without it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault (review row)
+     - Mend (12ee549)
+     - Test, and what it gives on release 1.2's logic
+   * - A word waiting in the input stage crosses a stream disable and
+       enable (C19)
+     - ``trace_in`` clears the byte count of a word taken for a disabled
+       stream and of a waiting word whose stream is disabled
+     - top-level bench run ``enable_epoch``: ``expected 00050000, seen
+       00082474`` (case A), ``seen 00080000`` (case B), and requests for
+       lines that no walker needs
+   * - A register write at the end of ``rst_core_n`` is acknowledged and
+       lost (K4)
+     - the register port's handshake and access follow ``rst_port_n``,
+       the ``hclk`` release of ``rst_core_n`` and ``rst_host_n`` together
+     - run ``registers``: ``reg_ack is high during rst_core_n`` and ``CTRL
+       reads 00000001 after the acknowledged write`` for writes raised 4
+       to 0 cycles before the release
+   * - A CTRL write during ``rst_host_n`` takes effect (C20)
+     - the same ``rst_port_n`` qualifies the access that writes CTRL
+     - run ``registers``: ``CTRL reads 000000f1 after the release, it held
+       00000001`` in all 54 CTRL trials
+   * - A short core reset can glitch the live leg synchronizer's input
+       (K3)
+     - the first hold stage and the first delay stage join the live
+       request's AND
+     - clock switch unit bench with modelled clock-to-output delays: 8 of
+       8 seeds fail (``first stage of the live leg synchronizer took a
+       live request during a core reset``, and ``clk_live`` edges in CCLK
+       during the hand-over)
+   * - ``rst_core_n`` drops ``refill_req_valid`` under a capture buffer
+       that keeps running (C21)
+     - ``refill_req_valid`` is cleared by ``rst_mem_n`` only, and a
+       request that the run stop finds at the port turns stale
+     - refill engine unit bench with a 4 ns input path at the capture
+       buffer: the buffer took 178 requests and the PTD accepted 164, and
+       64 beats of another line reached a walker
+
+``make test-bench-bad`` runs the three top-level patches
+(``bench_bad.txt``), and ``make test-bad-inputs`` the clock switch's and
+the refill engine's. ``make ci`` passed at 189db98 (``ci_189db98.txt``):
+16 passed, with ``bench`` 18 of 18, coverage 98.8% of lines and 98.1% of
+branches, and mutants 28 of 30 and 20 of 20 in control. Survivors 5 and 30
+are those of release 1.2's draw.
+
+Two checks of the top-level bench follow the new rules: a read or write after a core reset is now
+acknowledged on the third ``hclk`` edge after the release, and a refill
+request at the port when ``rst_core_n`` asserts, or raised in its first
+two ``clk_mem`` cycles, stays until the capture buffer takes it.
+
+The layout
+----------
+
+The build no longer rebuilds release 1.1's base layers: synthesis reads
+``rtl/``, and the base and metal stages and the ``frozen`` table are gone.
+Synthesis gives 32,629 logic cells, 5,939 flip-flops.
+
+Trial t16 ran the stages at ``THREADS=8`` in a clean clone. Its first
+attempt (12ee549) stopped at global route with -2.148 ns of setup. Hold
+repair had cost that: cache 0's tag SRAM missed hold by 0.909 ns at its
+inputs, because its clock pin read 2.994 ns on the global routes against
+2.488 ns on the placement estimate. The tree drove that SRAM from the
+south arm's branch buffer, 525 um from its clock pin, and the tree stage's
+pads stood at that buffer, so an ``sg13g2_buf_2`` drove the whole wire.
+
+The second attempt (b332255) put such pads at the SRAM's pin instead. The
+pads then stood in the channel between cache 0's SRAMs, and global route
+read -3.417 ns on walker 0's paths through that channel, where nets of
+300 to 500 um of half-perimeter routed 1.9 to 2.8 mm. Three repair rounds
+did not bring it above -1.0 ns, and the attempt was stopped.
+
+The third attempt (0d7cf2a) keeps the pads at the leaf buffer and makes
+only the pad that drives a wire of over 100 um an ``sg13g2_buf_8``. Global
+route read -1.519 ns, one repair round met setup and hold repair left
+-0.066 ns for the timing ECO, and detailed routing ended with no
+violation and no antenna net::
+
+  step global_route              31 s  setup WNS -1.519 ns  hold WNS -0.635 ns
+  CCLK at global route: 657 leaves 2.588 to 2.843 ns, SRAM clock pins 2.325 to 2.802 ns
+  step repair_setup 1           202 s  setup WNS 0.000 ns  hold WNS -0.843 ns
+  step repair_hold              314 s  setup WNS -0.000 ns  hold WNS -0.066 ns
+  route done in 1199 s (THREADS=8)
+  drc_violations 0
+  antenna_nets 0
+
+The timing ECO's first four sessions left -0.181 ns of setup (live, slow,
+nominal extraction) and met hold. Its last live slow session could only
+resize, since its buffering stopped on ``RSZ-0074`` at a clock switch net,
+and after it routed its 179 changed nets again, setup read -2.054 ns
+(TNS -443 ns) on walker 0's paths from ``pc`` to cache 0's ``miss_line``:
+nets of the path that had carried 0.02 to 0.05 pF now carried 0.11 to
+0.24 pF. The closure stage then failed to legalize four pads among its
+locked cells. ``flow/eco.tcl`` now drops a session that makes setup
+worse and passes its input on (e794792), and ``flow/closure.tcl`` retries
+legalization with every cell free (5ddf793). Rerun from the ECO, the last
+session was dropped as intended::
+
+  before 5_live_slow setup WNS -0.181 TNS -0.215  hold WNS 0.124 TNS 0.000 ns
+  after 5_live_slow setup WNS -2.054 TNS -443.045  hold WNS 0.124 TNS 0.000 ns
+  eco 5_live_slow: setup is worse than before the session, which is dropped; its input database is passed on
+
+but the closure stage's first skew session did the same: 32 registers
+padded and 155 nets routed again took setup at the maximum RC from -0.592
+to -3.112 ns (TNS -697 ns), and its second session stopped in detailed
+routing on congested route guides (``DRT-0352``). Routes in that channel
+detour. On the clock tree stage's database of the second attempt, a global
+route put 24 nets centred between x 400 and 800 um and y 200 and 400 um
+(the channel between cache 0's SRAMs) on 1.1 to 2.8 mm of wire for 0.26
+to 0.69 mm of half-perimeter. On the placed database the channels of all
+four tiles hold the same share of logic (39% to 42% of their area in
+cells, walker and cache about equal). Release 1.2's layouts had the same
+floorplan and fences and closed; what makes tile 0's channel
+fail on this netlist was not found.
+
+A release run from an empty build folder (rel16, 5ddf793) was started
+beside t16 and stopped when t16's closure stage failed, since it builds
+the same layout. No sign-off run was made on release 1.3's layout.
+
+Open
+----
+
+- The layout of release 1.3, its release run and its hand-off views.
+- The flow changes of this trial (``flow/cts.tcl``, ``flow/eco.tcl``,
+  ``flow/closure.tcl``) have run only on t16.

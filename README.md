@@ -34,9 +34,12 @@ The picture's colours (`flow/snapshot.py`, which `make final-image` runs):
 
 ## Targets and results
 
-The figures are release 1.2's, from the sign-off command and the own checks
-of its release run rel15 at baee1de (`runs/2026-12-23-release-1.2-refill.rst`),
-which ended SIGNOFF PASS with every own check passing.
+The layout figures are release 1.2's, from the sign-off command and the own
+checks of its release run rel15 at baee1de
+(`runs/2026-12-23-release-1.2-refill.rst`), which ended SIGNOFF PASS with
+every own check passing. `rtl/` now holds release 1.3's RTL, whose layout
+is not closed yet (see Status), so those figures are not of the current
+RTL. The rows on the port rules give the current RTL's tests.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -57,76 +60,83 @@ which ended SIGNOFF PASS with every own check passing.
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (survivors 5 and 30, see Open) | rel15, baee1de |
 | Routing, DRC, LVS, antennas | none allowed | pass; 0 router violations, 0 antenna nets in the metal stage | rel15, baee1de |
 | Scan | every chain shifts | 8 of 8 chains (742 or 743 flip-flops) | rel15, baee1de |
-| Refill port after a core reset | no request from before `rst_core_n` after it (interface specification, Refill port) | refill unit bench 48 of 48 trials (6 fail on release 1.1's RTL); `gatesim` 22 of 22 | fcb5160; rel15, baee1de |
+| Refill port at a core reset | a request at the port stays until taken, no other request from before `rst_core_n` after it (interface specification, Refill port) | refill unit bench: 233 requests, buffer and PTD agree; 48 `rst_core_n` and 8 input-path-delay trials pass; release 1.2's logic fails (buffer took 178, PTD accepted 164) | `make ci` at 189db98 |
+| Stream enable at the input stage | a word follows the STREAM_EN at its take (interface specification, Formatter words) | bench run `enable_epoch` passes; release 1.2's input stage fails (SYNC 00082474 for 00050000) | `make ci` at 189db98; `bench_bad` at 9f98697 |
+| Register access at a reset | no access taken while CTRL and SCRATCH are in reset, no CTRL write during `rst_host_n` (interface specification, Record port and register port) | bench run `registers` passes; release 1.2's register port fails both cases | `make ci` at 189db98; `bench_bad` at 9f98697 |
+| Live request at a short core reset | no hazard at the live leg synchronizer (review K3) | clock switch unit bench with modelled clock-to-output delays, 8 of 8 seeds; release 1.2's live request fails 8 of 8 | `make ci` at 189db98 |
 | Hand-off views | Liberty equal to the flat block | views rebuilt 14 of 14 | rel15, baee1de |
 | Spare cells | a group within 200 um of each logic cell, 1 to 2% | 181.1 um at most; 1.68%; 10 cells in use (8 of group 7, 2 of group 45) | rel15, baee1de |
-| Metal-only change | base layers unchanged, netlist equal to the changed RTL | base databases equal to rel11's by SHA-256; `frozen` 10 of 10, `equiv` 6 of 6, `rtl` 6 of 6, `gatesim` 22 of 22 | rel15, baee1de |
+| Metal-only change (release 1.2 only) | base layers unchanged, netlist equal to the changed RTL | base databases equal to rel11's by SHA-256; `frozen` 10 of 10, `equiv` 6 of 6, `rtl` 6 of 6, `gatesim` 22 of 22 | rel15, baee1de |
 
 ## Status
 
-Release 1.2 is release 1.1's base layers with a metal-only change of two
-fixes: a core reset hands CCLK to `clk_mem` as a forced release does
-(review C17), and the refill engine sends no request after a core reset
-shorter than a `clk_mem` cycle (review C18). It is commit baee1de, signed
-off by its release run rel15: `make signoff THREADS=8
-SIGNOFF_ARGS=--release` from an empty build folder rebuilt release 1.1's
-base layers to the byte, applied both changes, and ended "SIGNOFF PASS ptd:
-33 passed; not applicable: levels" with `signoff/pending` empty
-(`runs/2026-12-23-release-1.2-refill.rst`). The first release run, rel14
-(C17 alone), had failed `gatesim`, which found C18. Release 1.1
-(0130d47) came before it; 1.0.1 (0064aa1) and 1.0
-(aa78fe4) came before it. The history is in `doc/release_notes.rst` and
-`runs/`.
-
-What release 1.2 changed from 1.1:
-
-| Item | Release 1.2 |
-|---|---|
-| Spare cells used | group 7: both flip-flops, `mux2`, `nand2`, `a21oi`, `nor2`, `o21ai` and one inverter; group 45: `nand2` and one inverter; the two flip-flops of the live leg's old `clk_live` reset synchronizer move to the `clk_mem` tree |
-| Nets | 31 routed again, 5 of them clock leaves (`eco/clock_switch_reset.txt` and `eco/refill_request_reset.txt`, 53 commands) |
-| Masks | Metal1 to Metal5 and Via1 to Via4; every layer below Metal1 as in release 1.1 |
-| RTL | `rtl/clock_switch.sv` and `rtl/refill_engine.sv` only, the whole change in `eco/clock_switch_reset.patch` and `eco/refill_request_reset.patch` |
+Release 1.3 is not signed off. Its RTL is done: it mends five faults of
+release 1.2 at the trace, register and refill ports (review C19, K4, C20,
+K3 and C21), each with a test that fails on release 1.2's logic and passes
+on the mended RTL, and `make ci` passes on it. The mends change four units,
+so release 1.3 is laid out again on every layer from `rtl/`, and the build
+no longer rebuilds release 1.1's base layers. That layout is open: trial
+t16 routed it with no violation, but its timing ECO and closure could not
+hold setup on walker 0's paths in the channel between cache 0's SRAMs,
+where every reroute detoured nets by up to 2 mm
+(`runs/2026-12-24-release-1.3.rst`). Release 1.2 (9c0fe7a, signed off
+by rel15 at baee1de) is the last signed-off release; 1.1 (0130d47), 1.0.1
+(0064aa1) and 1.0 (aa78fe4) came before it. The history is in
+`doc/release_notes.rst` and `runs/`.
 
 Closed:
 
-- Review C17: the core-reset cases fail on release 1.1's RTL and final
-  netlist and pass on release 1.2's RTL and final netlist.
-- Review C18: the refill engine's unit bench fails on release 1.1's RTL
-  and passes on 1.2's; `gatesim` passes 22 of 22 on 1.2's netlists.
-- The documents in `doc/`, the RTL (frozen from dbdf578, changed since only
-  in the clock switch, 2cbb5e5 and release 1.2, and in the refill engine,
-  release 1.2), the reference model and the benches.
-- The flow to GDS, hand-off views that rebuild to the byte, and the base
-  layers rebuilt from `rtl/` less the two patches.
-- Every own check, each seen to fail on its planted fault.
-- The spare cells, the metal-only change stage, and its first real use.
+- The five port faults, each in its test: the top-level bench's
+  `enable_epoch` and `registers` runs, the clock switch unit bench with
+  modelled clock-to-output delays, and the refill engine unit bench with
+  the capture buffer's input path delay. Release 1.2's logic of each is a
+  bad input that the test must fail (`make test-bench-bad`, `make
+  test-bad-inputs`).
+- Review rows K3 and K4.
+- The documents in `doc/`, the RTL, the reference model and the benches,
+  for release 1.3.
+- Every own check on the RTL, each seen to fail on its planted fault.
 
 Open (see Open items in `doc/release_notes.rst`):
 
-- Mutant survivor 5 (`u_refill_engine.memory_state` never reset), new in
-  rel15's draw, which follows the changed RTL: the top-level bench, which
-  the `mutants` check runs, still lets it through. The same mutation made
-  in the RTL passes the resets run (47 `rst_mem_n` pulses) but fails the
-  refill unit bench's new `rst_mem_n` trials, where a stale request
-  reaches the port (`make test-bad-inputs`).
-- Core reset review K4 (a CTRL write during or right after `rst_core_n` is
-  acknowledged and lost) and K8 (`refill_rsp_ready` during `rst_core_n`
-  unstated).
-- A `clk_live` that restarts within the live gate latch's window at step 1
-  of a forced release or a core reset can still give a runt pulse (K1).
-- The CCLK phase at the registers is 4.201 ns (slow) and 4.204 ns (typical),
-  1 and 4 ps over 4.2 ns.
+- Release 1.3's layout and its release run. Trial t16 (THREADS=8, 0d7cf2a
+  to 5ddf793) met setup at global route and routed with 0 violations and
+  0 antenna nets, but the timing ECO's last live session and the closure
+  stage's skew session each took setup from about -0.2 or -0.6 ns to -2.1
+  or -3.1 ns when they routed their changes again, and the closure stage
+  stopped on congested route guides (DRT-0352). No sign-off run, own check
+  on a layout or hand-off of release 1.3 exists; `views/` holds release
+  1.2's views, which a release 1.3 layout will change.
+- `flow/cts.tcl`, `flow/eco.tcl` and `flow/closure.tcl` changed in t16 (a
+  strong pad for a long SRAM clock wire, a timing ECO session that makes
+  setup worse is dropped, legalization with every cell free as a fallback)
+  and have run only in t16.
+- Mutant survivor 5 (`u_refill_engine.memory_state` never reset): the
+  top-level bench, which the `mutants` check runs, still lets it through;
+  the refill unit bench's `rst_mem_n` trials fail it (`make
+  test-bad-inputs`).
+- Core reset review K8 (`refill_rsp_ready` during `rst_core_n` unstated) and
+  K1 (a `clk_live` that restarts within the live gate latch's window at
+  step 1 of a forced release or a core reset can still give a runt pulse).
+- A register access whose request meets the assertion of `rst_host_n` or
+  `rst_core_n` at an `hclk` edge may or may not take place, as the
+  interface specification states. A CTRL write caught so at the assertion
+  of `rst_host_n` alone can leave CTRL metastable for that cycle, since the
+  asynchronous reset changes the write enable; this is not stated, and no
+  test covers it.
+- The clock switch unit bench models one clock-to-output delay a group of
+  registers and the refill unit bench one input path delay (4.0 ns) and one
+  direction of it; the K3 hand-over at the fourth delay stage is masked in
+  the unit bench, since CTRL's reset drops the live selection first.
 - In live mode CCLK keeps 4.2 ns only if `clk_live` has 49.976% to 50.024%
-  duty cycle.
+  duty cycle (release 1.2's layout: 4.201 ns at the registers, slow).
 - The top-level bench on the RTL with Verilator's random start state
-  (`+verilator+rand+reset+2`) fails the multiword run within 1 us, on
-  release 1.1's RTL as well (a RANGE record's address 00200de0 for
-  002002fc); the netlists pass `gatesim` from three random start states.
-  The cause was not found; the sign-off bench runs the RTL from one start
-  state.
+  (`+verilator+rand+reset+2`) failed the multiword run within 1 us on
+  release 1.1's and 1.2's RTL (a RANGE record's address 00200de0 for
+  002002fc), not rerun on release 1.3's; the cause was not found.
 - Spare-cell plan review S1 and S10 are open, and S3, S5, S6, S7, S8 and S11
   partly fixed.
-- Mutant survivor 30 in rel15's draw, 31 before (proved equivalent by `make test-parser-proof`).
+- Mutant survivor 30 (proved equivalent by `make test-parser-proof`).
 - The release run leaves out the kit's extra DRC rules, and density was not
   checked.
 - The netlist switch test runs in Icarus, without SDF timing checks or data

@@ -192,7 +192,11 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 # Fence each walker and its cache into the tile channel and its mouth
 # The channel holds the fetch window, decode and tag compare at the SRAM
 # pins. The mouth, which opens toward the hub, takes the rest of the unit.
-set mouth 150.0
+# A mouth of 150 um left tile 0's walker paths detouring through its
+# channel on release 1.3's netlist (trial t16: -1.519 ns at global route,
+# 30.5 mm of detour in the channel's 400 um bin). At 200 um the same stages
+# read -0.634 ns and 5.4 mm.
+set mouth 200.0
 proc fence_units {name boxes prefixes} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]

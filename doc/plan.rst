@@ -865,8 +865,9 @@ down, and the record FIFO SRAM in the south-east corner with its pins up.
 Macros are placed by instance name, in R0 or MX only, with a halo of at least
 20 um.
 
-Each walker and its cache are fenced into their channel and a 150 um area
-where the channel opens toward the hub. The clock switch and the three test
+Each walker and its cache are fenced into their channel and a 200 um area
+where the channel opens toward the hub. At 150 um tile 0's walker paths
+detoured through its channel on release 1.3's netlist. The clock switch and the three test
 muxes are fenced into an 80 um box at the inner corner of the notch, so that
 CCLK reaches both arms from one point. Pins are placed by query: the live
 port and ``clk_live`` on the notch edges near the inner corner, in the order

@@ -133,7 +133,50 @@ fail on this netlist was not found.
 
 A release run from an empty build folder (rel16, 5ddf793) was started
 beside t16 and stopped when t16's closure stage failed, since it builds
-the same layout. No sign-off run was made on release 1.3's layout.
+the same layout.
+
+The wider mouth
+---------------
+
+Each tile's walker and cache are fenced into the channel between its
+SRAMs and a mouth area where the channel opens toward the hub, 150 um wide
+until now. Two trials from t16's synthesis, each judged at global route on
+its clock tree stage's database (``THREADS=8``), tried to take walker 0's
+logic out of the crowded channel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Setup at global route (ns)
+     - After the route stage's repair (ns)
+     - Detoured wire in tile 0's 400 um bin (mm)
+     - Global route wire (m)
+   * - t16
+     - none (mouth 150 um)
+     - -1.519
+     - setup -0.000, hold -0.066
+     - 30.5 (25 nets)
+     - 2.75
+   * - x1
+     - routability-driven global placement
+     - -0.678
+     - setup 0.000, hold -0.062
+     - 12.8 (15 nets)
+     - 2.70
+   * - x2
+     - mouth 200 um
+     - -0.634
+     - setup 0.000, hold +0.102
+     - 5.4 (7 nets)
+     - 2.64
+
+A net counts as detoured where its global route is over 300 um and more
+than twice its half-perimeter plus 100 um. The mouth of 200 um went into
+the floorplan (f22c23e), and x2 went on through detailed routing (0
+violations, 0 antenna nets) into the timing ECO. A new release run from an
+empty build folder, rel16, started at f22c23e beside it.
 
 Open
 ----

@@ -174,13 +174,36 @@ logic out of the crowded channel:
 
 A net counts as detoured where its global route is over 300 um and more
 than twice its half-perimeter plus 100 um. The mouth of 200 um went into
-the floorplan (f22c23e), and x2 went on through detailed routing (0
-violations, 0 antenna nets) into the timing ECO. A new release run from an
-empty build folder, rel16, started at f22c23e beside it.
+the floorplan (f22c23e), and x2 went on to GDS and views
+(``x2_stages.txt``):
+
+- routing: 0 violations, 0 antenna nets;
+- timing ECO: setup met and hold +0.156 ns after its last session (live,
+  slow, nominal extraction), no session dropped;
+- closure: at the maximum RC one SRAM address pin,
+  ``u_stream[1].u_cache.u_data.u_macro/A_ADDR[0]``, read -0.136 ns, which
+  the skew sessions cannot pad; the drive stage's six ``sg13g2_buf_8``
+  buffers met it;
+- phase: the byte queue's tap read 4.1939 ns at the typical corner, and
+  three of its pads changed to ``sg13g2_buf_1`` gave 4.2068 ns;
+- views, timed one corner a session on the nominal extraction: setup met
+  in every mode and corner, hold +0.067 ns at worst (replay, fast).
+
+``x2_final.png`` is x2's final layout, drawn as the README's picture.
+``views/`` now holds x2's text views. A release run from an empty build
+folder at ``THREADS=8`` should build the same layout, since x2's flow
+inputs differ from f22c23e's only by a comment in ``flow/floorplan.tcl``;
+no run has shown it yet. rel16, started at f22c23e beside
+x2, was stopped in its routing stage to leave the machine to x2, and no
+sign-off run of the whole command was made on x2.
 
 Open
 ----
 
-- The layout of release 1.3, its release run and its hand-off views.
-- The flow changes of this trial (``flow/cts.tcl``, ``flow/eco.tcl``,
-  ``flow/closure.tcl``) have run only on t16.
+- Release 1.3's release run, ``make signoff THREADS=8
+  SIGNOFF_ARGS=--release`` from an empty build folder, and ``runs/signoff.csv``
+  renewed for its layout (``--record``), whose figures differ from release
+  1.2's.
+- The flow changes of these trials (``flow/cts.tcl``, ``flow/eco.tcl``,
+  ``flow/closure.tcl``, ``flow/floorplan.tcl``) have run only on t16 and
+  x2.

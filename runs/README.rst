@@ -318,6 +318,29 @@ of each run that decided something is listed below the table.
      - 0
      - 0 router violations and 0 antenna nets after routing
      - 32,629 logic cells in synthesis
+   * - x1
+     - t16's synthesis, routability-driven global placement
+       (``THREADS=8``)
+     - global route, stopped
+     - -0.678 at global route, 0.000 after one repair round
+     - not measured
+     - not measured
+     - -0.062 after the route stage's repair
+     - 0
+     - not routed in detail
+     - as t16
+   * - x2
+     - t16's synthesis, each tile's mouth fence 200 um (the layout inputs
+       of f22c23e, ``THREADS=8``)
+     - GDS, views
+     - -0.634 at global route; met after the timing ECO and, at the
+       maximum RC, after the drive stage
+     - 0.00
+     - met in the views' timing
+     - +0.067 (views, replay, fast)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - as t16
 
 ``WAYPOINT_DEPTH`` 4 is used from place-1 on. Figures of place-1 and place-2
 come from ``build/ptd/place/timing_<mode>.rpt`` of those runs; the synthesis

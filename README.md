@@ -73,13 +73,17 @@ RTL. The rows on the port rules give the current RTL's tests.
 Release 1.3 is not signed off. Its RTL is done: it mends five faults of
 release 1.2 at the trace, register and refill ports (review C19, K4, C20,
 K3 and C21), each with a test that fails on release 1.2's logic and passes
-on the mended RTL, and `make ci` passes on it. The mends change four units,
-so release 1.3 is laid out again on every layer from `rtl/`, and the build
-no longer rebuilds release 1.1's base layers. That layout is open: trial
-t16 routed it with no violation, but its timing ECO and closure could not
-hold setup on walker 0's paths in the channel between cache 0's SRAMs,
-where every reroute detoured nets by up to 2 mm
-(`runs/2026-12-24-release-1.3.rst`). Release 1.2 (9c0fe7a, signed off
+on the mended RTL, and `make ci` passes on it (c19e291). The mends change
+four units, so release 1.3 is laid out again on every layer from `rtl/`,
+and the build no longer rebuilds release 1.1's base layers. That layout is
+open. Trial t16 routed it with no violation, but reroutes in the channel
+between cache 0's SRAMs detoured walker 0's nets by up to 2 mm, and its
+timing ECO and closure could not hold setup there. With each tile's mouth
+fence widened from 150 to 200 um (f22c23e), trial x2 ran to GDS and
+views with 0 router violations and 0 antenna nets, setup met and hold
++0.067 ns at worst in its views' timing, and a CCLK phase of 4.2068 ns at
+the typical corner (`runs/2026-12-24-release-1.3.rst`); `views/` holds its
+views. No sign-off run and no release run was made on it. Release 1.2 (9c0fe7a, signed off
 by rel15 at baee1de) is the last signed-off release; 1.1 (0130d47), 1.0.1
 (0064aa1) and 1.0 (aa78fe4) came before it. The history is in
 `doc/release_notes.rst` and `runs/`.
@@ -99,18 +103,18 @@ Closed:
 
 Open (see Open items in `doc/release_notes.rst`):
 
-- Release 1.3's layout and its release run. Trial t16 (THREADS=8, 0d7cf2a
-  to 5ddf793) met setup at global route and routed with 0 violations and
-  0 antenna nets, but the timing ECO's last live session and the closure
-  stage's skew session each took setup from about -0.2 or -0.6 ns to -2.1
-  or -3.1 ns when they routed their changes again, and the closure stage
-  stopped on congested route guides (DRT-0352). No sign-off run, own check
-  on a layout or hand-off of release 1.3 exists; `views/` holds release
-  1.2's views, which a release 1.3 layout will change.
-- `flow/cts.tcl`, `flow/eco.tcl` and `flow/closure.tcl` changed in t16 (a
-  strong pad for a long SRAM clock wire, a timing ECO session that makes
-  setup worse is dropped, legalization with every cell free as a fallback)
-  and have run only in t16.
+- Release 1.3's release run, `make signoff THREADS=8
+  SIGNOFF_ARGS=--release` from an empty build folder, with
+  `runs/signoff.csv` renewed (`--record`) for the new layout, whose
+  figures differ from release 1.2's. Trial x2 (`THREADS=8`) is the layout
+  that such a run should rebuild; the sign-off command ran on it only for
+  the checks named in the run record, and no own check ran on a release
+  1.3 layout.
+- `flow/cts.tcl`, `flow/eco.tcl`, `flow/closure.tcl` and
+  `flow/floorplan.tcl` changed for release 1.3's layout (a strong pad for a
+  long SRAM clock wire, a timing ECO session that makes setup worse is
+  dropped, legalization with every cell free as a fallback, the 200 um
+  mouth) and have run only in the trials t16 and x2.
 - Mutant survivor 5 (`u_refill_engine.memory_state` never reset): the
   top-level bench, which the `mutants` check runs, still lets it through;
   the refill unit bench's `rst_mem_n` trials fail it (`make
@@ -187,8 +191,8 @@ The hand-off is in `build/ptd/handoff`, with checksums in `manifest.txt`:
 | `ptd_{live,replay,shift}.sdc`, `ptd_*_source.sdc` | each mode's SDC as timed, and the source SDCs |
 | `ptd_live_pins.txt` | the live pin order agreed with the front end |
 
-`views/` holds release 1.2's text views, which sign-off's `rebuilt` check
-compares with each build, and `doc/integration.rst` is the integrator's guide.
+`views/` holds the text views of trial x2's layout of release 1.3, which
+sign-off's `rebuilt` check compares with each build, and `doc/integration.rst` is the integrator's guide.
 `build/` may be a link to a cache folder.
 
 ## Tools

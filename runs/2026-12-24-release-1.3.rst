@@ -194,8 +194,13 @@ the floorplan (f22c23e), and x2 went on to GDS and views
 folder at ``THREADS=8`` should build the same layout, since x2's flow
 inputs differ from f22c23e's only by a comment in ``flow/floorplan.tcl``;
 no run has shown it yet. rel16, started at f22c23e beside
-x2, was stopped in its routing stage to leave the machine to x2, and no
-sign-off run of the whole command was made on x2.
+x2, was stopped in its routing stage to leave the machine to x2.
+
+The sign-off command's timing checks alone on x2's build
+(``x2_signoff_timing.txt``, ``--only slack,electrical,clocks``) passed:
+``slack`` 60 of 60, ``electrical`` 28 of 28 and ``clocks`` 27 of 27, with
+setup slack 0 and hold +0.067 ns at worst. No other check of the command,
+and no own check, ran on x2.
 
 Open
 ----

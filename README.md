@@ -83,7 +83,9 @@ fence widened from 150 to 200 um (f22c23e), trial x2 ran to GDS and
 views with 0 router violations and 0 antenna nets, setup met and hold
 +0.067 ns at worst in its views' timing, and a CCLK phase of 4.2068 ns at
 the typical corner (`runs/2026-12-24-release-1.3.rst`); `views/` holds its
-views. No sign-off run and no release run was made on it. Release 1.2 (9c0fe7a, signed off
+views. The sign-off command's `slack` (60 of 60), `electrical` (28 of 28)
+and `clocks` (27 of 27) passed on it, hold +0.067 ns at worst; its other
+checks, the own checks on a layout and the release run were not run. Release 1.2 (9c0fe7a, signed off
 by rel15 at baee1de) is the last signed-off release; 1.1 (0130d47), 1.0.1
 (0064aa1) and 1.0 (aa78fe4) came before it. The history is in
 `doc/release_notes.rst` and `runs/`.
@@ -108,7 +110,7 @@ Open (see Open items in `doc/release_notes.rst`):
   `runs/signoff.csv` renewed (`--record`) for the new layout, whose
   figures differ from release 1.2's. Trial x2 (`THREADS=8`) is the layout
   that such a run should rebuild; the sign-off command ran on it only for
-  the checks named in the run record, and no own check ran on a release
+  `slack`, `electrical` and `clocks`, and no own check ran on a release
   1.3 layout.
 - `flow/cts.tcl`, `flow/eco.tcl`, `flow/closure.tcl` and
   `flow/floorplan.tcl` changed for release 1.3's layout (a strong pad for a

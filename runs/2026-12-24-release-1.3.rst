@@ -199,8 +199,15 @@ x2, was stopped in its routing stage to leave the machine to x2.
 The sign-off command's timing checks alone on x2's build
 (``x2_signoff_timing.txt``, ``--only slack,electrical,clocks``) passed:
 ``slack`` 60 of 60, ``electrical`` 28 of 28 and ``clocks`` 27 of 27, with
-setup slack 0 and hold +0.067 ns at worst. No other check of the command,
-and no own check, ran on x2.
+setup slack 0 and hold +0.067 ns at worst. A second run of the command
+with 16 more checks passed all 16 (``x2_signoff_layout.txt``): among
+them ``structure``, ``crossings`` (with the reset crossing's new register
+names), ``routing``, ``antenna``, ``power``, ``ir`` and ``rebuilt``
+against the committed views. Its figures lie within the record's 2% of
+release 1.2's: 32,671 cells in synthesis (32,890 recorded), 0.803 mm2 of
+cells, 2.837 m of wire (2.892), 66.66 mW (65.64). ``gatesim``, ``equiv``,
+``rtl``, DRC, LVS, ``faults`` and ``record`` did not run on x2, and no own
+check ran on it.
 
 Open
 ----

@@ -83,9 +83,11 @@ fence widened from 150 to 200 um (f22c23e), trial x2 ran to GDS and
 views with 0 router violations and 0 antenna nets, setup met and hold
 +0.067 ns at worst in its views' timing, and a CCLK phase of 4.2068 ns at
 the typical corner (`runs/2026-12-24-release-1.3.rst`); `views/` holds its
-views. The sign-off command's `slack` (60 of 60), `electrical` (28 of 28)
-and `clocks` (27 of 27) passed on it, hold +0.067 ns at worst; its other
-checks, the own checks on a layout and the release run were not run. Release 1.2 (9c0fe7a, signed off
+views. Nineteen of the sign-off command's checks passed on it, among them
+`slack` (60 of 60, hold +0.067 ns at worst), `clocks`, `electrical`,
+`crossings`, `routing`, `power`, `ir` and `rebuilt`; `gatesim`, `equiv`,
+`rtl`, DRC, LVS, `faults` and `record`, the own checks on a layout and the
+release run were not run. Release 1.2 (9c0fe7a, signed off
 by rel15 at baee1de) is the last signed-off release; 1.1 (0130d47), 1.0.1
 (0064aa1) and 1.0 (aa78fe4) came before it. The history is in
 `doc/release_notes.rst` and `runs/`.
@@ -106,12 +108,11 @@ Closed:
 Open (see Open items in `doc/release_notes.rst`):
 
 - Release 1.3's release run, `make signoff THREADS=8
-  SIGNOFF_ARGS=--release` from an empty build folder, with
-  `runs/signoff.csv` renewed (`--record`) for the new layout, whose
-  figures differ from release 1.2's. Trial x2 (`THREADS=8`) is the layout
-  that such a run should rebuild; the sign-off command ran on it only for
-  `slack`, `electrical` and `clocks`, and no own check ran on a release
-  1.3 layout.
+  SIGNOFF_ARGS=--release` from an empty build folder. Trial x2
+  (`THREADS=8`) is the layout that such a run should rebuild; 19 of the
+  sign-off command's checks passed on it (see Status), and no own check
+  ran on a release 1.3 layout. Its figures lie within 2% of
+  `runs/signoff.csv`, wire length 1.9% under it.
 - `flow/cts.tcl`, `flow/eco.tcl`, `flow/closure.tcl` and
   `flow/floorplan.tcl` changed for release 1.3's layout (a strong pad for a
   long SRAM clock wire, a timing ECO session that makes setup worse is

@@ -13,8 +13,8 @@ Release 1.3
 Release 1.3 mends five faults at the trace, register and refill ports of
 release 1.2, each of which broke a rule of the PTD interface specification
 or the requirements, and lays the block out again on every layer. Its RTL
-is that of commit 12ee549. It is not released yet: its layout is not
-closed, and no release run has been made (see Open items below).
+is that of commit 12ee549. It is not released yet: no release run has
+been made (see Open items below).
 
 - Words across a stream disable and enable (design review C19). In release
   1.2 the deformatter judged a word by the STREAM_EN in force when the word
@@ -95,17 +95,20 @@ Changes from release 1.2
      - none
    * - Timing, clocks, size, power and physical checks
      - see release 1.2's table below
-     - not yet measured; trial t16 did not close timing
+     - no release run yet; on trial x2 sign-off's ``slack`` passed, hold
+       +0.067 ns at worst
 
 Open items
 ^^^^^^^^^^
 
-The layout of release 1.3 is open. Trial t16 routed it with no violation,
+The release run of release 1.3 is open. Trial t16 routed it with no violation,
 but the timing ECO and the closure stage could not hold setup on walker
 0's paths in the channel between cache 0's SRAMs, where the reroutes of
-their changes detoured nets by up to 2 mm (run record of 2026-12-24). K1
-and K8 of the core reset review stay open, and the README lists what else
-is open in release 1.3.
+their changes detoured nets by up to 2 mm (run record of 2026-12-24).
+With each tile's mouth fence widened to 200 um, trial x2 ran to views
+with timing met, and 19 of the sign-off command's checks passed on it;
+the release run has not been made. K1 and K8 of the core reset review
+stay open, and the README lists what else is open in release 1.3.
 
 Release 1.2
 -----------

@@ -76,7 +76,7 @@ K3 and C21), each with a test that fails on release 1.2's logic and passes
 on the mended RTL, and `make ci` passes on it (c19e291). The mends change
 four units, so release 1.3 is laid out again on every layer from `rtl/`,
 and the build no longer rebuilds release 1.1's base layers. That layout is
-open. Trial t16 routed it with no violation, but reroutes in the channel
+not signed off. Trial t16 routed it with no violation, but reroutes in the channel
 between cache 0's SRAMs detoured walker 0's nets by up to 2 mm, and its
 timing ECO and closure could not hold setup there. With each tile's mouth
 fence widened from 150 to 200 um (f22c23e), trial x2 ran to GDS and

@@ -66,10 +66,17 @@ module clock_switch (
   // and the controller, step 2 and the clk_mem gate enable take the reset
   // from the fourth. The delay registers have no reset: clk_mem runs during
   // a core reset and loads them within four cycles.
-  always_ff @(posedge clk_mem) begin
-    rst_hold_first <= rst_request_n;
-    rst_held_n <= rst_hold_first;
-  end
+  // The hold stages resolve the request, whose assertion is asynchronous to
+  // clk_mem. They have no reset, and the live request ANDs both of them.
+  sync_bit #(
+    .RESET_VALUE(1'b1)
+  ) u_rst_hold (
+    .clk    (clk_mem),
+    .rst_n  (1'b1),
+    .d      (rst_request_n),
+    .q      (rst_held_n),
+    .q_first(rst_hold_first)
+  );
 
   always_ff @(posedge clk_mem) begin
     rst_delay <= {rst_delay[0], rst_held_n};

@@ -47,8 +47,8 @@ module register_port #(
   // Release the HCLK resets
   // CTRL and SCRATCH follow rst_core_n only, so rst_host_n never changes the
   // mode. The access handshake and the snapshot transfer follow both resets.
-  // rst_port_n is released on the same hclk edge as rst_config_n or later,
-  // so the port takes no access while CTRL and SCRATCH are in reset.
+  // The two synchronizers sample the release of rst_core_n independently
+  // and can release on different hclk edges, so the access waits for both.
   logic rst_config_n;
   logic rst_port_n;
   logic port_reset_n;
@@ -72,11 +72,12 @@ module register_port #(
   // Accept one access every other cycle
   // reg_ack is high for the cycle after the request is seen. The request is
   // not taken again in that cycle, since the host changes it only after it
-  // has seen the acknowledge. rst_port_n also qualifies the access itself,
-  // because CTRL loads on this edge and keeps its value through rst_host_n.
+  // has seen the acknowledge. rst_port_n and rst_config_n also qualify the
+  // access itself: CTRL loads on this edge and keeps its value through
+  // rst_host_n, and CTRL and SCRATCH leave reset with rst_config_n.
   logic accept;
 
-  assign accept = reg_req & !reg_ack & rst_port_n;
+  assign accept = reg_req & !reg_ack & rst_port_n & rst_config_n;
 
   always_ff @(posedge hclk or negedge rst_port_n) begin
     if (!rst_port_n) begin

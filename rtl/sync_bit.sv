@@ -7,10 +7,14 @@ module sync_bit #(
   input  logic clk,
   input  logic rst_n,
   input  logic d,
-  output logic q
+  output logic q,
+  output logic q_first
 );
 
   logic first;
+
+  // Also give the first stage, for a user that ANDs every stage
+  assign q_first = first;
 
   // Sample on the clock edge that the parameter selects
   if (FALLING_EDGE) begin : g_falling

@@ -72,7 +72,7 @@ reason = "each reset port is released through a reset_sync in its own domain; li
 
 [[crossing]]
 scheme = "reset"
-from = ["u_clock_switch.u_rst_switch.second", "u_clock_switch.rst_hold_first", "u_clock_switch.rst_held_n", "u_clock_switch.rst_delay[0]", "u_clock_switch.rst_delay[1]"]
+from = ["u_clock_switch.u_rst_switch.second", "u_clock_switch.u_rst_hold.first", "u_clock_switch.u_rst_hold.q", "u_clock_switch.rst_delay[0]", "u_clock_switch.rst_delay[1]"]
 reason = "a core reset drops the live selection at the live leg synchronizer's input: the reset request and the four stages of its delay are ANDed with select_live there, and each stage rises only on the clk_mem edge after the next one has fallen, so every hand-over overlaps by a whole cycle and the selection stays dropped, free of hazards, for the whole reset (PTD specification, Clock switch)"
 
 [[crossing]]

@@ -15,11 +15,17 @@ test-clock-switch:
 test-refill-reset:
 	scripts/refill_reset.sh
 
+# Run the register port's reset order unit bench
+.PHONY: test-register-port
+test-register-port:
+	scripts/register_port.sh
+
 # Run every deliberate-bug variant, each of which must fail its check
 test-bad-inputs:
 	scripts/reset_xcheck.sh --bad
 	scripts/clock_switch.sh --bad
 	scripts/refill_reset.sh --bad
+	scripts/register_port.sh --bad
 
 # Prove mutant survivor 31 of the mutants check equivalent, and fail the
 # proof on a planted mutation that a port shows
@@ -66,10 +72,10 @@ check-floorplan-ci: $(BUILD)/scan/ptd.odb
 	@echo "== floorplan and scan check"
 	@CHECK_DB=$(BUILD)/scan/ptd.odb $(CHECK_FLOORPLAN)
 
-ci: ci-cases ci-function test-reset-xcheck test-clock-switch test-refill-reset test-bad-inputs test-switch-rtl \
-  test-switch-rtl-bad test-parser-proof test-parser-proof-bad ci-flow ci-early check-floorplan-ci \
+ci: ci-cases ci-function test-reset-xcheck test-clock-switch test-refill-reset test-register-port test-bad-inputs \
+  test-switch-rtl test-switch-rtl-bad test-parser-proof test-parser-proof-bad ci-flow ci-early check-floorplan-ci \
   test-check-floorplan test-bench-bad
-	@echo "ci: 16 passed, 0 failed"
+	@echo "ci: 17 passed, 0 failed"
 
 # Timing exceptions of every mode with the endpoints that each covers
 # The final database is read where it stands and never rebuilt from here.

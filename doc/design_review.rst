@@ -473,6 +473,28 @@ Closure review
        modelled (``make test-refill-reset``), which must fail on release
        1.2's refill engine, a bad input of ``make test-bad-inputs`` (both
        in ``make ci``)
+   * - C22
+     - Found on release 1.3's first RTL, not by a reviewer; a simulation
+       without delays cannot show it. The access was qualified by
+       ``rst_port_n`` alone, from the synchronizer ``u_rst_port``, while
+       CTRL and SCRATCH were held by ``rst_config_n`` from another,
+       ``u_rst_config``. The two sample the release of ``rst_core_n``
+       independently, and nothing bounds the difference of their reset or
+       clock arrival. Where ``rst_core_n`` reaches ``u_rst_config`` 150 ps
+       later than ``u_rst_port``, a release 200 to 75 ps before an
+       ``hclk`` edge lets ``rst_port_n`` rise one edge before
+       ``rst_config_n``, and a CTRL write waiting over the release is
+       acknowledged at the edge where CTRL is still in reset, and lost.
+     - medium
+     - Fixed in release 1.3: ``rst_config_n`` also qualifies the access,
+       so the port waits for the reset that holds the registers it writes
+       (PTD specification, Register port).
+     - register port unit bench with modelled reset arrival and
+       clock-to-output delays (``make test-register-port``: CTRL and
+       SCRATCH writes released at 33 offsets within 400 ps of an ``hclk``
+       edge, with each synchronizer 150 ps later in turn), which must fail
+       on the register port that qualified the access by ``rst_port_n``
+       alone, a bad input of ``make test-bad-inputs`` (both in ``make ci``)
 
 Core reset review
 -----------------
@@ -518,8 +540,8 @@ runs step 1 and step 2 after four delay stages.
        1, and every later step comes one edge late, so the stated edge
        counts are one short.
      - medium
-     - The first two delay stages are two registers in series, which
-       resolve the sampled request as a two-register synchronizer does,
+     - The first two delay stages are the two-register synchronizer
+       ``u_rst_hold`` (``sync_bit``), which resolves the sampled request,
        and the specification states that every edge count of a core reset
        can be one higher.
      - PTD interface specification, Resets; not simulated (Icarus runs
@@ -554,15 +576,18 @@ runs step 1 and step 2 after four delay stages.
      - medium
      - Fixed in release 1.3: the access handshake, the SCRATCH write and
        the read data are reset by ``rst_port_n``, the ``hclk`` release of
-       ``rst_core_n`` and ``rst_host_n`` together, which also qualifies the
-       access. The port takes no access until CTRL and SCRATCH are out of
-       reset, and a request raised before then waits for ``reg_ack`` (PTD
-       interface specification, Record port and register port; PTD
+       ``rst_core_n`` and ``rst_host_n`` together. The access is qualified
+       by ``rst_port_n`` and by ``rst_config_n``, the reset of CTRL and
+       SCRATCH, since the two synchronizers can release on different
+       edges (C22). The port takes no access until CTRL and SCRATCH are out
+       of reset, and a request raised before then waits for ``reg_ack``
+       (PTD interface specification, Record port and register port; PTD
        specification, Register port).
      - top-level bench run ``registers`` (writes and reads of CTRL and SCRATCH raised from 4
        ``hclk`` cycles before the release of a 200 ns ``rst_core_n`` to the
        cycle after it, with ``reg_ack`` on the third edge after the
-       release)
+       release); register port unit bench with modelled reset arrival
+       delays (``make test-register-port``, C22)
    * - K5
      - Step 2 of a core reset now runs from the fourth delay register
        through the controller's reset tree, a path with no stated budget,

@@ -515,8 +515,9 @@ mode, even when CCLK has stopped with ``clk_live``.
 The port takes no access while ``rst_core_n`` or ``rst_host_n`` is
 asserted, nor before the second rising ``hclk`` edge after the later of the
 two is released. A request raised in that time waits, with ``reg_ack`` at
-0, and is taken at the next rising edge, so ``reg_ack`` rises on the third
-rising edge after the release at the earliest. A request that meets the
+0, and is taken once the port and CTRL are both out of reset: ``reg_ack``
+rises on the third rising edge after the release, or on the fourth when
+the release comes close to an ``hclk`` edge. A request that meets the
 assertion of either reset at an ``hclk`` edge may or may not take place.
 
 .. list-table::

@@ -236,7 +236,8 @@ synchronizer drops the live selection at the live leg synchronizer at once,
 so that a running ``clk_live`` closes the live gate on its own falling
 edges, ``live_port_enable`` first. The controller takes the reset four
 rising ``clk_mem`` edges later, through four delay registers without a
-reset of their own. On the falling edge after the third, the live gate
+reset of their own, the first two of them the two-register synchronizer
+``u_rst_hold``. On the falling edge after the third, the live gate
 enable clears (step 1), at least 25 ns after the request, when a
 ``clk_live`` of 105 MHz or more has passed its last edge. On the fourth
 rising edge the live leg is forced low (step 2) and the ``clk_mem`` gate
@@ -714,15 +715,15 @@ is busy or the held value differs from CTRL. The counters run in CCLK as
 status bits crosses to ``hclk`` through a handshake that repeats
 continuously.
 
-CTRL and SCRATCH are reset by ``rst_core_n`` alone, through a
-``reset_sync`` on ``hclk``, so ``rst_host_n`` never changes the mode. The
-access handshake, the SCRATCH write, the read data register and the
+CTRL and SCRATCH are reset by ``rst_config_n``, a ``reset_sync`` on
+``hclk`` of ``rst_core_n`` alone, so ``rst_host_n`` never changes the mode.
+The access handshake, the SCRATCH write, the read data register and the
 snapshot transfer are reset by ``rst_port_n``, a ``reset_sync`` on ``hclk``
-of ``rst_core_n`` and ``rst_host_n`` together, which also qualifies the
-access itself. ``rst_port_n`` is released on the same ``hclk`` edge as
-CTRL's reset or later. The port therefore takes no access while either
-reset is asserted or CTRL and SCRATCH are in reset, and no write reaches
-CTRL or SCRATCH during ``rst_host_n``. A request raised in that time waits
+of ``rst_core_n`` and ``rst_host_n`` together. The two synchronizers sample
+the release of ``rst_core_n`` independently and can release on different
+``hclk`` edges, so both qualify the access itself. The port therefore takes
+no access while either reset is asserted or CTRL and SCRATCH are in reset,
+and no write reaches CTRL or SCRATCH during ``rst_host_n``. A request raised in that time waits
 for ``reg_ack``, and the PTD interface specification, Record port and
 register port, gives the edge at which it is taken.
 

@@ -13,7 +13,7 @@ Release 1.3
 Release 1.3 mends five faults at the trace, register and refill ports of
 release 1.2, each of which broke a rule of the PTD interface specification
 or the requirements, and lays the block out again on every layer. Its RTL
-is that of commit 12ee549. It is not released yet: no release run has
+is that of commit 18d5a76. It is not released yet: no release run has
 been made (see Open items below).
 
 - Words across a stream disable and enable (design review C19). In release
@@ -30,6 +30,9 @@ been made (see Open items below).
   reset, and the write was lost. In release 1.3 the port takes no access
   until they are out of reset, and a request made before then waits for
   ``reg_ack`` (PTD interface specification, Record port and register port).
+  The access waits for the reset synchronizer of CTRL and SCRATCH itself,
+  since it and the port's own can release on different ``hclk`` edges
+  (C22).
 - CTRL writes during ``rst_host_n`` (C20). In release 1.2 a CTRL write
   driven during a host reset got no acknowledge but took effect. In
   release 1.3 no write reaches CTRL or SCRATCH during either reset.
@@ -61,7 +64,7 @@ Sign-off
 
 The release run is to be ``make signoff THREADS=8 SIGNOFF_ARGS=--release``
 from an empty build folder. The design review names the test of each fault
-in rows C19 to C21, K3 and K4, and ``make ci`` passes on the RTL.
+in rows C19 to C22, K3 and K4.
 
 Changes from release 1.2
 ^^^^^^^^^^^^^^^^^^^^^^^^

@@ -42,10 +42,10 @@ done
 
 # Add the reset stages' clock-to-output delays to a copy of the RTL
 # The bench sets the delays at run time: request_delay for the registers of
-# reset_sync, hold_delay for the hold stages and every rising-edge sync_bit
-# (the hold stages were a sync_bit in release 1.2), and stage_delay for the
-# delay stages. The falling-edge sync_bit of the live leg keeps no delay, so
-# that its first stage samples live_request at the clk_live edge itself.
+# reset_sync, hold_delay for every rising-edge sync_bit, the hold stages
+# u_rst_hold among them, and stage_delay for the delay stages. The
+# falling-edge sync_bit of the live leg keeps no delay, so that its first
+# stage samples live_request at the clk_live edge itself.
 add_delays() {
   local dir=$1
   local count
@@ -55,14 +55,11 @@ add_delays() {
   sed -i -E '/: g_rising/,/^  end$/ s/^( +)(first|q) <= /\1\2 <= #(clock_switch_tb.hold_delay) /' "$dir/sync_bit.sv"
   count=$(grep -c 'clock_switch_tb\.hold_delay' "$dir/sync_bit.sv")
   [ "$count" -eq 4 ] || stop "$count of the 4 rising-edge registers of sync_bit.sv took a delay"
-  sed -i -E 's/^( +)(rst_hold_first|rst_held_n) <= /\1\2 <= #(clock_switch_tb.hold_delay) /' "$dir/clock_switch.sv"
   sed -i -E 's/^( +)rst_delay <= /\1rst_delay <= #(clock_switch_tb.stage_delay) /' "$dir/clock_switch.sv"
   count=$(grep -c 'clock_switch_tb\.stage_delay' "$dir/clock_switch.sv")
   [ "$count" -eq 1 ] || stop "$count delay stage registers of clock_switch.sv took a delay, 1 expected"
-  count=$(grep -c 'clock_switch_tb\.hold_delay' "$dir/clock_switch.sv")
-  if [ "$count" -ne 2 ] && ! grep -q '^  ) u_rst_hold ($' "$dir/clock_switch.sv"; then
-    stop "$count hold stage registers of clock_switch.sv took a delay, and there is no sync_bit u_rst_hold"
-  fi
+  grep -q '^  ) u_rst_hold ($' "$dir/clock_switch.sv" \
+    || stop "clock_switch.sv has no sync_bit u_rst_hold, whose registers take hold_delay"
   echo "clock_switch: reset stage delays added to the copy in $dir"
 }
 

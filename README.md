@@ -163,6 +163,7 @@ sign-off and floorplan checks.
 | `make views` | every stage (`cts`, `route`, `eco`, `closure`, `drive`, `phase`, `finish`) to GDS, then the hand-off |
 | `make signoff` | every stage, the whole sign-off run and the own checks |
 | `make test-refill-reset` | the refill engine's reset unit bench (48 `rst_core_n` trials, 8 trials with the capture buffer's input path delay, 24 `rst_mem_n` trials); its bad inputs, release 1.2's and release 1.1's request logic and a run state kept through `rst_mem_n`, run in `make test-bad-inputs` |
+| `make test-register-port` | the register port's reset order unit bench (132 CTRL and SCRATCH writes waiting over a `rst_core_n` release at 33 offsets within 400 ps of an `hclk` edge, with modelled reset arrival and clock-to-output delays); its bad input, an access qualified by `rst_port_n` alone, runs in `make test-bad-inputs` |
 | `make test-scan-shift-bad`, `make test-clock-report`, `make test-check-floorplan`, `make test-bad-inputs`, `make test-switch-rtl-bad`, `make test-switch-netlist-bad`, `make test-check-liberty-bad`, `make test-check-pin-order-bad`, `make test-parser-proof-bad`, `make test-bench-bad` | each own check on a planted fault, which it must fail |
 | `make spare`, `make check-spares`, `make check-spares-stages`, `make test-check-spares-bad` | the spare-cell stage, and the spare check on the final or every stage's database and on two bad inputs |
 | `make slack-by-unit` | the worst setup slack at each unit's registers |

@@ -209,6 +209,40 @@ cells, 2.837 m of wire (2.892), 66.66 mW (65.64). ``gatesim``, ``equiv``,
 ``rtl``, DRC, LVS, ``faults`` and ``record`` did not run on x2, and no own
 check ran on it.
 
+Two more RTL changes before the release run
+-------------------------------------------
+
+Two points of the mends above needed another RTL change before the
+release run (18d5a76), so x2's layout is not the one released:
+
+- The register port's access was qualified by ``rst_port_n`` alone, while
+  CTRL and SCRATCH are held by ``rst_config_n`` from a second reset
+  synchronizer. The two sample the release of ``rst_core_n``
+  independently, and nothing bounds the difference of their reset or
+  clock arrival, so ``rst_port_n`` could rise one ``hclk`` edge before
+  ``rst_config_n`` and a waiting CTRL write be acknowledged and lost
+  (review C22). ``rst_config_n`` now also qualifies the access. The
+  register port unit bench (``make test-register-port``) models 100 ps of
+  clock to output on the reset synchronizers and a 150 ps later arrival of
+  ``rst_core_n`` at either of them, and sweeps the release over 33 offsets
+  within 400 ps of an ``hclk`` edge with a CTRL and a SCRATCH write each:
+  132 trials pass on 18d5a76. On f214ec4's register port, its bad input,
+  6 CTRL writes released 200 to 75 ps before the edge, with
+  ``u_rst_config`` later, read 00000001 after their acknowledge; the
+  SCRATCH writes, made one edge later, survive.
+- The clock switch's two hold stages were bare registers after 12ee549.
+  They are the ``sync_bit`` ``u_rst_hold`` again, which now also gives its
+  first stage (``q_first``), so the live request's AND is unchanged. The
+  reset crossing names ``u_rst_hold.first`` and ``u_rst_hold.q``. The clock
+  switch unit bench passes 8 of 8 seeds and catches its 6 bad inputs, and
+  ``make test-bench-bad`` fails all 4 of its patches with their expected
+  errors, on the new RTL.
+
+Synthesis of 18d5a76 gives 32,917 logic cells (32,629 at f214ec4) and the
+same 5,939 flip-flops; the cell area is 0.08% larger. ABC maps the whole
+netlist again after so small a change, so the count moves by more than
+the change itself.
+
 Open
 ----
 

@@ -71,11 +71,11 @@ module clock_switch (
   sync_bit #(
     .RESET_VALUE(1'b1)
   ) u_rst_hold (
-    .clk    (clk_mem),
-    .rst_n  (1'b1),
-    .d      (rst_request_n),
-    .q      (rst_held_n),
-    .q_first(rst_hold_first)
+    .clk  (clk_mem),
+    .rst_n(1'b1),
+    .d    (rst_request_n),
+    .q    (rst_held_n),
+    .first(rst_hold_first)
   );
 
   always_ff @(posedge clk_mem) begin

@@ -8,13 +8,11 @@ module sync_bit #(
   input  logic rst_n,
   input  logic d,
   output logic q,
-  output logic q_first
+  output logic first
 );
 
-  logic first;
-
-  // Also give the first stage, for a user that ANDs every stage
-  assign q_first = first;
+  // The first stage is an output too, for a user that ANDs every stage.
+  // It is its own port, so that the netlist keeps the register's name.
 
   // Sample on the clock edge that the parameter selects
   if (FALLING_EDGE) begin : g_falling

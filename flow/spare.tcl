@@ -462,18 +462,91 @@ foreach place $places domains $group_domain_list {
 }
 
 # Legalize the groups with every other cell locked
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match spare_* [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Each spare cell's place is kept, so that the groups can be legalized again.
+set spare_places {}
+foreach inst $spares {
+  lappend spare_places [$inst getLocation]
+}
+proc legalize_groups {lock} {
+  global block
+  set locked {}
+  if {$lock} {
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && ![string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+
+# Measure each group's centre and spread, and the distance from each logic
+# cell to its nearest admissible group; returns the largest distance
+proc measure_groups {} {
+  global block group_rows centres cells regions region_count region_worst
+  set centres {}
+  foreach row $group_rows {
+    set group [lindex $row 0]
+    set members {}
+    foreach inst [$block getInsts] {
+      if {[string match ${group}_* [$inst getName]]} {
+        lappend members [inst_xy $inst]
+      }
+    }
+    set sx 0.0
+    set sy 0.0
+    foreach xy $members {
+      set sx [expr {$sx + [lindex $xy 0]}]
+      set sy [expr {$sy + [lindex $xy 1]}]
+    }
+    set cx [expr {$sx / [llength $members]}]
+    set cy [expr {$sy / [llength $members]}]
+    set span 0.0
+    foreach xy $members {
+      set span [expr {max($span, hypot([lindex $xy 0] - $cx, [lindex $xy 1] - $cy))}]
+    }
+    lappend centres [list $cx $cy $span]
+  }
+  set worst 0.0
+  set region_worst [lrepeat $region_count 0.0]
+  foreach cell $cells {
+    lassign $cell x y region
+    set nearest ""
+    foreach row $group_rows centre $centres {
+      if {![admissible $region [lindex $row 2] $regions]} {
+        continue
+      }
+      set distance [expr {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    set worst [expr {max($worst, $nearest)}]
+    lset region_worst $region [expr {max([lindex $region_worst $region], $nearest)}]
+  }
+  return $worst
 }
-check_placement -verbose
+
+# Where the locked cells leave no room near a place, the legalizer spreads
+# that group far, and its centre moves off the place. The groups are then
+# legalized again from their places with every cell free to move, so that
+# logic cells make room for them.
+legalize_groups 1
+set worst [measure_groups]
+if {$worst > $limit} {
+  puts [format "groups legalized among locked cells: a logic cell lies %.1f um from its nearest group; legalizing again with every cell free" $worst]
+  foreach inst $spares location $spare_places {
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+  }
+  legalize_groups 0
+  set worst [measure_groups]
+}
 
 # Join the supplies, then fix and mark the groups
 # global_connect skips dont-touch cells, so it runs first. The flip-flops
@@ -494,50 +567,6 @@ foreach inst $spares {
 }
 foreach net $tie_nets {
   $net setDoNotTouch 1
-}
-
-# Measure each group's centre and spread
-set centres {}
-foreach row $group_rows {
-  set group [lindex $row 0]
-  set members {}
-  foreach inst [$block getInsts] {
-    if {[string match ${group}_* [$inst getName]]} {
-      lappend members [inst_xy $inst]
-    }
-  }
-  set sx 0.0
-  set sy 0.0
-  foreach xy $members {
-    set sx [expr {$sx + [lindex $xy 0]}]
-    set sy [expr {$sy + [lindex $xy 1]}]
-  }
-  set cx [expr {$sx / [llength $members]}]
-  set cy [expr {$sy / [llength $members]}]
-  set span 0.0
-  foreach xy $members {
-    set span [expr {max($span, hypot([lindex $xy 0] - $cx, [lindex $xy 1] - $cy))}]
-  }
-  lappend centres [list $cx $cy $span]
-}
-
-# Measure the distance from each logic cell to its nearest admissible group
-set worst 0.0
-set region_worst [lrepeat $region_count 0.0]
-foreach cell $cells {
-  lassign $cell x y region
-  set nearest ""
-  foreach row $group_rows centre $centres {
-    if {![admissible $region [lindex $row 2] $regions]} {
-      continue
-    }
-    set distance [expr {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y)}]
-    if {$nearest eq "" || $distance < $nearest} {
-      set nearest $distance
-    }
-  }
-  set worst [expr {max($worst, $nearest)}]
-  lset region_worst $region [expr {max([lindex $region_worst $region], $nearest)}]
 }
 
 # Report

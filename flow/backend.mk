@@ -434,18 +434,21 @@ test-check-spares-bad: $(BUILD)/final/ptd.odb
 	@grep '^FAIL regions: [0-9]* logic cells of u_clock_switch lie in no region' $(BUILD)/check_spares_bad/check.log || \
 	  { cat $(BUILD)/check_spares_bad/check.log; echo "FAIL: the clock switch was not found without a group"; exit 1; }
 	@echo "PASS: the spare check failed the plan without the clock switch region"
-	@echo "== spare check on a stage report that gives tile 2's group 27 an hclk flip-flop"
+	@echo "== spare check on a stage report that gives tile 2's first group an hclk flip-flop"
 	@rm -rf $(BUILD)/check_spares_bad/stage && mkdir -p $(BUILD)/check_spares_bad/stage
 	@ln -s $(abspath $(BUILD)/spare/ptd.odb) $(BUILD)/check_spares_bad/stage/ptd.odb
-	@sed 's/^\(group spare_g27 region tile_2 .* flops \)[a-z_]*,/\1hclk,/' $(BUILD)/spare/spare.rpt \
-	  > $(BUILD)/check_spares_bad/stage/spare.rpt
-	@! cmp -s $(BUILD)/spare/spare.rpt $(BUILD)/check_spares_bad/stage/spare.rpt || \
-	  { echo "FAIL: group spare_g27 of tile 2 is not in the stage report to change"; exit 1; }
-	@if CHECK_DB=$(BUILD)/final/ptd.odb SPARE_DIR=$(BUILD)/check_spares_bad/stage SPARE_PLAN=flow/spare_plan.txt \
+	@group=$$(awk '$$1 == "group" && $$4 == "tile_2" { print $$2; exit }' $(BUILD)/spare/spare.rpt); \
+	test -n "$$group" || { echo "FAIL: the stage report has no group of tile 2 to change"; exit 1; }; \
+	echo "group $$group"; \
+	sed "s/^\(group $$group region tile_2 .* flops \)[a-z_]*,/\1hclk,/" $(BUILD)/spare/spare.rpt \
+	  > $(BUILD)/check_spares_bad/stage/spare.rpt; \
+	! cmp -s $(BUILD)/spare/spare.rpt $(BUILD)/check_spares_bad/stage/spare.rpt || \
+	  { echo "FAIL: group $$group of tile 2 already has an hclk first flip-flop"; exit 1; }; \
+	if CHECK_DB=$(BUILD)/final/ptd.odb SPARE_DIR=$(BUILD)/check_spares_bad/stage SPARE_PLAN=flow/spare_plan.txt \
 	  $(SPARE_CHECK) > $(BUILD)/check_spares_bad/domain.log 2>&1; then \
 	  cat $(BUILD)/check_spares_bad/domain.log; echo "FAIL: the spare check passed an hclk spare flip-flop in tile 2"; exit 1; \
-	fi
-	@grep 'spare_g27.*a spare flip-flop for hclk lies' $(BUILD)/check_spares_bad/domain.log || \
+	fi; \
+	grep "$$group.*a spare flip-flop for hclk lies" $(BUILD)/check_spares_bad/domain.log || \
 	  { cat $(BUILD)/check_spares_bad/domain.log; echo "FAIL: the hclk spare flip-flop far from hclk registers was not found"; exit 1; }
 	@echo "PASS: the spare check failed the hclk spare flip-flop in tile 2"
 

@@ -32,6 +32,17 @@ set hold_floor 0.30
 set setup_floor 0.30
 set eco_pad_delay 0.105
 set repair_margin 0.05
+
+# Keep the padded clocks under the insertion limit
+# A pad's delay is eco_pad_delay at the nominal extraction, but at the
+# maximum RC that this session times, with the pad's wire and load, two
+# pads in front of cache 0's miss_line[10] moved its clock from 2.687 to
+# 3.028 ns (release run rel17): 0.17 ns a pad. The room ahead of the
+# latest sink is therefore counted at pad_delay_late a pad, and the latest
+# sink that a pad may reach is held to insertion_cap, 0.05 ns under the
+# CCLK insertion limit of 3.0 ns (PTD specification, Insertion delay).
+set pad_delay_late 0.17
+set insertion_cap 2.95
 set_thread_count $thread_count
 
 read_kit slow
@@ -93,6 +104,7 @@ tee -file $stage_dir/${name}_before.rpt -quiet \
 # after an insertion crashed OpenROAD in an ECO trial (Path::vertex).
 lassign [cclk_leaves [$block findNet cclk]] leaves macros
 set latest [tcl::mathfunc::max {*}[lmap figures [dict values $leaves] {lindex $figures 0}]]
+set latest [expr {min($latest, $insertion_cap)}]
 set candidates {}
 foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
     -slack_max $skew_slack] {
@@ -126,7 +138,7 @@ foreach entry $candidates {
     }
   }
   set count [expr {min(2, max(1, int(ceil(($skew_slack - $slack) / $eco_pad_delay))))}]
-  set room [expr {int(floor(($latest - $arrival) / $eco_pad_delay))}]
+  set room [expr {int(floor(($latest - $arrival) / $pad_delay_late))}]
   set count [expr {min($count, $room)}]
   if {$count < 1} {
     puts [format "%s: %s (%.3f ns) is clocked at %.3f ns, less than a pad ahead of the latest sink %.3f ns, left" \

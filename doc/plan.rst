@@ -418,7 +418,8 @@ the sink's rising and falling latencies, since the 4.2 ns phase leaves
 ``sclk`` branches of the ``clk_mem`` and ``hclk`` trees to CCLK by the
 span of all three trees' sinks. The few CCLK registers that the window's
 skew still leaves short of setup get a pad in front of their own clock
-pin, within the latest sink (the closure stage).
+pin, within the latest sink and never past 2.95 ns at the slow corner,
+counting 0.17 ns a pad at the maximum RC (the closure stage).
 
 Resets
 ------
@@ -1040,7 +1041,10 @@ than the radius less the allowance and 5 um from every group that may
 serve it, the worst cell's bin gets a group. Ties between bins go by bin
 order, so the choice repeats. Each group's cells go to the bin's centroid
 and are legalized there with every other cell locked; the 5 um is room for
-the legalizer's shift of a group's centre. The stage releases the walkers'
+the legalizer's shift of a group's centre. Where the locked cells leave a
+group no room, so that a logic cell then lies over the radius less the
+allowance from its nearest group, the groups are put back on their bins'
+centroids and legalized again with every cell free to move. The stage releases the walkers'
 placement fences first (the tree stage did so before), since a group in a
 fence made the legalizer fail on fenced walker cells. The groups are then
 fixed. The gates and ties are marked dont-touch, so that repair never sizes,

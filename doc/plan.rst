@@ -418,8 +418,8 @@ the sink's rising and falling latencies, since the 4.2 ns phase leaves
 ``sclk`` branches of the ``clk_mem`` and ``hclk`` trees to CCLK by the
 span of all three trees' sinks. The few CCLK registers that the window's
 skew still leaves short of setup get a pad in front of their own clock
-pin, within the latest sink and never past 2.95 ns at the slow corner,
-counting 0.17 ns a pad at the maximum RC (the closure stage).
+pin, up to 2.95 ns at the slow corner, 0.05 ns under the insertion
+limit, counting 0.17 ns a pad at the maximum RC (the closure stage).
 
 Resets
 ------

@@ -12,8 +12,8 @@
 # and delays the clock of each CCLK register whose setup slack is under
 # skew_slack there by one or two pads in front of its own clock pin (as
 # many as bring the slack to skew_slack), where:
-# - its clock, late, with its pads stays at or ahead of the latest CCLK
-#   sink, so that the insertion delay does not move;
+# - its clock, late, with its pads stays at or under insertion_cap, so
+#   that the insertion delay stays within its limit (see below);
 # - its own hold slack at the slow corner exceeds hold_floor;
 # - the paths that start at it keep setup_floor of setup slack after the
 #   pad.
@@ -37,10 +37,13 @@ set repair_margin 0.05
 # A pad's delay is eco_pad_delay at the nominal extraction, but at the
 # maximum RC that this session times, with the pad's wire and load, two
 # pads in front of cache 0's miss_line[10] moved its clock from 2.687 to
-# 3.028 ns (release run rel17): 0.17 ns a pad. The room ahead of the
-# latest sink is therefore counted at pad_delay_late a pad, and the latest
-# sink that a pad may reach is held to insertion_cap, 0.05 ns under the
-# CCLK insertion limit of 3.0 ns (PTD specification, Insertion delay).
+# 3.028 ns (release run rel17): 0.17 ns a pad. The room for pads is
+# therefore counted at pad_delay_late a pad, up to insertion_cap, 0.05 ns
+# under the CCLK insertion limit of 3.0 ns (PTD specification, Insertion
+# delay). Held to the latest sink as well, the room left most misses
+# unpadded in release run rel18, whose latest sink read 2.821 ns, and
+# setup at -0.225 ns after the first session, so a padded register may
+# become the latest sink, within the cap.
 set pad_delay_late 0.17
 set insertion_cap 2.95
 set_thread_count $thread_count
@@ -104,7 +107,8 @@ tee -file $stage_dir/${name}_before.rpt -quiet \
 # after an insertion crashed OpenROAD in an ECO trial (Path::vertex).
 lassign [cclk_leaves [$block findNet cclk]] leaves macros
 set latest [tcl::mathfunc::max {*}[lmap figures [dict values $leaves] {lindex $figures 0}]]
-set latest [expr {min($latest, $insertion_cap)}]
+puts [format "%s: latest CCLK sink %.3f ns, padded clocks held to %.3f ns" $name $latest $insertion_cap]
+set latest $insertion_cap
 set candidates {}
 foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
     -slack_max $skew_slack] {
@@ -141,7 +145,7 @@ foreach entry $candidates {
   set room [expr {int(floor(($latest - $arrival) / $pad_delay_late))}]
   set count [expr {min($count, $room)}]
   if {$count < 1} {
-    puts [format "%s: %s (%.3f ns) is clocked at %.3f ns, less than a pad ahead of the latest sink %.3f ns, left" \
+    puts [format "%s: %s (%.3f ns) is clocked at %.3f ns, less than a pad under the cap of %.3f ns, left" \
       $name $pin_name $slack $arrival $latest]
     continue
   }
@@ -188,7 +192,7 @@ foreach item $chosen {
   puts [format "%s: %s (%.3f ns, clocked at %.3f ns): %d pads in front of its clock pin" \
     $name $pin_name $slack $arrival $count]
 }
-puts [format "%s: %d of %d endpoints under %.2f ns padded, latest CCLK sink %.3f ns" $name \
+puts [format "%s: %d of %d endpoints under %.2f ns padded, clocks held to %.3f ns" $name \
   [llength $chosen] [llength $candidates] $skew_slack $latest]
 
 # Repair what setup the pads leave, on the maximum RC

@@ -243,6 +243,53 @@ same 5,939 flip-flops; the cell area is 0.08% larger. ABC maps the whole
 netlist again after so small a change, so the count moves by more than
 the change itself.
 
+Release runs rel17 and rel18
+----------------------------
+
+rel17 ran ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` from an empty
+build folder at 18d5a76. Its layout closed (route 0 violations and 0
+antenna nets, setup met after the drive stage, phase 4.2073 ns at the
+typical corner), and the sign-off command passed 28 checks and failed
+four:
+
+- ``crossings`` and ``rtl``: with the new output ``q_first`` of
+  ``sync_bit``, Yosys named 58 of the 59 first synchronizer stages
+  ``*.q_first``. The reset crossing named ``u_rst_hold.first``, which the
+  netlist did not hold, and the ``rtl`` check, which pairs registers by
+  name, found 215 registers whose next states differed from the RTL
+  behind the unpaired stages. ``flow/scan.tcl``, which finds a first stage
+  by the name ``*.first``, no longer kept each first stage followed by its
+  own second stage. 078994f makes the register ``first`` the output port
+  itself, which keeps the names.
+- ``rebuilt``: ``views/`` held x2's views.
+- ``record``: 67.228 mW of power against 65.639 recorded, and 11,942
+  excepted endpoints against 11,952.
+
+Of the own checks, ``clock-report`` failed CCLK insertion at the latest
+sink, 3.028 ns (live, slow) against 3.0 ns: the closure's first skew
+session put two pads in front of cache 0's ``miss_line[10]``, clocked at
+2.687 ns, with room counted at 0.105 ns a pad, and the pads gave 0.17 ns
+each at the maximum RC. ``test-check-spares-bad`` could not make its bad
+input, since it changed group ``spare_g27`` of tile 2 by name and rel17
+numbered the groups otherwise. Every other own check passed.
+
+rel18 started from an empty build folder at 078994f and stopped in the
+spare stage: in the channel between cache 0's SRAMs, with every other
+cell locked, the legalizer spread two groups over 182.6 and 140.6 um, and
+a logic cell lay 186.2 um from its nearest group (limit 185 um). The spare
+stage now legalizes the groups again with every cell free when that
+happens (a57fa4e): 52 groups, a logic cell at most 178.1 um from its
+nearest group. The closure stage now counts 0.17 ns a pad and holds padded
+clocks to 2.95 ns (2a00e1f, decdb58), and the spare check's bad input
+takes tile 2's first group. The same build folder was resumed at each of
+these commits, each stage rebuilt where its inputs' content changed:
+synthesis to scan at 078994f, spare to the timing ECO at a57fa4e, the
+closure onward at decdb58. The closure's first skew session padded 71
+registers and left -0.044 ns, its second -0.128 ns on one endpoint, and
+the drive stage's seven ``sg13g2_buf_8`` met setup at the maximum RC. The
+phase stage read 4.2020 ns at the typical corner. The views' timing met
+setup in every mode and corner, with hold +0.081 ns at worst.
+
 Open
 ----
 

@@ -70,24 +70,27 @@ RTL. The rows on the port rules give the current RTL's tests.
 
 ## Status
 
-Release 1.3 is not signed off. Its RTL is done: it mends five faults of
-release 1.2 at the trace, register and refill ports (review C19, K4, C20,
-K3 and C21), each with a test that fails on release 1.2's logic and passes
-on the mended RTL, and `make ci` passes on it (c19e291). The mends change
-four units, so release 1.3 is laid out again on every layer from `rtl/`,
-and the build no longer rebuilds release 1.1's base layers. That layout is
-not signed off. Trial t16 routed it with no violation, but reroutes in the channel
-between cache 0's SRAMs detoured walker 0's nets by up to 2 mm, and its
-timing ECO and closure could not hold setup there. With each tile's mouth
-fence widened from 150 to 200 um (f22c23e), trial x2 ran to GDS and
-views with 0 router violations and 0 antenna nets, setup met and hold
-+0.067 ns at worst in its views' timing, and a CCLK phase of 4.2068 ns at
-the typical corner (`runs/2026-12-24-release-1.3.rst`); `views/` holds its
-views. Nineteen of the sign-off command's checks passed on it, among them
-`slack` (60 of 60, hold +0.067 ns at worst), `clocks`, `electrical`,
-`crossings`, `routing`, `power`, `ir` and `rebuilt`; `gatesim`, `equiv`,
-`rtl`, DRC, LVS, `faults` and `record`, the own checks on a layout and the
-release run were not run. Release 1.2 (9c0fe7a, signed off
+Release 1.3 is not signed off. Its RTL (through 078994f) mends five faults
+of release 1.2 at the trace, register and refill ports (review C19, K4,
+C20, K3 and C21) and two more points found on its first RTL: the register
+port's access now waits for the reset of CTRL and SCRATCH as well (C22,
+`make test-register-port`), and the clock switch's hold stages are the
+`sync_bit` `u_rst_hold` again. `make ci` passed at ff41aed (17 passed).
+
+Release run rel18 (`THREADS=8`, one build folder begun empty at 078994f
+and resumed at a57fa4e and decdb58 after flow fixes, see
+`runs/2026-12-24-release-1.3.rst`) reached GDS and views: 0 router
+violations, 0 antenna nets, setup met and hold +0.081 ns in the views'
+timing, CCLK phase 4.2020 ns at the typical corner. `views/` holds its
+views. Its sign-off run with `--record` at 3da115e (which renewed
+`runs/signoff.csv` in that build, not yet committed) passed 30 checks,
+`slack`, `clocks`, `electrical`, `crossings`, `gatesim`, `equiv`, `drc`,
+`lvs`, `faults`, `mutants` and `rebuilt` among them (setup slack 0, hold
++0.0805 ns), and failed `rtl`: 215 registers of `u_clock_switch` and those
+behind it, and two inputs of the record FIFO's SRAM, differ from the RTL
+in that check; the cause was not found. The same failure came in rel17.
+No `--release` run has passed, and the own checks on rel18's layout had
+not finished when this was written. Release 1.2 (9c0fe7a, signed off
 by rel15 at baee1de) is the last signed-off release; 1.1 (0130d47), 1.0.1
 (0064aa1) and 1.0 (aa78fe4) came before it. The history is in
 `doc/release_notes.rst` and `runs/`.
@@ -107,12 +110,12 @@ Closed:
 
 Open (see Open items in `doc/release_notes.rst`):
 
-- Release 1.3's release run, `make signoff THREADS=8
-  SIGNOFF_ARGS=--release` from an empty build folder. Trial x2
-  (`THREADS=8`) is the layout that such a run should rebuild; 19 of the
-  sign-off command's checks passed on it (see Status), and no own check
-  ran on a release 1.3 layout. Its figures lie within 2% of
-  `runs/signoff.csv`, wire length 1.9% under it.
+- Release 1.3's release run: the `rtl` check fails on rel18 (see
+  Status); `runs/signoff.csv` is still release 1.2's, and rel17 failed
+  `record` against it (power 67.2 mW against 65.6); no own check has
+  finished on rel18's layout. rel17's `clock-report` read 3.028 ns of CCLK
+  insertion (live, slow) against 3.0 ns, which the closure's new cap
+  (2a00e1f, decdb58) addresses, not yet measured on rel18.
 - `flow/cts.tcl`, `flow/eco.tcl`, `flow/closure.tcl` and
   `flow/floorplan.tcl` changed for release 1.3's layout (a strong pad for a
   long SRAM clock wire, a timing ECO session that makes setup worse is

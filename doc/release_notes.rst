@@ -104,14 +104,13 @@ Changes from release 1.2
 Open items
 ^^^^^^^^^^
 
-The release run of release 1.3 is open. Trial t16 routed it with no violation,
-but the timing ECO and the closure stage could not hold setup on walker
-0's paths in the channel between cache 0's SRAMs, where the reroutes of
-their changes detoured nets by up to 2 mm (run record of 2026-12-24).
-With each tile's mouth fence widened to 200 um, trial x2 ran to views
-with timing met, and 19 of the sign-off command's checks passed on it;
-the release run has not been made. K1 and K8 of the core reset review
-stay open, and the README lists what else is open in release 1.3.
+The release run of release 1.3 is open. Release run rel18 reached GDS
+and views with timing met, and its sign-off run passed 30 checks and
+failed ``rtl`` (215 registers of the clock switch and those behind it
+differ from the RTL in that check; the cause was not found), as rel17's
+did (run record of 2026-12-24). ``runs/signoff.csv`` is not yet renewed
+for release 1.3's layout. K1 and K8 of the core reset review stay open,
+and the README lists what else is open in release 1.3.
 
 Release 1.2
 -----------

@@ -68,8 +68,12 @@ module clock_switch (
   // a core reset and loads them within four cycles.
   // The hold stages resolve the request, whose assertion is asynchronous to
   // clk_mem. They have no reset, and the live request ANDs both of them.
+  // With the reset tied off, the reset value is left at 0: a set value is
+  // mapped as a reset flip-flop between two inverters, whose stored value
+  // the netlist-to-RTL comparison cannot pair with a register that has no
+  // reset in the RTL.
   sync_bit #(
-    .RESET_VALUE(1'b1)
+    .RESET_VALUE(1'b0)
   ) u_rst_hold (
     .clk  (clk_mem),
     .rst_n(1'b1),

@@ -255,12 +255,13 @@ four:
 - ``crossings`` and ``rtl``: with the new output ``q_first`` of
   ``sync_bit``, Yosys named 58 of the 59 first synchronizer stages
   ``*.q_first``. The reset crossing named ``u_rst_hold.first``, which the
-  netlist did not hold, and the ``rtl`` check, which pairs registers by
-  name, found 215 registers whose next states differed from the RTL
-  behind the unpaired stages. ``flow/scan.tcl``, which finds a first stage
-  by the name ``*.first``, no longer kept each first stage followed by its
-  own second stage. 078994f makes the register ``first`` the output port
-  itself, which keeps the names.
+  netlist did not hold. ``rtl`` found 215 registers whose next states
+  differed from the RTL; this was first put down to the names too, but
+  rel18 failed it in the same way with the names kept (see The rtl check
+  below). ``flow/scan.tcl``, which finds a first stage by the name
+  ``*.first``, no longer kept each first stage followed by its own second
+  stage. 078994f makes the register ``first`` the output port itself,
+  which keeps the names.
 - ``rebuilt``: ``views/`` held x2's views.
 - ``record``: 67.228 mW of power against 65.639 recorded, and 11,942
   excepted endpoints against 11,952.
@@ -289,6 +290,35 @@ registers and left -0.044 ns, its second -0.128 ns on one endpoint, and
 the drive stage's seven ``sg13g2_buf_8`` met setup at the maximum RC. The
 phase stage read 4.2020 ns at the typical corner. The views' timing met
 setup in every mode and corner, with hold +0.081 ns at worst.
+
+The rtl check
+-------------
+
+rel18's sign-off run with ``--record`` at 3da115e passed 30 checks and
+failed ``rtl``: 215 of 5,898 registers' next states and 21 registers'
+resets differed from the RTL, all in ``u_clock_switch`` or behind its
+delayed core reset and its ``clk_mem`` gate enable (``u_refill_engine``,
+``u_record_fifo``, whose SRAM's ``B_MEN`` and ``B_REN`` were unpaired).
+The check's ``points.txt`` listed ``u_rst_hold.first`` among the
+differing registers and ``u_rst_hold.q`` not. In the synthesized netlist
+both hold stages were ``sg13g2_dfrbpq_1`` with an inverter at ``D`` and
+at ``Q`` (``$_DFF_PN1_``): ``sync_bit`` with ``RESET_VALUE`` 1 is one
+module for ``u_rst_hold`` and the synchronizers that have a reset, so
+synthesis maps a set value as a reset flip-flop between inverters, and
+each hold stage stored the complement of its RTL register. In the RTL the
+tied-off reset leaves the hold stages with no reset, so the check had no
+reset value to pair the complements by. Release 1.2 built these two stages
+from spare flip-flops in its metal-only change, so its ``rtl`` pass did
+not meet this.
+
+14b4123 leaves ``u_rst_hold`` at ``sync_bit``'s reset value of 0, which
+the tied-off reset never loads, so the hold stages map to plain reset
+flip-flops with no inverter. Two scratch runs of ``signoff run --only rtl``
+on a copy of the configuration that reads the floorplan's database (the
+synthesized netlist with scan flip-flops) gave: at c632253 FAIL, with the
+same 215 registers and two SRAM inputs as rel18; at 14b4123 PASS, 6 of 6
+items, in 50 s. ``make ci`` passed at 14b4123 (17 passed, 0 failed;
+``release-1.3/ci_14b4123.txt``).
 
 Open
 ----

@@ -13,7 +13,7 @@ Release 1.3
 Release 1.3 mends five faults at the trace, register and refill ports of
 release 1.2, each of which broke a rule of the PTD interface specification
 or the requirements, and lays the block out again on every layer. Its RTL
-is that of commit 18d5a76. It is not released yet: no release run has
+is that of commit 14b4123. It is not released yet: no release run has
 been made (see Open items below).
 
 - Words across a stream disable and enable (design review C19). In release

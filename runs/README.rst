@@ -341,6 +341,32 @@ of each run that decided something is listed below the table.
      - 0
      - 0 router violations, 0 antenna nets
      - as t16
+   * - rel17
+     - ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` from an empty
+       build folder at 18d5a76
+     - GDS, views; release sign-off run, own checks
+     - met after the drive stage (maximum RC)
+     - 0.00
+     - met in the views' timing
+     - met at sign-off
+     - 0
+     - 0 router violations, 0 antenna nets; SIGNOFF FAIL (``crossings``,
+       ``rtl``, ``rebuilt``, ``record``); own checks: ``clock-report``
+       failed (CCLK insertion 3.028 ns, live, slow), the spare check's bad
+       input could not be made
+     - 32,917 logic cells in synthesis
+   * - rel18
+     - an empty build folder at 078994f (``THREADS=8``), resumed at a57fa4e
+       (spare stage on) and decdb58 (closure on)
+     - GDS, views; sign-off run with ``--record`` at 3da115e
+     - met after the drive stage (maximum RC)
+     - 0.00
+     - met in the views' timing
+     - +0.0805 (sign-off)
+     - 0
+     - 0 router violations, 0 antenna nets; SIGNOFF FAIL (``rtl`` only),
+       30 checks passed
+     - 32,917 logic cells in synthesis
 
 ``WAYPOINT_DEPTH`` 4 is used from place-1 on. Figures of place-1 and place-2
 come from ``build/ptd/place/timing_<mode>.rpt`` of those runs; the synthesis
@@ -415,4 +441,6 @@ Records
 - ``2026-12-24-release-1.3.rst``: the five port faults of release 1.2,
   their tests and bad inputs, and trial t16 of release 1.3's layout on
   every layer, which routed clean but did not close timing in tile 0's
-  channel. Report excerpts are in ``release-1.3/``.
+  channel, the wider mouth (x1, x2), the two RTL changes before the
+  release run, release runs rel17 and rel18, and the ``rtl`` check's
+  failure in both. Report excerpts are in ``release-1.3/``.

@@ -142,8 +142,9 @@ Open (see Open items in `doc/release_notes.rst`):
   duty cycle (release 1.2's layout: 4.201 ns at the registers, slow).
 - The top-level bench on the RTL with Verilator's random start state
   (`+verilator+rand+reset+2`) failed the multiword run within 1 us on
-  release 1.1's and 1.2's RTL (a RANGE record's address 00200de0 for
-  002002fc), not rerun on release 1.3's; the cause was not found.
+  release 1.1's, 1.2's and 1.3's RTL (a RANGE record's address 00200de0
+  for 002002fc; rerun at 14b4123 on the bench build of `make test-bench-bad`);
+  the cause was not found.
 - Spare-cell plan review S1 and S10 are open, and S3, S5, S6, S7, S8 and S11
   partly fixed.
 - Mutant survivor 30 (proved equivalent by `make test-parser-proof`).

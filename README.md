@@ -199,7 +199,7 @@ The hand-off is in `build/ptd/handoff`, with checksums in `manifest.txt`:
 | `ptd_{live,replay,shift}.sdc`, `ptd_*_source.sdc` | each mode's SDC as timed, and the source SDCs |
 | `ptd_live_pins.txt` | the live pin order agreed with the front end |
 
-`views/` holds the text views of release run rel18's layout of release 1.3, which
+`views/` holds the text views of release run rel19's layout of release 1.3, which
 sign-off's `rebuilt` check compares with each build, and `doc/integration.rst` is the integrator's guide.
 `build/` may be a link to a cache folder.
 

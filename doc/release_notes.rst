@@ -13,8 +13,8 @@ Release 1.3
 Release 1.3 mends five faults at the trace, register and refill ports of
 release 1.2, each of which broke a rule of the PTD interface specification
 or the requirements, and lays the block out again on every layer. Its RTL
-is that of commit 14b4123. It is not released yet: no release run has
-been made (see Open items below).
+is that of commit 14b4123, signed off by the release run rel19 (sign-off
+run at f672834).
 
 - Words across a stream disable and enable (design review C19). In release
   1.2 the deformatter judged a word by the STREAM_EN in force when the word
@@ -62,9 +62,14 @@ the tree, outside the build and CI, and run at commit 9c0fe7a.
 Sign-off
 ^^^^^^^^
 
-The release run is to be ``make signoff THREADS=8 SIGNOFF_ARGS=--release``
-from an empty build folder. The design review names the test of each fault
-in rows C19 to C22, K3 and K4.
+Release run rel19 began in an empty build folder at 14b4123 and ran
+``make views THREADS=8`` to GDS and views. Its views were committed, a
+sign-off run with ``--record`` renewed ``runs/signoff.csv``, and the
+sign-off run with ``--release`` at f672834 ended SIGNOFF PASS (32 passed;
+``frozen`` and ``levels`` not applicable). Every own check of ``make
+signoff``'s list passed on its layout. The README's table gives its
+figures, and the run record of 2026-12-24 the run. The design review
+names the test of each fault in rows C19 to C22, K3 and K4.
 
 Changes from release 1.2
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -98,19 +103,14 @@ Changes from release 1.2
      - none
    * - Timing, clocks, size, power and physical checks
      - see release 1.2's table below
-     - no release run yet; on trial x2 sign-off's ``slack`` passed, hold
-       +0.067 ns at worst
+     - rel19: setup met, hold +0.086 ns; CCLK insertion 2.826 ns and
+       phase 4.209 ns (slow); power 65.42 mW; 32,917 logic cells
 
 Open items
 ^^^^^^^^^^
 
-The release run of release 1.3 is open. Release run rel18 reached GDS
-and views with timing met, and its sign-off run passed 30 checks and
-failed ``rtl`` (215 registers of the clock switch and those behind it
-differ from the RTL in that check; the cause was not found), as rel17's
-did (run record of 2026-12-24). ``runs/signoff.csv`` is not yet renewed
-for release 1.3's layout. K1 and K8 of the core reset review stay open,
-and the README lists what else is open in release 1.3.
+K1 and K8 of the core reset review stay open, and the README lists what
+else is open in release 1.3.
 
 Release 1.2
 -----------

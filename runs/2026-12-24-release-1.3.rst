@@ -320,13 +320,58 @@ same 215 registers and two SRAM inputs as rel18; at 14b4123 PASS, 6 of 6
 items, in 50 s. ``make ci`` passed at 14b4123 (17 passed, 0 failed;
 ``release-1.3/ci_14b4123.txt``).
 
+Release run rel19
+-----------------
+
+rel19 is a clean clone at 14b4123 with an empty build folder. It ran
+``make views THREADS=8`` (synthesis to the hand-off views) in 1 h 32 min:
+
+- synthesis 32,917 logic cells and 5,939 flip-flops; 53.0% utilization at
+  the floorplan;
+- spare stage 53 groups, 530 spare logic cells (1.61%), a logic cell at
+  most 180.3 um from its nearest group;
+- route 0 overflow, 0 router violations, 0 antenna nets; the timing ECO
+  met setup and hold in every mode and corner;
+- closure: the first skew session took -0.054 ns (live, slow, maximum RC)
+  to 0 with no register padded and 4 nets routed again, the second ended
+  at -0.056 ns after routing 6 nets again, and the fast-corner sessions
+  kept hold at +0.100 ns; the drive stage buffered six drivers and met
+  setup;
+- phase stage: no pad changed at the typical corner;
+- views' timing: setup met in every mode and corner, hold +0.086 ns at
+  worst (fast corner).
+
+``make handoff-commit`` copied its views into ``views/`` (60d980a). The
+clone was then moved to 60d980a, whose changes are documents and views
+only, so no stage ran again. ``signoff run signoff/ptd.toml --record -j
+8`` there ended SIGNOFF PASS (31 passed; ``frozen``, ``levels`` and
+``record`` not applicable) and wrote ``runs/signoff.csv``: power 65.421
+mW, cell area 7.9955e5 um2, hold +0.0859 ns, 11,908 excepted endpoints
+(``release-1.3/signoff_rel19_record.txt``). Side by side with it, every
+own check of ``make signoff``'s list ran on the final database and passed
+(``release-1.3/own_checks_rel19.txt``):
+
+- ``clock-report``: CCLK insertion 2.826 ns live and 2.778 ns replay at
+  the slow corner, legs 0.047 ns apart; skew 0.436 ns at worst (``sclk``,
+  shift, slow); CCLK phase at the registers 4.209, 4.206 and 4.224 ns
+  (slow, typical, fast);
+- ``test-switch-netlist``: 8 of 8 cases at the slow and fast corners, at
+  most 7.28 ``clk_mem`` cycles a switch;
+- ``test-scan-shift``: 8 of 8 chains of 742 or 743 flip-flops;
+- ``check-liberty``: 9 models agree with the flat block within 0.005 ns;
+- ``check-floorplan-final``, ``check-spares`` (largest distance 180.4 um),
+  ``test-check-spares-bad`` (both bad inputs fail), ``check-pin-order``,
+  ``test-reset-xcheck`` and ``test-clock-switch`` (8 of 8 seeds).
+
+With ``runs/signoff.csv`` committed (f672834), ``signoff run
+signoff/ptd.toml --release -j 8`` on the same build folder ended SIGNOFF
+PASS: 32 passed, ``frozen`` and ``levels`` not applicable, ``record`` 20
+of 20 within 2% of the committed figures, in 1,412 s
+(``release-1.3/signoff_rel19.txt``).
+
 Open
 ----
 
-- Release 1.3's release run, ``make signoff THREADS=8
-  SIGNOFF_ARGS=--release`` from an empty build folder, and ``runs/signoff.csv``
-  renewed for its layout (``--record``), whose figures differ from release
-  1.2's.
 - The flow changes of these trials (``flow/cts.tcl``, ``flow/eco.tcl``,
-  ``flow/closure.tcl``, ``flow/floorplan.tcl``) have run only on t16 and
-  x2.
+  ``flow/closure.tcl``, ``flow/floorplan.tcl``) ran in rel19 from an
+  empty folder, and only on release 1.3's RTL.

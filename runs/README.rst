@@ -367,6 +367,19 @@ of each run that decided something is listed below the table.
      - 0 router violations, 0 antenna nets; SIGNOFF FAIL (``rtl`` only),
        30 checks passed
      - 32,917 logic cells in synthesis
+   * - rel19
+     - an empty build folder in a clean clone at 14b4123, ``make views
+       THREADS=8``; sign-off runs at 60d980a (``--record``) and f672834
+       (``--release``)
+     - GDS, views; release sign-off run, own checks
+     - met at sign-off
+     - 0.00
+     - met at sign-off
+     - +0.086 (sign-off, live and replay, fast)
+     - 0
+     - 0 router violations, 0 antenna nets; SIGNOFF PASS with
+       ``--release`` (release 1.3), every own check passed
+     - 32,917 logic cells in synthesis; 0.800 mm2 of cells
 
 ``WAYPOINT_DEPTH`` 4 is used from place-1 on. Figures of place-1 and place-2
 come from ``build/ptd/place/timing_<mode>.rpt`` of those runs; the synthesis
@@ -442,5 +455,6 @@ Records
   their tests and bad inputs, and trial t16 of release 1.3's layout on
   every layer, which routed clean but did not close timing in tile 0's
   channel, the wider mouth (x1, x2), the two RTL changes before the
-  release run, release runs rel17 and rel18, and the ``rtl`` check's
-  failure in both. Report excerpts are in ``release-1.3/``.
+  release run, release runs rel17 and rel18, the ``rtl`` check's failure
+  in both and its cause, and release run rel19, which signed release 1.3
+  off. Report excerpts are in ``release-1.3/``.

@@ -9,7 +9,7 @@ the host drains on `hclk` (125 MHz). It is one flat block in IHP SG13G2, an L
 around the front end with ten SRAM macros and about 33,000 logic cells. One
 layout serves the live, replay and scan shift modes.
 
-![Final layout of release 1.2 (run rel15, commit baee1de)](runs/ptd_final.png)
+![Final layout of release 1.3 (release run rel19, commit 14b4123)](runs/ptd_final.png)
 
 The picture's colours (`flow/snapshot.py`, which `make final-image` runs):
 
@@ -34,93 +34,73 @@ The picture's colours (`flow/snapshot.py`, which `make final-image` runs):
 
 ## Targets and results
 
-The layout figures are release 1.2's, from the sign-off command and the own
-checks of its release run rel15 at baee1de
-(`runs/2026-12-23-release-1.2-refill.rst`), which ended SIGNOFF PASS with
-every own check passing. `rtl/` now holds release 1.3's RTL, whose layout
-is not closed yet (see Status), so those figures are not of the current
-RTL. The rows on the port rules give the current RTL's tests.
+The layout figures are release 1.3's, from its release run rel19: a clean
+clone at 14b4123 whose empty build folder ran `make views THREADS=8`, then
+the sign-off command with `--release` at f672834 (SIGNOFF PASS, 32 passed)
+and the own checks of `make signoff`'s list at 60d980a (all passed). Those
+two later commits change only documents, `views/` and `runs/`, so no stage
+ran again (`runs/2026-12-24-release-1.3.rst`, excerpts in
+`runs/release-1.3/`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup, every mode and corner | 0 or better, with 5% OCV | met, 60 of 60 items | rel15, baee1de |
-| Hold, every mode and corner | 0 or better, 0.05 ns uncertainty | +0.061 ns (shift mode, fast corner) | rel15, baee1de |
-| Design rules (slew, load, fanout) | Liberty's and the SDC's limits | met, 28 of 28 items; clocks 27 of 27 | rel15, baee1de |
-| CCLK insertion | 3.0 ns or less from either source, legs within 0.3 ns | 2.832 ns live, 2.760 ns replay (slow); legs 0.071 ns apart | rel15, baee1de |
-| Skew over every sink | 0.6 ns or less in every domain | 0.464 ns at worst (CCLK with `clk_mem`, replay, slow) | rel15, baee1de |
-| CCLK phase | 4.2 ns or more | 4.201, 4.204, 4.224 ns at the registers (slow, typical, fast) | rel15, baee1de |
-| Clock switch | within 8 `clk_mem` cycles, no CCLK phase under 4.2 ns | all 8 cases pass on the netlist with SDF (slow, fast; typical in t13), at most 7.28 cycles | rel15, baee1de |
-| Core reset | CCLK from `clk_mem` by the fifth `clk_mem` edge, no phase under 4.2 ns (specification, Clock switch) | unit bench 8 of 8 seeds; `core_reset` on the netlist: hand-over at 5.01 cycles at worst, shortest phase 4.214 ns (slow) | rel14, edded4c; `core_reset` passes in rel15 (slow, fast) |
-| Sequential IPC | 0.99 or more | 0.996 | rel15, baee1de |
-| Input words per cycle | 0.99 or more | 1.0 | rel15, baee1de |
-| Size | about 32,000 logic cells | 32,800 logic cells in the base's synthesis (32,857 cells in the released RTL's); 0.802 mm2 of cells in the layout | rel15, baee1de |
-| Outline | 3:2 L less a notch of about a sixth, 53% starting utilization | 2479.68 x 1653.12 um less 886.56 x 769.44 um (16.6%), 53.0% at the floorplan, 58.7% final | rel15, baee1de (base layers equal to rel14's and rel11's) |
-| Static IR drop | 3% or less per rail | pass (`ir`, 2 of 2), 0.27% | rel15, baee1de |
-| Coverage | 90% of lines and branches | 98.5% of lines, 97.9% of branches | rel15, baee1de |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (survivors 5 and 30, see Open) | rel15, baee1de |
-| Routing, DRC, LVS, antennas | none allowed | pass; 0 router violations, 0 antenna nets in the metal stage | rel15, baee1de |
-| Scan | every chain shifts | 8 of 8 chains (742 or 743 flip-flops) | rel15, baee1de |
-| Refill port at a core reset | a request at the port stays until taken, no other request from before `rst_core_n` after it (interface specification, Refill port) | refill unit bench: 233 requests, buffer and PTD agree; 48 `rst_core_n` and 8 input-path-delay trials pass; release 1.2's logic fails (buffer took 178, PTD accepted 164) | `make ci` at 189db98 |
-| Stream enable at the input stage | a word follows the STREAM_EN at its take (interface specification, Formatter words) | bench run `enable_epoch` passes; release 1.2's input stage fails (SYNC 00082474 for 00050000) | `make ci` at 189db98; `bench_bad` at 9f98697 |
-| Register access at a reset | no access taken while CTRL and SCRATCH are in reset, no CTRL write during `rst_host_n` (interface specification, Record port and register port) | bench run `registers` passes; release 1.2's register port fails both cases | `make ci` at 189db98; `bench_bad` at 9f98697 |
-| Live request at a short core reset | no hazard at the live leg synchronizer (review K3) | clock switch unit bench with modelled clock-to-output delays, 8 of 8 seeds; release 1.2's live request fails 8 of 8 | `make ci` at 189db98 |
-| Hand-off views | Liberty equal to the flat block | views rebuilt 14 of 14 | rel15, baee1de |
-| Spare cells | a group within 200 um of each logic cell, 1 to 2% | 181.1 um at most; 1.68%; 10 cells in use (8 of group 7, 2 of group 45) | rel15, baee1de |
-| Metal-only change (release 1.2 only) | base layers unchanged, netlist equal to the changed RTL | base databases equal to rel11's by SHA-256; `frozen` 10 of 10, `equiv` 6 of 6, `rtl` 6 of 6, `gatesim` 22 of 22 | rel15, baee1de |
+| Setup, every mode and corner | 0 or better, with 5% OCV | met, 60 of 60 items | rel19, 14b4123 |
+| Hold, every mode and corner | 0 or better, 0.05 ns uncertainty | +0.086 ns (live and replay, fast corner) | rel19, 14b4123 |
+| Design rules (slew, load, fanout) | Liberty's and the SDC's limits | met, 28 of 28 items; clocks 27 of 27 | rel19, 14b4123 |
+| CCLK insertion | 3.0 ns or less from either source, legs within 0.3 ns | 2.826 ns live, 2.778 ns replay (slow); legs 0.047 ns apart | rel19, 14b4123 (`clock-report`) |
+| Skew over every sink | 0.6 ns or less in every domain | 0.436 ns at worst (`sclk`, shift, slow) | rel19, 14b4123 (`clock-report`) |
+| CCLK phase | 4.2 ns or more | 4.209, 4.206, 4.224 ns at the registers (slow, typical, fast) | rel19, 14b4123 (`clock-report`) |
+| Clock switch | within 8 `clk_mem` cycles, no CCLK phase under 4.2 ns | 8 of 8 cases on the netlist with SDF at the slow and fast corners, at most 7.28 cycles; shortest phase 4.205 ns (slow) | rel19, 14b4123 (`test-switch-netlist`) |
+| Core reset | CCLK from `clk_mem` by the fifth `clk_mem` edge, no phase under 4.2 ns (specification, Clock switch) | unit bench 8 of 8 seeds; `core_reset` on the netlist passes at the slow and fast corners, first `clk_mem` CCLK edge at the fifth edge at the latest in 60 resets | rel19, 14b4123 |
+| Sequential IPC | 0.99 or more | 0.996 | rel19, 14b4123 |
+| Input words per cycle | 0.99 or more | 1.0 | rel19, 14b4123 |
+| Size | about 32,000 logic cells | 32,917 logic cells in synthesis (32,914 in sign-off's count); 0.800 mm2 of cells in the layout | rel19, 14b4123 |
+| Outline | 3:2 L less a notch of about a sixth, 53% starting utilization | 2479.68 x 1653.12 um less 886.56 x 769.44 um (16.6%), 53.0% at the floorplan, 58.6% final (cells and macros over the L core) | rel19, 14b4123 |
+| Static IR drop | 3% or less per rail | pass (`ir`, 2 of 2), 0.28% | rel19, 14b4123 |
+| Power | recorded, within 2% of the committed figures | 65.42 mW (live, typical, workload run); `record` 20 of 20 | rel19, 14b4123 |
+| Coverage | 90% of lines and branches | 98.8% of lines, 98.1% of branches | rel19, 14b4123 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (survivors 5 and 30, see Open) | rel19, 14b4123 |
+| Routing, DRC, LVS, antennas | none allowed | pass; 0 router violations, 0 antenna nets | rel19, 14b4123 |
+| Netlist against the RTL | `equiv`, `rtl`, `gatesim` | 6 of 6, 6 of 6, 24 of 24 | rel19, 14b4123 |
+| Scan | every chain shifts | 8 of 8 chains (742 or 743 flip-flops) | rel19, 14b4123 (`test-scan-shift`) |
+| Refill port at a core reset | a request at the port stays until taken, no other request from before `rst_core_n` after it (interface specification, Refill port) | refill unit bench: 48 `rst_core_n` and 8 input-path-delay trials pass; release 1.2's logic fails | `make ci` at 14b4123 |
+| Stream enable at the input stage | a word follows the STREAM_EN at its take (interface specification, Formatter words) | bench run `enable_epoch` passes; release 1.2's input stage fails (SYNC 00082474 for 00050000) | `make ci` at 14b4123 |
+| Register access at a reset | no access taken while CTRL and SCRATCH are in reset, no CTRL write during `rst_host_n` (interface specification, Record port and register port) | bench run `registers` and the register port unit bench (132 writes) pass; release 1.2's and f214ec4's register ports fail | `make ci` at 14b4123 |
+| Live request at a short core reset | no hazard at the live leg synchronizer (review K3) | clock switch unit bench with modelled clock-to-output delays, 8 of 8 seeds; release 1.2's live request fails | `make ci` at 14b4123; rel19 |
+| Hand-off views | Liberty equal to the flat block | views rebuilt 14 of 14; `check-liberty` 9 models within 0.005 ns | rel19, 14b4123 |
+| Spare cells | a group within 200 um of each logic cell, 1 to 2% | 180.4 um at most; 1.61% (53 groups); none in use | rel19, 14b4123 (`check-spares`) |
 
 ## Status
 
-Release 1.3 is not signed off. Its RTL (through 078994f) mends five faults
-of release 1.2 at the trace, register and refill ports (review C19, K4,
-C20, K3 and C21) and two more points found on its first RTL: the register
-port's access now waits for the reset of CTRL and SCRATCH as well (C22,
-`make test-register-port`), and the clock switch's hold stages are the
-`sync_bit` `u_rst_hold` again. `make ci` passed at ff41aed (17 passed).
-
-Release run rel18 (`THREADS=8`, one build folder begun empty at 078994f
-and resumed at a57fa4e and decdb58 after flow fixes, see
-`runs/2026-12-24-release-1.3.rst`) reached GDS and views: 0 router
-violations, 0 antenna nets, setup met and hold +0.081 ns in the views'
-timing, CCLK phase 4.2020 ns at the typical corner. `views/` holds its
-views. Its sign-off run with `--record` at 3da115e (which renewed
-`runs/signoff.csv` in that build, not yet committed) passed 30 checks,
-`slack`, `clocks`, `electrical`, `crossings`, `gatesim`, `equiv`, `drc`,
-`lvs`, `faults`, `mutants` and `rebuilt` among them (setup slack 0, hold
-+0.0805 ns), and failed `rtl`: 215 registers of `u_clock_switch` and those
-behind it, and two inputs of the record FIFO's SRAM, differ from the RTL
-in that check; the cause was not found. The same failure came in rel17.
-No `--release` run has passed, and the own checks on rel18's layout had
-not finished when this was written. Release 1.2 (9c0fe7a, signed off
-by rel15 at baee1de) is the last signed-off release; 1.1 (0130d47), 1.0.1
-(0064aa1) and 1.0 (aa78fe4) came before it. The history is in
-`doc/release_notes.rst` and `runs/`.
+Release 1.3 is signed off: SIGNOFF PASS with `--release` on release run
+rel19 (RTL 14b4123, sign-off run at f672834), and every own check passed
+on its layout. Its RTL mends five faults of release 1.2 at the trace,
+register and refill ports (review C19, K4, C20, K3 and C21) and two more
+points found on its first RTL: the register port's access waits for the
+reset of CTRL and SCRATCH as well (C22, `make test-register-port`), and
+the clock switch's hold stages are the `sync_bit` `u_rst_hold` again, with
+its reset tied off and the default reset value, which the sign-off `rtl`
+check needs to pair its registers (the run record gives the failure of
+rel17 and rel18). `make ci` passed at 14b4123 (17 passed). `views/` and
+`runs/signoff.csv` are rel19's. Release 1.2 (9c0fe7a, signed off by rel15
+at baee1de), 1.1 (0130d47), 1.0.1 (0064aa1) and 1.0 (aa78fe4) came before
+it; the history is in `doc/release_notes.rst` and `runs/`.
 
 Closed:
 
-- The five port faults, each in its test: the top-level bench's
-  `enable_epoch` and `registers` runs, the clock switch unit bench with
-  modelled clock-to-output delays, and the refill engine unit bench with
-  the capture buffer's input path delay. Release 1.2's logic of each is a
-  bad input that the test must fail (`make test-bench-bad`, `make
-  test-bad-inputs`).
+- Release 1.3's release run (rel19), with the record renewed.
+- The five port faults and the two later points, each in its test: the
+  top-level bench's `enable_epoch` and `registers` runs, the register port
+  unit bench, the clock switch unit bench with modelled clock-to-output
+  delays, and the refill engine unit bench with the capture buffer's
+  input path delay. The older logic of each is a bad input that the test
+  must fail (`make test-bench-bad`, `make test-bad-inputs`).
 - Review rows K3 and K4.
-- The documents in `doc/`, the RTL, the reference model and the benches,
-  for release 1.3.
-- Every own check on the RTL, each seen to fail on its planted fault.
+- Every own check on the RTL and on rel19's layout, each seen to fail on
+  its planted fault.
 
 Open (see Open items in `doc/release_notes.rst`):
 
-- Release 1.3's release run: the `rtl` check fails on rel18 (see
-  Status); `runs/signoff.csv` is still release 1.2's, and rel17 failed
-  `record` against it (power 67.2 mW against 65.6); no own check has
-  finished on rel18's layout. rel17's `clock-report` read 3.028 ns of CCLK
-  insertion (live, slow) against 3.0 ns, which the closure's new cap
-  (2a00e1f, decdb58) addresses, not yet measured on rel18.
-- `flow/cts.tcl`, `flow/eco.tcl`, `flow/closure.tcl` and
-  `flow/floorplan.tcl` changed for release 1.3's layout (a strong pad for a
-  long SRAM clock wire, a timing ECO session that makes setup worse is
-  dropped, legalization with every cell free as a fallback, the 200 um
-  mouth) and have run only in the trials t16 and x2.
 - Mutant survivor 5 (`u_refill_engine.memory_state` never reset): the
   top-level bench, which the `mutants` check runs, still lets it through;
   the refill unit bench's `rst_mem_n` trials fail it (`make
@@ -139,12 +119,12 @@ Open (see Open items in `doc/release_notes.rst`):
   direction of it; the K3 hand-over at the fourth delay stage is masked in
   the unit bench, since CTRL's reset drops the live selection first.
 - In live mode CCLK keeps 4.2 ns only if `clk_live` has 49.976% to 50.024%
-  duty cycle (release 1.2's layout: 4.201 ns at the registers, slow).
+  duty cycle (rel19: 4.209 ns at the registers, slow).
 - The top-level bench on the RTL with Verilator's random start state
-  (`+verilator+rand+reset+2`) failed the multiword run within 1 us on
+  (`+verilator+rand+reset+2`) fails the multiword run within 1 us on
   release 1.1's, 1.2's and 1.3's RTL (a RANGE record's address 00200de0
-  for 002002fc; rerun at 14b4123 on the bench build of `make test-bench-bad`);
-  the cause was not found.
+  for 002002fc; rerun at 14b4123 on the bench build of `make
+  test-bench-bad`); the cause was not found.
 - Spare-cell plan review S1 and S10 are open, and S3, S5, S6, S7, S8 and S11
   partly fixed.
 - Mutant survivor 30 (proved equivalent by `make test-parser-proof`).
@@ -152,6 +132,9 @@ Open (see Open items in `doc/release_notes.rst`):
   checked.
 - The netlist switch test runs in Icarus, without SDF timing checks or data
   net wire delays.
+- rel19 ran `make views`, the sign-off command and the own checks as three
+  commands rather than as one `make signoff`, so that its views and
+  record could be committed between them.
 
 ## Building and testing
 
